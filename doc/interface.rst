@@ -1,0 +1,456 @@
+Interface
+=========
+
+Lechlade-DRB takes hits on 32 valid/ready ports during a spill, stores them by time slice and sends them between spills on a 16-bit link, slice by slice. This document gives everything seen at the ports and registers of the top `drb` and of the partition `ingest`. All numbers that verification needs are given here once.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``clk_core``
+     - in
+     - 120 MHz. Hit ports, partitions, register block, drain.
+   * - ``clk_link``
+     - in
+     - 80 MHz, asynchronous to the others. Link output.
+   * - ``clk_reg``
+     - in
+     - 20 MHz, asynchronous to the others. Register port.
+   * - ``rst_core_n``
+     - in
+     - Core reset, low active, asynchronous assertion.
+   * - ``rst_link_n``
+     - in
+     - Link reset, low active, asynchronous assertion.
+   * - ``rst_reg_n``
+     - in
+     - Register port reset, low active, asynchronous assertion.
+   * - ``spill``
+     - in
+     - High during a spill. Asynchronous, synchronized to ``clk_core``.
+
+Every reset is held low for at least 200 ns, with all three clocks running. This covers four ``clk_reg`` periods, which is the two-flop synchronizer into the slowest domain that the reset must reach plus its own deassertion synchronizer. All three resets may be asserted together or in any order.
+
+.. list-table:: Effect of each reset alone
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Keeps
+   * - ``rst_core_n``
+     - Partitions (stored hits, slice tables, free maps, curve tables), hit counters, register block, drain arbiter, both sides of the link FIFO, the framer (the frame in progress is cut), the core side of the register handshake (an access in progress is not acknowledged; the register port side is reset too).
+     - Nothing in the core domain.
+   * - ``rst_link_n``
+     - Framer (the frame in progress is cut), both sides of the link FIFO. The drain restarts at the oldest slice whose frame was not completed on the link (see Link reset during a drain).
+     - Stored hits, counters, configuration, spill state.
+   * - ``rst_reg_n``
+     - The register port and both sides of the register handshake. An access in progress is lost.
+     - All registers of the register block, all core and link state.
+
+While a reset is asserted and until its synchronized copies have been released, no port behind it accepts a transfer: ``hit_ready`` is low during a core reset, ``reg_ack`` stays low during a register or core reset, and ``link_valid`` is low during a link or core reset. After reset, ``hit_ready`` rises only in a spill. The first register access may start in the first ``clk_reg`` cycle after ``rst_reg_n`` (and ``rst_core_n``) rises; it is acknowledged once the synchronizers have released, within 400 ns.
+
+Hit ports
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Description
+   * - ``hit_valid``
+     - in
+     - 32
+     - One bit a port
+   * - ``hit_ready``
+     - out
+     - 32
+     - One bit a port, registered
+   * - ``hit_data``
+     - in
+     - 1280
+     - Port p uses bits ``40p+39`` to ``40p``
+
+A hit is accepted at a rising edge of ``clk_core`` where both ``hit_valid[p]`` and ``hit_ready[p]`` are high. Each port accepts at most one hit a cycle. ``hit_ready[p]`` is high only while a spill is accepted (see Spill sequence), the port has room and the partition's memory is above its reserve. A sender must hold ``hit_valid`` and ``hit_data`` until the hit is accepted, but ``hit_ready`` may be high while ``hit_valid`` is low and may fall without a hit having been accepted.
+
+.. list-table:: Raw hit, 40 bits
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 39:32
+     - channel
+   * - 31:16
+     - timestamp
+   * - 15:4
+     - amplitude, unsigned
+   * - 3:0
+     - flags
+
+The slice number is ``timestamp[15:12]`` at 16 slices (``N_SLICES`` = 16, the built value) and ``timestamp[15:11]`` at 32 slices.
+
+.. list-table:: Stored hit, 32 bits
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:24
+     - channel
+   * - 23:12
+     - ``timestamp[11:0]``
+   * - 11:4
+     - compressed amplitude
+   * - 3:0
+     - flags
+
+Compression
+-----------
+
+The segment k of an amplitude a is 0 for a below 8, and otherwise the position of its leading one minus 2, so that segment 1 covers 8 to 15 and segment 9 covers 2048 to 4095. Each segment has a 16-bit slope S\ :sub:`k` (unsigned, 12 fraction bits) and a 16-bit intercept C\ :sub:`k` (two's complement, 6 fraction bits). The compressed amplitude is
+
+  y = clamp(0, 255, (a × S\ :sub:`k` + 64 × C\ :sub:`k` + 2048) >> 12)
+
+where the sum is exact (at least 30 bits with its sign) and ``>>`` is an arithmetic shift, so that the result is rounded half up and then clamped. Each partition has its own curve table. After core reset every slope and intercept is 0, so every hit compresses to 0 until the table is written.
+
+Each hit takes its slope and intercept from the table as it stands when the hit enters the compressor, one cycle after it is accepted. A register write reaches the partition's table about ten ``clk_core`` cycles after the request is seen. A table written during a spill therefore gives a hit either the old or the new value of each entry, and slope and intercept are separate entries, so write the tables between spills.
+
+Spill sequence
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Entered when
+     - Hit ports
+   * - IDLE
+     - after core reset, and after RELEASE
+     - ready low
+   * - SPILL
+     - ``spill`` rises (as synchronized) in IDLE
+     - ready high where there is room
+   * - FLUSH
+     - ``spill`` falls
+     - ready low; pipelines and FIFOs empty into memory
+   * - DRAIN
+     - every partition reports its flush complete
+     - ready low; frames are sent for slices 0 to ``N_SLICES`` - 1
+   * - RELEASE
+     - the last frame has been completed on the link
+     - ready low; memory is freed in one cycle, then IDLE
+
+A spill whose rising edge falls outside IDLE is refused: the ports keep ready low for that whole spill, and the status flag ``spill_refused`` is set. The next spill that starts in IDLE is accepted normally. ``spill`` must stay high for at least three ``clk_core`` cycles and low for at least three between spills to be seen.
+
+Memory and ready
+----------------
+
+Each partition stores up to 64 pages of 64 hits. A port accepts a hit only while the partition's free pages number at least its reserve R. R is set by the register ``RESERVE`` and is ``N_SLICES`` + 2 (18) after reset. With R of at least ``N_SLICES`` + 2 every accepted hit is stored, because at most 72 hits can be in flight behind the ports of a partition and they need at most ``N_SLICES`` + 1 new pages, plus the page taken in the cycle in which ready falls. A partition therefore accepts at least 2,944 hits (46 full pages) in a spill before ready falls.
+
+A lower R trades that guarantee for capacity. A hit that then finds its slice's page full and no free page is discarded and counted in its port's overflow counter, and the flag ``overflow`` is set. Every accepted hit is either sent on the link exactly once in its slice's frame or counted as overflow exactly once.
+
+Throughput
+----------
+
+Every port accepts one hit a cycle during a burst whose hits arrive in time order, that is, where the hits at one partition's FIFO heads belong to at most two slices in a cycle and the slices change only at the timestamp boundaries. Such a burst keeps all 32 ports at one hit a cycle until memory reaches its reserve. Where the eight ports of a partition carry hits of different slices for many cycles, the partition stores fewer than eight hits a cycle, because a bank word holds two hits of one slice and a slice's words take consecutive banks. Ready then falls on some ports. The accepted rate for such traffic is not specified.
+
+A hit accepted at a port is written to its SRAM within 8 ``clk_core`` cycles, counted from the accepting edge, when no other hit competes for its banks.
+
+Link
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Description
+   * - ``link_data``
+     - out
+     - 16
+     - Frame word, registered on ``clk_link``
+   * - ``link_valid``
+     - out
+     - 1
+     - High on every cycle that carries a word
+   * - ``link_control``
+     - out
+     - 1
+     - High on header and CRC words, low on hit words
+
+One frame is sent for every slice, in slice order 0 to ``N_SLICES`` - 1, also when the slice holds no hit. A frame is sent on consecutive ``clk_link`` cycles with ``link_valid`` high throughout, and ``link_valid`` is low for at least one cycle between frames.
+
+.. list-table:: Frame
+   :header-rows: 1
+
+   * - Word
+     - ``link_control``
+     - ``link_data``
+   * - header 0
+     - 1
+     - ``{8'hA5, 3'b000, slice[4:0]}``
+   * - header 1
+     - 1
+     - ``{1'b0, count[14:0]}``, the number of hit in the frame
+   * - hit, first word
+     - 0
+     - stored hit bits 31:16
+   * - hit, second word
+     - 0
+     - stored hit bits 15:0
+   * - CRC
+     - 1
+     - CRC-16 of all earlier words of the frame
+
+The CRC-16 has the polynomial 0x1021, initial value 0xFFFF, no reflection and no final XOR, and covers each 16-bit word from header 0 to the last hit word, most significant bit first. A slice of n hits therefore takes 2n + 3 link cycles.
+
+The frame of a slice holds the hits of partition 0 first, then of partitions 1, 2 and 3. The order of the hits within one partition's part of a frame is free. Header 1 holds the sum of the four partitions' counts for that slice.
+
+Link reset during a drain
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The framer reports each frame whose CRC word it has sent back to the drain arbiter. When ``rst_link_n`` is asserted during DRAIN, the frame in progress is cut, and after the reset the drain restarts at the oldest slice whose frame was not reported and sends every later slice again. A frame that was completed just as the reset was asserted may be sent twice, so a receiver keeps the last complete frame of each slice. A receiver drops a frame that ends without its CRC word. The partitions are released only after the last frame is reported, so no hit is lost. A link reset outside DRAIN has no effect beyond the link.
+
+Register port
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Description
+   * - ``reg_req``
+     - in
+     - 1
+     - Request
+   * - ``reg_write``
+     - in
+     - 1
+     - 1 for a write
+   * - ``reg_addr``
+     - in
+     - 12
+     - Byte address, bits 1:0 are ignored
+   * - ``reg_wdata``
+     - in
+     - 32
+     - Write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - Acknowledge, registered on ``clk_reg``
+   * - ``reg_rdata``
+     - out
+     - 32
+     - Read data, valid while ``reg_ack`` is high
+
+The port is synchronous to ``clk_reg`` and uses a four-phase handshake. The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable. The block performs the access in the core domain and raises ``reg_ack``, with ``reg_rdata`` valid for a read. The host then lowers ``reg_req``, and the block lowers ``reg_ack``. The next request may be raised once ``reg_ack`` is low. An access takes about 20 ``clk_reg`` cycles.
+
+.. list-table:: Registers
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Description
+   * - 0x000
+     - ``ID``
+     - R
+     - 0x44524201
+   * - 0x004
+     - ``STATUS``
+     - R
+     - bits 2:0 state (0 IDLE, 1 SPILL, 2 FLUSH, 3 DRAIN, 4 RELEASE), bits 7:4 a partition below its reserve (bit 4 is partition 0), bits 11:8 a partition flushed, bits 16:12 current drain slice
+   * - 0x008
+     - ``FLAGS``
+     - R, write 1 to clear
+     - bit 0 ``spill_refused``, bit 1 ``overflow``
+   * - 0x00C
+     - ``RESERVE``
+     - R/W
+     - bits 6:0 reserve R in pages, written to all four partitions; 18 after reset
+   * - 0x010
+     - ``CLEAR``
+     - W
+     - writing bit 0 as 1 clears every hit counter
+   * - 0x100 + 0x80p + 4k
+     - ``SLOPE`` p, k
+     - R/W
+     - bits 15:0 slope of segment k (0 to 9) in partition p (0 to 3)
+   * - 0x128 + 0x80p + 4k
+     - ``INTERCEPT`` p, k
+     - R/W
+     - bits 15:0 intercept of segment k in partition p
+   * - 0x400 + 4n
+     - ``ACCEPTED`` n
+     - R
+     - hits accepted at port n (0 to 31), modulo 2\ :sup:`32`
+   * - 0x480 + 4n
+     - ``OVERFLOW`` n
+     - R
+     - hits of port n discarded for lack of memory, modulo 2\ :sup:`32`
+
+Reads of unused addresses return 0, and writes to them and to read-only registers have no effect. The counters count from core reset and are cleared by ``CLEAR``. A counter read returns its value at one core cycle during the access, so a read while the port counts may return the value before or after any hit of that access's cycles. A hit counted in the same cycle as a ``CLEAR`` is lost to the counter. The counters count every cycle, including outside a spill.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Two or more hits of one slice in one cycle, at one or several ports
+     - All are stored. Their order within the slice's frame is free.
+   * - A curve-table write during a spill
+     - Each hit uses the old or the new value of each entry, see Compression.
+   * - A counter read while the counter counts
+     - The value at one cycle of the access, see Registers.
+   * - ``CLEAR`` in the cycle of a hit
+     - The counter is cleared and that hit is not counted.
+   * - A spill that starts during FLUSH, DRAIN or RELEASE
+     - Refused for its whole length and flagged, see Spill sequence.
+   * - ``RESERVE`` written during a spill
+     - Takes effect at once for ready. A reserve below ``N_SLICES`` + 2 can discard hits.
+   * - A link reset during DRAIN
+     - Frames are repeated from the oldest frame not completed, see Link.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Description
+   * - ``scan_en``
+     - in
+     - 1
+     - Shift enable. Held low in function mode.
+   * - ``scan_in``
+     - in
+     - 36
+     - Chain inputs
+   * - ``scan_out``
+     - out
+     - 36
+     - Chain outputs
+
+Chains 0 to 31 are the partitions' (partition p has chains 8p to 8p + 7, all on ``clk_core``). Chains 32 and 33 are the top's ``clk_core`` flops, chain 34 its ``clk_link`` flops and chain 35 its ``clk_reg`` flops. In shift mode every clock runs at 25 MHz. While ``scan_en`` is high, the reset synchronizers' outputs are held inactive and the SRAMs are disabled. The chains are stitched by the layout flow, so the RTL ties ``scan_out`` low.
+
+Partition ``ingest``
+--------------------
+
+The partition runs on ``clk_core`` alone. All its outputs are registered.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Description
+   * - ``clk_core``
+     - in
+     - 1
+     - Clock
+   * - ``rst_n``
+     - in
+     - 1
+     - Reset, low active, from the top's synchronized core reset
+   * - ``hit_valid``, ``hit_ready``, ``hit_data``
+     - in, out, in
+     - 8, 8, 320
+     - The partition's eight hit ports, as at the top
+   * - ``accept_enable``
+     - in
+     - 1
+     - High in SPILL. Ready is low while it is low.
+   * - ``flush_done``
+     - out
+     - 1
+     - High while ``accept_enable`` is low and no hit is left in the ports, compressors and FIFOs, and every write has reached its SRAM
+   * - ``below_reserve``
+     - out
+     - 1
+     - Free pages fewer than the reserve
+   * - ``hit_accept``
+     - out
+     - 8
+     - One-cycle strobe for each accepted hit, one cycle after the accepting edge
+   * - ``hit_discard``
+     - out
+     - 8
+     - One-cycle strobe for each discarded hit, by port
+   * - ``count_slice``
+     - in
+     - 5
+     - Slice whose count is asked for
+   * - ``count_value``
+     - out
+     - 13
+     - Hits stored in that slice, one cycle after ``count_slice``
+   * - ``drain_start``
+     - in
+     - 1
+     - One-cycle pulse that starts reading slice ``drain_slice``. Only in DRAIN, only for a slice with a nonzero count, and only when no read is in progress.
+   * - ``drain_slice``
+     - in
+     - 5
+     - Slice to read, stable from ``drain_start`` until ``drain_last``
+   * - ``drain_data``
+     - out
+     - 64
+     - Two stored hits, the first in bits 31:0
+   * - ``drain_valid``
+     - out
+     - 1
+     - A word is offered
+   * - ``drain_half``
+     - out
+     - 1
+     - Only bits 31:0 hold a hit
+   * - ``drain_last``
+     - out
+     - 1
+     - Last word of the slice
+   * - ``drain_ready``
+     - in
+     - 1
+     - The word is taken at this edge
+   * - ``release``
+     - in
+     - 1
+     - One-cycle pulse that frees every page and clears every slice
+   * - ``cfg_write``
+     - in
+     - 1
+     - Write ``cfg_wdata`` to entry ``cfg_addr``
+   * - ``cfg_addr``
+     - in
+     - 5
+     - 0 to 9 slopes, 10 to 19 intercepts, 20 reserve
+   * - ``cfg_wdata``
+     - in
+     - 16
+     - Write data
+   * - ``cfg_rdata``
+     - out
+     - 16
+     - Entry ``cfg_addr``, one cycle later
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 8, 8
+     - Scan
+
+Hits of port p of partition q are hits of top port 8q + p. The partition's reserve after reset is ``N_SLICES`` + 2.
