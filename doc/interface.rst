@@ -150,7 +150,7 @@ A spill whose rising edge falls outside IDLE is refused: the ports keep ready lo
 Memory and ready
 ----------------
 
-Each partition stores up to 64 pages of 64 hits. A port accepts a hit only while the partition's free pages number at least its reserve R. R is set by the register ``RESERVE`` and is ``N_SLICES`` + 2 (18) after reset. With R of at least ``N_SLICES`` + 2 every accepted hit is stored, because at most 72 hits can be in flight behind the ports of a partition and they need at most ``N_SLICES`` + 1 new pages, plus the page taken in the cycle in which ready falls. A partition therefore accepts at least 2,944 hits (46 full pages) in a spill before ready falls.
+Each partition stores up to 64 pages of 64 hits. A port accepts a hit only while the partition's free pages number at least its reserve R. R is set by the register ``RESERVE`` and is ``N_SLICES`` + 2 (18) after reset. With R of at least ``N_SLICES`` + 2 every accepted hit is stored, because at most 72 hits can be in flight behind the ports of a partition and they need at most ``N_SLICES`` + 1 new pages, plus the page taken in the cycle in which ready falls. Ready falls when the 47th page is taken. Up to ``N_SLICES`` of the pages in use are tail pages that may hold a single hit, so a partition accepts at least 2,000 hits in a spill before ready falls, and up to about 3,000 when its slices fill whole pages.
 
 A lower R trades that guarantee for capacity. A hit that then finds its slice's page full and no free page is discarded and counted in its port's overflow counter, and the flag ``overflow`` is set. Every accepted hit is either sent on the link exactly once in its slice's frame or counted as overflow exactly once.
 
@@ -197,7 +197,7 @@ One frame is sent for every slice, in slice order 0 to ``N_SLICES`` - 1, also wh
      - ``{8'hA5, 3'b000, slice[4:0]}``
    * - header 1
      - 1
-     - ``{1'b0, count[14:0]}``, the number of hit in the frame
+     - ``{1'b0, count[14:0]}``, the number of hits in the frame
    * - hit, first word
      - 0
      - stored hit bits 31:16
@@ -428,7 +428,7 @@ The partition runs on ``clk_core`` alone. All its outputs are registered.
      - in
      - 1
      - The word is taken at this edge
-   * - ``release``
+   * - ``release_pages``
      - in
      - 1
      - One-cycle pulse that frees every page and clears every slice

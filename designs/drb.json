@@ -1,0 +1,110 @@
+{
+  "top": "drb",
+  "files": [
+    "rtl/drb/drb_pkg.sv",
+    "rtl/common/clock_gate.sv",
+    "rtl/common/reset_sync.sv",
+    "rtl/common/sram_512x64.sv",
+    "rtl/common/sync_2ff.sv",
+    "rtl/ingest/hit_port.sv",
+    "rtl/ingest/compressor.sv",
+    "rtl/ingest/curve_table.sv",
+    "rtl/ingest/port_fifo.sv",
+    "rtl/ingest/bank_allocator.sv",
+    "rtl/ingest/slice_table.sv",
+    "rtl/ingest/page_allocator.sv",
+    "rtl/ingest/write_crossbar.sv",
+    "rtl/ingest/bank_port.sv",
+    "rtl/ingest/drain_reader.sv",
+    "rtl/ingest/partition_regs.sv",
+    "rtl/ingest/ingest.sv",
+    "rtl/drb/reg_port.sv",
+    "rtl/drb/reg_block.sv",
+    "rtl/drb/hit_counters.sv",
+    "rtl/drb/drain_pipeline.sv",
+    "rtl/drb/drain_arbiter.sv",
+    "rtl/drb/link_fifo.sv",
+    "rtl/drb/framer.sv",
+    "rtl/drb/drb.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 8.333,
+      "target_ns": 8.333
+    },
+    {
+      "port": "clk_link",
+      "period_ns": 12.5,
+      "target_ns": 12.5
+    },
+    {
+      "port": "clk_reg",
+      "period_ns": 50.0,
+      "target_ns": 50.0
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_link_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_reg_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "drb_tb",
+    "files": [
+      "tb/drb_model_pkg.sv",
+      "tb/drb_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=mixed",
+      "+test=fill",
+      "+test=split",
+      "+test=fullrange",
+      "+test=reserve0",
+      "+test=regs",
+      "+test=reset_core",
+      "+test=reset_link",
+      "+test=reset_reg",
+      "+test=resets_all",
+      "+test=random +seed=1"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/drb_model_pkg.sv",
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "ingest"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/drb_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

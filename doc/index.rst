@@ -1,0 +1,10 @@
+Lechlade-DRB
+============
+
+.. toctree::
+   :maxdepth: 2
+
+   specification
+   interface
+   integration
+   design_review
