@@ -1,0 +1,33 @@
+SYNTH_TOOL ?= gatesyn
+PNR_TOOL ?= laypnr
+EQUIV_TOOL ?= eqcheck
+
+# synthesis: tools/synth.tcl reads its inputs from the environment
+SYNTHESIZE = TMPDIR=/tmp $(SYNTH_TOOL) tools/synth.tcl
+
+# layout: one script a call
+PNR = $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -exit
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
+quoted_list = $(subst $(space),$(comma)$(space),$(foreach word,$(1),'$(word)'))
+
+# $(call equivalence,work folder,top,netlist,rtl files,cell libraries,stages,clock,removed ports,held inputs)
+# the checker refuses links and inputs in its own folder, so it runs in the
+# real path of the work folder with its inputs one folder down
+define equivalence
+	rm -rf $(1)
+	mkdir -p $(1)/in
+	TMPDIR=/tmp $(SYNTH_TOOL) ref --top $(2) $(foreach lib,$(5),--lib $(lib)) \
+	  $(foreach port,$(8),--remove-port $(port)) \
+	  --findings $(1)/in/reference.findings -o $(1)/in/reference.v $(4)
+	python3 tools/drop_ports.py $(3) $(1)/in/netlist.v $(8)
+	cp -r $(6) $(1)/in/stages
+	sed -e "s|@TOP@|$(2)|g" \
+	  -e "s|@LIBS@|$(call quoted_list,$(5))|" \
+	  -e "s|@CLOCK@|$(7)|" \
+	  -e "s|@HELD@|$(subst @, ,$(subst $(space),$(comma)$(space),$(foreach input,$(9),$(input):@0)))|" \
+	  tools/equivalence.yaml > $(1)/job.yaml
+	cd $$(realpath $(1)) && $(EQUIV_TOOL) --config job.yaml 2>&1 | tee equivalence.log
+endef
