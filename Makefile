@@ -1,0 +1,38 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := all
+
+BUILD ?= build
+THREADS ?= 4
+
+# process views
+PLATFORM_DIR ?= /opt/orfs/flow/platforms/ihp-sg13g2
+KIT_DIR ?= /opt/pdk/ihp-sg13g2/libs.ref
+TECH_LEF ?= $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+CELL_LEF ?= $(KIT_DIR)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+CELL_LIB_SLOW ?= $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+CELL_LIB_FAST ?= $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+
+SRAM ?= RM_IHPSG13_1P_512x64_c2_bm_bist
+SRAM_LEF ?= $(KIT_DIR)/sg13g2_sram/lef/$(SRAM).lef
+SRAM_LIB_SLOW ?= $(KIT_DIR)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
+SRAM_LIB_FAST ?= $(KIT_DIR)/sg13g2_sram/lib/$(SRAM)_fast_1p32V_m55C.lib
+
+# cells barred beyond the dont_use marks of the kit's own Liberty
+LAYOUT_DONT_USE ?=
+
+# picture viewer
+VIEWER ?= openroad -no_init -no_splash -exit
+
+export PLATFORM_DIR TECH_LEF CELL_LEF THREADS LAYOUT_DONT_USE
+
+-include tb/bench.mk
+-include tools/sim.mk
+-include model/model.mk
+include tools/tools.mk
+include flow/ingest.mk
+-include flow/drb.mk
+
+.PHONY: all
+all: ingest

@@ -1,0 +1,14 @@
+set build $::env(LEVEL_BUILD)
+set_thread_count $::env(THREADS)
+
+foreach library $::env(LIBS) {
+  read_liberty $library
+}
+read_db $build/$stage_input.odb
+source flow/common/read_constraints.tcl
+source $::env(PLATFORM_DIR)/setRC.tcl
+if {$::env(LAYOUT_DONT_USE) ne ""} {
+  set_dont_use $::env(LAYOUT_DONT_USE)
+}
+
+set block [ord::get_db_block]

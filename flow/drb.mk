@@ -1,0 +1,101 @@
+DRB_BUILD ?= $(BUILD)/drb
+DRB_REPORTS = $(DRB_BUILD)/reports
+
+DRB_SDC_FUNC = constraints/drb_func.sdc
+DRB_SDC_SHIFT = constraints/drb_shift.sdc
+
+# The partition is a black box in the top. Its own RTL declares it once it
+# exists; until then a stub with its ports alone stands in.
+DRB_PARTITION_RTL ?= $(if $(wildcard rtl/ingest/ingest.sv),rtl/ingest/ingest.sv,$(DRB_BUILD)/stub/ingest.sv)
+DRB_RTL ?= $(wildcard rtl/common/*_pkg.sv rtl/ingest/*_pkg.sv rtl/drb/*_pkg.sv) \
+  $(filter-out %_pkg.sv rtl/common/sram_%.sv,$(wildcard rtl/common/*.sv rtl/drb/*.sv)) \
+  $(DRB_PARTITION_RTL)
+
+# partition views: the hardened partition's abstract and timing view once
+# its flow has written them, else an outline with planned pins and no timing
+PARTITION_OUTLINE ?= 1195 1790
+DRB_PARTITION_LEF ?= $(if $(wildcard $(INGEST_BUILD)/ingest.lef),$(INGEST_BUILD)/ingest.lef,$(DRB_BUILD)/ingest_early.lef)
+DRB_PARTITION_LIB ?= $(wildcard $(INGEST_BUILD)/ingest_slow.lib)
+
+DRB_SYNTH_DONT_USE ?= sg13g2_sdf*
+DRB_LIBS = $(CELL_LIB_SLOW) $(DRB_PARTITION_LIB)
+
+# scan chains are stitched after global placement; 0 leaves them open
+DRB_SCAN_STITCH ?= 1
+
+DRB_ENV = DESIGN=drb LEVEL_BUILD=$(DRB_BUILD) MACRO_LEFS="$(DRB_BUILD)/partition.lef" \
+  LIBS="$(DRB_LIBS)" SDC_FUNC=$(DRB_SDC_FUNC) SCAN_STITCH=$(DRB_SCAN_STITCH)
+
+define drb_layout_stage
+	mkdir -p $(DRB_REPORTS)
+	$(DRB_ENV) $(PNR) -log $(DRB_BUILD)/$(1).log $(2)
+endef
+
+.PHONY: drb drb-synth drb-floorplan drb-scan drb-pdn drb-place drb-check drb-picture drb-clean
+
+drb: drb-check drb-picture
+
+drb-synth: $(DRB_BUILD)/synth.v
+drb-floorplan: $(DRB_BUILD)/1_floorplan.odb
+drb-scan: $(DRB_BUILD)/2_scan.odb
+drb-pdn: $(DRB_BUILD)/3_pdn.odb
+drb-place: $(DRB_BUILD)/4_place.odb
+drb-check: $(DRB_REPORTS)/floorplan_check.rpt $(DRB_REPORTS)/checks.rpt
+drb-picture: $(DRB_BUILD)/drb_place.png
+
+$(DRB_BUILD)/ingest_early.lef $(DRB_BUILD)/stub/ingest.sv: flow/drb/early_abstract.tcl
+	mkdir -p $(DRB_BUILD)/stub
+	tclsh flow/drb/early_abstract.tcl $(PARTITION_OUTLINE) $(DRB_BUILD)/ingest_early.lef $(DRB_BUILD)/stub/ingest.sv
+
+# the floorplan keeps its own copy of the abstract, so that every later stage
+# and check reads the one that the layout was made with
+$(DRB_BUILD)/partition.lef: $(DRB_PARTITION_LEF)
+	cp $< $@
+
+$(DRB_BUILD)/synth.v: $(DRB_RTL) $(DRB_SDC_FUNC) tools/synth.tcl
+	mkdir -p $(DRB_BUILD)
+	DESIGN=drb SYNTH_OUT=$(DRB_BUILD) RTL_FILES="$(DRB_RTL)" SYNTH_BLACKBOXES=ingest \
+	  SYNTH_LIBS="$(DRB_LIBS)" SYNTH_DONT_USE="$(DRB_SYNTH_DONT_USE)" \
+	  SDC_FILE=$(DRB_SDC_FUNC) SDC_DIR=/opt/signoff \
+	  $(SYNTHESIZE) 2>&1 | tee $(DRB_BUILD)/synth.log
+
+$(DRB_BUILD)/1_floorplan.odb: $(DRB_BUILD)/synth.v $(DRB_BUILD)/partition.lef flow/drb/floorplan.tcl \
+  flow/drb/settings.tcl flow/common/tracks.tcl $(DRB_SDC_FUNC)
+	$(call drb_layout_stage,1_floorplan,flow/drb/floorplan.tcl)
+
+$(DRB_BUILD)/2_scan.odb: $(DRB_BUILD)/1_floorplan.odb flow/drb/scan.tcl flow/common/scan_swap.tcl \
+  flow/common/scan_cells.tcl
+	$(call drb_layout_stage,2_scan,flow/drb/scan.tcl)
+
+$(DRB_BUILD)/3_pdn.odb: $(DRB_BUILD)/2_scan.odb flow/drb/pdn.tcl
+	$(call drb_layout_stage,3_pdn,flow/drb/pdn.tcl)
+
+$(DRB_BUILD)/4_place.odb: $(DRB_BUILD)/3_pdn.odb flow/drb/place.tcl \
+  flow/common/scan_stitch.tcl flow/common/report_stage.tcl
+	$(call drb_layout_stage,4_place,flow/drb/place.tcl)
+
+# floorplan and scan targets of the placed top, and of the partition once
+# its global placement exists
+DRB_PARTITION_DEF ?= $(wildcard $(INGEST_BUILD)/4_1_global.def)
+
+$(DRB_REPORTS)/floorplan_check.rpt: $(DRB_BUILD)/4_place.odb tests/floorplan_check.tcl flow/drb/settings.tcl
+	$(DRB_ENV) CHECK_LEVEL=drb CHECK_DEF=$(DRB_BUILD)/4_place.def CHECK_REPORT=$@.drb \
+	  $(PNR) -log $(DRB_BUILD)/floorplan_check.log tests/floorplan_check.tcl
+	$(if $(DRB_PARTITION_DEF),$(INGEST_ENV) CHECK_LEVEL=ingest CHECK_DEF=$(DRB_PARTITION_DEF) CHECK_REPORT=$@.ingest \
+	  $(PNR) -log $(DRB_BUILD)/floorplan_check_ingest.log tests/floorplan_check.tcl,echo "ingest: no placed partition" > $@.ingest)
+	cat $@.drb $@.ingest > $@
+
+# each mode's constraints against the placed database
+$(DRB_REPORTS)/checks.rpt: $(DRB_BUILD)/4_place.odb flow/common/check_placed.tcl $(DRB_SDC_FUNC) $(DRB_SDC_SHIFT)
+	$(DRB_ENV) CHECK_STAGE=4_place CHECK_MODE=func CHECK_SDC=$(DRB_SDC_FUNC) \
+	  $(PNR) -log $(DRB_BUILD)/check_func.log flow/common/check_placed.tcl
+	$(DRB_ENV) CHECK_STAGE=4_place CHECK_MODE=shift CHECK_SDC=$(DRB_SDC_SHIFT) \
+	  $(PNR) -log $(DRB_BUILD)/check_shift.log flow/common/check_placed.tcl
+	cat $(DRB_REPORTS)/checks_func.rpt $(DRB_REPORTS)/checks_shift.rpt > $@
+
+$(DRB_BUILD)/drb_place.png: $(DRB_BUILD)/4_place.odb flow/common/picture.tcl
+	$(DRB_ENV) PICTURE_DEF=$(DRB_BUILD)/4_place.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	  $(VIEWER) flow/common/picture.tcl
+
+drb-clean:
+	rm -rf $(DRB_BUILD)

@@ -1,0 +1,13 @@
+set stage_input 1_floorplan
+source flow/common/load.tcl
+
+set scan_enable_port scan_en
+source flow/common/scan_swap.tcl
+
+# every register of the top is on a rising edge and must be in a chain
+if {[llength $left]} {
+  error "[llength $left] flops were not swapped"
+}
+
+write_db $build/2_scan.odb
+write_def $build/2_scan.def

@@ -1,0 +1,94 @@
+INGEST_BUILD ?= $(BUILD)/ingest
+INGEST_REPORTS = $(INGEST_BUILD)/reports
+
+INGEST_RTL ?= $(wildcard rtl/common/*_pkg.sv rtl/ingest/*_pkg.sv) \
+  $(filter-out %_pkg.sv,$(wildcard rtl/common/*.sv rtl/ingest/*.sv))
+INGEST_SDC_FUNC = constraints/ingest_func.sdc
+INGEST_SDC_SHIFT = constraints/ingest_shift.sdc
+
+# scan flops are left to the layout, which swaps every register for its twin
+INGEST_SYNTH_DONT_USE ?= sg13g2_sdf*
+
+INGEST_LIBS_slow = $(CELL_LIB_SLOW) $(SRAM_LIB_SLOW)
+INGEST_LIBS_fast = $(CELL_LIB_FAST) $(SRAM_LIB_FAST)
+
+INGEST_ENV = DESIGN=ingest LEVEL_BUILD=$(INGEST_BUILD) \
+  MACRO_LEFS="$(SRAM_LEF)" LIBS="$(INGEST_LIBS_slow)" SDC_FUNC=$(INGEST_SDC_FUNC)
+
+# each stage saves its database and a DEF, and logs beside it
+define ingest_layout_stage
+	mkdir -p $(INGEST_REPORTS)
+	$(INGEST_ENV) $(PNR) -log $(INGEST_BUILD)/$(1).log $(2)
+endef
+
+.PHONY: ingest ingest-synth ingest-floorplan ingest-scan ingest-pdn ingest-place \
+  ingest-check ingest-picture ingest-equiv ingest-views ingest-clean
+
+ingest: ingest-check ingest-picture ingest-equiv ingest-views
+
+ingest-synth: $(INGEST_BUILD)/synth.v
+ingest-floorplan: $(INGEST_BUILD)/1_floorplan.odb
+ingest-scan: $(INGEST_BUILD)/2_scan.odb
+ingest-pdn: $(INGEST_BUILD)/3_pdn.odb
+ingest-place: $(INGEST_BUILD)/4_place.odb
+ingest-check: $(INGEST_REPORTS)/checks.rpt
+ingest-picture: $(INGEST_BUILD)/ingest_place.png
+ingest-equiv: $(INGEST_BUILD)/equivalence/passed
+ingest-views: $(INGEST_BUILD)/ingest.lef $(INGEST_BUILD)/ingest_slow.lib $(INGEST_BUILD)/ingest_fast.lib
+
+$(INGEST_BUILD)/synth.v: $(INGEST_RTL) $(INGEST_SDC_FUNC) tools/synth.tcl
+	mkdir -p $(INGEST_BUILD)
+	DESIGN=ingest SYNTH_OUT=$(INGEST_BUILD) RTL_FILES="$(INGEST_RTL)" \
+	  SYNTH_LIBS="$(INGEST_LIBS_slow)" SYNTH_DONT_USE="$(INGEST_SYNTH_DONT_USE)" \
+	  SDC_FILE=$(INGEST_SDC_FUNC) SDC_DIR=/opt/signoff \
+	  $(SYNTHESIZE) 2>&1 | tee $(INGEST_BUILD)/synth.log
+	python3 tools/unit_counts.py $(INGEST_BUILD)/synth_units.rpt $(INGEST_BUILD)/synth_units.txt
+
+INGEST_COMMON = flow/common/load.tcl flow/common/read_constraints.tcl flow/ingest/settings.tcl
+
+$(INGEST_BUILD)/1_floorplan.odb: $(INGEST_BUILD)/synth.v flow/ingest/floorplan.tcl $(INGEST_COMMON) \
+  flow/common/tracks.tcl flow/common/scan_cells.tcl
+	$(call ingest_layout_stage,1_floorplan,flow/ingest/floorplan.tcl)
+
+$(INGEST_BUILD)/2_scan.odb: $(INGEST_BUILD)/1_floorplan.odb flow/ingest/scan.tcl flow/common/scan_swap.tcl
+	$(call ingest_layout_stage,2_scan,flow/ingest/scan.tcl)
+
+$(INGEST_BUILD)/3_pdn.odb: $(INGEST_BUILD)/2_scan.odb flow/ingest/pdn.tcl
+	$(call ingest_layout_stage,3_pdn,flow/ingest/pdn.tcl)
+
+$(INGEST_BUILD)/4_place.odb: $(INGEST_BUILD)/3_pdn.odb flow/ingest/place.tcl flow/common/scan_stitch.tcl \
+  flow/common/report_stage.tcl
+	$(call ingest_layout_stage,4_place,flow/ingest/place.tcl)
+
+# each mode's constraints against the placed database
+$(INGEST_REPORTS)/checks.rpt: $(INGEST_BUILD)/4_place.odb flow/common/check_placed.tcl $(INGEST_SDC_FUNC) $(INGEST_SDC_SHIFT)
+	$(INGEST_ENV) CHECK_STAGE=4_place CHECK_MODE=func CHECK_SDC=$(INGEST_SDC_FUNC) \
+	  $(PNR) -log $(INGEST_BUILD)/check_func.log flow/common/check_placed.tcl
+	$(INGEST_ENV) CHECK_STAGE=4_place CHECK_MODE=shift CHECK_SDC=$(INGEST_SDC_SHIFT) \
+	  $(PNR) -log $(INGEST_BUILD)/check_shift.log flow/common/check_placed.tcl
+	cat $(INGEST_REPORTS)/checks_func.rpt $(INGEST_REPORTS)/checks_shift.rpt > $@
+
+$(INGEST_BUILD)/ingest_place.png: $(INGEST_BUILD)/4_place.odb flow/common/picture.tcl
+	$(INGEST_ENV) PICTURE_DEF=$(INGEST_BUILD)/4_place.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	  $(VIEWER) flow/common/picture.tcl
+
+$(INGEST_BUILD)/equivalence/passed: $(INGEST_BUILD)/4_place.odb $(INGEST_RTL)
+	$(call equivalence,$(INGEST_BUILD)/equivalence,ingest,$(INGEST_BUILD)/4_place.v,$(INGEST_RTL),$(CELL_LIB_SLOW) $(SRAM_LIB_SLOW),$(INGEST_BUILD)/stages,clk_core,scan_out,scan_en)
+	touch $@
+
+# timing views come from an SDC without driving cells, which would
+# otherwise be counted into every arc, one corner a session
+$(INGEST_BUILD)/ingest_view.sdc: $(INGEST_SDC_FUNC)
+	mkdir -p $(INGEST_BUILD)
+	grep -v set_driving_cell $< > $@
+
+$(INGEST_BUILD)/ingest.lef: $(INGEST_BUILD)/4_place.odb flow/ingest/abstract.tcl
+	$(call ingest_layout_stage,abstract,flow/ingest/abstract.tcl)
+
+$(INGEST_BUILD)/ingest_%.lib: $(INGEST_BUILD)/4_place.odb $(INGEST_BUILD)/ingest_view.sdc flow/ingest/timing_view.tcl
+	$(INGEST_ENV) CORNER=$* VIEW_SDC=$(INGEST_BUILD)/ingest_view.sdc \
+	  LIBS="$(INGEST_LIBS_$*)" \
+	  $(PNR) -log $(INGEST_BUILD)/view_$*.log flow/ingest/timing_view.tcl
+
+ingest-clean:
+	rm -rf $(INGEST_BUILD)
