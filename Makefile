@@ -13,11 +13,13 @@ TECH_LEF ?= $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 CELL_LEF ?= $(KIT_DIR)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 CELL_LIB_SLOW ?= $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 CELL_LIB_FAST ?= $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+CELL_LIB_TYP ?= $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 
 SRAM ?= RM_IHPSG13_1P_512x64_c2_bm_bist
 SRAM_LEF ?= $(KIT_DIR)/sg13g2_sram/lef/$(SRAM).lef
 SRAM_LIB_SLOW ?= $(KIT_DIR)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
 SRAM_LIB_FAST ?= $(KIT_DIR)/sg13g2_sram/lib/$(SRAM)_fast_1p32V_m55C.lib
+SRAM_LIB_TYP ?= $(KIT_DIR)/sg13g2_sram/lib/$(SRAM)_typ_1p20V_25C.lib
 
 # cells barred beyond the dont_use marks of the kit's own Liberty
 LAYOUT_DONT_USE ?=
@@ -36,3 +38,22 @@ include flow/ingest.mk
 
 .PHONY: all
 all: ingest
+
+# continuous integration: sign-off's source checks, the partition through
+# placement with its equivalence check, and the early constraint checks
+SIGNOFF ?= signoff
+SIGNOFF_OUT = $(BUILD)/signoff
+
+.PHONY: ci ci-function ci-flow ci-early
+
+ci: ci-function ci-flow ci-early
+
+ci-function:
+	$(SIGNOFF) run signoff/ingest.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ingest_function
+	$(SIGNOFF) run signoff/drb.toml --only lock,design,bench --out $(SIGNOFF_OUT)/drb_function
+
+ci-flow: ingest-check ingest-equiv ingest-floorplan-check
+
+ci-early: $(INGEST_BUILD)/4_place.odb $(DRB_BUILD)/synth.v
+	$(SIGNOFF) run signoff/ingest.toml --early $(INGEST_BUILD)/4_place.def --out $(SIGNOFF_OUT)/ingest_early
+	$(SIGNOFF) run signoff/drb.toml --early $(DRB_BUILD)/synth.v --out $(SIGNOFF_OUT)/drb_early

@@ -4,18 +4,14 @@ DRB_REPORTS = $(DRB_BUILD)/reports
 DRB_SDC_FUNC = constraints/drb_func.sdc
 DRB_SDC_SHIFT = constraints/drb_shift.sdc
 
-# The partition is a black box in the top. Its own RTL declares it once it
-# exists; until then a stub with its ports alone stands in.
-DRB_PARTITION_RTL ?= $(if $(wildcard rtl/ingest/ingest.sv),rtl/ingest/ingest.sv,$(DRB_BUILD)/stub/ingest.sv)
+# The partition is a black box in the top, timed by the abstract and
+# timing view that its own flow writes.
 DRB_RTL ?= $(wildcard rtl/common/*_pkg.sv rtl/ingest/*_pkg.sv rtl/drb/*_pkg.sv) \
   $(filter-out %_pkg.sv rtl/common/sram_%.sv,$(wildcard rtl/common/*.sv rtl/drb/*.sv)) \
-  $(DRB_PARTITION_RTL)
+  rtl/ingest/ingest.sv
 
-# partition views: the hardened partition's abstract and timing view once
-# its flow has written them, else an outline with planned pins and no timing
-PARTITION_OUTLINE ?= 1195 1790
-DRB_PARTITION_LEF ?= $(if $(wildcard $(INGEST_BUILD)/ingest.lef),$(INGEST_BUILD)/ingest.lef,$(DRB_BUILD)/ingest_early.lef)
-DRB_PARTITION_LIB ?= $(wildcard $(INGEST_BUILD)/ingest_slow.lib)
+DRB_PARTITION_LEF ?= $(INGEST_BUILD)/ingest.lef
+DRB_PARTITION_LIB ?= $(INGEST_BUILD)/ingest_slow.lib
 
 DRB_SYNTH_DONT_USE ?= sg13g2_sdf*
 DRB_LIBS = $(CELL_LIB_SLOW) $(DRB_PARTITION_LIB)
@@ -43,16 +39,12 @@ drb-place: $(DRB_BUILD)/4_place.odb
 drb-check: $(DRB_REPORTS)/floorplan_check.rpt $(DRB_REPORTS)/checks.rpt
 drb-picture: $(DRB_BUILD)/drb_place.png
 
-$(DRB_BUILD)/ingest_early.lef $(DRB_BUILD)/stub/ingest.sv: flow/drb/early_abstract.tcl
-	mkdir -p $(DRB_BUILD)/stub
-	tclsh flow/drb/early_abstract.tcl $(PARTITION_OUTLINE) $(DRB_BUILD)/ingest_early.lef $(DRB_BUILD)/stub/ingest.sv
-
 # the floorplan keeps its own copy of the abstract, so that every later stage
 # and check reads the one that the layout was made with
 $(DRB_BUILD)/partition.lef: $(DRB_PARTITION_LEF)
 	cp $< $@
 
-$(DRB_BUILD)/synth.v: $(DRB_RTL) $(DRB_SDC_FUNC) tools/synth.tcl
+$(DRB_BUILD)/synth.v: $(DRB_RTL) $(DRB_PARTITION_LIB) $(DRB_SDC_FUNC) tools/synth.tcl
 	mkdir -p $(DRB_BUILD)
 	DESIGN=drb SYNTH_OUT=$(DRB_BUILD) RTL_FILES="$(DRB_RTL)" SYNTH_BLACKBOXES=ingest \
 	  SYNTH_LIBS="$(DRB_LIBS)" SYNTH_DONT_USE="$(DRB_SYNTH_DONT_USE)" \
@@ -76,13 +68,13 @@ $(DRB_BUILD)/4_place.odb: $(DRB_BUILD)/3_pdn.odb flow/drb/place.tcl \
 
 # floorplan and scan targets of the placed top, and of the partition once
 # its global placement exists
-DRB_PARTITION_DEF ?= $(wildcard $(INGEST_BUILD)/4_1_global.def)
+DRB_PARTITION_DEF ?= $(INGEST_BUILD)/4_1_global.def
 
-$(DRB_REPORTS)/floorplan_check.rpt: $(DRB_BUILD)/4_place.odb tests/floorplan_check.tcl flow/drb/settings.tcl
+$(DRB_REPORTS)/floorplan_check.rpt: $(DRB_BUILD)/4_place.odb $(INGEST_BUILD)/4_place.odb tests/floorplan_check.tcl flow/drb/settings.tcl
 	$(DRB_ENV) CHECK_LEVEL=drb CHECK_DEF=$(DRB_BUILD)/4_place.def CHECK_REPORT=$@.drb \
 	  $(PNR) -log $(DRB_BUILD)/floorplan_check.log tests/floorplan_check.tcl
-	$(if $(DRB_PARTITION_DEF),$(INGEST_ENV) CHECK_LEVEL=ingest CHECK_DEF=$(DRB_PARTITION_DEF) CHECK_REPORT=$@.ingest \
-	  $(PNR) -log $(DRB_BUILD)/floorplan_check_ingest.log tests/floorplan_check.tcl,echo "ingest: no placed partition" > $@.ingest)
+	$(INGEST_ENV) CHECK_LEVEL=ingest CHECK_DEF=$(DRB_PARTITION_DEF) CHECK_REPORT=$@.ingest \
+	  $(PNR) -log $(DRB_BUILD)/floorplan_check_ingest.log tests/floorplan_check.tcl
 	cat $@.drb $@.ingest > $@
 
 # each mode's constraints against the placed database

@@ -11,6 +11,7 @@ INGEST_SYNTH_DONT_USE ?= sg13g2_sdf*
 
 INGEST_LIBS_slow = $(CELL_LIB_SLOW) $(SRAM_LIB_SLOW)
 INGEST_LIBS_fast = $(CELL_LIB_FAST) $(SRAM_LIB_FAST)
+INGEST_LIBS_typ = $(CELL_LIB_TYP) $(SRAM_LIB_TYP)
 
 INGEST_ENV = DESIGN=ingest LEVEL_BUILD=$(INGEST_BUILD) \
   MACRO_LEFS="$(SRAM_LEF)" LIBS="$(INGEST_LIBS_slow)" SDC_FUNC=$(INGEST_SDC_FUNC)
@@ -21,7 +22,7 @@ define ingest_layout_stage
 	$(INGEST_ENV) $(PNR) -log $(INGEST_BUILD)/$(1).log $(2)
 endef
 
-.PHONY: ingest ingest-synth ingest-floorplan ingest-scan ingest-pdn ingest-place \
+.PHONY: ingest-floorplan-check ingest ingest-synth ingest-floorplan ingest-scan ingest-pdn ingest-place \
   ingest-check ingest-picture ingest-equiv ingest-views ingest-clean
 
 ingest: ingest-check ingest-picture ingest-equiv ingest-views
@@ -34,7 +35,7 @@ ingest-place: $(INGEST_BUILD)/4_place.odb
 ingest-check: $(INGEST_REPORTS)/checks.rpt
 ingest-picture: $(INGEST_BUILD)/ingest_place.png
 ingest-equiv: $(INGEST_BUILD)/equivalence/passed
-ingest-views: $(INGEST_BUILD)/ingest.lef $(INGEST_BUILD)/ingest_slow.lib $(INGEST_BUILD)/ingest_fast.lib
+ingest-views: $(INGEST_BUILD)/ingest.lef $(INGEST_BUILD)/ingest_slow.lib $(INGEST_BUILD)/ingest_typ.lib $(INGEST_BUILD)/ingest_fast.lib
 
 $(INGEST_BUILD)/synth.v: $(INGEST_RTL) $(INGEST_SDC_FUNC) tools/synth.tcl
 	mkdir -p $(INGEST_BUILD)
@@ -92,3 +93,10 @@ $(INGEST_BUILD)/ingest_%.lib: $(INGEST_BUILD)/4_place.odb $(INGEST_BUILD)/ingest
 
 ingest-clean:
 	rm -rf $(INGEST_BUILD)
+
+# floorplan and scan targets of the placed partition
+ingest-floorplan-check: $(INGEST_REPORTS)/floorplan_check.rpt
+
+$(INGEST_REPORTS)/floorplan_check.rpt: $(INGEST_BUILD)/4_place.odb tests/floorplan_check.tcl flow/ingest/settings.tcl
+	$(INGEST_ENV) CHECK_LEVEL=ingest CHECK_DEF=$(INGEST_BUILD)/4_1_global.def CHECK_REPORT=$@ \
+	  $(PNR) -log $(INGEST_BUILD)/floorplan_check.log tests/floorplan_check.tcl

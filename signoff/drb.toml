@@ -14,7 +14,7 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 name = "ingest"
 lef = "build/ingest/ingest.lef"
 gds = "build/ingest/final.gds"
-lib = { slow = "build/ingest/ingest_slow.lib", fast = "build/ingest/ingest_fast.lib" }
+lib = { slow = "build/ingest/ingest_slow.lib", typical = "build/ingest/ingest_typ.lib", fast = "build/ingest/ingest_fast.lib" }
 
 [[mode]]
 name = "func"
@@ -29,3 +29,21 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and their chains stitched by the layout flow"
+
+# function-mode budget of the scan ports, a quarter of the period as in
+# shift mode, and the other ports in shift mode at the function budgets
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 2.08]
+output_ns = [0.0, 2.08]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.75]
+output_ns = [0.0, 3.75]
+driver = "sg13g2_buf_4"
+load_ff = 20
