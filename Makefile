@@ -34,7 +34,8 @@ export PLATFORM_DIR TECH_LEF CELL_LEF THREADS LAYOUT_DONT_USE
 -include model/model.mk
 include tools/tools.mk
 include flow/ingest.mk
--include flow/drb.mk
+include flow/drb.mk
+include tests/tests.mk
 
 .PHONY: all
 all: ingest

@@ -82,7 +82,7 @@ The inputs are assumed driven by ``sg13g2_buf_4`` and the outputs loaded with 20
 Scan
 ----
 
-Scan is full, with 36 chains of one clock domain each (interface document, section Scan). In ``shift`` every clock runs at 25 MHz and ``scan_en`` is high. The reset synchronizers are then held inactive and the SRAMs disabled, so the chip's test controller needs to control neither the resets nor the SRAMs during shift. The chain lengths are known only after stitching and are not built yet.
+Scan is full, with 36 chains of one clock domain each (interface document, section Scan). In ``shift`` every clock runs at 25 MHz and ``scan_en`` is high. The outputs of the reset synchronizers are then held inactive and the SRAMs disabled. The synchronizer flops themselves are on chains 32 to 35 and are cleared by the reset ports, so the chip's test controller must hold ``rst_core_n``, ``rst_link_n`` and ``rst_reg_n`` high during shift. After stitching the partition chains hold 626 or 627 flops, chains 32 and 33 hold 1,648 and 1,649, chain 34 holds 61 and chain 35 holds 68 (scan shift simulation on the placed netlists of commit 338334d).
 
 Power
 -----

@@ -346,7 +346,7 @@ Scan
      - 36
      - Chain outputs
 
-Chains 0 to 31 are the partitions' (partition p has chains 8p to 8p + 7, all on ``clk_core``). Chains 32 and 33 are the top's ``clk_core`` flops, chain 34 its ``clk_link`` flops and chain 35 its ``clk_reg`` flops. In shift mode every clock runs at 25 MHz. While ``scan_en`` is high, the reset synchronizers' outputs are held inactive and the SRAMs are disabled. The chains are stitched by the layout flow, so the RTL ties ``scan_out`` low.
+Chains 0 to 31 are the partitions' (partition p has chains 8p to 8p + 7, all on ``clk_core``). Chains 32 and 33 are the top's ``clk_core`` flops, chain 34 its ``clk_link`` flops and chain 35 its ``clk_reg`` flops. In shift mode every clock runs at 25 MHz. While ``scan_en`` is high, the reset synchronizers' outputs are held inactive and the SRAMs are disabled. The resets must be held high during shift, because the synchronizer flops are on the top's chains. The chains are stitched by the layout flow, so the RTL ties ``scan_out`` low.
 
 Partition ``ingest``
 --------------------
