@@ -1,0 +1,1354 @@
+`timescale 1ns/1ps
+
+module drb_tb;
+  import drb_model_pkg::*;
+
+  localparam real LINK_PERIOD = 12.5;
+  localparam real REG_PERIOD = 50.0;
+  localparam real RESET_NS = 200.0;
+  localparam int READY_FALL_CYCLES = 6;
+  localparam int REG_ACCESS_CYCLES = 40;
+  localparam int REG_RESET_EXTRA_CYCLES = 8;
+
+  // Spill fall to first header: 3 cycles of synchronizer, 72 hits in flight
+  // at one a cycle, 8 cycles to the SRAM, a few for flush_done, the slice
+  // count and the link FIFO crossing, about 850 ns in all.
+  localparam real FLUSH_BOUND_NS = 1000.0;
+
+  string test_name;
+  drb_model model = new();
+  random_stream random = new(1);
+  int errors;
+  bit checks_on;
+  bit verbose;
+  real core_period;
+  real watchdog_ns;
+
+  function automatic void error(string message);
+    errors++;
+    $display("ERROR %.1f ns: %s", $realtime, message);
+  endfunction
+
+  // clocks
+  logic clk_core = 1'b0;
+  logic clk_link = 1'b0;
+  logic clk_reg = 1'b0;
+
+  initial begin
+    core_period = 8.333;
+    void'($value$plusargs("period_ns=%f", core_period));
+    #1.3;
+    forever begin
+      clk_core = 1'b1;
+      #(core_period / 2.0);
+      clk_core = 1'b0;
+      #(core_period / 2.0);
+    end
+  end
+
+  initial begin
+    #2.9;
+    forever begin
+      clk_link = 1'b1;
+      #(LINK_PERIOD / 2.0);
+      clk_link = 1'b0;
+      #(LINK_PERIOD / 2.0);
+    end
+  end
+
+  initial begin
+    #4.7;
+    forever begin
+      clk_reg = 1'b1;
+      #(REG_PERIOD / 2.0);
+      clk_reg = 1'b0;
+      #(REG_PERIOD / 2.0);
+    end
+  end
+
+  // dut
+  logic rst_core_n = 1'b0;
+  logic rst_link_n = 1'b0;
+  logic rst_reg_n = 1'b0;
+  logic spill = 1'b0;
+  logic [31:0] hit_valid = '0;
+  logic [1279:0] hit_data = '0;
+  wire [31:0] hit_ready;
+  wire [15:0] link_data;
+  wire link_valid;
+  wire link_control;
+  logic reg_req = 1'b0;
+  logic reg_write = 1'b0;
+  logic [11:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  wire reg_ack;
+  wire [31:0] reg_rdata;
+  logic scan_en = 1'b0;
+  logic [35:0] scan_in = '0;
+  wire [35:0] scan_out;
+
+  drb dut (
+    .clk_core(clk_core),
+    .clk_link(clk_link),
+    .clk_reg(clk_reg),
+    .rst_core_n(rst_core_n),
+    .rst_link_n(rst_link_n),
+    .rst_reg_n(rst_reg_n),
+    .spill(spill),
+    .hit_valid(hit_valid),
+    .hit_ready(hit_ready),
+    .hit_data(hit_data),
+    .link_data(link_data),
+    .link_valid(link_valid),
+    .link_control(link_control),
+    .reg_req(reg_req),
+    .reg_write(reg_write),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  always @(negedge rst_core_n) begin
+    if (checks_on)
+      model.reset_core();
+  end
+
+  // hit ports
+  bit [39:0] port_queue[N_PORTS][$];
+  bit offer_enable = 1'b1;
+  int gap_percent;
+  bit refusal_expected;
+  int spill_low_cycles = 1000;
+  longint core_cycle;
+  longint window_accepted;
+  longint window_first_cycle;
+  longint window_last_cycle;
+  longint spill_accepted;
+  int offers_after_reset;
+  bit core_reset_released;
+
+  always @(posedge clk_core) begin
+    bit accepted;
+    core_cycle++;
+    spill_low_cycles = spill ? 0 : spill_low_cycles + 1;
+
+    if (checks_on) begin
+      if ($isunknown(hit_ready))
+        error($sformatf("hit_ready unknown %08h", hit_ready));
+      else if (!rst_core_n && hit_ready != 0)
+        error($sformatf("hit_ready %08h during core reset", hit_ready));
+      else if (hit_ready != 0 && spill_low_cycles > READY_FALL_CYCLES)
+        error($sformatf("hit_ready %08h outside a spill", hit_ready));
+      else if (hit_ready != 0 && refusal_expected)
+        error($sformatf("hit_ready %08h in a refused spill", hit_ready));
+      if (rst_core_n && !core_reset_released && hit_valid != 0)
+        offers_after_reset++;
+    end
+    core_reset_released = rst_core_n;
+
+    for (int port = 0; port < N_PORTS; port++) begin
+      accepted = checks_on && rst_core_n && hit_valid[port] && hit_ready[port] === 1'b1;
+      if (accepted) begin
+        model.accept(port, hit_data[40*port +: 40]);
+        void'(port_queue[port].pop_front());
+        spill_accepted++;
+        window_accepted++;
+        if (window_first_cycle < 0)
+          window_first_cycle = core_cycle;
+        window_last_cycle = core_cycle;
+      end
+      if (!hit_valid[port] || accepted) begin
+        if (offer_enable && port_queue[port].size() > 0 && random.range(0, 99) >= gap_percent) begin
+          hit_valid[port] <= 1'b1;
+          hit_data[40*port +: 40] <= port_queue[port][0];
+        end
+        else
+          hit_valid[port] <= 1'b0;
+      end
+    end
+  end
+
+  function automatic int queued_hits();
+    int total = 0;
+    for (int port = 0; port < N_PORTS; port++)
+      total += port_queue[port].size();
+    return total;
+  endfunction
+
+  function automatic void clear_window();
+    window_accepted = 0;
+    window_first_cycle = -1;
+    window_last_cycle = -1;
+  endfunction
+
+  // link monitor
+  typedef enum {LINK_IDLE, LINK_HEADER1, LINK_HITS, LINK_CRC} link_state_t;
+
+  link_state_t link_state = LINK_IDLE;
+  int frame_slice;
+  int frame_count;
+  int frame_words;
+  bit [15:0] frame_crc;
+  bit [31:0] frame_hits[$];
+  bit [15:0] high_word;
+  longint link_cycle;
+  longint body_first_cycle;
+  longint body_cycles;
+  longint hits_sent;
+  int headers_seen;
+  int frames_completed;
+  int frames_cut;
+  int frames_repeated;
+  bit drain_open;
+  int last_done;
+  bit link_reset_since_header;
+  bit first_header_pending;
+  real spill_fall_time;
+  real flush_ns_max;
+
+  always @(negedge rst_link_n)
+    link_reset_since_header = 1'b1;
+
+  always @(posedge clk_link) begin
+    bit allowed;
+    string message;
+    link_cycle++;
+    if (!checks_on) begin
+      link_state = LINK_IDLE;
+    end
+    else if ($isunknown({link_valid, link_control}) || (link_valid && $isunknown(link_data))) begin
+      error($sformatf("link outputs unknown valid %b control %b data %h", link_valid, link_control, link_data));
+      link_state = LINK_IDLE;
+    end
+    else if (!rst_link_n || !rst_core_n) begin
+      if (link_valid)
+        error("link_valid during reset");
+      if (link_state != LINK_IDLE)
+        frames_cut++;
+      link_state = LINK_IDLE;
+    end
+    else if (!link_valid) begin
+      if (link_state != LINK_IDLE)
+        error($sformatf("link_valid low inside the frame of slice %0d", frame_slice));
+      link_state = LINK_IDLE;
+    end
+    else begin
+      case (link_state)
+        LINK_IDLE: begin
+          frame_slice = int'(link_data[4:0]);
+          if (!link_control || link_data[15:8] != 8'hA5 || link_data[7:5] != 3'b000)
+            error($sformatf("bad header 0: control %b data %04h", link_control, link_data));
+          headers_seen++;
+          if (drain_open)
+            allowed = frame_slice == last_done + 1 || (link_reset_since_header && last_done >= 0 && frame_slice == last_done);
+          else
+            allowed = link_reset_since_header && last_done == N_SLICES - 1 && frame_slice == last_done;
+          if (!allowed)
+            error($sformatf("frame of slice %0d out of order, drain %s, last complete %0d",
+                            frame_slice, drain_open ? "open" : "closed", last_done));
+          if (drain_open && first_header_pending) begin
+            first_header_pending = 1'b0;
+            if ($realtime - spill_fall_time > flush_ns_max)
+              flush_ns_max = $realtime - spill_fall_time;
+            if ($realtime - spill_fall_time > FLUSH_BOUND_NS)
+              error($sformatf("first header %.1f ns after the spill fell", $realtime - spill_fall_time));
+          end
+          link_reset_since_header = 1'b0;
+          frame_crc = crc16_word(16'hFFFF, link_data);
+          frame_hits.delete();
+          frame_words = 0;
+          link_state = LINK_HEADER1;
+        end
+        LINK_HEADER1: begin
+          if (!link_control || link_data[15])
+            error($sformatf("bad header 1: control %b data %04h", link_control, link_data));
+          frame_count = int'(link_data[14:0]);
+          frame_crc = crc16_word(frame_crc, link_data);
+          link_state = frame_count == 0 ? LINK_CRC : LINK_HITS;
+        end
+        LINK_HITS: begin
+          if (link_control)
+            error($sformatf("control high on hit word %0d of slice %0d", frame_words, frame_slice));
+          if (frame_words == 0)
+            body_first_cycle = link_cycle;
+          frame_crc = crc16_word(frame_crc, link_data);
+          if (frame_words % 2 == 0)
+            high_word = link_data;
+          else
+            frame_hits.push_back({high_word, link_data});
+          frame_words++;
+          if (frame_words == 2 * frame_count) begin
+            body_cycles += link_cycle - body_first_cycle + 1;
+            link_state = LINK_CRC;
+          end
+        end
+        LINK_CRC: begin
+          if (!link_control)
+            error($sformatf("control low on the CRC word of slice %0d", frame_slice));
+          if (link_data != frame_crc)
+            error($sformatf("slice %0d CRC %04h, expected %04h", frame_slice, link_data, frame_crc));
+          message = model.check_frame(frame_slice, frame_count, frame_hits);
+          if (message != "")
+            error(message);
+          if (frame_slice == last_done)
+            frames_repeated++;
+          if (verbose)
+            $display("frame of slice %0d with %0d hits at %.1f ns", frame_slice, frame_count, $realtime);
+          model.keep_frame(frame_slice, frame_hits);
+          hits_sent += frame_count;
+          frames_completed++;
+          last_done = frame_slice;
+          if (drain_open && frame_slice == N_SLICES - 1)
+            drain_open = 1'b0;
+          link_state = LINK_IDLE;
+        end
+      endcase
+    end
+  end
+
+  always @(negedge rst_core_n) begin
+    if (checks_on) begin
+      drain_open = 1'b0;
+      last_done = -1;
+    end
+  end
+
+  // register port
+  int reg_phase;
+  int reg_cycles_max;
+  bit reg_reset_seen;
+
+  always @(negedge rst_reg_n or negedge rst_core_n)
+    reg_reset_seen = 1'b1;
+
+  always @(posedge clk_reg) begin
+    if (checks_on) begin
+      if ($isunknown(reg_ack))
+        error("reg_ack unknown");
+      else if ((!rst_reg_n || !rst_core_n) && reg_ack)
+        error("reg_ack during reset");
+      else if (reg_ack && reg_phase == 0)
+        error("reg_ack without a request");
+      if (reg_ack === 1'b1 && !reg_write && $isunknown(reg_rdata))
+        error($sformatf("reg_rdata unknown %h", reg_rdata));
+    end
+  end
+
+  task automatic reg_access(input bit write, input bit [11:0] address, input bit [31:0] data,
+                            output bit [31:0] read_data, output bit lost, input int extra_cycles = 0);
+    int cycles;
+    read_data = 32'd0;
+    lost = 1'b0;
+    @(posedge clk_reg);
+    reg_reset_seen = 1'b0;
+    reg_req <= 1'b1;
+    reg_write <= write;
+    reg_addr <= address;
+    reg_wdata <= data;
+    reg_phase = 1;
+    cycles = 0;
+    forever begin
+      @(posedge clk_reg);
+      cycles++;
+      if (reg_reset_seen) begin
+        lost = 1'b1;
+        break;
+      end
+      if (reg_ack === 1'b1)
+        break;
+      if (cycles > REG_ACCESS_CYCLES + extra_cycles) begin
+        error($sformatf("no reg_ack for %0d cycles at %03h", cycles, address));
+        lost = 1'b1;
+        break;
+      end
+    end
+    if (!lost) begin
+      read_data = reg_rdata;
+      if (cycles > reg_cycles_max)
+        reg_cycles_max = cycles;
+    end
+    reg_req <= 1'b0;
+    reg_phase = 2;
+    cycles = 0;
+    while (!lost && reg_ack !== 1'b0) begin
+      @(posedge clk_reg);
+      cycles++;
+      if (reg_reset_seen)
+        break;
+      if (cycles > REG_ACCESS_CYCLES) begin
+        error($sformatf("reg_ack stays high at %03h", address));
+        break;
+      end
+    end
+    reg_phase = 0;
+  endtask
+
+  // One process runs every access, to keep the callers small.
+  bit host_write;
+  bit [11:0] host_address;
+  bit [31:0] host_data;
+  int host_extra;
+  bit [31:0] host_read;
+  bit host_lost;
+  int host_requests = 0;
+  int host_done = 0;
+
+  initial begin
+    forever begin
+      wait (host_requests != host_done);
+      reg_access(host_write, host_address, host_data, host_read, host_lost, host_extra);
+      host_done++;
+    end
+  end
+
+  task automatic reg_call(input bit write, input bit [11:0] address, input bit [31:0] data,
+                          output bit [31:0] read_data, output bit lost, input int extra_cycles = 0);
+    host_write = write;
+    host_address = address;
+    host_data = data;
+    host_extra = extra_cycles;
+    host_requests++;
+    wait (host_done == host_requests);
+    read_data = host_read;
+    lost = host_lost;
+  endtask
+
+  task automatic reg_write_checked(input bit [11:0] address, input bit [31:0] data);
+    bit [31:0] unused;
+    bit lost;
+    reg_call(1'b1, address, data, unused, lost);
+    if (lost)
+      error($sformatf("write of %03h lost", address));
+    else
+      model.write_register(address, data);
+  endtask
+
+  task automatic reg_read(input bit [11:0] address, output bit [31:0] value);
+    bit lost;
+    reg_call(1'b0, address, 32'd0, value, lost);
+    if (lost)
+      error($sformatf("read of %03h lost", address));
+  endtask
+
+  task automatic reg_read_checked(input bit [11:0] address);
+    bit [31:0] value;
+    bit [31:0] expected;
+    reg_read(address, value);
+    if (model.read_expected(address, expected) && value != expected)
+      error($sformatf("register %03h reads %08h, expected %08h", address, value, expected));
+  endtask
+
+  task automatic read_status(output int state, output bit [31:0] value);
+    reg_read(REG_STATUS, value);
+    state = int'(value[2:0]);
+  endtask
+
+  task automatic check_counters(input int first_port, input int last_port, input int step, input bit overflow);
+    for (int port = first_port; port <= last_port; port += step) begin
+      reg_read_checked(REG_ACCEPTED + 12'(4 * port));
+      if (overflow)
+        reg_read_checked(REG_OVERFLOW + 12'(4 * port));
+    end
+  endtask
+
+  task automatic check_flags(input bit [1:0] expected);
+    bit [31:0] value;
+    reg_read(REG_FLAGS, value);
+    if (value[1:0] != expected)
+      error($sformatf("FLAGS %08h, expected bits 1:0 %02b", value, expected));
+  endtask
+
+  // curve tables
+  localparam bit [15:0] GAMMA50_SLOPE[10] = '{6169, 2436, 1706, 1201, 847, 598, 423, 299, 211, 149};
+  localparam bit [15:0] GAMMA50_INTERCEPT[10] = '{0, 417, 594, 842, 1193, 1689, 2388, 3379, 4785, 6773};
+  localparam bit [15:0] GAMMA45_SLOPE[10] = '{8484, 2945, 1991, 1353, 922, 629, 429, 293, 200, 137};
+  localparam bit [15:0] GAMMA45_INTERCEPT[10] = '{0, 617, 848, 1162, 1590, 2173, 2971, 4059, 5547, 7564};
+
+  localparam int CURVES_FULL = 0;
+  localparam int CURVES_SHORT = 1;
+  localparam int CURVES_RANDOM = 2;
+
+  // The short set writes segments 3 and 9 alone, and the random set the
+  // first two partitions alone, to save register time.
+  task automatic write_curves(input int kind);
+    bit [15:0] slope;
+    bit [15:0] intercept;
+    for (int partition = 0; partition < N_PARTITIONS; partition++)
+      for (int segment = 0; segment < 10; segment++) begin
+        if (kind == CURVES_SHORT && segment != 3 && segment != 9)
+          continue;
+        if (kind == CURVES_RANDOM && partition > 1)
+          continue;
+        case (partition)
+          0: begin
+            slope = GAMMA50_SLOPE[segment];
+            intercept = GAMMA50_INTERCEPT[segment];
+          end
+          1: begin
+            slope = GAMMA45_SLOPE[segment];
+            intercept = GAMMA45_INTERCEPT[segment];
+          end
+          // clamps above 2040
+          2: begin
+            slope = 16'd512;
+            intercept = 16'd0;
+          end
+          // negative below 600
+          default: begin
+            slope = 16'd410;
+            intercept = 16'hF100;
+          end
+        endcase
+        if (kind == CURVES_RANDOM) begin
+          slope = 16'(random.next());
+          intercept = 16'(random.next());
+        end
+        reg_write_checked(slope_address(partition, segment), {16'(random.next()), slope});
+        reg_write_checked(intercept_address(partition, segment), {16'(random.next()), intercept});
+      end
+  endtask
+
+  // spill control
+  task automatic wait_ready(input int cycles);
+    repeat (cycles) begin
+      @(negedge clk_core);
+      if (hit_ready == '1)
+        break;
+    end
+  endtask
+
+  task automatic open_spill();
+    @(negedge clk_core);
+    spill = 1'b1;
+    spill_accepted = 0;
+    clear_window();
+  endtask
+
+  // Lowers the spill and withdraws every hit still offered, since ready
+  // will not rise again before the next spill.
+  task automatic close_spill(input bit accepted = 1'b1);
+    @(negedge clk_core);
+    spill = 1'b0;
+    spill_fall_time = $realtime;
+    if (accepted) begin
+      drain_open = 1'b1;
+      last_done = -1;
+      first_header_pending = 1'b1;
+    end
+    offer_enable = 1'b0;
+    for (int port = 0; port < N_PORTS; port++)
+      port_queue[port].delete();
+    repeat (READY_FALL_CYCLES + 2) @(negedge clk_core);
+    offer_enable = 1'b1;
+  endtask
+
+  // Waits until the queues are empty or no hit was accepted for a while.
+  task automatic wait_sent(input int idle_cycles, input int limit_cycles);
+    longint last_count;
+    int idle;
+    int cycles;
+    idle = 0;
+    cycles = 0;
+    last_count = spill_accepted;
+    while (queued_hits() > 0 || hit_valid != 0) begin
+      @(negedge clk_core);
+      cycles++;
+      idle = spill_accepted == last_count ? idle + 1 : 0;
+      last_count = spill_accepted;
+      if (idle >= idle_cycles)
+        break;
+      if (cycles >= limit_cycles) begin
+        error($sformatf("%0d hits still queued after %0d cycles", queued_hits(), cycles));
+        break;
+      end
+    end
+  endtask
+
+  task automatic finish_drain(input real limit_ns);
+    real deadline;
+    int quiet;
+    deadline = $realtime + limit_ns;
+    while (drain_open && $realtime < deadline)
+      @(negedge clk_link);
+    if (drain_open) begin
+      error($sformatf("drain not complete after %.0f ns, last complete slice %0d", limit_ns, last_done));
+      return;
+    end
+
+    // A link reset just as the last frame ends may repeat it, so wait for a
+    // quiet link before the accounting.
+    quiet = 0;
+    while (quiet < 80 && $realtime < deadline + 20000.0) begin
+      @(negedge clk_link);
+      quiet = (link_valid || !rst_link_n || link_state != LINK_IDLE) ? 0 : quiet + 1;
+    end
+    model.close_batch();
+  endtask
+
+  // Drain time from the hits accepted: two link cycles a hit, five a frame
+  // and the flush, doubled.
+  function automatic real drain_limit(longint hits);
+    return 2.0 * (real'(2 * hits + 5 * N_SLICES) * LINK_PERIOD + FLUSH_BOUND_NS) + 2000.0;
+  endfunction
+
+  task automatic spill_and_drain(input int limit_cycles);
+    open_spill();
+    wait_sent(200, limit_cycles);
+    close_spill();
+    finish_drain(drain_limit(model.batch_total()));
+  endtask
+
+  // stimulus
+  function automatic bit [11:0] random_amplitude();
+    case (random.range(0, 3))
+      0: return 12'(random.range(0, 15));
+      1: return 12'(random.range(0, 255));
+      default: return 12'(random.next());
+    endcase
+  endfunction
+
+  function automatic void send(int port, bit [15:0] timestamp);
+    port_queue[port].push_back(make_hit(port, 3'(random.next()), timestamp, random_amplitude(), 4'(random.next())));
+  endfunction
+
+  function automatic int slice_span();
+    return 65536 / N_SLICES;
+  endfunction
+
+  function automatic bit [15:0] slice_timestamp(int slice);
+    return 16'(slice * slice_span() + random.range(0, slice_span() - 1));
+  endfunction
+
+  // Every port offers a hit in every cycle, with time rising slowly.
+  function automatic void load_burst(int cycles);
+    int base;
+    for (int cycle = 0; cycle < cycles; cycle++) begin
+      base = cycle * 65536 / cycles;
+      for (int port = 0; port < N_PORTS; port++)
+        send(port, 16'(base + port * 16 + random.range(0, 15)));
+    end
+  endfunction
+
+  // Hits of one partition in time order, spread over its eight ports.
+  function automatic void load_partition_ordered(int partition, int slice_hits[$], int first_slice);
+    int index;
+    int span;
+    index = 0;
+    span = slice_span();
+    foreach (slice_hits[position])
+      for (int hit = 0; hit < slice_hits[position]; hit++) begin
+        send(8 * partition + index % 8,
+             16'((first_slice + position) * span + hit * (span - 1) / (slice_hits[position] > 1 ? slice_hits[position] - 1 : 1)));
+        index++;
+      end
+  endfunction
+
+  function automatic void load_random(int max_per_port);
+    for (int port = 0; port < N_PORTS; port++)
+      repeat (random.range(0, max_per_port))
+        send(port, 16'(random.next()));
+  endfunction
+
+  // resets
+  task automatic pulse_reset(input int which, input real length_ns = RESET_NS);
+    case (which)
+      0: rst_core_n = 1'b0;
+      1: rst_link_n = 1'b0;
+      default: rst_reg_n = 1'b0;
+    endcase
+    #(length_ns);
+    case (which)
+      0: rst_core_n = 1'b1;
+      1: rst_link_n = 1'b1;
+      default: rst_reg_n = 1'b1;
+    endcase
+  endtask
+
+  // First access after a reset, raised in the first clk_reg cycle.
+  task automatic access_after_reset();
+    bit [31:0] value;
+    bit lost;
+    reg_call(1'b0, REG_ID, 32'd0, value, lost, REG_RESET_EXTRA_CYCLES);
+    if (lost)
+      error("first read after reset lost");
+    else if (value != ID_VALUE)
+      error($sformatf("first read after reset gives ID %08h", value));
+  endtask
+
+  task automatic check_reset_values();
+    reg_read_checked(REG_RESERVE);
+    reg_read_checked(slope_address(0, 9));
+    reg_read_checked(intercept_address(3, 0));
+    reg_read_checked(REG_ACCEPTED);
+    check_flags(2'b00);
+  endtask
+
+  task automatic expect_no_frames(input real length_ns);
+    int headers;
+    headers = headers_seen;
+    #(length_ns);
+    if (headers_seen != headers)
+      error($sformatf("%0d frames sent with no drain", headers_seen - headers));
+  endtask
+
+  // tests
+  task automatic test_workload();
+    real ingest_rate;
+    write_curves(CURVES_FULL);
+    load_burst(48);
+    offer_enable = 1'b0;
+    open_spill();
+    wait_ready(40);
+    clear_window();
+    offer_enable = 1'b1;
+    wait_sent(50, 2000);
+    ingest_rate = real'(window_accepted) / real'(window_last_cycle - window_first_cycle + 1);
+    $display("FIGURE ingest_hits_per_cycle %.2f", ingest_rate);
+    if (window_accepted != 48 * N_PORTS || ingest_rate < 32.0)
+      error($sformatf("burst: %0d hits accepted in %0d cycles", window_accepted, window_last_cycle - window_first_cycle + 1));
+    body_cycles = 0;
+    hits_sent = 0;
+    close_spill();
+    finish_drain(drain_limit(model.batch_total()));
+    $display("FIGURE link_cycles_per_hit %.3f", real'(body_cycles) / real'(hits_sent));
+    if (real'(body_cycles) > 2.0 * real'(hits_sent))
+      error("link cycles per hit above 2");
+    check_counters(0, N_PORTS - 1, 1, 1'b0);
+    check_flags(2'b00);
+  endtask
+
+  task automatic test_mixed();
+    int slices_a[8];
+    int slices_b[8];
+    write_curves(CURVES_SHORT);
+    for (int port = 0; port < 8; port++) begin
+      slices_a[port] = port < 3 ? 3 : 4;
+      slices_b[port] = port;
+    end
+    for (int hit = 0; hit < 24; hit++)
+      for (int port = 0; port < 8; port++) begin
+        send(port, slice_timestamp(slices_a[port]));
+        send(8 + port, slice_timestamp(slices_b[port]));
+        send(16 + port, slice_timestamp(slices_a[port] + 7));
+        send(24 + port, slice_timestamp(N_SLICES - 8 + slices_b[port]));
+      end
+    offer_enable = 1'b0;
+    open_spill();
+    wait_ready(40);
+    clear_window();
+    offer_enable = 1'b1;
+    wait_sent(200, 20000);
+    $display("FIGURE mixed_hits_per_cycle %.2f",
+             real'(window_accepted) / real'(window_last_cycle - window_first_cycle + 1));
+    if (window_accepted != 24 * N_PORTS)
+      error($sformatf("mixed: %0d of %0d hits accepted", window_accepted, 24 * N_PORTS));
+    close_spill();
+    finish_drain(drain_limit(model.batch_total()));
+    check_counters(0, N_PORTS - 1, 4, 1'b0);
+    check_flags(2'b00);
+  endtask
+
+  // Ready may fall only once the free pages are fewer than the reserve, so
+  // the accepted hits must fill at least the pages above it. Slices of 1024
+  // hits fill whole pages.
+  task automatic test_fill();
+    int slice_hits[$];
+    int state;
+    int pages;
+    bit [31:0] status;
+    longint accepted;
+    slice_hits = '{1024, 1024, 1024, 1024, 104};
+    load_partition_ordered(0, slice_hits, 0);
+    open_spill();
+    wait_sent(200, 4000);
+    accepted = spill_accepted;
+    pages = model.pages_in_use(0);
+    $display("fill: %0d of 4200 hits accepted in %0d pages before ready fell", accepted, pages);
+    if (queued_hits() == 0)
+      error("ready never fell");
+    if (pages < PAGES - DEFAULT_RESERVE || accepted < MIN_ACCEPTED || pages > PAGES)
+      error($sformatf("%0d hits in %0d pages accepted, expected %0d pages and %0d hits at least",
+                      accepted, pages, PAGES - DEFAULT_RESERVE, MIN_ACCEPTED));
+    if (hit_ready[7:0] != 0 || hit_ready[31:8] != '1)
+      error($sformatf("hit_ready %08h with partition 0 full", hit_ready));
+    read_status(state, status);
+    if (state != STATE_SPILL || status[7:4] != 4'b0001)
+      error($sformatf("STATUS %08h with partition 0 below its reserve", status));
+    close_spill();
+    finish_drain(drain_limit(model.batch_total()));
+    check_counters(0, 7, 1, 1'b1);
+    check_flags(2'b00);
+  endtask
+
+  // Pages stay within the reserve at both slice counts, so every hit offered
+  // must be accepted. Slices of 65 hits make the last hit of one slice and
+  // the first of the next ask for a new page in the same cycle.
+  task automatic test_split();
+    int heavy[$];
+    int light[$];
+    int paired[$];
+    heavy.push_back(600);
+    repeat (N_SLICES == 16 ? 13 : 9)
+      heavy.push_back(100);
+    load_partition_ordered(0, heavy, 0);
+    repeat (N_SLICES == 16 ? 16 : 28)
+      light.push_back(8);
+    load_partition_ordered(1, light, 0);
+    if (N_SLICES == 32)
+      load_partition_ordered(2, light, 4);
+    repeat (N_SLICES == 16 ? 16 : 12)
+      paired.push_back(HITS_PER_PAGE + 1);
+    load_partition_ordered(3, paired, 0);
+    open_spill();
+    wait_sent(200, 4000);
+    if (queued_hits() != 0)
+      error($sformatf("%0d hits not accepted", queued_hits()));
+    close_spill();
+    finish_drain(drain_limit(model.batch_total()));
+    check_counters(0, N_PORTS - 1, 1, 1'b0);
+    check_counters(24, N_PORTS - 1, 1, 1'b1);
+    check_flags(2'b00);
+  endtask
+
+  task automatic test_fullrange();
+    int port;
+    write_curves(CURVES_SHORT);
+    port = 0;
+    for (int slice = 0; slice < N_SLICES; slice++) begin
+      send(port % N_PORTS, 16'(slice * slice_span()));
+      send((port + 1) % N_PORTS, 16'(slice * slice_span() + slice_span() - 1));
+      port += 2;
+    end
+    send(5, 16'h0000);
+    send(6, 16'hFFFF);
+    for (int port_index = 0; port_index < N_PORTS; port_index++)
+      repeat (8)
+        send(port_index, 16'(random.next()));
+    open_spill();
+    wait_sent(200, 4000);
+    close_spill();
+    for (int slice = 0; slice < N_SLICES; slice++)
+      if (model.expected_count[slice] == 0)
+        error($sformatf("slice %0d accepted no hit", slice));
+    finish_drain(drain_limit(model.batch_total()));
+    check_counters(0, N_PORTS - 1, 5, 1'b0);
+  endtask
+
+  // Fifteen slices fill three pages and one hit of a fourth, and the last
+  // slice fills the remaining four pages and goes on, so hits at its end
+  // find no page.
+  task automatic test_reserve0();
+    int slice_hits[$];
+    bit [31:0] flags;
+    reg_write_checked(REG_RESERVE, 32'd0);
+    reg_read_checked(REG_RESERVE);
+    repeat (N_SLICES - 1)
+      slice_hits.push_back(3 * HITS_PER_PAGE + 1);
+    slice_hits.push_back((PAGES - 4 * (N_SLICES - 1)) * HITS_PER_PAGE + 100);
+    load_partition_ordered(0, slice_hits, 0);
+    open_spill();
+    wait_sent(200, 4000);
+    $display("reserve0: %0d hits accepted, %0d left", spill_accepted, queued_hits());
+    close_spill();
+    finish_drain(drain_limit(model.batch_total()));
+    $display("reserve0: %0d hits counted as overflow", model.overflow_sum());
+    if (model.overflow_sum() == 0)
+      error("no hit discarded with a reserve of 0");
+    check_counters(0, 7, 1, 1'b1);
+    reg_read(REG_FLAGS, flags);
+    if (flags[1] != 1'b1)
+      error($sformatf("FLAGS %08h after discards", flags));
+    reg_write_checked(REG_FLAGS, 32'h2);
+    check_flags(2'b00);
+    reg_write_checked(REG_RESERVE, 32'(DEFAULT_RESERVE));
+    load_random(4);
+    spill_and_drain(2000);
+    check_counters(0, 7, 7, 1'b1);
+  endtask
+
+  task automatic test_regs();
+    bit [31:0] value;
+    int state;
+    bit [11:0] unused_addresses[7] = '{12'h014, 12'h0FC, 12'h150, 12'h17C, 12'h300, 12'h500, 12'hFFC};
+    reg_read_checked(REG_ID);
+    reg_read_checked(12'h003);
+    reg_read(REG_STATUS, value);
+    if (value[2:0] != STATE_IDLE || value[7:4] != 0)
+      error($sformatf("STATUS %08h after reset", value));
+    check_flags(2'b00);
+    reg_read_checked(REG_RESERVE);
+
+    // read-only and unused addresses
+    reg_write_checked(REG_ID, 32'h1234_5678);
+    reg_read_checked(REG_ID);
+    reg_write_checked(REG_ACCEPTED + 12'h8, 32'h55);
+    foreach (unused_addresses[index])
+      reg_read_checked(unused_addresses[index]);
+    reg_write_checked(12'h0FC, 32'hFFFF_FFFF);
+    reg_read_checked(12'h0FC);
+
+    // reserve
+    reg_write_checked(REG_RESERVE | 12'h2, 32'hFFFF_FF2B);
+    reg_read_checked(REG_RESERVE);
+    reg_write_checked(REG_RESERVE, 32'(DEFAULT_RESERVE));
+    reg_read_checked(REG_RESERVE);
+
+    // curve tables
+    for (int partition = 0; partition < N_PARTITIONS; partition++)
+      for (int segment = 0; segment < 10; segment += 9) begin
+        reg_write_checked(slope_address(partition, segment), random.next());
+        reg_write_checked(intercept_address(partition, segment), random.next());
+      end
+    for (int partition = 0; partition < N_PARTITIONS; partition++)
+      for (int segment = 0; segment < 10; segment += 9) begin
+        reg_read_checked(slope_address(partition, segment));
+        reg_read_checked(intercept_address(partition, segment));
+      end
+
+    // counters and status in a spill
+    for (int port = 0; port < N_PORTS; port++)
+      repeat (port + 1)
+        send(port, 16'(random.next()));
+    open_spill();
+    wait_sent(200, 2000);
+    read_status(state, value);
+    if (state != STATE_SPILL || value[11:8] != 0)
+      error($sformatf("STATUS %08h in a spill", value));
+    close_spill();
+    finish_drain(drain_limit(model.batch_total()));
+    check_counters(0, N_PORTS - 1, 1, 1'b0);
+    check_counters(0, N_PORTS - 1, 8, 1'b1);
+
+    // spill during the drain
+    load_burst(16);
+    refused_spill_in_drain();
+    reg_read(REG_FLAGS, value);
+    if (value[1:0] != 2'b01)
+      error($sformatf("FLAGS %08h after a refused spill", value));
+    reg_write_checked(REG_FLAGS, 32'h0);
+    check_flags(2'b01);
+    reg_write_checked(REG_FLAGS, 32'h1);
+    check_flags(2'b00);
+
+    // clear
+    reg_write_checked(REG_CLEAR, 32'h0);
+    check_counters(0, N_PORTS - 1, 10, 1'b0);
+    reg_write_checked(REG_CLEAR, 32'h1);
+    check_counters(0, N_PORTS - 1, 3, 1'b0);
+    load_random(4);
+    spill_and_drain(2000);
+    check_counters(0, N_PORTS - 1, 6, 1'b0);
+    $display("FIGURE reg_access_cycles_max %0d", reg_cycles_max);
+  endtask
+
+  task automatic refused_spill_in_drain();
+    bit [31:0] value;
+    int state;
+    int headers;
+    open_spill();
+    wait_sent(200, 2000);
+    close_spill();
+    headers = headers_seen;
+    while (drain_open && headers_seen < headers + 2)
+      @(negedge clk_link);
+    read_status(state, value);
+    if (state != STATE_DRAIN || value[11:8] != 4'hF || int'(value[16:12]) >= N_SLICES)
+      error($sformatf("STATUS %08h in the drain", value));
+    if (!drain_open)
+      error("drain ended before the refused spill");
+    for (int port = 0; port < N_PORTS; port++)
+      send(port, 16'(random.next()));
+    refusal_expected = 1'b1;
+    @(negedge clk_core);
+    spill = 1'b1;
+    repeat (60) @(negedge clk_core);
+    close_spill(1'b0);
+    refusal_expected = 1'b0;
+    finish_drain(drain_limit(model.batch_total()));
+  endtask
+
+  task automatic test_reset_core();
+    bit [31:0] value;
+    bit lost;
+    int headers;
+    write_curves(CURVES_SHORT);
+
+    // during a spill and a register access
+    load_random(20);
+    gap_percent = 30;
+    open_spill();
+    repeat (30) @(negedge clk_core);
+    fork
+      begin
+        reg_call(1'b0, REG_ID, 32'd0, value, lost);
+        if (!lost)
+          error("access through a core reset acknowledged");
+      end
+      begin
+        repeat (3) @(posedge clk_reg);
+        #3.1;
+        rst_core_n = 1'b0;
+        #(RESET_NS / 2.0);
+        spill = 1'b0;
+        #(RESET_NS / 2.0);
+        rst_core_n = 1'b1;
+      end
+    join
+    if (queued_hits() == 0)
+      error("no hit offered after the core reset");
+    access_after_reset();
+    check_reset_values();
+    expect_no_frames(1000);
+
+    // during a drain
+    for (int partition = 0; partition < N_PARTITIONS; partition++)
+      reg_write_checked(slope_address(partition, 9), 32'd200);
+    load_random(20);
+    spill_accepted = 0;
+    open_spill();
+    wait_sent(200, 4000);
+    close_spill();
+    headers = headers_seen;
+    while (drain_open && headers_seen < headers + N_SLICES / 2)
+      @(negedge clk_link);
+    repeat (3) @(posedge clk_link);
+    #5.3;
+    for (int port = 0; port < N_PORTS; port++)
+      send(port, 16'(random.next()));
+    pulse_reset(0);
+    access_after_reset();
+    expect_no_frames(1500);
+    check_reset_values();
+    if (offers_after_reset < 2)
+      error($sformatf("hits offered in the first cycle after %0d of 2 core resets", offers_after_reset));
+
+    // normal spill afterwards
+    write_curves(CURVES_SHORT);
+    load_random(16);
+    gap_percent = 0;
+    spill_and_drain(4000);
+    check_counters(0, N_PORTS - 1, 4, 1'b0);
+    check_flags(2'b00);
+  endtask
+
+  task automatic sweep_link_resets(input int first_offset, input int last_offset);
+    int headers;
+    for (int offset = first_offset; offset <= last_offset && drain_open; offset++) begin
+      headers = headers_seen;
+      while (drain_open && headers_seen == headers)
+        @(negedge clk_link);
+      if (!drain_open)
+        break;
+      repeat (offset) @(posedge clk_link);
+      #3.7;
+      pulse_reset(1);
+    end
+  endtask
+
+  task automatic load_even(int hits_per_slice);
+    int slice_hits[$];
+    repeat (N_SLICES)
+      slice_hits.push_back(hits_per_slice);
+    for (int partition = 0; partition < N_PARTITIONS; partition++)
+      load_partition_ordered(partition, slice_hits, 0);
+  endtask
+
+  // Frames of 8 hits take 19 link cycles and frames of 24 hits 51, so the
+  // sweeps cover every cycle of a short frame and the tail of a long one,
+  // where the link FIFO holds the end of one slice and the next header.
+  task automatic test_reset_link();
+    write_curves(CURVES_SHORT);
+
+    // during a spill
+    load_random(16);
+    open_spill();
+    repeat (20) @(negedge clk_core);
+    pulse_reset(1);
+    wait_sent(200, 4000);
+    close_spill();
+    finish_drain(drain_limit(model.batch_total()));
+
+    load_even(2);
+    open_spill();
+    wait_sent(200, 4000);
+    close_spill();
+    sweep_link_resets(0, 22);
+    finish_drain(drain_limit(model.batch_total()) + 30000.0);
+
+    load_even(6);
+    open_spill();
+    wait_sent(200, 4000);
+    close_spill();
+    sweep_link_resets(40, 54);
+    finish_drain(drain_limit(model.batch_total()) + 30000.0);
+    $display("reset_link: %0d frames cut, %0d repeated", frames_cut, frames_repeated);
+    if (frames_cut < 20)
+      error($sformatf("only %0d frames cut by the sweeps", frames_cut));
+    check_counters(0, N_PORTS - 1, 4, 1'b0);
+    check_flags(2'b00);
+  endtask
+
+  // Table writes are cut between spills only, because a write in a spill
+  // gives a hit either value.
+  task automatic test_reset_reg();
+    bit [31:0] value;
+    bit [31:0] old_slope;
+    bit [31:0] new_slope;
+    bit [11:0] address;
+    bit lost;
+    int headers;
+    write_curves(CURVES_SHORT);
+
+    // reads cut in a spill
+    load_random(24);
+    gap_percent = 50;
+    open_spill();
+    for (int delay = 1; delay <= 13; delay += 3) begin
+      fork
+        reg_call(1'b0, REG_STATUS, 32'd0, value, lost);
+        begin
+          repeat (delay) @(posedge clk_reg);
+          #7.9;
+          pulse_reset(2);
+        end
+      join
+      access_after_reset();
+    end
+    wait_sent(200, 8000);
+    close_spill();
+
+    // a read cut in the drain
+    headers = headers_seen;
+    while (drain_open && headers_seen < headers + 3)
+      @(negedge clk_link);
+    fork
+      reg_call(1'b0, REG_ID, 32'd0, value, lost);
+      begin
+        repeat (2) @(posedge clk_reg);
+        #11.3;
+        pulse_reset(2);
+      end
+    join
+    access_after_reset();
+    finish_drain(drain_limit(model.batch_total()));
+
+    // writes cut between spills
+    for (int delay = 2; delay <= 8; delay += 3) begin
+      address = slope_address(delay % 4, 9);
+      old_slope = {16'd0, model.slope_table[delay % 4][9]};
+      new_slope = random.next() & 32'hFFFF;
+      fork
+        reg_call(1'b1, address, new_slope, value, lost);
+        begin
+          repeat (delay) @(posedge clk_reg);
+          #7.9;
+          pulse_reset(2);
+        end
+      join
+      access_after_reset();
+      if (!lost)
+        model.write_register(address, new_slope);
+      else begin
+        reg_read(address, value);
+        if (value != old_slope && value != new_slope)
+          error($sformatf("slope reads %08h after a lost write, old %08h, new %08h", value, old_slope, new_slope));
+        else
+          model.write_register(address, value);
+      end
+    end
+    gap_percent = 0;
+    load_random(8);
+    spill_and_drain(2000);
+    check_counters(0, N_PORTS - 1, 4, 1'b0);
+    check_flags(2'b00);
+  endtask
+
+  task automatic test_resets_all();
+    // together in a spill
+    load_random(16);
+    gap_percent = 20;
+    open_spill();
+    repeat (40) @(negedge clk_core);
+    rst_core_n = 1'b0;
+    rst_link_n = 1'b0;
+    rst_reg_n = 1'b0;
+    spill = 1'b0;
+    #(RESET_NS);
+    rst_core_n = 1'b1;
+    rst_link_n = 1'b1;
+    rst_reg_n = 1'b1;
+    access_after_reset();
+    check_reset_values();
+
+    // staggered in a spill
+    load_random(16);
+    open_spill();
+    repeat (40) @(negedge clk_core);
+    fork
+      pulse_reset(0);
+      begin
+        #37.1;
+        pulse_reset(1);
+      end
+      begin
+        #81.3;
+        pulse_reset(2);
+      end
+      begin
+        #20;
+        spill = 1'b0;
+      end
+    join
+    access_after_reset();
+    expect_no_frames(1000);
+
+    // staggered in a drain, the other order
+    load_random(16);
+    spill_accepted = 0;
+    open_spill();
+    wait_sent(200, 4000);
+    close_spill();
+    while (drain_open && headers_seen == 0)
+      @(negedge clk_link);
+    repeat (40) @(posedge clk_link);
+    fork
+      pulse_reset(2);
+      begin
+        #43.7;
+        pulse_reset(1);
+      end
+      begin
+        #97.9;
+        pulse_reset(0);
+      end
+    join
+    access_after_reset();
+    expect_no_frames(1500);
+    check_reset_values();
+
+    // full spill and drain
+    write_curves(CURVES_SHORT);
+    gap_percent = 0;
+    load_burst(16);
+    load_random(8);
+    spill_and_drain(4000);
+    check_counters(0, N_PORTS - 1, 3, 1'b0);
+    check_flags(2'b00);
+  endtask
+
+  task automatic test_random();
+    write_curves(CURVES_RANDOM);
+    for (int round = 0; round < 3; round++) begin
+      gap_percent = random.range(0, 80);
+      load_random(random.range(5, 30));
+      open_spill();
+      if (round == 2) begin
+        repeat (random.range(20, 200)) @(negedge clk_core);
+        $display("random: spill ends with %0d hits queued", queued_hits());
+      end
+      else
+        wait_sent(300, 20000);
+      close_spill();
+      finish_drain(drain_limit(model.batch_total()));
+    end
+    check_counters(0, N_PORTS - 1, 2, 1'b0);
+    check_flags(2'b00);
+  endtask
+
+  task automatic test_smoke();
+    write_curves(CURVES_SHORT);
+    load_random(4);
+    spill_and_drain(2000);
+    check_counters(0, N_PORTS - 1, 8, 1'b1);
+  endtask
+
+  // main sequence
+  initial begin
+    int seed;
+    errors = 0;
+    checks_on = 1'b0;
+    gap_percent = 0;
+    refusal_expected = 1'b0;
+    drain_open = 1'b0;
+    last_done = -1;
+    first_header_pending = 1'b0;
+    flush_ns_max = 0.0;
+    reg_phase = 0;
+    reg_cycles_max = 0;
+    core_cycle = 0;
+    link_cycle = 0;
+    headers_seen = 0;
+    frames_completed = 0;
+    frames_cut = 0;
+    frames_repeated = 0;
+    body_cycles = 0;
+    hits_sent = 0;
+    spill_accepted = 0;
+    offers_after_reset = 0;
+    clear_window();
+    model.reset_core();
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    random = new(seed);
+    verbose = $test$plusargs("verbose");
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+
+    // power-on reset, the minimum length once the clocks run
+    #(10.0 + RESET_NS - 50.0);
+    checks_on = 1'b1;
+    #50;
+    rst_core_n = 1'b1;
+    rst_link_n = 1'b1;
+    rst_reg_n = 1'b1;
+    access_after_reset();
+
+    case (test_name)
+      "workload": test_workload();
+      "mixed": test_mixed();
+      "fill": test_fill();
+      "split": test_split();
+      "fullrange": test_fullrange();
+      "reserve0": test_reserve0();
+      "regs": test_regs();
+      "reset_core": test_reset_core();
+      "reset_link": test_reset_link();
+      "reset_reg": test_reset_reg();
+      "resets_all": test_resets_all();
+      "random": test_random();
+      "smoke": test_smoke();
+      default: error($sformatf("unknown test %s", test_name));
+    endcase
+    finish();
+  end
+
+  initial begin
+    wait (errors >= 30);
+    finish();
+  end
+
+  task automatic finish();
+    $display("FIGURE cycles %0d", core_cycle);
+    $display("test %s: %0d frames, %0d hits sent, %0d errors, longest flush %.1f ns",
+             test_name, frames_completed, hits_sent, errors, flush_ns_max);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // watchdog
+  initial begin
+    watchdog_ns = 3.0e6;
+    void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
+    #(watchdog_ns);
+    error("watchdog");
+    finish();
+  end
+
+endmodule
