@@ -23,16 +23,18 @@ module hit_counters (
     logic [15:0] low;
     logic [15:0] high;
 
+    // both gates open during reset, so the counter is cleared even where
+    // the reset was already low when the flops powered up
     clock_gate u_low_gate (
       .clk         (clk_core),
-      .enable      (strobes[index] | clear),
+      .enable      (strobes[index] | clear | !rst_n),
       .test_enable (scan_en),
       .gated_clk   (low_clock)
     );
 
     clock_gate u_high_gate (
       .clk         (clk_core),
-      .enable      ((strobes[index] & (&low)) | clear),
+      .enable      ((strobes[index] & (&low)) | clear | !rst_n),
       .test_enable (scan_en),
       .gated_clk   (high_clock)
     );

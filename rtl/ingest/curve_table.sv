@@ -12,9 +12,11 @@ module curve_table (
   logic [19:0][15:0] entry_value;
 
   for (genvar entry = 0; entry < 20; entry++) begin : g_entry
+    // the gate opens during reset, so the entry is cleared even where
+    // the reset was already low when the flops powered up
     clock_gate u_clock_gate (
       .clk         (clk_core),
-      .enable      (entry_write[entry]),
+      .enable      (entry_write[entry] || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (entry_clk[entry])
     );

@@ -38,9 +38,11 @@ module slice_table #(
     assign position_next = update_a[slice] ? new_position_a : new_position_b;
     assign page_next = update_a[slice] ? new_page_a : new_page_b;
 
+    // the gate opens during reset, so the entry is cleared even where
+    // the reset was already low when the flops powered up
     clock_gate u_clock_gate (
       .clk         (clk_core),
-      .enable      (update_a[slice] || update_b[slice] || release_all),
+      .enable      (update_a[slice] || update_b[slice] || release_all || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (slice_clk[slice])
     );
