@@ -51,10 +51,24 @@ ci: ci-function ci-flow ci-early
 
 ci-function:
 	$(SIGNOFF) run signoff/ingest.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ingest_function
-	$(SIGNOFF) run signoff/drb.toml --only lock,design,bench --out $(SIGNOFF_OUT)/drb_function
+	$(SIGNOFF) run signoff/drb.toml --only lock,design,bench,mutants -j 6 --out $(SIGNOFF_OUT)/drb_function
 
 ci-flow: ingest-check ingest-equiv ingest-floorplan-check
 
 ci-early: $(INGEST_BUILD)/4_place.odb $(DRB_BUILD)/synth.v
 	$(SIGNOFF) run signoff/ingest.toml --early $(INGEST_BUILD)/4_place.def --out $(SIGNOFF_OUT)/ingest_early
 	$(SIGNOFF) run signoff/drb.toml --early $(DRB_BUILD)/synth.v --out $(SIGNOFF_OUT)/drb_early
+
+# small copies of the layout pictures for the documents, written by
+# these rules from the flow's pictures
+IMAGE_CONVERT ?= convert
+shrink_picture = mkdir -p $(@D) && $(IMAGE_CONVERT) $< -resize 500x -colors 32 PNG8:$@
+
+.PHONY: doc-images
+doc-images: doc/images/ingest_placed.png doc/images/drb_placed.png
+
+doc/images/ingest_placed.png: $(INGEST_BUILD)/ingest_place.png
+	$(shrink_picture)
+
+doc/images/drb_placed.png: $(DRB_BUILD)/drb_place.png
+	$(shrink_picture)

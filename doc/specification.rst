@@ -41,7 +41,7 @@ Partition ``ingest``
 Units
 ~~~~~
 
-The cell counts below are estimates. The per-unit counts of the first synthesis replace them, and the outlines are then rederived.
+The estimates below are the plan's. The synthesized counts come from the first synthesis with unit borders kept (the flow optimizes across borders and gives the total in parentheses). The partition's cell area is 462,000 um2, below the estimate, while its count is higher because most cells are small.
 
 .. list-table::
    :header-rows: 1
@@ -53,49 +53,49 @@ The cell counts below are estimates. The per-unit counts of the first synthesis 
    * - ``hit_port`` (x8)
      - input register, skid buffer, ready, accept strobe
      - 1,000
-     - not yet synthesized
+     - 1,565
    * - ``compressor`` (x8)
      - segment select, coefficient select, 12 x 16 multiply, add, clamp, three stages
      - 9,800
-     - not yet synthesized
+     - 11,367
    * - ``curve_table``
      - ten slopes and ten intercepts, shared by the eight compressors
      - 500
-     - not yet synthesized
+     - 375
    * - ``port_fifo`` (x8)
      - four compressed hits with their slice numbers
      - 1,600
-     - not yet synthesized
+     - 3,075
    * - ``bank_allocator``
      - bank grants, tail advance
      - 1,500
-     - not yet synthesized
+     - 3,362
    * - ``slice_table``
      - head page, tail page, tail word, half-word flag and hit count of each slice
      - 1,200
-     - not yet synthesized
+     - 2,237
    * - ``page_allocator``
      - free map, one prefetched free page, next-page links
      - 600
-     - not yet synthesized
+     - 1,526
    * - ``write_crossbar``, ``bank_port`` (x4)
      - word, mask and address registers at each SRAM's pin edge, read capture
      - 2,000
-     - not yet synthesized
+     - 2,445
    * - ``drain_reader``
      - walks one slice's chain, issues reads
      - 600
-     - not yet synthesized
+     - 877
    * - ``partition_regs``
      - curve table and reserve access
      - 300
-     - not yet synthesized
+     - 424
    * - Total
      -
      - 19,100
-     - not yet synthesized
+     - 28,616 (27,842 in the flow)
 
-The outlines are sized from an area estimate of 515,000 um2 of standard cells, which corresponds to about 19,500 cells and so covers the table with some margin. The statement of work plans 16,000 cells a partition, and the difference is carried until synthesis gives the real figure.
+The statement of work plans about 16,000 cells a partition, and the synthesized partition has 27,842. The planned size is corrected to 28,000 cells. The outline is sized from the synthesized area with scan flops and the layout's buffers in, as the section Floorplan derives.
 
 Pages, chains and tails
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -195,54 +195,54 @@ Units
      - a buffer on each top port
      - all
      - 1,450
-     - not yet synthesized
+     - placed by the layout flow
    * - ``reg_port``
      - four-phase request/acknowledge, handshake into the core domain
      - reg
      - 300
-     - not yet synthesized
+     - 407
    * - ``reg_block``
      - address decode, control and status, read-back
      - core
      - 600
-     - not yet synthesized
+     - 464
    * - ``hit_counters``
      - one 32-bit accepted and one 32-bit overflow counter per port
      - core
      - 3,800
-     - not yet synthesized
+     - 10,547
    * - ``drain_arbiter``
      - spill state, slice walk, header counts, acknowledge tracking, release
      - core
      - 600
-     - not yet synthesized
+     - 1,022
    * - drain pipeline
      - registers on the drain path from each partition
      - core
      - 700
-     - not yet synthesized
+     - 912
    * - ``link_fifo``
      - asynchronous FIFO of 16 entries, Gray-coded pointers
      - core to link
      - 800
-     - not yet synthesized
+     - 1,251
    * - ``framer``
      - slice headers, hit words, CRC-16, link output registers, frame acknowledge
      - link
      - 400
-     - not yet synthesized
+     - 359
    * - synchronizers
      - resets, ``spill``, handshakes, acknowledge toggle
      - all
      - 50
-     - not yet synthesized
+     - about 50
    * - Total
      -
      -
      - 8,700
-     - not yet synthesized
+     - 15,076 (14,865 in the flow)
 
-The statement of work plans about 10,000 cells for the top.
+The statement of work plans about 10,000 cells for the top, and the synthesized top has 14,865 of its own, two thirds of them in the hit counters, whose 2,048 flip-flops and incrementers the estimate did not hold. The planned size is corrected to 15,000 cells.
 
 Spill states
 ~~~~~~~~~~~~
@@ -339,7 +339,27 @@ A read is issued from the bank registers at a rising edge (t = 0). The SRAM cloc
 Floorplan
 ---------
 
-Utilization is the standard-cell and macro area over the core area, measured after global placement with the scan flops in. All sizes here rest on the area estimate and are rederived from the synthesized area before the outline is frozen.
+Utilization is the standard-cell and macro area over the core area, measured after global placement with the scan flops in. The estimate tables below give the plan's derivation. The outlines as built are derived the same way from the synthesized netlist, and the layout flow computes them from its input rather than from fixed numbers.
+
+.. list-table:: Outlines as built (run of commit 338334d)
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Partition cell area, flops counted at their scan size
+     - 535,000 um2
+   * - Growth from synthesis to global placement (tie cells, buffers), from the first placement
+     - 10%
+   * - Partition core, (535,000 x 1.10 + 600,410) / 0.52
+     - 1,234.56 x 1,848.42 um
+   * - Partition die, with rings of 4.8 and 7.56 um
+     - 1,244.16 x 1,863.54 um (2:3)
+   * - Partition utilization after global placement
+     - 52.2%
+   * - Top die
+     - 2,718.72 x 4,078.08 um (2:3)
+   * - Spine, plain channel, south band, keep-out
+     - 190.08 um, 19.74 um, 291.06 um, 271.87 um square
 
 Partition
 ~~~~~~~~~
