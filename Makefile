@@ -31,7 +31,7 @@ export PLATFORM_DIR TECH_LEF CELL_LEF THREADS LAYOUT_DONT_USE
 
 -include tb/bench.mk
 -include tools/sim.mk
--include model/model.mk
+include model/model.mk
 include tools/tools.mk
 include flow/ingest.mk
 include flow/drb.mk
@@ -72,3 +72,9 @@ doc/images/ingest_placed.png: $(INGEST_BUILD)/ingest_place.png
 
 doc/images/drb_placed.png: $(DRB_BUILD)/drb_place.png
 	$(shrink_picture)
+
+# packages that the protocol models need, outside CI
+.PHONY: setup-model
+setup-model:
+	apt-get update
+	apt-get install -y rumur
