@@ -113,7 +113,7 @@ Each cycle the allocator looks at the eight FIFO heads and serves at most two sl
 
 * Slice A is the slice of the head at the rotating priority pointer. It takes the run of consecutive banks from its tail word onward, two hits to a word. When its tail word is half full, its first hit goes into the free half through the bit mask.
 * Slice B is the next slice in priority order. It is served only on banks that slice A left free, and its hits that find no free bank wait.
-* A new page always starts in bank 0, and at most one page is taken a cycle. One prefetched free page is therefore enough.
+* A new page always starts in bank 0, and at most one page is taken a cycle. One prefetched free page is therefore enough. The prefetch register is empty for the cycle after each take, so pages are in fact taken at most every second cycle, and a slice that needs a page in that cycle waits. A slice at full rate needs a page every eighth cycle.
 
 Eight hits of one slice fill one word in each bank in a single cycle. The grant, the tail advance and the use of the prefetched page close in one cycle, because the next grant depends on all three. No stage can be added to this loop. The free map refills the prefetched page one cycle later, outside the loop.
 
@@ -587,7 +587,7 @@ The reference model defines the compressed amplitude bit for bit and the expecte
 
 The runs use ``N_SLICES`` = 16. The runs fill, split and fullrange are also made at 32 slices (32 slices of 8 hits for split). They are outside sign-off's bench and are run by make.
 
-The protocol of pages, chains and tails is model-checked in Murphi before the allocator's RTL is written. One model covers the messages between ports, allocator, banks and drain, with an unexpected message treated as an error. The other follows the allocator cycle by cycle with its tables and only the stalls and bypasses stated here. Both run at two ports, two banks, three slices and two pages, so that open slices outnumber pages. They check page ownership, that every accepted hit is either drained or counted as overflow exactly once, the order within a chain, and freedom from deadlock with full memory, a spill during a drain and a link reset during a drain. ``make model`` runs them outside CI. Each counterexample becomes a testbench run. The cases, their results, what the models leave out and the decisions taken while writing them are given in ``model/README.rst``. At the smallest size the scaled reserve exceeds the two pages, so the reserve rule itself is checked at four and five pages, where a reserve one page below the rule is seen to overflow.
+The protocol of pages, chains and tails is model-checked in Murphi before the allocator's RTL is written. One model covers the messages between ports, allocator, banks and drain, with an unexpected message treated as an error. The other follows the allocator cycle by cycle with its tables and only the stalls and bypasses stated here. Both run at two ports, two banks, three slices and two pages, so that open slices outnumber pages. They check page ownership, that every accepted hit is either drained or counted as overflow exactly once, the order within a chain, and freedom from deadlock with full memory, a spill during a drain and a link reset during a drain. ``make model`` runs them outside CI. Each counterexample becomes a testbench run. The cases, their results, what the models leave out and the decisions taken while writing them are given in ``model/README.rst``. At the smallest size the scaled reserve exceeds the two pages, so the reserve rule itself is checked at four and five pages, where a reserve two pages below the rule is seen to overflow. The models show that the hits in flight can open at most ``N_SLICES`` pages, because only one page can be taken between the count that ready is computed from and the last accepting cycle, so the built reserve of ``N_SLICES`` + 2 keeps one spare page.
 
 Sign-off adds coverage and mutants on the testbench. An equivalence check proves each synthesized and routed netlist equal to the RTL. The project's own checks cover the rest:
 
