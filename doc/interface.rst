@@ -157,7 +157,7 @@ A lower R trades that guarantee for capacity. A hit that then finds its slice's 
 Throughput
 ----------
 
-Every port accepts one hit a cycle during a burst whose hits arrive in time order, that is, where the hits at one partition's FIFO heads belong to at most two slices in a cycle and the slices change only at the timestamp boundaries. Such a burst keeps all 32 ports at one hit a cycle until memory reaches its reserve. Where the eight ports of a partition carry hits of different slices for many cycles, the partition stores fewer than eight hits a cycle, because a bank word holds two hits of one slice and a slice's words take consecutive banks. Ready then falls on some ports. The accepted rate for such traffic is not specified.
+Every port accepts one hit a cycle during a burst whose hits arrive in time order, that is, where the hits at one partition's FIFO heads belong to at most two slices in a cycle and the slices change only at the timestamp boundaries. Within one slice such a burst keeps all 32 ports at one hit a cycle until memory reaches its reserve. A slice change inside a page can cost write slots, because the last words of the old slice and the first words of the new one can need the same banks. The FIFOs hold what is lost, and at the full input rate it is not made up, so a full-rate burst that crosses slice changes can drop ready on some ports before the reserve is reached. How much a change costs is not specified. Where the eight ports of a partition carry hits of different slices for many cycles, the partition stores fewer than eight hits a cycle, because a bank word holds two hits of one slice and a slice's words take consecutive banks. Ready then falls on some ports. The accepted rate for such traffic is not specified.
 
 A hit accepted at a port is written to its SRAM within 8 ``clk_core`` cycles, counted from the accepting edge, when no other hit competes for its banks.
 

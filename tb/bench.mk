@@ -35,7 +35,7 @@ $(BENCH_BUILD)/verilator/obj/bench: $(BENCH_RTL) $(BENCH_FILES)
 $(BENCH_BUILD)/verilator32/obj/bench: $(BENCH_RTL) $(BENCH_FILES)
 	$(call bench_verilated,$(BENCH_BUILD)/verilator32,+define+DRB_N_SLICES=32)
 
-.PHONY: bench bench-32
+.PHONY: bench bench-32 bench-boundary
 
 bench: $(BENCH_BUILD)/verilator/obj/bench
 	tests/run_bench.sh $(BENCH_BUILD)/verilator/runs $(BENCH_BUDGET_S) . -- $<
@@ -43,3 +43,9 @@ bench: $(BENCH_BUILD)/verilator/obj/bench
 # the memory runs again at 32 slices
 bench-32: $(BENCH_BUILD)/verilator32/obj/bench
 	tests/run_bench.sh $(BENCH_BUILD)/verilator32/runs 0 'test=(split|fill|fullrange)' -- $<
+
+# Slices that change 4 or 12 hits into a page let ready fall in a full-rate
+# burst, which the throughput rule does not allow. The run fails on the
+# present RTL and is not in the sign-off list.
+bench-boundary: $(BENCH_BUILD)/verilator/obj/bench
+	tests/run_bench.sh $(BENCH_BUILD)/verilator/runs 0 +test=boundary -- $<

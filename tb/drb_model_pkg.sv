@@ -42,10 +42,11 @@ package drb_model_pkg;
   // hit fields
 
   // The bench puts the port number into channel bits 4:0 of every hit it
-  // sends, so a drained hit names its port and partition.
+  // sends, so a drained hit names its port and partition. The port is XORed
+  // with timestamp bits 4:0 so that every stored bit also carries random data.
   function automatic bit [39:0] make_hit(int port, bit [2:0] tag, bit [15:0] timestamp,
                                          bit [11:0] amplitude, bit [3:0] flags);
-    return {tag, 5'(port), timestamp, amplitude, flags};
+    return {tag, 5'(port) ^ timestamp[4:0], timestamp, amplitude, flags};
   endfunction
 
   function automatic int slice_of(bit [15:0] timestamp);
@@ -55,11 +56,11 @@ package drb_model_pkg;
   endfunction
 
   function automatic int port_of_stored(bit [31:0] stored);
-    return int'(stored[28:24]);
+    return int'(stored[28:24] ^ stored[16:12]);
   endfunction
 
   function automatic int partition_of_stored(bit [31:0] stored);
-    return int'(stored[28:27]);
+    return port_of_stored(stored) / 8;
   endfunction
 
   // compression
