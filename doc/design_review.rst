@@ -1,7 +1,7 @@
 Design review
 =============
 
-The design was reviewed by working concrete cases through it step by step and recomputing its budgets. Each row is a fault shown by such a case. Rows 1 to 7 come from the review of the first plan, rows 8 to 10 from a second review of the drain, the throughput and the memory limit, and rows 11 to 16 from a review of the specification. A fix marked open is proposed and not yet applied.
+The design was reviewed by working concrete cases through it step by step and recomputing its budgets. Each row is a fault shown by such a case. Rows 1 to 7 come from the review of the first plan, rows 8 to 10 from a second review of the drain, the throughput and the memory limit, rows 11 to 16 from a review of the specification, and rows 17 and 18 from the layout of the top and the protocol models. A fix marked open is proposed and not yet applied.
 
 .. list-table::
    :header-rows: 1
@@ -75,22 +75,32 @@ The design was reviewed by working concrete cases through it step by step and re
    * - 13
      - Time-ordered traffic loses write slots at slice changes, and at the full input rate they are never made up, because the allocator's peak of eight hits a cycle equals the input rate. With slices of 153 hits, slice 0's last hit (port 0) needs bank 0 for word 12 of its third page in the same cycle in which slice 1's first seven hits (ports 1 to 7) need a new page, which starts in bank 0. One of them waits, and its ports keep one more FIFO entry for the rest of the burst. A split of 3 and 5 hits between two word-aligned slices needs five banks and loses in the same way. Over the 15 changes of a 16-slice spill, a port charged at a few of them runs out of FIFO room and drops ready while every port still offers one hit a cycle.
      - medium
-     - Open. State the rate as one hit a port a cycle within a slice and give the loss per slice change. Serve the older slice first and let a new page start in the first free bank (a 2-bit start bank kept per page), which reduces the loss without removing it. The workload run must cross slice boundaries at positions that do not fall on a cycle boundary.
-     - workload with slices of 153 hits, mixed
+     - Open. The interface document now states the rate within a slice and leaves the cost of a slice change unspecified. Serving the older slice first and letting a new page start in the first free bank (a 2-bit start bank kept per page) would reduce the loss without removing it.
+     - ``make bench-boundary``, which fails and is listed as open; mixed
    * - 14
      - The hit inputs have a minimum input delay of 0 ns, while the clock reaches the partition's input registers only after the top's trunk down the spine (about 1,830 um), the branch to the partition's clock pin (about 1,010 um) and the partition's own tree across its 1,195 um width. The data path from the die edge is one port buffer and 20 um of wire. Each of the 1,312 hit inputs (``hit_valid`` and ``hit_data``) therefore fails hold at the fast corner by about the clock's insertion delay less one buffer delay. A partition closed with its port budgets taken from its own clock pin misses the top's part of that delay, and the ECO has no delay cells to repair it.
      - medium
-     - Open. Give the partition's ``clk_core`` a source latency equal to the top's insertion delay to the partition's clock pin (minimum and maximum from the top's tree), so that hold is repaired inside the partition beside the lanes. Count the hold buffers after the ECO with buffers only.
+     - Open until flat timing has run. The routed top shows no hold miss on the hit inputs at the fast corner (run record 002-drb-routed), because the top's tree reaches the partitions' clock pins early by the partitions' own insertion delay, so the partitions' registers are clocked together with the top's, and the hit budgets count from that mean arrival.
      - flat timing at the fast corner, hold buffer count in the ECO record
    * - 15
      - ``hit_counters`` holds 64 counters of 32 bits, 2,048 flops. Without an adder cell each counter's increment needs at least 32 XOR and 31 AND cells, 4,032 cells for all 64. That is at least 6,080 cells before the read-back multiplexer, against 3,800 estimated, and puts the top near 11,000 cells against the 10,000 planned.
      - low
-     - Open. Correct the top's estimate from the per-unit synthesis counts and recheck the spine's density beside each partition's pins.
+     - Fixed. The synthesized hit counters take 10,547 cells and the top 14,865. The specification corrects the planned size to 15,000 cells.
      - per-unit cell counts of the first synthesis, floorplan check of the spine
    * - 16
      - The partition's unit estimates add up to 19,100 cells, not the 19,500 given as their total.
      - low
-     - Corrected in the specification. The outlines keep the area estimate of 515,000 um2, which covers the larger figure.
+     - Corrected in the specification. The outlines are derived from the synthesized area.
      - per-unit cell counts of the first synthesis
+   * - 17
+     - A spine of 190 um cannot be routed. Global routing of the placed top overflowed by 171,266 tracks (Metal2 at 102%, TopMetal1 at 116%). The link FIFO's 544 stored bits sat at the centre while its read side sat at the north end, the scan enable was built as chains of large buffers down the spine, and the top's glue spread into the channel and the south band. With those three fixed, 19,000 tracks still overflowed.
+     - high
+     - Fixed. The spine is 250 um wide, the link FIFO's storage sits with its read side at the north end, and the die grows to 2,775.36 x 4,163.04 um, still 2:3.
+     - run records 001-drb-spine and 002-drb-routed, floorplan check
+   * - 18
+     - After a link reset, a frame acknowledge toggled before the reset must not be counted after the restart. The arbiter does not clear its synchronizer with the link reset. It delays each acknowledge by two cycles and counts it only while its synchronized link-up signal is high, which is safe only if link-up falls before the cleared toggle reaches the arbiter.
+     - medium
+     - None needed while the link reset's synchronizer is no longer than the acknowledge's, which holds in the RTL (both are two-flop synchronizers on ``clk_core``, and the acknowledge is delayed two more cycles). The protocol model found the hazard with a toggle kept across the reset.
+     - reset_link, with the reset swept over the cycles of a frame's end
 
-Checked and found sound in the review of the specification: the falling-edge SRAM write (half a cycle of setup and about 3.3 ns of hold margin), the two-cycle read capture (about 6 ns of setup margin, with the hold multicycle), the write latency of 4.5 cycles, the link rate against the drain rate, the derivation of R = ``N_SLICES`` + 2, the pin pitch on every edge including the 169 pins in the central band, the die size and keep-out band, the IR-drop split, the 8.0 ns crossing bound against the 8.333 ns shortest period, the reset lengths, the acknowledge crossing under a link reset (the core side's synchronizer and edge detector are cleared by the same asynchronously asserted reset as the toggle, so no false acknowledge is seen) and the 36 scan chains.
+Checked and found sound in the review of the specification: the falling-edge SRAM write (half a cycle of setup and about 3.3 ns of hold margin), the two-cycle read capture (about 6 ns of setup margin, with the hold multicycle), the write latency of 4.5 cycles, the link rate against the drain rate, the derivation of R = ``N_SLICES`` + 2, the pin pitch on every edge including the 169 pins in the central band, the die size and keep-out band, the IR-drop split, the 8.0 ns crossing bound against the 8.333 ns shortest period, the reset lengths, and the 36 scan chains.
