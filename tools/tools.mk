@@ -8,6 +8,14 @@ SYNTHESIZE = TMPDIR=/tmp $(SYNTH_TOOL) tools/synth.tcl
 # layout: one script a call
 PNR = $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -exit
 
+# the layout program's own repair on extracted wires, sourced by the route stage
+ROUTED_REPAIR ?= tools/hooks/routed_repair.tcl
+export ROUTED_REPAIR
+
+# the layout program writes metal patches ahead of a net's paths, which
+# OpenROAD cannot order where a macro pin drives the net
+DEF_ORDER = python3 tools/def_order.py
+
 comma := ,
 empty :=
 space := $(empty) $(empty)
