@@ -45,11 +45,13 @@ set_output_delay {*}$reg_edge -max 25.0 $reg_outputs
 set_output_delay {*}$reg_edge -min 0.0 $reg_outputs
 
 # scan ports
-# In function mode the scan ports keep a quarter of each period, the share
-# that shift mode gives them, so that their paths stay timed.
+# In function mode the scan ports carry nothing, and they keep a budget only
+# so that their paths stay timed: 1.0 ns on clk_core, where the partitions'
+# views ask 3.2 ns of setup at their chain inputs and the north partitions lie
+# 2.8 mm from the scan pins, and a quarter of the period on the other clocks.
 # scan_en serves every chain but is timed against clk_core alone. Its paths
 # into the other domains are timed as ordinary paths between clocks.
-set scan_budget [dict create clk_core 2.08 clk_link 3.125 clk_reg 12.5]
+set scan_budget [dict create clk_core 1.0 clk_link 3.125 clk_reg 12.5]
 set_input_delay {*}$core_edge -max [dict get $scan_budget clk_core] [get_ports scan_en]
 set_input_delay {*}$core_edge -min 0.0 [get_ports scan_en]
 

@@ -91,3 +91,54 @@ $(DRB_BUILD)/drb_place.png: $(DRB_BUILD)/4_place.odb flow/common/picture.tcl
 
 drb-clean:
 	rm -rf $(DRB_BUILD)
+
+# clock tree to GDS
+# From the clock tree on, every stage loads the fast corner too, so that
+# hold is repaired where it binds.
+DRB_PARTITION_FAST_LIB ?= $(INGEST_BUILD)/ingest_fast.lib
+DRB_FAST_LIBS = $(CELL_LIB_FAST) $(DRB_PARTITION_FAST_LIB)
+DRB_CLOSING = flow/drb/settings.tcl flow/drb/scan_timing.tcl flow/drb/summary.tcl \
+  flow/common/load.tcl flow/common/read_constraints.tcl flow/common/report_stage.tcl
+
+define drb_closing_stage
+	mkdir -p $(DRB_REPORTS)
+	$(DRB_ENV) FAST_LIBS="$(DRB_FAST_LIBS)" $(PNR) -log $(DRB_BUILD)/$(1).log $(2)
+endef
+
+.PHONY: drb-cts drb-grt drb-route drb-final drb-gds drb-routed-picture
+
+drb-cts: $(DRB_BUILD)/5_cts.odb
+drb-grt: $(DRB_BUILD)/6_grt.odb
+drb-route: $(DRB_BUILD)/7_route.odb
+drb-final: $(DRB_BUILD)/final.def
+drb-gds: $(DRB_BUILD)/final.gds
+drb-routed-picture: $(DRB_BUILD)/drb_routed.png
+
+$(DRB_BUILD)/5_cts.odb: $(DRB_BUILD)/4_place.odb flow/drb/cts.tcl $(DRB_CLOSING) $(DRB_PARTITION_FAST_LIB)
+	$(call drb_closing_stage,5_cts,flow/drb/cts.tcl)
+
+$(DRB_BUILD)/6_grt.odb: $(DRB_BUILD)/5_cts.odb flow/drb/global_route.tcl $(DRB_CLOSING)
+	$(call drb_closing_stage,6_grt,flow/drb/global_route.tcl)
+
+$(DRB_BUILD)/7_route.odb: $(DRB_BUILD)/6_grt.odb flow/drb/route.tcl $(DRB_CLOSING) $(ROUTED_REPAIR)
+	$(call drb_closing_stage,7_route,flow/drb/route.tcl)
+
+$(DRB_BUILD)/final.def: $(DRB_BUILD)/7_route.odb flow/drb/final.tcl $(DRB_CLOSING) tools/def_order.py
+	$(call drb_closing_stage,final,flow/drb/final.tcl)
+	$(DEF_ORDER) $@
+
+# GDS from the final DEF, the kit's cells and the partition's own layout
+DRB_PARTITION_GDS ?= $(INGEST_BUILD)/final.gds
+
+$(DRB_BUILD)/final.gds: $(DRB_BUILD)/final.def flow/common/merge_gds.py $(DRB_PARTITION_GDS)
+	klayout -zz -r flow/common/merge_gds.py -rd routed=$< -rd top=drb \
+	  -rd lefs="$(realpath $(TECH_LEF) $(CELL_LEF) $(DRB_BUILD)/partition.lef)" \
+	  -rd gds="$(CELL_GDS) $(DRB_PARTITION_GDS)" -rd map=$(GDS_MAP) -rd out=$@ \
+	  2>&1 | tee $(DRB_BUILD)/gds.log
+
+$(DRB_BUILD)/drb_routed.png: $(DRB_BUILD)/final.def flow/common/picture.tcl
+	$(DRB_ENV) PICTURE_DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	  $(VIEWER) flow/common/picture.tcl
+
+doc/images/drb_routed.png: $(DRB_BUILD)/drb_routed.png
+	$(shrink_picture)

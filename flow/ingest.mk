@@ -19,23 +19,29 @@ INGEST_ENV = DESIGN=ingest LEVEL_BUILD=$(INGEST_BUILD) \
 # each stage saves its database and a DEF, and logs beside it
 define ingest_layout_stage
 	mkdir -p $(INGEST_REPORTS)
-	$(INGEST_ENV) $(PNR) -log $(INGEST_BUILD)/$(1).log $(2)
+	$(INGEST_ENV) $(3) $(PNR) -log $(INGEST_BUILD)/$(1).log $(2)
 endef
 
 .PHONY: ingest-floorplan-check ingest ingest-synth ingest-floorplan ingest-scan ingest-pdn ingest-place \
+  ingest-cts ingest-groute ingest-route ingest-finish \
   ingest-check ingest-picture ingest-equiv ingest-views ingest-clean
 
-ingest: ingest-check ingest-picture ingest-equiv ingest-views
+ingest: ingest-check ingest-picture ingest-equiv ingest-finish ingest-views
 
 ingest-synth: $(INGEST_BUILD)/synth.v
 ingest-floorplan: $(INGEST_BUILD)/1_floorplan.odb
 ingest-scan: $(INGEST_BUILD)/2_scan.odb
 ingest-pdn: $(INGEST_BUILD)/3_pdn.odb
 ingest-place: $(INGEST_BUILD)/4_place.odb
+ingest-cts: $(INGEST_BUILD)/5_cts.odb
+ingest-groute: $(INGEST_BUILD)/6_groute.odb
+ingest-route: $(INGEST_BUILD)/7_route.odb
+ingest-finish: $(INGEST_BUILD)/final.gds $(INGEST_BUILD)/ingest_pins.txt $(INGEST_BUILD)/ingest_routed.png
 ingest-check: $(INGEST_REPORTS)/checks.rpt
 ingest-picture: $(INGEST_BUILD)/ingest_place.png
 ingest-equiv: $(INGEST_BUILD)/equivalence/passed
-ingest-views: $(INGEST_BUILD)/ingest.lef $(INGEST_BUILD)/ingest_slow.lib $(INGEST_BUILD)/ingest_typ.lib $(INGEST_BUILD)/ingest_fast.lib
+ingest-views: $(INGEST_BUILD)/ingest.lef $(INGEST_BUILD)/ingest_slow.lib $(INGEST_BUILD)/ingest_typ.lib $(INGEST_BUILD)/ingest_fast.lib \
+  $(INGEST_BUILD)/ingest_pins.txt
 
 $(INGEST_BUILD)/synth.v: $(INGEST_RTL) $(INGEST_SDC_FUNC) tools/synth.tcl
 	mkdir -p $(INGEST_BUILD)
@@ -58,8 +64,48 @@ $(INGEST_BUILD)/3_pdn.odb: $(INGEST_BUILD)/2_scan.odb flow/ingest/pdn.tcl
 	$(call ingest_layout_stage,3_pdn,flow/ingest/pdn.tcl)
 
 $(INGEST_BUILD)/4_place.odb: $(INGEST_BUILD)/3_pdn.odb flow/ingest/place.tcl flow/common/scan_stitch.tcl \
-  flow/common/report_stage.tcl
+  flow/common/report_stage.tcl flow/common/fences.tcl
 	$(call ingest_layout_stage,4_place,flow/ingest/place.tcl)
+
+# from the clock tree on, hold is repaired at the fast corner too
+INGEST_CORNERS = FAST_LIBS="$(INGEST_LIBS_fast)"
+
+$(INGEST_BUILD)/5_cts.odb: $(INGEST_BUILD)/4_place.odb flow/ingest/5_cts.tcl $(INGEST_COMMON) \
+  flow/common/report_stage.tcl flow/common/fences.tcl flow/ingest/flow_timing.tcl
+	$(call ingest_layout_stage,5_cts,flow/ingest/5_cts.tcl,$(INGEST_CORNERS))
+
+$(INGEST_BUILD)/6_groute.odb: $(INGEST_BUILD)/5_cts.odb flow/ingest/6_groute.tcl $(INGEST_COMMON) \
+  flow/common/report_stage.tcl flow/common/fences.tcl flow/ingest/flow_timing.tcl
+	$(call ingest_layout_stage,6_groute,flow/ingest/6_groute.tcl,$(INGEST_CORNERS))
+
+$(INGEST_BUILD)/7_route.odb: $(INGEST_BUILD)/6_groute.odb flow/ingest/7_route.tcl $(INGEST_COMMON) \
+  flow/ingest/flow_timing.tcl $(ROUTED_REPAIR)
+	$(call ingest_layout_stage,7_route,flow/ingest/7_route.tcl,$(INGEST_CORNERS))
+
+$(INGEST_BUILD)/8_finish.odb: $(INGEST_BUILD)/7_route.odb flow/ingest/8_finish.tcl $(INGEST_COMMON) \
+  flow/common/report_stage.tcl flow/ingest/flow_timing.tcl
+	$(call ingest_layout_stage,8_finish,flow/ingest/8_finish.tcl,$(INGEST_CORNERS))
+
+$(INGEST_BUILD)/final.def $(INGEST_BUILD)/final.v: $(INGEST_BUILD)/8_finish.odb
+
+# layout streamed from the final DEF with the kit's cell and SRAM layouts
+CELL_GDS ?= $(KIT_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+SRAM_GDS ?= $(KIT_DIR)/sg13g2_sram/gds/$(SRAM).gds
+GDS_MAP ?= $(PLATFORM_DIR)/sg13g2.map
+
+$(INGEST_BUILD)/final.gds: $(INGEST_BUILD)/final.def flow/common/merge_gds.py
+	klayout -zz -r flow/common/merge_gds.py -rd routed=$< -rd top=ingest \
+	  -rd lefs="$(realpath $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF))" \
+	  -rd gds="$(CELL_GDS) $(SRAM_GDS)" -rd map=$(GDS_MAP) -rd out=$@ \
+	  2>&1 | tee $(INGEST_BUILD)/gds.log
+
+$(INGEST_BUILD)/ingest_pins.txt: $(INGEST_BUILD)/8_finish.odb flow/common/pin_order.tcl
+	echo 'read_db $(INGEST_BUILD)/8_finish.odb; source flow/common/pin_order.tcl' > $(INGEST_BUILD)/pin_order_run.tcl
+	PIN_ORDER=$@ $(PNR) -log $(INGEST_BUILD)/pin_order.log $(INGEST_BUILD)/pin_order_run.tcl
+
+$(INGEST_BUILD)/ingest_routed.png: $(INGEST_BUILD)/final.def flow/common/picture.tcl
+	$(INGEST_ENV) PICTURE_DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	  $(VIEWER) flow/common/picture.tcl
 
 # each mode's constraints against the placed database
 $(INGEST_REPORTS)/checks.rpt: $(INGEST_BUILD)/4_place.odb flow/common/check_placed.tcl $(INGEST_SDC_FUNC) $(INGEST_SDC_SHIFT)
@@ -83,10 +129,10 @@ $(INGEST_BUILD)/ingest_view.sdc: $(INGEST_SDC_FUNC)
 	mkdir -p $(INGEST_BUILD)
 	grep -v set_driving_cell $< > $@
 
-$(INGEST_BUILD)/ingest.lef: $(INGEST_BUILD)/4_place.odb flow/ingest/abstract.tcl
+$(INGEST_BUILD)/ingest.lef: $(INGEST_BUILD)/8_finish.odb flow/ingest/abstract.tcl
 	$(call ingest_layout_stage,abstract,flow/ingest/abstract.tcl)
 
-$(INGEST_BUILD)/ingest_%.lib: $(INGEST_BUILD)/4_place.odb $(INGEST_BUILD)/ingest_view.sdc flow/ingest/timing_view.tcl
+$(INGEST_BUILD)/ingest_%.lib: $(INGEST_BUILD)/8_finish.odb $(INGEST_BUILD)/ingest_view.sdc flow/ingest/timing_view.tcl
 	$(INGEST_ENV) CORNER=$* VIEW_SDC=$(INGEST_BUILD)/ingest_view.sdc \
 	  LIBS="$(INGEST_LIBS_$*)" \
 	  $(PNR) -log $(INGEST_BUILD)/view_$*.log flow/ingest/timing_view.tcl

@@ -30,13 +30,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and their chains stitched by the layout flow"
 
-# function-mode budget of the scan ports, a quarter of the period as in
-# shift mode, and the other ports in shift mode at the function budgets
+# function-mode budget of the scan ports, which carry nothing in that mode,
+# and the other ports in shift mode at the function budgets
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 2.08]
-output_ns = [0.0, 2.08]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
@@ -47,3 +47,65 @@ input_ns = [0.0, 3.75]
 output_ns = [0.0, 3.75]
 driver = "sg13g2_buf_4"
 load_ff = 20
+
+# register port bits that the design leaves unread
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]",
+  "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]",
+  "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]",
+  "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]",
+  "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "the register port takes word addresses, so reg_addr[1:0] are ignored, and every register is 16 bits wide, so reg_wdata[31:16] are not stored (interface document, register port)"
+
+# clock domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["spill"]
+to = ["u_drain_arbiter.u_spill_sync.first_stage"]
+reason = "spill is an asynchronous input and enters clk_core through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_framer.frame_toggle", "u_link_fifo.read_gray", "u_link_fifo.write_gray", "u_reg_port.request_toggle", "u_reg_port.response_toggle"]
+reason = "the frame acknowledge and the register request and response are toggles, and the link FIFO pointers are Gray coded, so one bit changes at a time into each two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_link_n"]
+to = ["u_link_up_sync.first_stage"]
+reason = "the link reset enters clk_core as data through a two-flop synchronizer, so the FIFO write side and the drain arbiter see it at a clock edge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_link_n"]
+to = ["u_link_reset.first_stage", "u_link_reset.second_stage"]
+reason = "the link reset asserts asynchronously and is released through its reset synchronizer on clk_link"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_reg_n"]
+to = ["u_handshake_reset.first_stage", "u_handshake_reset.second_stage", "u_reg_reset.first_stage", "u_reg_reset.second_stage"]
+reason = "the register reset asserts asynchronously and is released through the reset synchronizers of the handshake on clk_core and of the register port on clk_reg"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+reason = "the core reset asserts asynchronously and is released through the reset synchronizer of each domain, since it also clears both sides of the link FIFO and the register handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.held_write", "u_reg_port.held_data", "u_reg_port.held_address"]
+to = ["u_reg_port.request_write", "u_reg_port.request_data", "u_reg_port.request_address"]
+reason = "held register request, stable from the request toggle until the acknowledge, and taken on clk_core once the synchronized toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.response_hold"]
+to = ["u_reg_port.reg_rdata"]
+reason = "held read data, stable from the response toggle until the next request, and taken on clk_reg once the synchronized toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_link_fifo.g_entry[*].stored"]
+reason = "link FIFO words, read on clk_link only behind the synchronized Gray write pointer, so an entry is stable while it is read"

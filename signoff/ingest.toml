@@ -24,6 +24,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and their chains stitched by the layout flow"
 
+[[allow]]
+what = "unread_input"
+names = ["drain_slice[4]"]
+reason = "the interface carries five slice bits, but the partition holds 16 slices and is drained only for a slice with a nonzero count, so the top bit is always low here"
+
 # port budgets derived from the top: hit pins take the top's 3.75 ns plus
 # its port buffer and edge wire, spine pins half the period each side
 [[timing.port]]
@@ -57,3 +62,8 @@ input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
+
+# the partition holds over 40,000 cells, where a release also leaves out the
+# kit's extra rules, which run on one core over the whole 2.3 mm2 die
+[decks]
+extra_rules = false

@@ -1,8 +1,19 @@
 set build $::env(LEVEL_BUILD)
 set_thread_count $::env(THREADS)
 
-foreach library $::env(LIBS) {
-  read_liberty $library
+# FAST_LIBS, where given, adds the fast corner for hold repair
+if {[info exists ::env(FAST_LIBS)] && $::env(FAST_LIBS) ne ""} {
+  define_corners slow fast
+  foreach library $::env(LIBS) {
+    read_liberty -corner slow $library
+  }
+  foreach library $::env(FAST_LIBS) {
+    read_liberty -corner fast $library
+  }
+} else {
+  foreach library $::env(LIBS) {
+    read_liberty $library
+  }
 }
 read_db $build/$stage_input.odb
 source flow/common/read_constraints.tcl

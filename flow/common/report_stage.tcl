@@ -15,6 +15,9 @@ set unit_count {}
 set unit_area {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} {
+    continue
+  }
   set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
@@ -52,10 +55,21 @@ close $report
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew cap fanout} -digits 3 > $reports/${stage}_setup.rpt
 report_checks -path_delay max -format end -group_path_count 200 > $reports/${stage}_setup_ends.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_electrical.rpt
+set clocks [expr {[info exists ::clock_tree_built] && $::clock_tree_built ? "propagated clocks" : "ideal clocks"}]
 set summary [open $reports/${stage}_timing.rpt w]
 puts $summary [format "setup wns  %8.3f ns" [sta::worst_slack -max]]
 puts $summary [format "setup tns  %8.3f ns" [sta::total_negative_slack -max]]
-puts $summary [format "hold wns   %8.3f ns (ideal clocks)" [sta::worst_slack -min]]
+puts $summary [format "hold wns   %8.3f ns (%s)" [sta::worst_slack -min] $clocks]
+set scenes [sta::scenes]
+if {[llength $scenes] > 1} {
+  foreach scene $scenes {
+    puts $summary [format "%-6s setup wns %8.3f ns, tns %9.3f ns, hold wns %8.3f ns, hold tns %9.3f ns" [$scene name] \
+      [expr {[sta::worst_slack_scene $scene max] * 1e9}] \
+      [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e9}] \
+      [expr {[sta::worst_slack_scene $scene min] * 1e9}] \
+      [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e9}]]
+  }
+}
 close $summary
 puts "[exec cat $reports/${stage}_utilization.rpt | head -4]"
 puts "[exec cat $reports/${stage}_timing.rpt]"

@@ -44,7 +44,9 @@ set partition_height [expr {double([$master getHeight]) / $dbu}]
 set die_width [expr {ceil((2 * $partition_width + $spine_width + 2 * $edge_margin_least) / $die_grid) * $die_grid}]
 set die_height [expr {$height_over_width * $die_width}]
 set edge_margin [expr {($die_width - 2 * $partition_width - $spine_width) / 2}]
-set keepout [expr {$keepout_share * $die_width}]
+# the keep-out goes on the manufacturing grid, or the straps that end at its
+# edge fall off it
+set keepout [expr {round($keepout_share * $die_width / 0.005) * 0.005}]
 set band [expr {$die_height - $north_margin - 2 * $partition_height - $channel_width}]
 if {$band < $keepout + $keepout_clearance} {
   error [format "south band %.1f um does not clear the keep-out of %.1f um" $band $keepout]

@@ -49,7 +49,31 @@ add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 define_pdn_grid -name partitions -macro -cells $partition_cell -grid_over_boundary -halo $partition_halo
 add_pdn_connect -grid partitions -layers {TopMetal1 TopMetal2}
 
+# keep-out clearance
+# pdngen ends the TopMetal1 straps on the first rail above the keep-out,
+# which can lie closer to its obstruction than the layer's spacing. A copy of
+# the obstruction, larger by that spacing, stands while the grid is built.
+set clearance {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  set layer [$box getTechLayer]
+  if {$layer eq "NULL" || [$layer getName] ne "TopMetal1"} {
+    continue
+  }
+  set spacing [$layer getSpacing]
+  set grid [[$block getTech] getManufacturingGrid]
+  lappend clearance [odb::dbObstruction_create $block $layer \
+    [expr {([$box xMin] - $spacing) / $grid * $grid}] \
+    [expr {([$box yMin] - $spacing) / $grid * $grid}] \
+    [expr {-((-[$box xMax] - $spacing) / $grid) * $grid}] \
+    [expr {-((-[$box yMax] - $spacing) / $grid) * $grid}]]
+}
+
 pdngen
+
+foreach obstruction $clearance {
+  odb::dbObstruction_destroy $obstruction
+}
 
 foreach net {VDD VSS} {
   check_power_grid -net $net -floorplanning

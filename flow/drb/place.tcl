@@ -107,6 +107,33 @@ dict for {group box} $regions {
 }
 close $report
 
+# blockages beside the spine
+# Cells that belong to no group, such as the top's own glue, would otherwise
+# spread into the channel, the south band, the north margin and the edge
+# margins, far from the spine, and their wires cross the partition columns.
+# The edge margins open again after global placement, for the port buffers
+# of the hit pins.
+set die_top [microns [[$block getDieArea] yMax]]
+set die_right [microns [[$block getDieArea] xMax]]
+set west_edge $spine_left
+set east_edge $spine_right
+foreach {name column row orientation} $partition_places {
+  set box [[$block findInst $name] getBBox]
+  if {$column eq "west"} {
+    set west_edge [expr {min($west_edge, [microns [$box xMin]])}]
+  } else {
+    set east_edge [expr {max($east_edge, [microns [$box xMax]])}]
+  }
+}
+foreach {x0 x1} [list 0.0 $spine_left $spine_right $die_right] {
+  create_blockage -region [list $x0 0.0 $x1 $spine_bottom]
+  create_blockage -region [list $x0 $south_top $x1 $north_bottom]
+  create_blockage -region [list $x0 $spine_top $x1 $die_top]
+}
+set edge_blockages [list \
+  [create_blockage -region [list 0.0 $spine_bottom $west_edge $spine_top]] \
+  [create_blockage -region [list $east_edge $spine_bottom $die_right $spine_top]]]
+
 # The flow releases scan_en, held low for sign-off, so that the chains are
 # timed and repaired at this clock and scan_en gets a buffer tree.
 unset_case_analysis [get_ports scan_en]
@@ -126,6 +153,9 @@ foreach tie {sg13g2_tielo/L_LO sg13g2_tiehi/L_HI} {
 # global placement
 global_placement -timing_driven -density [expr {max($place_density, $spine_density)}]
 write_def $build/4_1_global.def
+foreach blockage $edge_blockages {
+  odb::dbBlockage_destroy $blockage
+}
 
 # scan chains by location
 set scan_chains {}

@@ -1,6 +1,6 @@
 # outline
 set height_over_width 1.5
-set spine_width 190.0
+set spine_width 250.0
 set channel_width 20.0
 set north_margin 40.0
 set edge_margin_least 20.0
@@ -44,7 +44,7 @@ set density_margin 0.02
 
 # spine groups by instance name, from north to south within each column
 set spine_groups {
-  north   {u_reg_port/* u_framer/* u_link_fifo/read_* u_link_fifo/u_write_gray_sync/*}
+  north   {u_reg_port/* u_framer/* u_link_fifo/read_* u_link_fifo/u_write_gray_sync/* u_link_fifo/g_entry* u_link_reset/* u_reg_reset/*}
   centre  {u_drain_arbiter/* u_reg_block/* u_link_fifo/* u_*_reset/*}
   ingest0 {u_hit_counters0/* u_drain_pipeline0/*}
   ingest1 {u_hit_counters1/* u_drain_pipeline1/*}
@@ -58,3 +58,25 @@ set spine_groups {
 set scan_chain_count 36
 set top_chains {32 clk_core 33 clk_core 34 clk_link 35 clk_reg}
 set chain_end_exclude {*first_stage*}
+
+# clock tree
+# the kit's Liberty limits every net to a fanout of 8, clock nets included
+set cts_cluster_size 8
+set hold_margin 0.05
+set hold_buffer_percent 50
+# sign-off's extraction reads long spine wires slower than the estimates
+set slew_margin 30
+set cap_margin 20
+set setup_margin 0.1
+set port_buffer_cell sg13g2_buf_4
+# cells that leave the kit at its next update stay out of every repair
+set closing_dont_use {sg13g2_dlygate4sd* sg13g2_buf_1 sg13g2_inv_1}
+
+# routing
+set clock_layers Metal4-TopMetal1
+# The spine carries the top's traffic north and south on the vertical
+# layers, so Metal2 keeps more of its tracks than on a block.
+set layer_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.1 Metal5 0.1 TopMetal1 0.1}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -1,5 +1,5 @@
 set build $::env(LEVEL_BUILD)
 set_thread_count $::env(THREADS)
 
-read_db $build/4_place.odb
+read_db $build/8_finish.odb
 write_abstract_lef -bloat_occupied_layers $build/ingest.lef

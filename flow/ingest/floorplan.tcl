@@ -114,6 +114,27 @@ set band_middle [expr {($band_bottom + $band_top) / 2}]
 
 cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
 
+# pin channels
+# each channel is a fence for the logic of the two banks facing it, which
+# joins it at placement, after the scan swap has made its flops anew. its
+# only way in is the west mouth, so logic of other units placed there would
+# crowd the mouth past its horizontal tracks.
+foreach {lower upper} {1 0 3 2} {
+  set bottom [expr {[dict get $bank_y $lower] + $sram_height}]
+  set top [dict get $bank_y $upper]
+  set region [odb::dbRegion_create $block "channel_$upper$lower"]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region \
+    [expr {round($column_x * $dbu)}] [expr {round($bottom * $dbu)}] \
+    [expr {round(($mx + $core_width) * $dbu)}] [expr {round($top * $dbu)}]
+}
+
+# central band
+# the east pins' wires fill its mouth, so the placer keeps logic out of it
+odb::dbBlockage_create $block \
+  [expr {round($column_x * $dbu)}] [expr {round($band_bottom * $dbu)}] \
+  [expr {round(($mx + $core_width) * $dbu)}] [expr {round($band_top * $dbu)}]
+
 set placed {}
 set track_pitch 0.42
 

@@ -11,8 +11,38 @@ foreach tie {sg13g2_tielo/L_LO sg13g2_tiehi/L_HI} {
   repair_tie_fanout -separation 5 $library/$tie
 }
 
+# bank logic into the channel that it faces, ties of the banks' unused
+# pins with it
+foreach region [$block getRegions] {
+  if {![regexp {^channel_([0-9])([0-9])$} [$region getName] -> upper lower]} {
+    continue
+  }
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    if {[regexp {^g_bank\\?\[([0-9]+)\\?\]\.} [$inst getName] -> bank] && $bank in [list $lower $upper]} {
+      $region addInst $inst
+      incr members
+    }
+  }
+  if {!$members} {
+    error "no logic of banks $upper and $lower found for [$region getName]"
+  }
+  puts "fences: $members cells of banks $upper and $lower in [$region getName]"
+}
+source flow/common/fences.tcl
+adopt_into_fences $block
+
 # global placement
 global_placement -timing_driven -density $place_density
+
+# the central band stays free of logic in global placement alone, so that
+# repair can still place repeaters on the east pins' wires across it
+foreach blockage [$block getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
 
 # scan chains by location
 set scan_chains [list [list clk_core $scan_chain_count 0]]
@@ -31,8 +61,10 @@ write_def $build/4_1_global.def
 # are legalized, so legalize before timing repair sees their wires
 estimate_parasitics -placement
 repair_design
+adopt_into_fences $block
 detailed_placement
 repair_timing -setup
+adopt_into_fences $block
 detailed_placement
 check_placement -verbose
 

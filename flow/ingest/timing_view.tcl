@@ -6,9 +6,10 @@ set_thread_count $::env(THREADS)
 foreach library $::env(LIBS) {
   read_liberty $library
 }
-read_db $build/4_place.odb
+read_db $build/8_finish.odb
+set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 write_timing_model -library_name ingest_$corner -cell_name ingest $build/ingest_$corner.lib

@@ -1,0 +1,18 @@
+run,level,stage,commit,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
+001,ingest,groute,3b573a1,,,,12673,,627115,baseline floorplan: north channel mouth 753 nets on 415 tracks
+002,ingest,groute,3b573a1,,,,22498,,,channels 200 um capped at 30%: band mouth 1380 nets on 619 tracks
+003,ingest,groute,3b573a1,,,,27487,,,channels and band capped: south pocket 1123 nets on 809 tracks
+004,ingest,groute,3b573a1,,,,6499,,,baseline floorplan with Metal3 and Metal5 adjustments 0.3 and 0.1: 753 nets on 482 tracks
+005,ingest,groute,3b573a1,,,,37476,,,exclusive channel fences set before the scan swap: 1265 nets at the north mouth
+006,ingest,groute,3b573a1,,,,6114,,,fence members after the swap and new cells adopted: band mouth 918 nets on 731 tracks
+007,ingest,groute,2651f70,-2.202,-33.108,-0.180,3834,,653679,band free of logic for global placement only: routes
+008,ingest,groute,2651f70,,,,4286,,,clock buffers and neighbours adopted: south channel 759 nets on 639 tracks
+009,ingest,groute,2651f70,-0.585,-9.931,0.095,582,,,channels 240 um and SRAM output buffers adopted
+010,ingest,finish,2651f70,-0.451,-17.181,0.084,0,0,,first routed layout without repair after global route
+011,ingest,finish,2651f70,0.078,0.000,0.106,0,0,,routed repair: sign-off slack -0.279 on the SRAM read path
+012,ingest,finish,2651f70,0.107,0.000,0.104,0,0,,late wires derated 1.17 in the flow: sign-off slack -0.038 and two slews over
+013,ingest,finish,2651f70,-0.171,-14.793,0.102,0,0,670553,slew and load margins of 20% in repair: flow slack fell back
+014,ingest,finish,2651f70,0.078,0.000,0.102,0,0,,routed repair with slew and load margins: sign-off slack -0.062 and four limit items
+015,ingest,finish,2651f70,-0.026,-0.046,0.104,0,0,,flow slew limit of 2.0 ns: sign-off slack -0.237 and SRAM BIST pin slews over
+016,ingest,signoff,2651f70,-0.038,-0.050,0.101,0,0,683301,"whole sign-off FAIL in slack, electrical, structure, coverage, mutants and record"
+017,ingest,finish,2651f70,0.111,0.000,0.104,0,0,,flow slew limit of 2.2 ns in the route stage alone: sign-off slack -0.080 and the same two slews
