@@ -55,9 +55,14 @@ ci-function:
 
 ci-flow: ingest-check ingest-equiv ingest-floorplan-check
 
-ci-early: $(INGEST_BUILD)/4_place.odb $(DRB_BUILD)/synth.v
+# the top's early run takes the placed partition's views and a synthesis
+# of its own against them, so that CI need not route the partition
+CI_DRB_BUILD = $(BUILD)/drb_early
+
+ci-early: $(INGEST_BUILD)/4_place.odb ingest-placed-views
 	$(SIGNOFF) run signoff/ingest.toml --early $(INGEST_BUILD)/4_place.def --out $(SIGNOFF_OUT)/ingest_early
-	$(SIGNOFF) run signoff/drb.toml --early $(DRB_BUILD)/synth.v --out $(SIGNOFF_OUT)/drb_early
+	$(MAKE) $(CI_DRB_BUILD)/synth.v DRB_BUILD=$(CI_DRB_BUILD) DRB_PARTITION_LIB=$(INGEST_PLACED_VIEWS)/ingest_slow.lib
+	$(SIGNOFF) run signoff/drb.toml --early $(CI_DRB_BUILD)/synth.v -D partition_views=$(INGEST_PLACED_VIEWS) --out $(SIGNOFF_OUT)/drb_early
 
 # small copies of the layout pictures for the documents, written by
 # these rules from the flow's pictures

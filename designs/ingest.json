@@ -51,7 +51,18 @@
     "seconds": 40,
     "instance": "dut.u_ingest0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=mixed",
+      "+test=fill",
+      "+test=split",
+      "+test=fullrange",
+      "+test=reserve0",
+      "+test=regs",
+      "+test=reset_core",
+      "+test=reset_link",
+      "+test=reset_reg",
+      "+test=resets_all",
+      "+test=random +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

@@ -22,7 +22,7 @@ define ingest_layout_stage
 	$(INGEST_ENV) $(3) $(PNR) -log $(INGEST_BUILD)/$(1).log $(2)
 endef
 
-.PHONY: ingest-floorplan-check ingest ingest-synth ingest-floorplan ingest-scan ingest-pdn ingest-place \
+.PHONY: ingest-placed-views ingest-floorplan-check ingest ingest-synth ingest-floorplan ingest-scan ingest-pdn ingest-place \
   ingest-cts ingest-groute ingest-route ingest-finish \
   ingest-check ingest-picture ingest-equiv ingest-views ingest-clean
 
@@ -133,9 +133,21 @@ $(INGEST_BUILD)/ingest.lef: $(INGEST_BUILD)/8_finish.odb flow/ingest/abstract.tc
 	$(call ingest_layout_stage,abstract,flow/ingest/abstract.tcl)
 
 $(INGEST_BUILD)/ingest_%.lib: $(INGEST_BUILD)/8_finish.odb $(INGEST_BUILD)/ingest_view.sdc flow/ingest/timing_view.tcl
-	$(INGEST_ENV) CORNER=$* VIEW_SDC=$(INGEST_BUILD)/ingest_view.sdc \
+	$(INGEST_ENV) CORNER=$* VIEW_SDC=$(INGEST_BUILD)/ingest_view.sdc VIEW_STAGE=8_finish VIEW_DIR=$(INGEST_BUILD) \
 	  LIBS="$(INGEST_LIBS_$*)" \
 	  $(PNR) -log $(INGEST_BUILD)/view_$*.log flow/ingest/timing_view.tcl
+
+# early views of the placed partition, which let the top's constraints be
+# judged before the partition is routed
+INGEST_PLACED_VIEWS = $(INGEST_BUILD)/placed_views
+
+ingest-placed-views: $(foreach corner,slow typ fast,$(INGEST_PLACED_VIEWS)/ingest_$(corner).lib)
+
+$(INGEST_PLACED_VIEWS)/ingest_%.lib: $(INGEST_BUILD)/4_place.odb $(INGEST_BUILD)/ingest_view.sdc flow/ingest/timing_view.tcl
+	mkdir -p $(@D)
+	$(INGEST_ENV) CORNER=$* VIEW_SDC=$(INGEST_BUILD)/ingest_view.sdc VIEW_STAGE=4_place VIEW_DIR=$(@D) \
+	  LIBS="$(INGEST_LIBS_$*)" \
+	  $(PNR) -log $(@D)/view_$*.log flow/ingest/timing_view.tcl
 
 ingest-clean:
 	rm -rf $(INGEST_BUILD)

@@ -2,6 +2,11 @@ include = "signoff/drb.limits.toml"
 design = "designs/drb.json"
 patience = 6
 
+# the routed partition's timing views; CI's early run takes those of the
+# placed partition
+[vars]
+partition_views = "build/ingest"
+
 [files]
 synth = "build/drb/synth.v"
 def = "build/drb/final.def"
@@ -14,7 +19,7 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 name = "ingest"
 lef = "build/ingest/ingest.lef"
 gds = "build/ingest/final.gds"
-lib = { slow = "build/ingest/ingest_slow.lib", typical = "build/ingest/ingest_typ.lib", fast = "build/ingest/ingest_fast.lib" }
+lib = { slow = "$partition_views/ingest_slow.lib", typical = "$partition_views/ingest_typ.lib", fast = "$partition_views/ingest_fast.lib" }
 
 [[mode]]
 name = "func"

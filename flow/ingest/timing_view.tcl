@@ -6,10 +6,20 @@ set_thread_count $::env(THREADS)
 foreach library $::env(LIBS) {
   read_liberty $library
 }
-read_db $build/8_finish.odb
-set ::clock_tree_built 1
-read_sdc $::env(VIEW_SDC)
-set_propagated_clock [all_clocks]
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+set stage $::env(VIEW_STAGE)
+read_db $build/$stage.odb
 
-write_timing_model -library_name ingest_$corner -cell_name ingest $build/ingest_$corner.lib
+# the placed stage gives early views for the top, with ideal clocks and
+# wires estimated from placement
+if {$stage eq "8_finish"} {
+  set ::clock_tree_built 1
+  read_sdc $::env(VIEW_SDC)
+  set_propagated_clock [all_clocks]
+  extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+} else {
+  read_sdc $::env(VIEW_SDC)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
+
+write_timing_model -library_name ingest_$corner -cell_name ingest $::env(VIEW_DIR)/ingest_$corner.lib
