@@ -83,3 +83,18 @@ doc/images/drb_placed.png: $(DRB_BUILD)/drb_place.png
 setup-model:
 	apt-get update
 	apt-get install -y rumur
+
+# every level from the sources to GDS, the whole sign-off of each level and
+# the project's own checks; a failing step does not stop the later ones, and
+# the target fails at the end if any failed
+SIGNOFF_FAILED = $(SIGNOFF_OUT)/failed
+
+.PHONY: signoff
+signoff:
+	mkdir -p $(SIGNOFF_OUT)
+	rm -f $(SIGNOFF_FAILED)
+	$(MAKE) ingest drb drb-final drb-gds || touch $(SIGNOFF_FAILED)
+	$(SIGNOFF) run signoff/ingest.toml -j 8 --out $(SIGNOFF_OUT)/ingest || touch $(SIGNOFF_FAILED)
+	$(SIGNOFF) run signoff/drb.toml -j 8 --out $(SIGNOFF_OUT)/drb || touch $(SIGNOFF_FAILED)
+	$(MAKE) own-checks || touch $(SIGNOFF_FAILED)
+	test ! -e $(SIGNOFF_FAILED)
