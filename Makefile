@@ -41,28 +41,38 @@ include tests/tests.mk
 all: ingest
 
 # continuous integration: sign-off's source checks, the partition through
-# placement with its equivalence check, and the early constraint checks
+# placement with its equivalence check, and the early constraint checks;
+# .ci/run calls each step and counts them
 SIGNOFF ?= signoff
 SIGNOFF_OUT = $(BUILD)/signoff
+CI_STEPS = ci-function-ingest ci-function-drb ci-flow ci-early-ingest ci-early-drb
 
-.PHONY: ci ci-function ci-flow ci-early
+.PHONY: ci $(CI_STEPS)
 
-ci: ci-function ci-flow ci-early
+ci: $(CI_STEPS)
 
-ci-function:
+ci-function-ingest:
 	$(SIGNOFF) run signoff/ingest.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ingest_function
+
+ci-function-drb:
 	$(SIGNOFF) run signoff/drb.toml --only lock,design,bench,mutants -j 6 --out $(SIGNOFF_OUT)/drb_function
 
 ci-flow: ingest-check ingest-equiv ingest-floorplan-check
+
+ci-early-ingest: $(INGEST_BUILD)/4_place.odb
+	$(SIGNOFF) run signoff/ingest.toml --early $(INGEST_BUILD)/4_place.def --out $(SIGNOFF_OUT)/ingest_early
 
 # the top's early run takes the placed partition's views and a synthesis
 # of its own against them, so that CI need not route the partition
 CI_DRB_BUILD = $(BUILD)/drb_early
 
-ci-early: $(INGEST_BUILD)/4_place.odb ingest-placed-views
-	$(SIGNOFF) run signoff/ingest.toml --early $(INGEST_BUILD)/4_place.def --out $(SIGNOFF_OUT)/ingest_early
+ci-early-drb: ingest-placed-views
 	$(MAKE) $(CI_DRB_BUILD)/synth.v DRB_BUILD=$(CI_DRB_BUILD) DRB_PARTITION_LIB=$(INGEST_PLACED_VIEWS)/ingest_slow.lib
 	$(SIGNOFF) run signoff/drb.toml --early $(CI_DRB_BUILD)/synth.v -D partition_views=$(INGEST_PLACED_VIEWS) --out $(SIGNOFF_OUT)/drb_early
+
+.PHONY: ci-steps
+ci-steps:
+	@echo $(CI_STEPS)
 
 # small copies of the layout pictures for the documents, written by
 # these rules from the flow's pictures
