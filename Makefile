@@ -52,10 +52,10 @@ CI_STEPS = ci-function-ingest ci-function-drb ci-flow ci-early-ingest ci-early-d
 ci: $(CI_STEPS)
 
 ci-function-ingest:
-	$(SIGNOFF) run signoff/ingest.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ingest_function
+	$(SIGNOFF) run signoff/ingest.toml --only lock,design,bench,coverage -j 4 --out $(SIGNOFF_OUT)/ingest_function
 
 ci-function-drb:
-	$(SIGNOFF) run signoff/drb.toml --only lock,design,bench,mutants -j 6 --out $(SIGNOFF_OUT)/drb_function
+	$(SIGNOFF) run signoff/drb.toml --only lock,design,bench,coverage,mutants -j 6 --out $(SIGNOFF_OUT)/drb_function
 
 ci-flow: ingest-check ingest-equiv ingest-floorplan-check
 

@@ -5,6 +5,8 @@ Lechlade-DRB is the spill-synchronous hit derandomizer of a readout concentrator
 
 Everything seen at the ports and registers is given in the interface document, which is the reference for verification. This document gives the structure behind it, the derivation of the main sizes and the implementation plan. The targets come from the statement of work, section Targets.
 
+The RTL is frozen at commit 2651f70, after the first whole sign-off runs were read. From then on an RTL change needs a reason from a report, a review or a failing test, named in its commit message. The outlines that the freeze fixes are given in section Floorplan.
+
 Names
 -----
 
@@ -341,25 +343,29 @@ Floorplan
 
 Utilization is the standard-cell and macro area over the core area, measured after global placement with the scan flops in. The estimate tables below give the plan's derivation. The outlines as built are derived the same way from the synthesized netlist, and the layout flow computes them from its input rather than from fixed numbers.
 
-.. list-table:: Outlines as built (run of commit 338334d)
+.. list-table:: Outlines at RTL freeze (RTL of commit 2651f70, layout of commit 8a99a67)
    :header-rows: 1
 
    * - Item
      - Value
    * - Partition cell area, flops counted at their scan size
-     - 535,000 um2
+     - 531,581 um2
    * - Growth from synthesis to global placement (tie cells, buffers), from the first placement
      - 10%
-   * - Partition core, (535,000 x 1.10 + 600,410) / 0.52
-     - 1,234.56 x 1,848.42 um
+   * - Partition core, (531,581 x 1.10 + 600,410) / 0.52, at 2:3
+     - 1,232.64 x 1,848.42 um
    * - Partition die, with rings of 4.8 and 7.56 um
-     - 1,244.16 x 1,863.54 um (2:3)
+     - 1,242.24 x 1,863.54 um (2:3)
    * - Partition utilization after global placement
-     - 52.2%
-   * - Top die
-     - 2,718.72 x 4,078.08 um (2:3)
+     - 52.0% expected, 52.1% measured
+   * - SRAM column, with pin channels of 240 um
+     - 784.48 x 1,430.36 um, against the east edge
+   * - Top die, from two partitions, a 250 um spine and 20 um margins, height 1.5 times the width
+     - 2,775.36 x 4,163.04 um (2:3)
    * - Spine, plain channel, south band, keep-out
-     - 190.08 um, 19.74 um, 291.06 um, 271.87 um square
+     - 249.60 um, 20.16 um, 375.90 um, 277.54 um square
+
+The pin channels were widened from the planned 125 um to 240 um, because global routing could reach the channels only from their west ends and overflowed there (run records 001 and 002 of the partition). The spine was widened from 190 um to 250 um, because the top's global routing overflowed at 190 um (run record 001 of the top, design review row 17).
 
 Partition
 ~~~~~~~~~
