@@ -29,6 +29,12 @@ VIEWER ?= openroad -no_init -no_splash -exit
 
 export PLATFORM_DIR TECH_LEF CELL_LEF THREADS LAYOUT_DONT_USE
 
+# stages follow the content of their inputs, not their dates
+CONTENT_DATES := $(shell python3 flow/common/content_dates.py $(BUILD)/content_dates.json && echo ok)
+ifneq ($(CONTENT_DATES),ok)
+$(error the dates of the sources could not be set from their content)
+endif
+
 -include tb/bench.mk
 -include tools/sim.mk
 include model/model.mk
