@@ -388,23 +388,34 @@ The hit pins run along the west edge, one group per port in port order from nort
 
 The four SRAMs stand unrotated in one column against the east edge, because their pins are on Metal2 along one long edge. The column is centred on the height. From north to south it holds bank 0 with pins down, a pin channel, bank 1 mirrored with pins up, the central band, bank 2 with pins down, a second pin channel and bank 3 mirrored with pins up.
 
-.. list-table:: SRAM column (estimate)
+.. list-table:: SRAM column
    :header-rows: 1
 
    * - Item
-     - Height
+     - Estimate
+     - As built (run 009)
    * - Four SRAMs, 4 x 191.34 um
      - 765 um
+     - 765.36 um
    * - Central band, full width
      - 185 um
-   * - Two pin channels, (1,200 − 765 − 185) / 2 each
-     - 2 x 125 um
+     - 185 um
+   * - Two pin channels
+     - 2 x 125 um, (1,200 − 765 − 185) / 2 each
+     - 2 x 240 um
    * - Column
      - about 1,200 um
+     - 1,430.36 um
    * - Free height above and below the column
      - 2 x 295 um
+     - about 2 x 209 um in a core 1,848.42 um high
+   * - Partition outline
+     - 1,195 x 1,790 um (core)
+     - 1,242.24 x 1,863.54 um (die)
 
-West of the column 1,195 − 784 = 411 um of width is left for the lanes. Each pin channel holds the bank registers and read capture registers of the two banks that face it. The allocator, slice table and page allocator sit in the central band, so the one-cycle loop lies between the two pin channels and beside the lanes.
+The pin channels were widened from 160 um to 240 um in run 009 (run record "Ingest: fenced pin channels and a free central band"), when the fenced channels overflowed at their mouths. The core height had room for the wider channels, so the die outline and the pins did not move. The die is 1.92 um narrower than in the outlines as built above because the netlist after the gated-clock change is smaller.
+
+West of the column 1,195 − 784 = 411 um of width is left for the lanes in the estimate, and 447.84 um as built. Each pin channel holds the bank registers and read capture registers of the two banks that face it. The allocator, slice table and page allocator sit in the central band, so the one-cycle loop lies between the two pin channels and beside the lanes.
 
 The partition's pins toward the top are placed in the middle of the east edge, where the central band meets it, because the SRAMs block Metal1 to Metal4 along the rest of the column.
 

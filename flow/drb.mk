@@ -10,8 +10,20 @@ DRB_RTL ?= $(wildcard rtl/common/*_pkg.sv rtl/ingest/*_pkg.sv rtl/drb/*_pkg.sv) 
   $(filter-out %_pkg.sv rtl/common/sram_%.sv,$(wildcard rtl/common/*.sv rtl/drb/*.sv)) \
   rtl/ingest/ingest.sv
 
-DRB_PARTITION_LEF ?= $(INGEST_BUILD)/ingest.lef
-DRB_PARTITION_LIB ?= $(INGEST_BUILD)/ingest_slow.lib
+# The top works on its own copy of the partition's hand-off views, so that
+# a partition rebuilt during a top run or its sign-off cannot mix versions.
+# The floorplan and every later stage, the GDS and sign-off read the copy.
+DRB_PARTITION = $(DRB_BUILD)/partition
+
+$(DRB_PARTITION)/%: $(INGEST_BUILD)/%
+	mkdir -p $(@D)
+	cp $< $@
+
+DRB_PARTITION_LEF ?= $(DRB_PARTITION)/ingest.lef
+DRB_PARTITION_LIB ?= $(DRB_PARTITION)/ingest_slow.lib
+DRB_PARTITION_TYP_LIB ?= $(DRB_PARTITION)/ingest_typ.lib
+DRB_PARTITION_FAST_LIB ?= $(DRB_PARTITION)/ingest_fast.lib
+DRB_PARTITION_GDS ?= $(DRB_PARTITION)/final.gds
 
 DRB_SYNTH_DONT_USE ?= sg13g2_sdf*
 DRB_LIBS = $(CELL_LIB_SLOW) $(DRB_PARTITION_LIB)
@@ -19,7 +31,7 @@ DRB_LIBS = $(CELL_LIB_SLOW) $(DRB_PARTITION_LIB)
 # scan chains are stitched after global placement; 0 leaves them open
 DRB_SCAN_STITCH ?= 1
 
-DRB_ENV = DESIGN=drb LEVEL_BUILD=$(DRB_BUILD) MACRO_LEFS="$(DRB_BUILD)/partition.lef" \
+DRB_ENV = DESIGN=drb LEVEL_BUILD=$(DRB_BUILD) MACRO_LEFS="$(DRB_PARTITION_LEF)" \
   LIBS="$(DRB_LIBS)" SDC_FUNC=$(DRB_SDC_FUNC) SCAN_STITCH=$(DRB_SCAN_STITCH)
 
 define drb_layout_stage
@@ -39,11 +51,6 @@ drb-place: $(DRB_BUILD)/4_place.odb
 drb-check: $(DRB_REPORTS)/floorplan_check.rpt $(DRB_REPORTS)/checks.rpt
 drb-picture: $(DRB_BUILD)/drb_place.png
 
-# the floorplan keeps its own copy of the abstract, so that every later stage
-# and check reads the one that the layout was made with
-$(DRB_BUILD)/partition.lef: $(DRB_PARTITION_LEF)
-	cp $< $@
-
 $(DRB_BUILD)/synth.v: $(DRB_RTL) $(DRB_PARTITION_LIB) $(DRB_SDC_FUNC) tools/synth.tcl
 	mkdir -p $(DRB_BUILD)
 	DESIGN=drb SYNTH_OUT=$(DRB_BUILD) RTL_FILES="$(DRB_RTL)" SYNTH_BLACKBOXES=ingest \
@@ -51,7 +58,7 @@ $(DRB_BUILD)/synth.v: $(DRB_RTL) $(DRB_PARTITION_LIB) $(DRB_SDC_FUNC) tools/synt
 	  SDC_FILE=$(DRB_SDC_FUNC) SDC_DIR=/opt/signoff \
 	  $(SYNTHESIZE) 2>&1 | tee $(DRB_BUILD)/synth.log
 
-$(DRB_BUILD)/1_floorplan.odb: $(DRB_BUILD)/synth.v $(DRB_BUILD)/partition.lef flow/drb/floorplan.tcl \
+$(DRB_BUILD)/1_floorplan.odb: $(DRB_BUILD)/synth.v $(DRB_PARTITION_LEF) flow/drb/floorplan.tcl \
   flow/drb/settings.tcl flow/common/tracks.tcl $(DRB_SDC_FUNC)
 	$(call drb_layout_stage,1_floorplan,flow/drb/floorplan.tcl)
 
@@ -95,7 +102,6 @@ drb-clean:
 # clock tree to GDS
 # From the clock tree on, every stage loads the fast corner too, so that
 # hold is repaired where it binds.
-DRB_PARTITION_FAST_LIB ?= $(INGEST_BUILD)/ingest_fast.lib
 DRB_FAST_LIBS = $(CELL_LIB_FAST) $(DRB_PARTITION_FAST_LIB)
 DRB_CLOSING = flow/drb/settings.tcl flow/drb/scan_timing.tcl flow/drb/summary.tcl \
   flow/common/load.tcl flow/common/read_constraints.tcl flow/common/report_stage.tcl
@@ -111,7 +117,7 @@ drb-cts: $(DRB_BUILD)/5_cts.odb
 drb-grt: $(DRB_BUILD)/6_grt.odb
 drb-route: $(DRB_BUILD)/7_route.odb
 drb-final: $(DRB_BUILD)/final.def
-drb-gds: $(DRB_BUILD)/final.gds
+drb-gds: $(DRB_BUILD)/final.gds $(DRB_PARTITION_TYP_LIB)
 drb-routed-picture: $(DRB_BUILD)/drb_routed.png
 
 $(DRB_BUILD)/5_cts.odb: $(DRB_BUILD)/4_place.odb flow/drb/cts.tcl $(DRB_CLOSING) $(DRB_PARTITION_FAST_LIB)
@@ -128,11 +134,9 @@ $(DRB_BUILD)/final.def: $(DRB_BUILD)/7_route.odb flow/drb/final.tcl $(DRB_CLOSIN
 	$(DEF_ORDER) $@
 
 # GDS from the final DEF, the kit's cells and the partition's own layout
-DRB_PARTITION_GDS ?= $(INGEST_BUILD)/final.gds
-
 $(DRB_BUILD)/final.gds: $(DRB_BUILD)/final.def flow/common/merge_gds.py $(DRB_PARTITION_GDS)
 	klayout -zz -r flow/common/merge_gds.py -rd routed=$< -rd top=drb \
-	  -rd lefs="$(realpath $(TECH_LEF) $(CELL_LEF) $(DRB_BUILD)/partition.lef)" \
+	  -rd lefs="$(realpath $(TECH_LEF) $(CELL_LEF) $(DRB_PARTITION_LEF))" \
 	  -rd gds="$(CELL_GDS) $(DRB_PARTITION_GDS)" -rd map=$(GDS_MAP) -rd out=$@ \
 	  2>&1 | tee $(DRB_BUILD)/gds.log
 

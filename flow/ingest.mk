@@ -23,7 +23,7 @@ define ingest_layout_stage
 endef
 
 .PHONY: ingest-placed-views ingest-floorplan-check ingest ingest-synth ingest-floorplan ingest-scan ingest-pdn ingest-place \
-  ingest-cts ingest-groute ingest-route ingest-finish \
+  ingest-cts ingest-groute ingest-route ingest-eco ingest-finish \
   ingest-check ingest-picture ingest-equiv ingest-views ingest-clean
 
 ingest: ingest-check ingest-picture ingest-equiv ingest-finish ingest-views
@@ -36,6 +36,7 @@ ingest-place: $(INGEST_BUILD)/4_place.odb
 ingest-cts: $(INGEST_BUILD)/5_cts.odb
 ingest-groute: $(INGEST_BUILD)/6_groute.odb
 ingest-route: $(INGEST_BUILD)/7_route.odb
+ingest-eco: $(INGEST_BUILD)/9_eco.odb
 ingest-finish: $(INGEST_BUILD)/final.gds $(INGEST_BUILD)/ingest_pins.txt $(INGEST_BUILD)/ingest_routed.png
 ingest-check: $(INGEST_REPORTS)/checks.rpt
 ingest-picture: $(INGEST_BUILD)/ingest_place.png
@@ -86,7 +87,30 @@ $(INGEST_BUILD)/8_finish.odb: $(INGEST_BUILD)/7_route.odb flow/ingest/8_finish.t
   flow/common/report_stage.tcl flow/ingest/flow_timing.tcl
 	$(call ingest_layout_stage,8_finish,flow/ingest/8_finish.tcl,$(INGEST_CORNERS))
 
-$(INGEST_BUILD)/final.def $(INGEST_BUILD)/final.v: $(INGEST_BUILD)/8_finish.odb
+# written by the stage itself. the empty recipe makes make read their
+# times again, or later rules would not see them change.
+$(INGEST_BUILD)/8_finish.def: $(INGEST_BUILD)/8_finish.odb ;
+
+# sign-off's own extraction of the filled layout, for the ECO
+INGEST_ROUTED_SIGNOFF = $(BUILD)/signoff/ingest_routed
+INGEST_ROUTED_SPEF = $(INGEST_ROUTED_SIGNOFF)/parasitics/slow_1p08V_125C.spef
+
+$(INGEST_ROUTED_SPEF): $(INGEST_BUILD)/8_finish.def signoff/ingest.toml
+	$(SIGNOFF) run signoff/ingest.toml --only parasitics -D layout=8_finish -j $(THREADS) --out $(INGEST_ROUTED_SIGNOFF)
+
+# sign-off times the cells with the platform's Liberty, one revision older
+# than the kit's. the kit's reads up to 0.3 ns slower on the bank paths, and
+# the ECO repairs against what sign-off reads.
+SIGNOFF_CELL_LIB_SLOW ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SIGNOFF_CELL_LIB_FAST ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+INGEST_ECO_ENV = LIBS="$(SIGNOFF_CELL_LIB_SLOW) $(SRAM_LIB_SLOW)" FAST_LIBS="$(SIGNOFF_CELL_LIB_FAST) $(SRAM_LIB_FAST)" \
+  SIGNOFF_PARASITICS=$(INGEST_ROUTED_SIGNOFF)/parasitics
+
+$(INGEST_BUILD)/9_eco.odb: $(INGEST_BUILD)/8_finish.odb $(INGEST_ROUTED_SPEF) flow/ingest/9_eco.tcl $(INGEST_COMMON) \
+  flow/common/report_stage.tcl flow/common/fences.tcl
+	$(call ingest_layout_stage,9_eco,flow/ingest/9_eco.tcl,$(INGEST_ECO_ENV))
+
+$(INGEST_BUILD)/final.def $(INGEST_BUILD)/final.v: $(INGEST_BUILD)/9_eco.odb ;
 
 # layout streamed from the final DEF with the kit's cell and SRAM layouts
 CELL_GDS ?= $(KIT_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
@@ -99,13 +123,16 @@ $(INGEST_BUILD)/final.gds: $(INGEST_BUILD)/final.def flow/common/merge_gds.py
 	  -rd gds="$(CELL_GDS) $(SRAM_GDS)" -rd map=$(GDS_MAP) -rd out=$@ \
 	  2>&1 | tee $(INGEST_BUILD)/gds.log
 
-$(INGEST_BUILD)/ingest_pins.txt: $(INGEST_BUILD)/8_finish.odb flow/common/pin_order.tcl
-	echo 'read_db $(INGEST_BUILD)/8_finish.odb; source flow/common/pin_order.tcl' > $(INGEST_BUILD)/pin_order_run.tcl
+$(INGEST_BUILD)/ingest_pins.txt: $(INGEST_BUILD)/9_eco.odb flow/common/pin_order.tcl
+	echo 'read_db $(INGEST_BUILD)/9_eco.odb; source flow/common/pin_order.tcl' > $(INGEST_BUILD)/pin_order_run.tcl
 	PIN_ORDER=$@ $(PNR) -log $(INGEST_BUILD)/pin_order.log $(INGEST_BUILD)/pin_order_run.tcl
 
 $(INGEST_BUILD)/ingest_routed.png: $(INGEST_BUILD)/final.def flow/common/picture.tcl
 	$(INGEST_ENV) PICTURE_DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	  $(VIEWER) flow/common/picture.tcl
+
+doc/images/ingest_routed.png: $(INGEST_BUILD)/ingest_routed.png
+	$(shrink_picture)
 
 # each mode's constraints against the placed database
 $(INGEST_REPORTS)/checks.rpt: $(INGEST_BUILD)/4_place.odb flow/common/check_placed.tcl $(INGEST_SDC_FUNC) $(INGEST_SDC_SHIFT)
@@ -129,11 +156,11 @@ $(INGEST_BUILD)/ingest_view.sdc: $(INGEST_SDC_FUNC)
 	mkdir -p $(INGEST_BUILD)
 	grep -v set_driving_cell $< > $@
 
-$(INGEST_BUILD)/ingest.lef: $(INGEST_BUILD)/8_finish.odb flow/ingest/abstract.tcl
+$(INGEST_BUILD)/ingest.lef: $(INGEST_BUILD)/9_eco.odb flow/ingest/abstract.tcl
 	$(call ingest_layout_stage,abstract,flow/ingest/abstract.tcl)
 
-$(INGEST_BUILD)/ingest_%.lib: $(INGEST_BUILD)/8_finish.odb $(INGEST_BUILD)/ingest_view.sdc flow/ingest/timing_view.tcl
-	$(INGEST_ENV) CORNER=$* VIEW_SDC=$(INGEST_BUILD)/ingest_view.sdc VIEW_STAGE=8_finish VIEW_DIR=$(INGEST_BUILD) \
+$(INGEST_BUILD)/ingest_%.lib: $(INGEST_BUILD)/9_eco.odb $(INGEST_BUILD)/ingest_view.sdc flow/ingest/timing_view.tcl
+	$(INGEST_ENV) CORNER=$* VIEW_SDC=$(INGEST_BUILD)/ingest_view.sdc VIEW_STAGE=9_eco VIEW_DIR=$(INGEST_BUILD) \
 	  LIBS="$(INGEST_LIBS_$*)" \
 	  $(PNR) -log $(INGEST_BUILD)/view_$*.log flow/ingest/timing_view.tcl
 

@@ -16,3 +16,5 @@ run,level,stage,commit,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 015,ingest,finish,2651f70,-0.026,-0.046,0.104,0,0,,flow slew limit of 2.0 ns: sign-off slack -0.237 and SRAM BIST pin slews over
 016,ingest,signoff,2651f70,-0.038,-0.050,0.101,0,0,683301,"whole sign-off FAIL in slack, electrical, structure, coverage, mutants and record"
 017,ingest,finish,2651f70,0.111,0.000,0.104,0,0,,flow slew limit of 2.2 ns in the route stage alone: sign-off slack -0.080 and the same two slews
+018,ingest,eco,e415633,-0.559,-1.393,0.102,,0,683361,"ECO on sign-off's parasitics, one repeater in the central band on each slow pocket net: the halves ran 4.2 and 5.1 mm round the column, slews 3.92 ns"
+019,ingest,eco,e415633,0.084,0.000,0.103,,0,683521,"repeaters at the SRAM column's west corners on four pocket nets, eight cells upsized: sign-off slack, electrical and clocks pass"

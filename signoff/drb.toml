@@ -2,10 +2,10 @@ include = "signoff/drb.limits.toml"
 design = "designs/drb.json"
 patience = 6
 
-# the routed partition's timing views; CI's early run takes those of the
-# placed partition
+# the top's own copy of the routed partition's views, which its flow takes
+# at synthesis; CI's early run takes the timing views of the placed partition
 [vars]
-partition_views = "build/ingest"
+partition_views = "build/drb/partition"
 
 [files]
 synth = "build/drb/synth.v"
@@ -17,8 +17,8 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [[macro]]
 name = "ingest"
-lef = "build/ingest/ingest.lef"
-gds = "build/ingest/final.gds"
+lef = "build/drb/partition/ingest.lef"
+gds = "build/drb/partition/final.gds"
 lib = { slow = "$partition_views/ingest_slow.lib", typical = "$partition_views/ingest_typ.lib", fast = "$partition_views/ingest_fast.lib" }
 
 [[mode]]

@@ -2,9 +2,14 @@ include = "signoff/ingest.limits.toml"
 design = "designs/ingest.json"
 patience = 4
 
+# the layout ECO takes its parasitics from a run on the routed layout before
+# it (-D layout=8_finish)
+[vars]
+layout = "final"
+
 [files]
 synth = "build/ingest/synth.v"
-def = "build/ingest/final.def"
+def = "build/ingest/$layout.def"
 gds = "build/ingest/final.gds"
 
 [[macro]]

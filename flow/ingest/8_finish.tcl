@@ -10,10 +10,10 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
-# the router's patches are lost once extraction runs, so write first
+# the router's patches are lost once extraction runs, so write first.
+# sign-off extracts this DEF for the ECO.
 write_db $build/8_finish.odb
-write_def $build/final.def
-write_verilog -remove_cells $fill_cells $build/final.v
+write_def $build/8_finish.def
 
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 set stage 8_finish

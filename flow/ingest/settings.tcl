@@ -44,3 +44,14 @@ set antenna_margin 10
 # detailed route and fill
 # plain fill only: the kit's decap cells break M1.b beside some cells
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# eco on sign-off's parasitics
+set eco_setup_margin 0.1
+set eco_hold_margin 0.05
+set eco_slew_margin 5
+# a net between the pockets north and south of the sram column gets two
+# repeaters where its far end reads slower than this at sign-off
+set eco_pocket_slew 2.0
+set eco_repeater sg13g2_buf_8
+# the next kit update drops the smallest buffer and inverter
+set eco_dont_use {sg13g2_buf_1 sg13g2_inv_1}

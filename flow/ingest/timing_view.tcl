@@ -11,7 +11,7 @@ read_db $build/$stage.odb
 
 # the placed stage gives early views for the top, with ideal clocks and
 # wires estimated from placement
-if {$stage eq "8_finish"} {
+if {$stage eq "9_eco"} {
   set ::clock_tree_built 1
   read_sdc $::env(VIEW_SDC)
   set_propagated_clock [all_clocks]

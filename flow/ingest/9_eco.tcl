@@ -1,0 +1,220 @@
+set ::clock_tree_built 1
+set stage_input 8_finish
+source flow/common/load.tcl
+source flow/ingest/settings.tcl
+source flow/common/fences.tcl
+set_propagated_clock [all_clocks]
+set reports $build/reports
+
+# sign-off's own wires need none of the flow's extra late derate, so only
+# the scan_en exception of flow_timing.tcl is taken over
+set_false_path -setup -from [get_ports scan_en]
+
+# sign-off's parasitics, one file a corner
+set parasitics $::env(SIGNOFF_PARASITICS)
+read_spef -corner slow $parasitics/slow_1p08V_125C.spef
+read_spef -corner fast $parasitics/fast_1p32V_m40C.spef
+
+set stage 9_0_signoff_wires
+source flow/common/report_stage.tcl
+
+set_routing_layers -signal Metal2-Metal5
+foreach {layer adjustment} $groute_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set_dont_use [concat $hold_dont_use $eco_dont_use]
+
+# what each net connects, to find the nets that the edits touch
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+      [$inst getLocation] [$inst getOrient]]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+proc signal_nets {block} {
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# the pocket north or south of the sram column that a pin lies in, if any
+proc pocket_of {iterm west bottom top} {
+  lassign [[$iterm getInst] getLocation] x y
+  if {$x < $west} {
+    return ""
+  }
+  if {$y > $top} {
+    return north
+  }
+  if {$y < $bottom} {
+    return south
+  }
+  return ""
+}
+
+remove_fillers
+global_route -start_incremental
+
+set cells_before {}
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set signatures_before {}
+foreach net [signal_nets $block] {
+  dict set signatures_before [$net getName] [net_signature $net]
+}
+
+# repeaters round the sram column
+# no vertical track crosses the SRAMs and the few in the east margin are
+# taken, so a net between the two pockets runs round the column's west side
+# for some 3.5 mm. where its far end is slow, a repeater at each west corner
+# of the column cuts it in three.
+set dbu [$block getDbUnitsPerMicron]
+set column_west 1e12
+set column_bottom 1e12
+set column_top 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set column_west [expr {min($column_west, [$box xMin])}]
+    set column_bottom [expr {min($column_bottom, [$box yMin])}]
+    set column_top [expr {max($column_top, [$box yMax])}]
+  }
+}
+set corner_x [expr {$column_west / double($dbu) - 2 * $sram_halo}]
+
+set pocket_nets {}
+foreach net [signal_nets $block] {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} {
+    continue
+  }
+  set side [pocket_of $driver $column_west $column_bottom $column_top]
+  if {$side eq ""} {
+    continue
+  }
+  set far {}
+  foreach iterm [$net getITerms] {
+    set other [pocket_of $iterm $column_west $column_bottom $column_top]
+    if {$other eq "" || $other eq $side} {
+      continue
+    }
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {[get_property $pin slew_max] > $eco_pocket_slew} {
+      lappend far $iterm
+    }
+  }
+  if {[llength $far]} {
+    lappend pocket_nets [list $driver $far]
+  }
+}
+
+foreach item $pocket_nets {
+  lassign $item driver far
+  set load_pins [lmap iterm $far { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
+  set load_y [expr {[lindex [[[lindex $far 0] getInst] getLocation] 1] / double($dbu)}]
+  set driver_y [expr {[lindex [[$driver getInst] getLocation] 1] / double($dbu)}]
+  set far_repeater [insert_buffer -buffer_cell $eco_repeater -load_pins $load_pins \
+    -location [list $corner_x $load_y] -buffer_name pocket_repeater -net_name pocket_net]
+  set near_repeater [insert_buffer -buffer_cell $eco_repeater -load_pins [get_pins [get_name $far_repeater]/A] \
+    -location [list $corner_x $driver_y] -buffer_name pocket_repeater -net_name pocket_net]
+  puts "eco: [get_full_name [lindex $load_pins 0]] behind [get_name $near_repeater] and [get_name $far_repeater]"
+}
+
+# other edits
+# the repairs rebuilt a tie cell 222 um away and buffered a tie net into an
+# SRAM, though no limit asked for either, so ties and their nets stay
+set ties [get_cells -hierarchical -filter "ref_name =~ sg13g2_tie*"]
+set_dont_touch $ties
+set_dont_touch [get_nets -of_objects [get_pins -of_objects $ties -filter "direction == output"]]
+repair_design -slew_margin $eco_slew_margin
+repair_timing -setup -setup_margin $eco_setup_margin
+if {[sta::worst_slack -min] < $eco_hold_margin} {
+  repair_timing -hold -hold_margin $eco_hold_margin
+}
+
+# legalize the new, resized and moved cells around the others
+adopt_into_fences $block
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} {
+    continue
+  }
+  if {[dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# new and resized cells
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]} {
+    incr added
+  } elseif {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
+    incr resized
+  }
+}
+set removed [expr {[dict size $cells_before] + $added - [llength [$block getInsts]]}]
+
+# reroute every net whose pins changed or moved
+set rerouted 0
+foreach net [signal_nets $block] {
+  set name [$net getName]
+  if {![dict exists $signatures_before $name] || [dict get $signatures_before $name] eq [net_signature $net]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rerouted
+  }
+}
+puts "eco: $added cells added, $removed removed, $resized resized, $rerouted nets to reroute"
+
+global_route -end_incremental
+detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
+  -output_drc $reports/9_eco_drc.rpt -verbose 1
+
+set antenna_count [check_antennas -report_file $reports/9_eco_antennas.rpt]
+puts "antenna violations after the eco: $antenna_count"
+
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# the router's patches are lost once extraction runs, so write first
+write_db $build/9_eco.odb
+write_def $build/final.def
+write_verilog -remove_cells $fill_cells $build/final.v
+
+# the flow's own extraction, which has no sign-off wires for the new nets
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+set stage 9_eco
+source flow/common/report_stage.tcl
+report_clock_skew > $reports/9_eco_skew.rpt
+report_checks -path_delay min -group_path_count 20 -sort_by_slack -digits 3 > $reports/9_eco_hold.rpt
