@@ -11,6 +11,9 @@ module drb_tb;
   localparam int REG_RESET_EXTRA_CYCLES = 8;
   localparam real REG_RESET_OFFSETS[3] = '{3.1, 17.9, 34.3};
 
+  // hits that can sit behind the ports of one partition
+  localparam int IN_FLIGHT_HITS = 72;
+
   // Spill fall to first header: 3 cycles of synchronizer, 72 hits in flight
   // at one a cycle, 8 cycles to the SRAM, a few for flush_done, the slice
   // count and the link FIFO crossing, about 850 ns in all.
@@ -457,6 +460,19 @@ module drb_tb;
       error($sformatf("register %03h reads %08h, expected %08h", address, value, expected));
   endtask
 
+  // A read carries whatever the host leaves on reg_wdata, which must not
+  // reach the register.
+  task automatic read_with_data(input bit [11:0] address, input bit [31:0] data);
+    bit [31:0] value;
+    bit [31:0] expected;
+    bit lost;
+    reg_call(1'b0, address, data, value, lost);
+    if (lost)
+      error($sformatf("read of %03h lost", address));
+    else if (model.read_expected(address, expected) && value != expected)
+      error($sformatf("register %03h reads %08h with write data %08h, expected %08h", address, value, data, expected));
+  endtask
+
   task automatic read_status(output int state, output bit [31:0] value);
     reg_read(REG_STATUS, value);
     state = int'(value[2:0]);
@@ -487,6 +503,7 @@ module drb_tb;
   localparam int CURVES_SHORT = 1;
   localparam int CURVES_RANDOM = 2;
   localparam int CURVES_SPREAD = 3;
+  localparam int CURVES_ROUNDING = 4;
 
   // The short set writes segments 3 and 9 alone, and the random set the
   // first two partitions alone, to save register time.
@@ -527,6 +544,10 @@ module drb_tb;
           slope = spread_slope(segment);
           intercept = 16'(random.range(-2048, 2047));
         end
+        if (kind == CURVES_ROUNDING) begin
+          slope = rounding_slope(segment);
+          intercept = 16'(64 * random.range(1, 250) - rounding_offset(segment));
+        end
         reg_write_checked(slope_address(partition, segment), {16'(random.next()), slope});
         reg_write_checked(intercept_address(partition, segment), {16'(random.next()), intercept});
       end
@@ -538,6 +559,26 @@ module drb_tb;
     int top;
     top = segment == 0 ? 65535 : (255 * 4096) >> (segment + 3);
     return 16'(random.range(top / 4, 3 * top / 4));
+  endfunction
+
+  // Rounding curves put a x S + 2048 of every amplitude that
+  // load_rounding() sends into one 64-wide step, so that an odd intercept
+  // C = 64 m - offset lifts the sum just past a multiple of 4096. The
+  // result is then m, and m - 1 with bit 0 of C cleared.
+  function automatic bit [11:0] rounding_low(int segment);
+    if (segment == 0)
+      return 12'd4;
+    if (segment <= 4)
+      return 12'(1 << (segment + 2));
+    return 12'((1 << (segment + 2)) + 64);
+  endfunction
+
+  function automatic bit [15:0] rounding_slope(int segment);
+    return segment <= 4 ? 16'(64 / rounding_low(segment)) : 16'd1;
+  endfunction
+
+  function automatic int rounding_offset(int segment);
+    return (int'(rounding_low(segment)) * int'(rounding_slope(segment)) + 2048) / 64;
   endfunction
 
   function automatic bit [11:0] curve_address(int partition, int entry);
@@ -715,6 +756,16 @@ module drb_tb;
       end
   endfunction
 
+  // every segment on every port, within the window of the rounding curves
+  function automatic void load_rounding();
+    bit [11:0] amplitude;
+    for (int port = 0; port < N_PORTS; port++)
+      for (int segment = 0; segment < 10; segment++) begin
+        amplitude = rounding_low(segment) + 12'(random.range(0, 63 / int'(rounding_slope(segment))));
+        port_queue[port].push_back(make_hit(port, 3'(random.next()), 16'(random.next()), amplitude, 4'(random.next())));
+      end
+  endfunction
+
   function automatic int queued_in_partition(int partition);
     int total = 0;
     for (int port = 8 * partition; port < 8 * partition + 8; port++)
@@ -858,6 +909,13 @@ module drb_tb;
     check_counters(0, N_PORTS - 1, 5, 1'b1);
   endtask
 
+  // Ready falls when the page below the reserve is taken. The hits behind
+  // the ports then fill at most two more pages, or three where they are
+  // split over two slices, as in the fill.
+  function automatic int pages_at_ready_fall();
+    return PAGES - DEFAULT_RESERVE + 1 + (IN_FLIGHT_HITS + HITS_PER_PAGE - 1) / HITS_PER_PAGE + 1;
+  endfunction
+
   // Ready may fall only once the free pages are fewer than the reserve, so
   // the accepted hits must fill at least the pages above it. Partitions 0
   // and 2 fill whole pages, and 1 and 3 end each slice 40 hits into a page.
@@ -877,6 +935,7 @@ module drb_tb;
         slice_hits.push_back(chain_hits[partition]);
       load_partition_ordered(partition, slice_hits, 0);
     end
+    read_with_data(REG_RESERVE, 32'h0000_5A00);
     offer_enable = 1'b0;
     open_spill();
     wait_ready(40);
@@ -895,6 +954,9 @@ module drb_tb;
       if (pages < PAGES - DEFAULT_RESERVE || pages > PAGES)
         error($sformatf("partition %0d accepted hits for %0d pages, expected %0d at least",
                         partition, pages, PAGES - DEFAULT_RESERVE));
+      if (pages > pages_at_ready_fall())
+        error($sformatf("partition %0d accepted hits for %0d pages, expected %0d at most",
+                        partition, pages, pages_at_ready_fall()));
     end
     if (partition_accepted(0) < MIN_ACCEPTED)
       error($sformatf("%0d hits in whole pages accepted, expected %0d at least", partition_accepted(0), MIN_ACCEPTED));
@@ -997,6 +1059,12 @@ module drb_tb;
         error($sformatf("slice %0d accepted no hit", slice));
     finish_drain(drain_limit(model.batch_total()));
     check_counters(0, N_PORTS - 1, 5, 1'b0);
+
+    // intercepts at a rounding step
+    write_curves(CURVES_ROUNDING);
+    load_rounding();
+    spill_and_drain(2000);
+    check_counters(0, N_PORTS - 1, 7, 1'b0);
   endtask
 
   // Fifteen slices fill three pages and one hit of a fourth, and the last
@@ -1025,11 +1093,33 @@ module drb_tb;
       error($sformatf("FLAGS %08h after discards", flags));
     reg_write_checked(REG_FLAGS, 32'h2);
     check_flags(2'b00);
+    high_pages();
     reg_write_checked(REG_RESERVE, 32'(DEFAULT_RESERVE));
     load_random(4);
     spill_and_drain(2000);
     check_counters(0, 7, 7, 1'b1);
     exhaust_all();
+  endtask
+
+  // Pages above the default reserve are taken only at a low reserve. Fifteen
+  // slices of one hit each take the first pages, and slice 0 then chains
+  // through all but the last two, so that every high page except the tail
+  // is linked to its successor before the drain reads it.
+  task automatic high_pages();
+    int slice_hits[$];
+    reg_write_checked(REG_RESERVE, 32'd0);
+    for (int slice = 1; slice < N_SLICES; slice++)
+      send(slice % 8, slice_timestamp(slice));
+    slice_hits.push_back((PAGES - 2 - (N_SLICES - 1) - 1) * HITS_PER_PAGE + 1);
+    load_partition_ordered(0, slice_hits, 0);
+    open_spill();
+    wait_sent(200, 4000);
+    if (queued_hits() != 0)
+      error($sformatf("%0d hits not accepted below the last two pages", queued_hits()));
+    close_spill();
+    finish_drain(drain_limit(model.batch_total()));
+    check_counters(0, 7, 1, 1'b1);
+    check_flags(2'b00);
   endtask
 
   // Every partition takes 80 pages of hits at a reserve of 0, so the last
