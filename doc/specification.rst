@@ -612,3 +612,24 @@ Sign-off adds coverage and mutants on the testbench. An equivalence check proves
 * a short four-state simulation in which no control output is unknown after reset
 * flat timing across the hierarchy, including the partition port budgets
 * a floorplan check of the placed design against the floorplan and scan targets (utilization, keep-out, pin sides, macro orientation, chains, routing layers), the density of the central band after global placement and the longest stretch of the spine without cells.
+
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+The mutant runs of commit c36382b catch 28 of 30 mutants over all modules and 20 of 20 in control logic at the partition, and 29 of 30 and 17 of 20 at the top. Each survivor was traced, and none can be seen at the ports as the interface document specifies them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no specified behaviour shows it
+   * - a link register's clock gate on the inverted clock (partition)
+     - the link takes the same value half a cycle earlier and is read only in DRAIN
+   * - slice 7's tail register without reset (partition)
+     - a tail is written with the slice's first page before it is read, and release clears the slice
+   * - the core side of the register handshake not reset by ``rst_reg_n`` (top)
+     - the first access after a register reset is acknowledged two ``clk_reg`` cycles early with the right data, and the interface gives no lower bound on an access's latency
+   * - the choice of the second slice in a cycle stuck (top, two mutants)
+     - only the cost of a slice change grows, which the interface leaves unspecified, and every hit is still stored
+   * - one bit of the allocator's priority pointer inverted (top)
+     - one port gets the lowest priority, and neither fairness nor the rate of mixed-slice traffic is specified
