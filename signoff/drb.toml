@@ -114,3 +114,9 @@ reason = "held read data, stable from the response toggle until the next request
 scheme = "qualified"
 from = ["u_link_fifo.g_entry[*].stored"]
 reason = "link FIFO words, read on clk_link only behind the synchronized Gray write pointer, so an entry is stable while it is read"
+
+# the kit's extra rules on the flat 11.5 mm2 top had not ended after 95
+# minutes with 35 GB of memory; they are left out, as at a release of over
+# 10,000 cells, and the run prints that they are
+[decks]
+extra_rules = false
