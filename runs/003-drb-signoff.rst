@@ -50,7 +50,7 @@ The partition's ECO rewrote its views and GDS while this sign-off was running. T
 Sign-off
 --------
 
-The run has no verdict yet. The kit's main DRC deck and its extra rules were still running on the merged GDS (200 MB, flat) after 80 minutes, at about 35 GB of memory. All other checks but levels, goals, faults and record have reported. These lines are from its output::
+The run has no verdict. It was stopped after 95 minutes, while the kit's main DRC deck and its extra rules were still running on the merged GDS (200 MB, read flat) at about 35 GB of memory, so no ``report.json`` was written. All checks but drc, levels, goals, faults and record had reported by then. These lines are from its output::
 
    PASS  electrical   19 of 19 items passed, 212 s
    FAIL  slack        48 of 49 items passed, 214 s
@@ -61,13 +61,13 @@ The run has no verdict yet. The kit's main DRC deck and its extra rules were sti
    PASS  ir           2 of 2 items passed, 728 s
    ERROR lvs          10 of 11 items passed, 987 s
 
-The other checks that have reported passed as well: lock, design, size, structure, antenna, placement, grid, bench, equiv, macros, crossings, parasitics, corners, coverage, power, exceptions, constrained, sdc and mutants. rebuilt and frozen are not applicable.
+The other checks that reported passed as well: lock, design, size, structure, antenna, placement, grid, bench, equiv, macros, crossings, parasitics, corners, coverage, power, exceptions, constrained, sdc and mutants. rebuilt and frozen are not applicable.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Previous run (``--only``)
+     - Routed-view run of ``002-drb-routed.rst``
      - This run
    * - Setup slack, slow (func)
      - -0.258 ns
@@ -107,9 +107,9 @@ The scan input paths pass under the 1.0 ns budget, so the row was removed from `
 
 No whole run of the partition has passed drc and lvs on the GDS that the top takes. Its last whole run (``runs/004-ingest-signoff.rst``) was on an earlier GDS. The item is listed in ``signoff/pending`` and clears with the partition's own whole run.
 
-``levels`` and ``record`` had not reported when this record was written. Both are listed in ``signoff/pending``: the partition has no passing whole run, and ``runs/signoff.csv`` holds no row for the top until a whole run is made with ``--record``.
+``levels`` and ``record`` did not report before the run was stopped. Both are listed in ``signoff/pending``: the partition has no passing whole run, and ``runs/signoff.csv`` holds no row for the top until a whole run is made with ``--record``.
 
 Not checked
 -----------
 
-The run was stopped after 95 minutes, with the main deck still at work on its tiles and three of the extra rule sets still running, so that the partition's whole run could be made on its final GDS. ``signoff/drb.toml`` now leaves the extra rules out (``[decks] extra_rules = false``), as the partition's configuration does. The drc check had not finished, so the GDS of this run has no DRC result yet. It may also stop on the partition's GDS, as lvs did, and no pending row was written for that. The figures of the run (``report.json``) were not yet written, so the table above takes slack from the sign-off timing reports and cells and wire length from the flow.
+The run was stopped after 95 minutes, with the main deck still at work on its tiles and three of the extra rule sets still running, so that the partition's whole run could be made on its final GDS. ``signoff/drb.toml`` now leaves the extra rules out (``[decks] extra_rules = false``), as the partition's configuration does. The drc check did not finish, so the GDS of this run has no DRC result. Up to the stop, the main deck had run its rules up to Metal4 (20 rule groups) with no marker in its partial report, and the extra rules had written nothing. About 45 minutes into the run the kernel killed a KLayout process of 18 GB for lack of memory, which other runs on the machine were also using. The first extra-rule deck of this run left no report and was most likely that process. drc may also stop on the partition's GDS, as lvs did. levels, goals, faults and record did not run, so their pending rows are unconfirmed. Without ``report.json`` the table above takes slack from the sign-off timing reports, and cells and wire length from the flow.

@@ -19,4 +19,4 @@ run,level,stage,commit,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 018,ingest,eco,e415633,-0.559,-1.393,0.102,,0,683361,"ECO on sign-off's parasitics, one repeater in the central band on each slow pocket net: the halves ran 4.2 and 5.1 mm round the column, slews 3.92 ns"
 019,ingest,eco,e415633,0.084,0.000,0.103,,0,683521,"repeaters at the SRAM column's west corners on four pocket nets, eight cells upsized: sign-off slack, electrical and clocks pass"
 020,drb,finish,e415633,0.370,0.000,0.078,0,0,397551,"rebuilt on the finished partition's views with a scan budget of 1.0 ns: flow slack positive at both corners"
-021,drb,signoff,e415633,0.246,0.000,0.085,0,,397551,"whole sign-off: slack fails only on the removed scan row, lvs stops on the partition GDS without a clean run, drc still running when recorded"
+021,drb,signoff,e415633,0.246,0.000,0.085,0,,397551,"whole sign-off: slack fails only on the removed scan row, lvs stops on the partition GDS without a clean run, stopped in the DRC decks before a verdict"
