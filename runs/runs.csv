@@ -20,3 +20,5 @@ run,level,stage,commit,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 019,ingest,eco,e415633,0.084,0.000,0.103,,0,683521,"repeaters at the SRAM column's west corners on four pocket nets, eight cells upsized: sign-off slack, electrical and clocks pass"
 020,drb,finish,e415633,0.370,0.000,0.078,0,0,397551,"rebuilt on the finished partition's views with a scan budget of 1.0 ns: flow slack positive at both corners"
 021,drb,signoff,e415633,0.246,0.000,0.085,0,,397551,"whole sign-off: slack fails only on the removed scan row, lvs stops on the partition GDS without a clean run, stopped in the DRC decks before a verdict"
+022,ingest,signoff,79358ad,0.084,0.000,0.103,0,0,683520,"whole sign-off on the ECO layout with twelve bench runs and --record: every check passes but record, which waits on its own pending row"
+023,ingest,signoff,79358ad,0.084,0.000,0.103,0,0,683520,"whole sign-off repeated without the record row: SIGNOFF PASS"
