@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Lechlade-DRB is a hard block of about 2,620 x 3,930 um (an estimate until the outline is frozen) that sits between the chip's front-end receivers and its output serializer. It takes hits on 32 valid/ready ports during a spill and sends them between spills on a 16-bit link, one frame per time slice. The ports, registers, frame format and reset effects are given in the interface document. These notes list what the block needs from the chip and what it hands over.
+Lechlade-DRB is a hard block of 2,775.36 x 4,163.04 um (the outline at RTL freeze) that sits between the chip's front-end receivers and its output serializer. It takes hits on 32 valid/ready ports during a spill and sends them between spills on a 16-bit link, one frame per time slice. The ports, registers, frame format and reset effects are given in the interface document. These notes list what the block needs from the chip and what it hands over.
 
 Clocks
 ------
@@ -97,7 +97,7 @@ A square keep-out at the southeast corner, a tenth of the die width on a side (2
 Hand-off
 --------
 
-Make builds the views from a clean checkout into build/, one folder per level. The views are not built yet.
+Make builds the views from a clean checkout into build/, one folder per level (``build/ingest``, ``build/drb``). The sign-off runs write each level's final netlist and SPEF under ``build/signoff/NAME``. None of the views of the frozen design is final until the top passes its whole sign-off, and the ECO level is not built.
 
 .. list-table::
    :header-rows: 1
@@ -109,35 +109,35 @@ Make builds the views from a clean checkout into build/, one folder per level. T
    * - GDS
      - ``drb`` (with the partitions merged), ``ingest``
      -
-     - not built yet
+     - ``build/ingest/final.gds``, ``build/drb/final.gds``
    * - LEF abstract
      - ``drb``, ``ingest``
      -
-     - not built yet
+     - ``build/ingest/ingest.lef`` (the partition); the top's is not built
    * - Liberty
      - ``drb``, ``ingest``
      - slow (1.08 V, 125 C), fast (1.32 V, −40 C)
-     - not built yet
+     - ``build/ingest/ingest_{slow,typ,fast}.lib``, each written with one corner loaded; the top's is not built
    * - Netlist
      - ``drb``, ``ingest``, frozen and ECO
      -
-     - not built yet
+     - frozen: ``build/ingest/final.v``, ``build/drb/final.v``; ECO not built
    * - SPEF
      - ``drb``, ``ingest``
      - slow and fast extraction
-     - not built yet
+     - written by sign-off under ``build/signoff/NAME/parasitics``
    * - SDC
      - ``drb``, ``ingest``
      - ``func``, ``shift``
-     - not built yet
+     - the committed ``constraints/NAME_func.sdc`` and ``NAME_shift.sdc``
    * - Pin orders
      - ``drb``, ``ingest``
      -
-     - not built yet
+     - ``build/ingest/ingest_pins.txt``; the top's is not built
    * - ECO record
      - ``drb``, ``ingest``
      -
-     - not built yet
+     - not built
 
 The partition abstract is the LEF and Liberty of ``ingest`` as placed in the top. Its hit pins are on its west edge and its pins toward the top in the middle of its east edge. The east instances are mirrored about the y axis, which keeps the port order from north to south. The ECO record counts the instances swapped and added at each level for the kit update described in the specification, section Technology change and ECO. The frozen and ECO levels are delivered side by side, and the ECO level is the one for integration once it passes sign-off.
 
