@@ -116,13 +116,22 @@ set status [catch {
     if {[llength $pin] && [string match sg13g2_tie* [get_property [get_property $pin instance] ref_name]]} {
       continue
     }
+
+    # port buffers of unread inputs drive no load, so their nets carry no wire
+    if {[llength $pin]} {
+      set net [get_nets -quiet -of_objects $pin]
+      if {[llength $net] && ![llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+          && ![llength [get_ports -quiet -of_objects $net]]} {
+        continue
+      }
+    }
     lappend unannotated $line
   }
   if {![regexp {Found [0-9]+ unannotated drivers} $annotation] || ![regexp {Found [0-9]+ partially unannotated drivers} $annotation]} {
     error "no annotation summary"
   }
   set judged [expr {[llength $unannotated] == 0}]
-  lappend lines [format "%-5s %-4s %-34s %12s %7d drivers  %s" $mode $corner "unannotated drivers, ties aside" "" [llength $unannotated] [expr {$judged ? "ok" : "MISS"}]]
+  lappend lines [format "%-5s %-4s %-34s %12s %7d drivers  %s" $mode $corner "unannotated drivers, ties and unloaded aside" "" [llength $unannotated] [expr {$judged ? "ok" : "MISS"}]]
   if {!$judged} {
     incr misses
     foreach name [lrange $unannotated 0 9] {

@@ -73,8 +73,9 @@ FLAT_TOP_RUN ?= $(SIGNOFF_OUT)/drb
 FLAT_PARTITION_RUN ?= $(SIGNOFF_OUT)/ingest
 FLAT_BUILD = $(TESTS_BUILD)/flat_timing
 FLAT_TIMEOUT ?= 1800
-FLAT_LIBS_slow = $(CELL_LIB_SLOW) $(SRAM_LIB_SLOW)
-FLAT_LIBS_fast = $(CELL_LIB_FAST) $(SRAM_LIB_FAST)
+# the cells' Liberty revision that sign-off times both levels with
+FLAT_LIBS_slow = $(SIGNOFF_CELL_LIB_SLOW) $(SRAM_LIB_SLOW)
+FLAT_LIBS_fast = $(SIGNOFF_CELL_LIB_FAST) $(SRAM_LIB_FAST)
 FLAT_SESSIONS = func_slow func_fast shift_slow shift_fast
 
 flat_mode = $(word 1,$(subst _, ,$(1)))
