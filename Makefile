@@ -109,7 +109,7 @@ SIGNOFF_FAILED = $(SIGNOFF_OUT)/failed
 signoff:
 	mkdir -p $(SIGNOFF_OUT)
 	rm -f $(SIGNOFF_FAILED)
-	$(MAKE) ingest drb drb-final drb-gds || touch $(SIGNOFF_FAILED)
+	$(MAKE) ingest drb drb-final drb-gds drb-views || touch $(SIGNOFF_FAILED)
 	$(SIGNOFF) run signoff/ingest.toml -j 8 --out $(SIGNOFF_OUT)/ingest || touch $(SIGNOFF_FAILED)
 	$(SIGNOFF) run signoff/drb.toml -j 8 --out $(SIGNOFF_OUT)/drb || touch $(SIGNOFF_FAILED)
 	$(MAKE) own-checks || touch $(SIGNOFF_FAILED)

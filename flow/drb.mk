@@ -146,3 +146,28 @@ $(DRB_BUILD)/drb_routed.png: $(DRB_BUILD)/final.def flow/common/picture.tcl
 
 doc/images/drb_routed.png: $(DRB_BUILD)/drb_routed.png
 	$(shrink_picture)
+
+# hand-off views of the top, from its final database as for the partition:
+# the abstract, one timing view a corner and session, and the pin order
+DRB_VIEW_LIBS_slow = $(CELL_LIB_SLOW) $(DRB_PARTITION_LIB)
+DRB_VIEW_LIBS_typ = $(CELL_LIB_TYP) $(DRB_PARTITION_TYP_LIB)
+DRB_VIEW_LIBS_fast = $(CELL_LIB_FAST) $(DRB_PARTITION_FAST_LIB)
+
+.PHONY: drb-views
+drb-views: $(DRB_BUILD)/drb.lef $(foreach corner,slow typ fast,$(DRB_BUILD)/drb_$(corner).lib) $(DRB_BUILD)/drb_pins.txt
+
+$(DRB_BUILD)/drb_view.sdc: $(DRB_SDC_FUNC)
+	mkdir -p $(@D)
+	grep -v set_driving_cell $< > $@
+
+$(DRB_BUILD)/drb.lef: $(DRB_BUILD)/final.def flow/common/abstract.tcl
+	$(DRB_ENV) VIEW_STAGE=final $(PNR) -log $(DRB_BUILD)/abstract.log flow/common/abstract.tcl
+
+$(DRB_BUILD)/drb_%.lib: $(DRB_BUILD)/final.def $(DRB_BUILD)/drb_view.sdc $(DRB_PARTITION)/ingest_%.lib flow/common/timing_view.tcl
+	$(DRB_ENV) CORNER=$* VIEW_SDC=$(DRB_BUILD)/drb_view.sdc VIEW_STAGE=final VIEW_WIRES=extracted \
+	  VIEW_DIR=$(DRB_BUILD) LIBS="$(DRB_VIEW_LIBS_$*)" \
+	  $(PNR) -log $(DRB_BUILD)/view_$*.log flow/common/timing_view.tcl
+
+$(DRB_BUILD)/drb_pins.txt: $(DRB_BUILD)/final.def flow/common/pin_order.tcl
+	echo 'read_db $(DRB_BUILD)/final.odb; source flow/common/pin_order.tcl' > $(DRB_BUILD)/pin_order_run.tcl
+	PIN_ORDER=$@ $(PNR) -log $(DRB_BUILD)/pin_order.log $(DRB_BUILD)/pin_order_run.tcl

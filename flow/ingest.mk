@@ -156,13 +156,13 @@ $(INGEST_BUILD)/ingest_view.sdc: $(INGEST_SDC_FUNC)
 	mkdir -p $(INGEST_BUILD)
 	grep -v set_driving_cell $< > $@
 
-$(INGEST_BUILD)/ingest.lef: $(INGEST_BUILD)/9_eco.odb flow/ingest/abstract.tcl
-	$(call ingest_layout_stage,abstract,flow/ingest/abstract.tcl)
+$(INGEST_BUILD)/ingest.lef: $(INGEST_BUILD)/9_eco.odb flow/common/abstract.tcl
+	$(call ingest_layout_stage,abstract,flow/common/abstract.tcl,VIEW_STAGE=9_eco)
 
-$(INGEST_BUILD)/ingest_%.lib: $(INGEST_BUILD)/9_eco.odb $(INGEST_BUILD)/ingest_view.sdc flow/ingest/timing_view.tcl
-	$(INGEST_ENV) CORNER=$* VIEW_SDC=$(INGEST_BUILD)/ingest_view.sdc VIEW_STAGE=9_eco VIEW_DIR=$(INGEST_BUILD) \
-	  LIBS="$(INGEST_LIBS_$*)" \
-	  $(PNR) -log $(INGEST_BUILD)/view_$*.log flow/ingest/timing_view.tcl
+$(INGEST_BUILD)/ingest_%.lib: $(INGEST_BUILD)/9_eco.odb $(INGEST_BUILD)/ingest_view.sdc flow/common/timing_view.tcl
+	$(INGEST_ENV) CORNER=$* VIEW_SDC=$(INGEST_BUILD)/ingest_view.sdc VIEW_STAGE=9_eco VIEW_WIRES=extracted \
+	  VIEW_DIR=$(INGEST_BUILD) LIBS="$(INGEST_LIBS_$*)" \
+	  $(PNR) -log $(INGEST_BUILD)/view_$*.log flow/common/timing_view.tcl
 
 # early views of the placed partition, which let the top's constraints be
 # judged before the partition is routed
@@ -170,11 +170,11 @@ INGEST_PLACED_VIEWS = $(INGEST_BUILD)/placed_views
 
 ingest-placed-views: $(foreach corner,slow typ fast,$(INGEST_PLACED_VIEWS)/ingest_$(corner).lib)
 
-$(INGEST_PLACED_VIEWS)/ingest_%.lib: $(INGEST_BUILD)/4_place.odb $(INGEST_BUILD)/ingest_view.sdc flow/ingest/timing_view.tcl
+$(INGEST_PLACED_VIEWS)/ingest_%.lib: $(INGEST_BUILD)/4_place.odb $(INGEST_BUILD)/ingest_view.sdc flow/common/timing_view.tcl
 	mkdir -p $(@D)
-	$(INGEST_ENV) CORNER=$* VIEW_SDC=$(INGEST_BUILD)/ingest_view.sdc VIEW_STAGE=4_place VIEW_DIR=$(@D) \
-	  LIBS="$(INGEST_LIBS_$*)" \
-	  $(PNR) -log $(@D)/view_$*.log flow/ingest/timing_view.tcl
+	$(INGEST_ENV) CORNER=$* VIEW_SDC=$(INGEST_BUILD)/ingest_view.sdc VIEW_STAGE=4_place VIEW_WIRES=placement \
+	  VIEW_DIR=$(@D) LIBS="$(INGEST_LIBS_$*)" \
+	  $(PNR) -log $(@D)/view_$*.log flow/common/timing_view.tcl
 
 ingest-clean:
 	rm -rf $(INGEST_BUILD)

@@ -1,4 +1,5 @@
 set build $::env(LEVEL_BUILD)
+set design $::env(DESIGN)
 set corner $::env(CORNER)
 set_thread_count $::env(THREADS)
 
@@ -6,20 +7,21 @@ set_thread_count $::env(THREADS)
 foreach library $::env(LIBS) {
   read_liberty $library
 }
-set stage $::env(VIEW_STAGE)
-read_db $build/$stage.odb
+read_db $build/$::env(VIEW_STAGE).odb
 
-# the placed stage gives early views for the top, with ideal clocks and
-# wires estimated from placement
-if {$stage eq "9_eco"} {
+# a routed stage is timed on extracted wires with its tree; a placed stage
+# gives early views with ideal clocks and wires estimated from placement
+if {$::env(VIEW_WIRES) eq "extracted"} {
   set ::clock_tree_built 1
   read_sdc $::env(VIEW_SDC)
   set_propagated_clock [all_clocks]
   extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-} else {
+} elseif {$::env(VIEW_WIRES) eq "placement"} {
   read_sdc $::env(VIEW_SDC)
   source $::env(PLATFORM_DIR)/setRC.tcl
   estimate_parasitics -placement
+} else {
+  error "VIEW_WIRES must be extracted or placement"
 }
 
-write_timing_model -library_name ingest_$corner -cell_name ingest $::env(VIEW_DIR)/ingest_$corner.lib
+write_timing_model -library_name ${design}_$corner -cell_name $design $::env(VIEW_DIR)/${design}_$corner.lib
