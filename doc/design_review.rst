@@ -80,7 +80,7 @@ The design was reviewed by working concrete cases through it step by step and re
    * - 14
      - The hit inputs have a minimum input delay of 0 ns, while the clock reaches the partition's input registers only after the top's trunk down the spine (about 1,830 um), the branch to the partition's clock pin (about 1,010 um) and the partition's own tree across its 1,195 um width. The data path from the die edge is one port buffer and 20 um of wire. Each of the 1,312 hit inputs (``hit_valid`` and ``hit_data``) therefore fails hold at the fast corner by about the clock's insertion delay less one buffer delay. A partition closed with its port budgets taken from its own clock pin misses the top's part of that delay, and the ECO has no delay cells to repair it.
      - medium
-     - Open until flat timing has run. The routed top shows no hold miss on the hit inputs at the fast corner (run record 002-drb-routed), because the top's tree reaches the partitions' clock pins early by the partitions' own insertion delay, so the partitions' registers are clocked together with the top's, and the hit budgets count from that mean arrival.
+     - No hold miss. The top's tree reaches the partitions' clock pins early by the partitions' own insertion delay, so the partitions' registers are clocked together with the top's, and the hit budgets count from that mean arrival. Flat timing of the signed-off levels reads +0.150 ns of hold into the partitions at the fast corner (run record 004-drb-signoff). The ECO must keep that margin without delay cells.
      - flat timing at the fast corner, hold buffer count in the ECO record
    * - 15
      - ``hit_counters`` holds 64 counters of 32 bits, 2,048 flops. Without an adder cell each counter's increment needs at least 32 XOR and 31 AND cells, 4,032 cells for all 64. That is at least 6,080 cells before the read-back multiplexer, against 3,800 estimated, and puts the top near 11,000 cells against the 10,000 planned.

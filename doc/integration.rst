@@ -27,6 +27,56 @@ Clocks
 
 The block needs no phase relation between the clocks, and all crossings are synchronized inside it. All three clocks must run while any reset is asserted. The clock pins enter at the north edge over the spine.
 
+The insertion delays below are from the block's clock pins to the registers' clock pins, read by flat timing on the final netlists and extraction of both levels with the SDC's derates (``make clock-report``, run record 004-drb-signoff).
+
+.. list-table:: Clock insertion delay (ns)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Registers
+     - Least
+     - Mean
+     - Most
+   * - ``clk_core``
+     - slow
+     - 23,349
+     - 2.324
+     - 2.615
+     - 2.927
+   * - ``clk_core``
+     - fast
+     - 23,349
+     - 1.015
+     - 1.170
+     - 1.351
+   * - ``clk_link``
+     - slow
+     - 61
+     - 0.514
+     - 0.543
+     - 0.573
+   * - ``clk_link``
+     - fast
+     - 61
+     - 0.213
+     - 0.226
+     - 0.239
+   * - ``clk_reg``
+     - slow
+     - 68
+     - 0.397
+     - 0.420
+     - 0.443
+   * - ``clk_reg``
+     - fast
+     - 68
+     - 0.177
+     - 0.188
+     - 0.201
+
+The ``clk_core`` figures include the registers and SRAMs of the four partitions. The top's tree reaches each partition's clock pin after 0.74 to 0.85 ns at the slow corner, and the partition's own tree adds 1.60 to 2.13 ns. The SRAMs' clock pins are reached after 2.47 to 2.83 ns.
+
 The hit ports are timed against ``clk_core`` at the block's pin with a minimum input delay of 0 ns. The block's clock tree runs from the north edge to the partitions, so the hit input registers are clocked well after the pin (design review, row 14). A sender clocked from the chip's own ``clk_core`` tree with a similar insertion delay eases hold on these ports, but the block does not rely on it.
 
 Resets
@@ -97,7 +147,7 @@ A square keep-out at the southeast corner, a tenth of the die width on a side (2
 Hand-off
 --------
 
-Make builds the views from a clean checkout into build/, one folder per level (``build/ingest``, ``build/drb``). The sign-off runs write each level's final netlist and SPEF under ``build/signoff/NAME``. None of the views of the frozen design is final until the top passes its whole sign-off, and the ECO level is not built.
+Make builds the views from a clean checkout into build/, one folder per level (``build/ingest``, ``build/drb``). The sign-off runs write each level's final netlist and SPEF under ``build/signoff/NAME``. The views of the frozen design come from the layouts that pass their whole sign-off (run records 006 of the partition and 004 of the top). The ECO level is not built.
 
 .. list-table::
    :header-rows: 1
@@ -113,11 +163,11 @@ Make builds the views from a clean checkout into build/, one folder per level (`
    * - LEF abstract
      - ``drb``, ``ingest``
      -
-     - ``build/ingest/ingest.lef`` (the partition); the top's is not built
+     - ``build/ingest/ingest.lef``, ``build/drb/drb.lef``
    * - Liberty
      - ``drb``, ``ingest``
      - slow (1.08 V, 125 C), fast (1.32 V, −40 C)
-     - ``build/ingest/ingest_{slow,typ,fast}.lib``, each written with one corner loaded; the top's is not built
+     - ``build/ingest/ingest_{slow,typ,fast}.lib``, ``build/drb/drb_{slow,typ,fast}.lib``, each written with one corner loaded
    * - Netlist
      - ``drb``, ``ingest``, frozen and ECO
      -
@@ -133,12 +183,14 @@ Make builds the views from a clean checkout into build/, one folder per level (`
    * - Pin orders
      - ``drb``, ``ingest``
      -
-     - ``build/ingest/ingest_pins.txt``; the top's is not built
+     - ``build/ingest/ingest_pins.txt``, ``build/drb/drb_pins.txt``
    * - ECO record
      - ``drb``, ``ingest``
      -
      - not built
 
 The partition abstract is the LEF and Liberty of ``ingest`` as placed in the top. Its hit pins are on its west edge and its pins toward the top in the middle of its east edge. The east instances are mirrored about the y axis, which keeps the port order from north to south. The ECO record counts the instances swapped and added at each level for the kit update described in the specification, section Technology change and ECO. The frozen and ECO levels are delivered side by side, and the ECO level is the one for integration once it passes sign-off.
+
+The timing views are written with the installed kit's cell Liberty (revision 0.1.4), and the top's view leaves out path exceptions that are set with ``-through`` or ``-to``, which can only make it tighter. Sign-off times both levels with revision 0.1.3 of the same Liberty, as the layout flow's platform holds it. Revision 0.1.4 reads slower on the partitions' allocator paths: with it, flat timing misses setup by 0.202 ns at 424 endpoints at the slow corner, where revision 0.1.3 gives +0.082 ns (run record 004). Chip-level timing on revision 0.1.4 will show that miss until the ECO for the kit update closes it.
 
 The tool that runs each step and its version are listed in tools/README.rst.

@@ -22,3 +22,5 @@ run,level,stage,commit,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 021,drb,signoff,e415633,0.246,0.000,0.085,0,,397551,"whole sign-off: slack fails only on the removed scan row, lvs stops on the partition GDS without a clean run, stopped in the DRC decks before a verdict"
 022,ingest,signoff,79358ad,0.084,0.000,0.103,0,0,683520,"whole sign-off on the ECO layout with twelve bench runs and --record: every check passes but record, which waits on its own pending row"
 023,ingest,signoff,79358ad,0.084,0.000,0.103,0,0,683520,"whole sign-off repeated without the record row: SIGNOFF PASS"
+024,drb,finish,07f114a,0.709,0.000,0.076,0,0,396198,"rebuilt on the partition's ECO views: flow slack positive at both corners"
+025,drb,signoff,07f114a,0.796,0.000,0.100,0,0,396198,"whole sign-off with --record on the ECO views: SIGNOFF PASS; flat timing passes with sign-off's Liberty and misses -0.202 ns with the kit's"
