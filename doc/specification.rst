@@ -415,7 +415,7 @@ The four SRAMs stand unrotated in one column against the east edge, because thei
 
 The pin channels were widened from 160 um to 240 um in run 009 (run record "Ingest: fenced pin channels and a free central band"), when the fenced channels overflowed at their mouths. The core height had room for the wider channels, so the die outline and the pins did not move. The die is 1.92 um narrower than in the outlines as built above because the netlist after the gated-clock change is smaller.
 
-West of the column 1,195 − 784 = 411 um of width is left for the lanes in the estimate, and 447.84 um as built. Each pin channel holds the bank registers and read capture registers of the two banks that face it. The allocator, slice table and page allocator sit in the central band, so the one-cycle loop lies between the two pin channels and beside the lanes.
+West of the column 1,195 − 784 = 411 um of width is left for the lanes in the estimate, and 447.84 um as built. Each pin channel holds the bank registers and read capture registers of the two banks that face it. The plan put the allocator, slice table and page allocator in the central band. As built, the band is kept free of logic during global placement, because logic placed there filled its mouth with more nets than it has tracks (run 006). In the final layout the band east of the lanes holds 739 cells: 522 repeaters and buffers of the east pins, placed by repair and legalization, and about 200 cells of the drain reader and the bank ports. The placer puts the slice table and the page allocator north of the column, west of the north pin channel, and the bank allocator beside that channel, so the one-cycle loop lies between the lanes and the north pin channel. It closes with +0.084 ns of setup at sign-off (run record "Ingest: whole sign-off after the ECO").
 
 The partition's pins toward the top are placed in the middle of the east edge, where the central band meets it, because the SRAMs block Metal1 to Metal4 along the rest of the column.
 
