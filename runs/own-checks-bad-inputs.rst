@@ -1,0 +1,34 @@
+Own checks on bad inputs
+========================
+
+Each of the project's own checks was run once on an input with a planted fault, or with an input missing, on the build of run record 004 (commit 72180b1). Every run failed, with the lines below. The faulty inputs were made by the commands given and are not kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Result
+   * - scan shift
+     - the partition's final netlist with the scan enable of one flop on chain 4 tied low (``g_port[3].u_compressor/out_slice[2]``, ``.SCE(1'b0)``), given as ``SCAN_NETLIST_INGEST``
+     - ``make scan-shift-ingest`` exits 2; chain 4 has 65 mismatches and ``ingest: FAIL 1 misses``
+   * - four-state check
+     - a copy of the RTL whose framer never resets or clears ``link_valid`` (both assignments in the reset and idle branches removed)
+     - ``make x-check`` exits 2; the bench prints ``link outputs unknown valid x control 0 data 0000`` from 165.4 ns on, and the run is counted as failed although the simulator exits 0
+   * - flat timing
+     - the installed kit's cell Liberty (revision 0.1.4) in place of the one sign-off reads, ``FLAT_LIBS_slow``
+     - ``func slow setup clk_core -0.202 ns 424 failing MISS``, ``FAIL 1 misses``
+   * - flat timing and clock report
+     - an empty folder as the partition's sign-off run, ``FLAT_PARTITION_RUN``
+     - ``could not time: missing .../layout/final.v``, ``ERROR``; the session and ``make clock-report`` exit 2
+   * - targets
+     - the top's final DEF with its die 3,900 um high in place of 4,163.04 um, ``TARGETS_TOP_DEF``
+     - ``MISS die 2:3 2775.36 x 3900.00 um, 1.4052``, ``FAIL 1 misses``, exit 2
+   * - targets
+     - the top's final DEF with one framer cell (``u_framer/_0765_``) moved to (2,700, 100.8) um, inside the keep-out
+     - ``MISS keep-out 277.54 um square, placement blocked, routing layers missing {}, cells inside 1``, exit 2
+   * - targets
+     - an empty folder as the sign-off output, ``SIGNOFF_OUT``
+     - ``MISS ingest IR drop cannot read: ... report.json``, the same for the top and the IR sum, ``FAIL 3 misses``, exit 2
+
+The floorplan check that CI runs on the placed partition is the script behind the targets check, so the die and keep-out cases above cover those two rules. Its other rules (pin sides, channels, utilization, chains and layers) were not run on a planted fault.
