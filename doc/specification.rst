@@ -540,7 +540,7 @@ Timing budgets
    * - Static IR drop
      - 2.0% partition, 1.0% top
 
-Setup is checked at the slow corner (1.08 V, 125 C) and hold at the slow and fast corners, in both modes.
+Setup is checked at the slow corner (1.08 V, 125 C) and hold at the slow and fast corners, in both modes. The constraints set no slew limit of their own on clock paths. The clock pins are held to the Liberty's limits and to sign-off's own bar on clock slew (at the top, 70.5 ps at worst against 150 ps in run record 004).
 
 The partition's budgets are derived from the top. The hit ports get 4.0 ns outside the partition, the top's 3.75 ns plus up to 0.25 ns for the top's port buffer and the 20 um of wire from the die edge. The ports toward the top face registers in the spine. Every partition output is registered, so the top is given 55% of the period (4.58 ns) outside the partition on these ports for its spine wiring. Flat timing across the hierarchy checks both splits.
 
