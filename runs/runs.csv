@@ -25,3 +25,4 @@ run,level,stage,commit,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 024,drb,finish,07f114a,0.709,0.000,0.076,0,0,396198,"rebuilt on the partition's ECO views: flow slack positive at both corners"
 025,drb,signoff,07f114a,0.796,0.000,0.100,0,0,396198,"whole sign-off with --record on the ECO views: SIGNOFF PASS; flat timing passes with sign-off's Liberty and misses -0.202 ns with the kit's"
 026,all,signoff,0284404,0.084,0.000,0.100,0,0,,"make signoff from a clean checkout: SIGNOFF PASS at both levels, own checks pass, layouts identical to records 004 and 006"
+027,all,signoff,72180b1,0.084,0.000,0.100,0,0,,"make signoff from a clean checkout with the top's views: SIGNOFF PASS at both levels, own checks pass"

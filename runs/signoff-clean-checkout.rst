@@ -34,4 +34,4 @@ The synthesized netlists, the DEF of every stage, the final netlists and the GDS
 
 ``lock`` is not applicable in this clone only, because the locked limits are compared with a folder beside the checkout, which a clone elsewhere does not have. The run in the project's own checkout (run record 004) passed it.
 
-The commit predates the top's hand-off views (``make drb-views``), which ``make signoff`` builds since commit 9f36aca. They were built and read on the same top layout in the project's checkout.
+That commit predates the top's hand-off views (``make drb-views``), which ``make signoff`` builds since commit 9f36aca. The run was therefore repeated in a fresh clone of commit 72180b1. It took 48 minutes, exited 0 with the same verdict lines, and built the top's abstract, three timing views and pin order. Its GDS, LEF and timing views are identical to those of the project's checkout.
