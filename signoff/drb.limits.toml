@@ -80,3 +80,13 @@ min = 32.0
 [[goal]]
 figure = "bench_link_cycles_per_hit"
 max = 2.0
+
+# one hit per port per cycle across slice changes and with ports in different
+# slices (bench runs boundary and mixed)
+[[goal]]
+figure = "bench_boundary_hits_per_cycle"
+min = 32.0
+
+[[goal]]
+figure = "bench_mixed_hits_per_cycle"
+min = 32.0
