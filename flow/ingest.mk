@@ -23,7 +23,7 @@ define ingest_layout_stage
 endef
 
 .PHONY: ingest-placed-views ingest-floorplan-check ingest ingest-synth ingest-floorplan ingest-scan ingest-pdn ingest-place \
-  ingest-cts ingest-groute ingest-route ingest-eco ingest-finish \
+  ingest-cts ingest-groute ingest-route ingest-repair ingest-finish \
   ingest-check ingest-picture ingest-equiv ingest-views ingest-clean
 
 ingest: ingest-check ingest-picture ingest-equiv ingest-finish ingest-views
@@ -36,7 +36,7 @@ ingest-place: $(INGEST_BUILD)/4_place.odb
 ingest-cts: $(INGEST_BUILD)/5_cts.odb
 ingest-groute: $(INGEST_BUILD)/6_groute.odb
 ingest-route: $(INGEST_BUILD)/7_route.odb
-ingest-eco: $(INGEST_BUILD)/9_eco.odb
+ingest-repair: $(INGEST_BUILD)/9_repair.odb
 ingest-finish: $(INGEST_BUILD)/final.gds $(INGEST_BUILD)/ingest_pins.txt $(INGEST_BUILD)/ingest_routed.png
 ingest-check: $(INGEST_REPORTS)/checks.rpt
 ingest-picture: $(INGEST_BUILD)/ingest_place.png
@@ -52,10 +52,13 @@ $(INGEST_BUILD)/synth.v: $(INGEST_RTL) $(INGEST_SDC_FUNC) tools/synth.tcl
 	  $(SYNTHESIZE) 2>&1 | tee $(INGEST_BUILD)/synth.log
 	python3 tools/unit_counts.py $(INGEST_BUILD)/synth_units.rpt $(INGEST_BUILD)/synth_units.txt
 
-INGEST_COMMON = flow/common/load.tcl flow/common/read_constraints.tcl flow/ingest/settings.tcl
+INGEST_COMMON = flow/common/load.tcl flow/common/read_constraints.tcl
+
+# settings by stage, each a prerequisite of the stages that read it
+INGEST_SETTINGS = flow/ingest/settings
 
 $(INGEST_BUILD)/1_floorplan.odb: $(INGEST_BUILD)/synth.v flow/ingest/floorplan.tcl $(INGEST_COMMON) \
-  flow/common/tracks.tcl flow/common/scan_cells.tcl
+  $(INGEST_SETTINGS)/floorplan.tcl flow/common/tracks.tcl flow/common/scan_cells.tcl
 	$(call ingest_layout_stage,1_floorplan,flow/ingest/floorplan.tcl)
 
 $(INGEST_BUILD)/2_scan.odb: $(INGEST_BUILD)/1_floorplan.odb flow/ingest/scan.tcl flow/common/scan_swap.tcl
@@ -65,33 +68,33 @@ $(INGEST_BUILD)/3_pdn.odb: $(INGEST_BUILD)/2_scan.odb flow/ingest/pdn.tcl
 	$(call ingest_layout_stage,3_pdn,flow/ingest/pdn.tcl)
 
 $(INGEST_BUILD)/4_place.odb: $(INGEST_BUILD)/3_pdn.odb flow/ingest/place.tcl flow/common/scan_stitch.tcl \
-  flow/common/report_stage.tcl flow/common/fences.tcl
+  $(INGEST_SETTINGS)/place.tcl flow/common/report_stage.tcl flow/common/fences.tcl
 	$(call ingest_layout_stage,4_place,flow/ingest/place.tcl)
 
 # from the clock tree on, hold is repaired at the fast corner too
 INGEST_CORNERS = FAST_LIBS="$(INGEST_LIBS_fast)"
 
 $(INGEST_BUILD)/5_cts.odb: $(INGEST_BUILD)/4_place.odb flow/ingest/5_cts.tcl $(INGEST_COMMON) \
-  flow/common/report_stage.tcl flow/common/fences.tcl flow/ingest/flow_timing.tcl
+  $(INGEST_SETTINGS)/cts.tcl flow/common/report_stage.tcl flow/common/fences.tcl flow/ingest/flow_timing.tcl
 	$(call ingest_layout_stage,5_cts,flow/ingest/5_cts.tcl,$(INGEST_CORNERS))
 
 $(INGEST_BUILD)/6_groute.odb: $(INGEST_BUILD)/5_cts.odb flow/ingest/6_groute.tcl $(INGEST_COMMON) \
-  flow/common/report_stage.tcl flow/common/fences.tcl flow/ingest/flow_timing.tcl
+  $(INGEST_SETTINGS)/cts.tcl $(INGEST_SETTINGS)/groute.tcl flow/common/report_stage.tcl flow/common/fences.tcl flow/ingest/flow_timing.tcl
 	$(call ingest_layout_stage,6_groute,flow/ingest/6_groute.tcl,$(INGEST_CORNERS))
 
 $(INGEST_BUILD)/7_route.odb: $(INGEST_BUILD)/6_groute.odb flow/ingest/7_route.tcl $(INGEST_COMMON) \
-  flow/ingest/flow_timing.tcl $(ROUTED_REPAIR)
+  $(INGEST_SETTINGS)/cts.tcl flow/ingest/flow_timing.tcl $(ROUTED_REPAIR)
 	$(call ingest_layout_stage,7_route,flow/ingest/7_route.tcl,$(INGEST_CORNERS))
 
 $(INGEST_BUILD)/8_finish.odb: $(INGEST_BUILD)/7_route.odb flow/ingest/8_finish.tcl $(INGEST_COMMON) \
-  flow/common/report_stage.tcl flow/ingest/flow_timing.tcl
+  $(INGEST_SETTINGS)/finish.tcl flow/common/report_stage.tcl flow/ingest/flow_timing.tcl
 	$(call ingest_layout_stage,8_finish,flow/ingest/8_finish.tcl,$(INGEST_CORNERS))
 
 # written by the stage itself. the empty recipe makes make read their
 # times again, or later rules would not see them change.
 $(INGEST_BUILD)/8_finish.def: $(INGEST_BUILD)/8_finish.odb ;
 
-# sign-off's own extraction of the filled layout, for the ECO
+# sign-off's own extraction of the filled layout, for the routed repair
 INGEST_ROUTED_SIGNOFF = $(BUILD)/signoff/ingest_routed
 INGEST_ROUTED_SPEF = $(INGEST_ROUTED_SIGNOFF)/parasitics/slow_1p08V_125C.spef
 
@@ -100,17 +103,17 @@ $(INGEST_ROUTED_SPEF): $(INGEST_BUILD)/8_finish.def signoff/ingest.toml
 
 # sign-off times the cells with the platform's Liberty, one revision older
 # than the kit's. the kit's reads up to 0.3 ns slower on the bank paths, and
-# the ECO repairs against what sign-off reads.
+# the routed repair works against what sign-off reads.
 SIGNOFF_CELL_LIB_SLOW ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SIGNOFF_CELL_LIB_FAST ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-INGEST_ECO_ENV = LIBS="$(SIGNOFF_CELL_LIB_SLOW) $(SRAM_LIB_SLOW)" FAST_LIBS="$(SIGNOFF_CELL_LIB_FAST) $(SRAM_LIB_FAST)" \
+INGEST_REPAIR_ENV = LIBS="$(SIGNOFF_CELL_LIB_SLOW) $(SRAM_LIB_SLOW)" FAST_LIBS="$(SIGNOFF_CELL_LIB_FAST) $(SRAM_LIB_FAST)" \
   SIGNOFF_PARASITICS=$(INGEST_ROUTED_SIGNOFF)/parasitics
 
-$(INGEST_BUILD)/9_eco.odb: $(INGEST_BUILD)/8_finish.odb $(INGEST_ROUTED_SPEF) flow/ingest/9_eco.tcl $(INGEST_COMMON) \
-  flow/common/report_stage.tcl flow/common/fences.tcl
-	$(call ingest_layout_stage,9_eco,flow/ingest/9_eco.tcl,$(INGEST_ECO_ENV))
+$(INGEST_BUILD)/9_repair.odb: $(INGEST_BUILD)/8_finish.odb $(INGEST_ROUTED_SPEF) flow/ingest/9_repair.tcl $(INGEST_COMMON) \
+  $(addprefix $(INGEST_SETTINGS)/,floorplan.tcl cts.tcl groute.tcl finish.tcl repair.tcl) flow/common/report_stage.tcl flow/common/fences.tcl
+	$(call ingest_layout_stage,9_repair,flow/ingest/9_repair.tcl,$(INGEST_REPAIR_ENV))
 
-$(INGEST_BUILD)/final.def $(INGEST_BUILD)/final.v: $(INGEST_BUILD)/9_eco.odb ;
+$(INGEST_BUILD)/final.def $(INGEST_BUILD)/final.v: $(INGEST_BUILD)/9_repair.odb ;
 
 # layout streamed from the final DEF with the kit's cell and SRAM layouts
 CELL_GDS ?= $(KIT_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
@@ -123,8 +126,8 @@ $(INGEST_BUILD)/final.gds: $(INGEST_BUILD)/final.def flow/common/merge_gds.py
 	  -rd gds="$(CELL_GDS) $(SRAM_GDS)" -rd map=$(GDS_MAP) -rd out=$@ \
 	  2>&1 | tee $(INGEST_BUILD)/gds.log
 
-$(INGEST_BUILD)/ingest_pins.txt: $(INGEST_BUILD)/9_eco.odb flow/common/pin_order.tcl
-	echo 'read_db $(INGEST_BUILD)/9_eco.odb; source flow/common/pin_order.tcl' > $(INGEST_BUILD)/pin_order_run.tcl
+$(INGEST_BUILD)/ingest_pins.txt: $(INGEST_BUILD)/9_repair.odb flow/common/pin_order.tcl
+	echo 'read_db $(INGEST_BUILD)/9_repair.odb; source flow/common/pin_order.tcl' > $(INGEST_BUILD)/pin_order_run.tcl
 	PIN_ORDER=$@ $(PNR) -log $(INGEST_BUILD)/pin_order.log $(INGEST_BUILD)/pin_order_run.tcl
 
 $(INGEST_BUILD)/ingest_routed.png: $(INGEST_BUILD)/final.def flow/common/picture.tcl
@@ -156,11 +159,11 @@ $(INGEST_BUILD)/ingest_view.sdc: $(INGEST_SDC_FUNC)
 	mkdir -p $(INGEST_BUILD)
 	grep -v set_driving_cell $< > $@
 
-$(INGEST_BUILD)/ingest.lef: $(INGEST_BUILD)/9_eco.odb flow/common/abstract.tcl
-	$(call ingest_layout_stage,abstract,flow/common/abstract.tcl,VIEW_STAGE=9_eco)
+$(INGEST_BUILD)/ingest.lef: $(INGEST_BUILD)/9_repair.odb flow/common/abstract.tcl
+	$(call ingest_layout_stage,abstract,flow/common/abstract.tcl,VIEW_STAGE=9_repair)
 
-$(INGEST_BUILD)/ingest_%.lib: $(INGEST_BUILD)/9_eco.odb $(INGEST_BUILD)/ingest_view.sdc flow/common/timing_view.tcl
-	$(INGEST_ENV) CORNER=$* VIEW_SDC=$(INGEST_BUILD)/ingest_view.sdc VIEW_STAGE=9_eco VIEW_WIRES=extracted \
+$(INGEST_BUILD)/ingest_%.lib: $(INGEST_BUILD)/9_repair.odb $(INGEST_BUILD)/ingest_view.sdc flow/common/timing_view.tcl
+	$(INGEST_ENV) CORNER=$* VIEW_SDC=$(INGEST_BUILD)/ingest_view.sdc VIEW_STAGE=9_repair VIEW_WIRES=extracted \
 	  VIEW_DIR=$(INGEST_BUILD) LIBS="$(INGEST_LIBS_$*)" \
 	  $(PNR) -log $(INGEST_BUILD)/view_$*.log flow/common/timing_view.tcl
 
@@ -182,6 +185,7 @@ ingest-clean:
 # floorplan and scan targets of the placed partition
 ingest-floorplan-check: $(INGEST_REPORTS)/floorplan_check.rpt
 
-$(INGEST_REPORTS)/floorplan_check.rpt: $(INGEST_BUILD)/4_place.odb tests/floorplan_check.tcl flow/ingest/settings.tcl
+$(INGEST_REPORTS)/floorplan_check.rpt: $(INGEST_BUILD)/4_place.odb tests/floorplan_check.tcl \
+  $(INGEST_SETTINGS)/floorplan.tcl $(INGEST_SETTINGS)/place.tcl
 	$(INGEST_ENV) CHECK_LEVEL=ingest CHECK_DEF=$(INGEST_BUILD)/4_1_global.def CHECK_REPORT=$@ \
 	  $(PNR) -log $(INGEST_BUILD)/floorplan_check.log tests/floorplan_check.tcl

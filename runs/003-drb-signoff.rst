@@ -45,7 +45,7 @@ The summaries by clock stayed positive at every stage. The miss of -1.082 ns aft
 Partition views
 ---------------
 
-The partition's ECO rewrote its views and GDS while this sign-off was running. The top flow and sign-off used to read them from the partition's build folder, so one run could have mixed two versions. The top now takes a copy of the LEF, the three timing views and the GDS into ``build/drb/partition`` (``flow/drb.mk``), and ``signoff/drb.toml`` names that copy. The copy used here was taken before the ECO (partition GDS sha256 ``850b2de17680030b...``), so the top must be rebuilt on the partition's new views.
+The partition's routed repair rewrote its views and GDS while this sign-off was running. The top flow and sign-off used to read them from the partition's build folder, so one run could have mixed two versions. The top now takes a copy of the LEF, the three timing views and the GDS into ``build/drb/partition`` (``flow/drb.mk``), and ``signoff/drb.toml`` names that copy. The copy used here was taken before the routed repair (partition GDS sha256 ``850b2de17680030b...``), so the top must be rebuilt on the partition's new views.
 
 Sign-off
 --------

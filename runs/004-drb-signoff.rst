@@ -1,7 +1,7 @@
-Top: whole sign-off on the partition's ECO views, and flat timing
+Top: whole sign-off on the partition's views after its routed repair, and flat timing
 ==================================================================
 
-The top was rebuilt from synthesis to GDS at commit 07f114a on a fresh copy of the partition's views after the partition's ECO (its LEF, its three timing views and its GDS, the layout that passes its own whole run in run record 006). The partition's stages 1 to 9 were not rerun, since only settings of the ECO stage had changed in their common settings file. The top's flow took about ten minutes on eight threads.
+The top was rebuilt from synthesis to GDS at commit 07f114a on a fresh copy of the partition's views after the partition's routed repair (its LEF, its three timing views and its GDS, the layout that passes its own whole run in run record 006). The partition's stages 1 to 9 were not rerun, since only settings of the routed repair stage had changed in their common settings file. The top's flow took about ten minutes on eight threads.
 
 Flow
 ----
@@ -49,7 +49,7 @@ Sign-off
    :header-rows: 1
 
    * - Figure
-     - Run record 003 (partition views before the ECO)
+     - Run record 003 (partition views before the routed repair)
      - This run
    * - Verdict
      - none, stopped in the DRC decks

@@ -16,13 +16,13 @@ run,level,stage,commit,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 015,ingest,finish,2651f70,-0.026,-0.046,0.104,0,0,,flow slew limit of 2.0 ns: sign-off slack -0.237 and SRAM BIST pin slews over
 016,ingest,signoff,2651f70,-0.038,-0.050,0.101,0,0,683301,"whole sign-off FAIL in slack, electrical, structure, coverage, mutants and record"
 017,ingest,finish,2651f70,0.111,0.000,0.104,0,0,,flow slew limit of 2.2 ns in the route stage alone: sign-off slack -0.080 and the same two slews
-018,ingest,eco,e415633,-0.559,-1.393,0.102,,0,683361,"ECO on sign-off's parasitics, one repeater in the central band on each slow pocket net: the halves ran 4.2 and 5.1 mm round the column, slews 3.92 ns"
-019,ingest,eco,e415633,0.084,0.000,0.103,,0,683521,"repeaters at the SRAM column's west corners on four pocket nets, eight cells upsized: sign-off slack, electrical and clocks pass"
+018,ingest,repair,e415633,-0.559,-1.393,0.102,,0,683361,"routed repair on sign-off's parasitics, one repeater in the central band on each slow pocket net: the halves ran 4.2 and 5.1 mm round the column, slews 3.92 ns"
+019,ingest,repair,e415633,0.084,0.000,0.103,,0,683521,"repeaters at the SRAM column's west corners on four pocket nets, eight cells upsized: sign-off slack, electrical and clocks pass"
 020,drb,finish,e415633,0.370,0.000,0.078,0,0,397551,"rebuilt on the finished partition's views with a scan budget of 1.0 ns: flow slack positive at both corners"
 021,drb,signoff,e415633,0.246,0.000,0.085,0,,397551,"whole sign-off: slack fails only on the removed scan row, lvs stops on the partition GDS without a clean run, stopped in the DRC decks before a verdict"
-022,ingest,signoff,79358ad,0.084,0.000,0.103,0,0,683520,"whole sign-off on the ECO layout with twelve bench runs and --record: every check passes but record, which waits on its own pending row"
+022,ingest,signoff,79358ad,0.084,0.000,0.103,0,0,683520,"whole sign-off on the routed repair's layout with twelve bench runs and --record: every check passes but record, which waits on its own pending row"
 023,ingest,signoff,79358ad,0.084,0.000,0.103,0,0,683520,"whole sign-off repeated without the record row: SIGNOFF PASS"
-024,drb,finish,07f114a,0.709,0.000,0.076,0,0,396198,"rebuilt on the partition's ECO views: flow slack positive at both corners"
-025,drb,signoff,07f114a,0.796,0.000,0.100,0,0,396198,"whole sign-off with --record on the ECO views: SIGNOFF PASS; flat timing passes with sign-off's Liberty and misses -0.202 ns with the kit's"
+024,drb,finish,07f114a,0.709,0.000,0.076,0,0,396198,"rebuilt on the partition's views after its routed repair: flow slack positive at both corners"
+025,drb,signoff,07f114a,0.796,0.000,0.100,0,0,396198,"whole sign-off with --record on the partition's repaired views: SIGNOFF PASS; flat timing passes with sign-off's Liberty and misses -0.202 ns with the kit's"
 026,all,signoff,0284404,0.084,0.000,0.100,0,0,,"make signoff from a clean checkout: SIGNOFF PASS at both levels, own checks pass, layouts identical to records 004 and 006"
 027,all,signoff,72180b1,0.084,0.000,0.100,0,0,,"make signoff from a clean checkout with the top's views: SIGNOFF PASS at both levels, own checks pass"

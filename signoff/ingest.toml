@@ -2,7 +2,7 @@ include = "signoff/ingest.limits.toml"
 design = "designs/ingest.json"
 patience = 4
 
-# the layout ECO takes its parasitics from a run on the routed layout before
+# the routed repair takes its parasitics from a run on the routed layout before
 # it (-D layout=8_finish)
 [vars]
 layout = "final"

@@ -1,5 +1,5 @@
 source flow/drb/settings.tcl
-source flow/ingest/settings.tcl
+source flow/ingest/settings/floorplan.tcl
 
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)

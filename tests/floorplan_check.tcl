@@ -237,7 +237,8 @@ proc check_top {} {
 }
 
 proc check_partition {} {
-  source flow/ingest/settings.tcl
+  source flow/ingest/settings/floorplan.tcl
+  source flow/ingest/settings/place.tcl
   source flow/common/scan_cells.tcl
   set block [ord::get_db_block]
   lassign [rect_of [$block getDieArea]] die_x0 die_y0 die_width die_height

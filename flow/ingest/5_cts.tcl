@@ -1,6 +1,6 @@
 set stage_input 4_place
 source flow/common/load.tcl
-source flow/ingest/settings.tcl
+source flow/ingest/settings/cts.tcl
 source flow/common/fences.tcl
 
 set_routing_layers -signal Metal2-Metal5

@@ -1,7 +1,8 @@
 set ::clock_tree_built 1
 set stage_input 5_cts
 source flow/common/load.tcl
-source flow/ingest/settings.tcl
+source flow/ingest/settings/cts.tcl
+source flow/ingest/settings/groute.tcl
 source flow/common/fences.tcl
 set_propagated_clock [all_clocks]
 source flow/ingest/flow_timing.tcl

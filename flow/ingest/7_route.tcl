@@ -1,7 +1,7 @@
 set ::clock_tree_built 1
 set stage_input 6_groute
 source flow/common/load.tcl
-source flow/ingest/settings.tcl
+source flow/ingest/settings/cts.tcl
 set_propagated_clock [all_clocks]
 source flow/ingest/flow_timing.tcl
 

@@ -1,7 +1,7 @@
 set ::clock_tree_built 1
 set stage_input 7_route
 source flow/common/load.tcl
-source flow/ingest/settings.tcl
+source flow/ingest/settings/finish.tcl
 set_propagated_clock [all_clocks]
 source flow/ingest/flow_timing.tcl
 set reports $build/reports
@@ -11,7 +11,7 @@ global_connect
 check_placement -verbose
 
 # the router's patches are lost once extraction runs, so write first.
-# sign-off extracts this DEF for the ECO.
+# sign-off extracts this DEF for the routed repair.
 write_db $build/8_finish.odb
 write_def $build/8_finish.def
 

@@ -1,4 +1,4 @@
-source flow/ingest/settings.tcl
+source flow/ingest/settings/floorplan.tcl
 source flow/common/scan_cells.tcl
 
 set build $::env(LEVEL_BUILD)

@@ -1,6 +1,6 @@
 set stage_input 3_pdn
 source flow/common/load.tcl
-source flow/ingest/settings.tcl
+source flow/ingest/settings/place.tcl
 
 set_routing_layers -signal Metal2-Metal5
 

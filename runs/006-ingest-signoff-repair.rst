@@ -1,7 +1,7 @@
-Ingest: whole sign-off of the partition after its ECO, SIGNOFF PASS
+Ingest: whole sign-off of the partition after its routed repair, SIGNOFF PASS
 =====================================================
 
-The whole sign-off ran on the layout of the ECO stage (``build/ingest/final.def`` from ``9_eco``, run 019 of ``runs.csv``) with all twelve bench runs, in 14.7 minutes with ten jobs, and wrote its figures to ``runs/signoff.csv`` (``--record``). Every check passed but ``record``, which failed only because the pending row that asked for the recording was still listed::
+The whole sign-off ran on the layout of the routed repair stage (``build/ingest/final.def`` from ``9_repair``, run 019 of ``runs.csv``) with all twelve bench runs, in 14.7 minutes with ten jobs, and wrote its figures to ``runs/signoff.csv`` (``--record``). Every check passed but ``record``, which failed only because the pending row that asked for the recording was still listed::
 
    PASS  slack        42 of 42 items passed, 176 s
    PASS  electrical   19 of 19 items passed, 175 s
@@ -22,8 +22,8 @@ The row was removed and the run repeated without ``--record`` (13.5 minutes, twe
    :header-rows: 1
 
    * - Figure
-     - Before the ECO (record 004)
-     - After the ECO
+     - Before the routed repair (record 004)
+     - After the routed repair
    * - Setup slack, slow (func)
      - -0.038 ns
      - +0.084 ns

@@ -1,19 +1,19 @@
-Ingest: ECO on sign-off's parasitics
+Ingest: routed repair on sign-off's parasitics
 ====================================
 
-The routed partition missed sign-off by 0.038 ns of setup at the slow corner and by two slews 3 % over the limit, on a layout that the flow read as clean. A new stage (``flow/ingest/9_eco.tcl``, target ``ingest-eco``) now takes the filled layout of ``8_finish``, sign-off's own extraction of it and the Liberty that sign-off times with, repairs, reroutes the touched nets incrementally and writes the final DEF, netlist, GDS and views. The stage runs in 20 s, and the sign-off extraction it needs (``--only parasitics`` on ``8_finish.def``) in about two minutes.
+The routed partition missed sign-off by 0.038 ns of setup at the slow corner and by two slews 3 % over the limit, on a layout that the flow read as clean. A new stage (``flow/ingest/9_repair.tcl``, target ``ingest-repair``) now takes the filled layout of ``8_finish``, sign-off's own extraction of it and the Liberty that sign-off times with, repairs, reroutes the touched nets incrementally and writes the final DEF, netlist, GDS and views. The stage runs in 20 s, and the sign-off extraction it needs (``--only parasitics`` on ``8_finish.def``) in about two minutes.
 
 Cause
 -----
 
-With sign-off's SPEF but the kit's Liberty the ECO session read -0.199 ns, on other ends than sign-off. Sign-off times the cells with the OpenROAD platform's Liberty, revision 0.1.3, while the flow reads the kit's revision 0.1.4, whose tables and pin loads differ. With the platform's Liberty the session read -0.0388 ns at ``g_bank[0].u_bank_port/data_q[22]``, where sign-off reads -0.0381 ns. On ``g_bank[2].u_bank_port/data_q[33]`` the two revisions differ by 0.31 ns. The ECO therefore reads the platform's cell Liberty (``SIGNOFF_CELL_LIB_SLOW`` and ``_FAST`` in ``flow/ingest.mk``), and the kit's SRAM views, which sign-off also uses.
+With sign-off's SPEF but the kit's Liberty the routed repair session read -0.199 ns, on other ends than sign-off. Sign-off times the cells with the OpenROAD platform's Liberty, revision 0.1.3, while the flow reads the kit's revision 0.1.4, whose tables and pin loads differ. With the platform's Liberty the session read -0.0388 ns at ``g_bank[0].u_bank_port/data_q[22]``, where sign-off reads -0.0381 ns. On ``g_bank[2].u_bank_port/data_q[33]`` the two revisions differ by 0.31 ns. The routed repair therefore reads the platform's cell Liberty (``SIGNOFF_CELL_LIB_SLOW`` and ``_FAST`` in ``flow/ingest.mk``), and the kit's SRAM views, which sign-off also uses.
 
 The two slow pins do not end 1.46 mm nets across the SRAM column, as the earlier records say. Metal1 and Metal3 are blocked over the SRAMs and their Metal4 obstructions and supply stripes leave no gap over the full height, so a vertical wire can only pass in the margin east of the column, which holds a few tracks, or round its west side. Both nets took the west side, 3.5 and 4.4 mm. Seven nets of the drain reader run between its cells in the north and south pockets, from 1.9 to 4.4 mm long.
 
 Fixes
 -----
 
-The first ECO left the slews to ``repair_design``, which put one ``sg13g2_buf_4`` on each net in the central band, the only free place on the straight line. The router led one half of each net through the east margin and the other round the column, 4.2 and 5.1 mm, and sign-off failed by far more::
+The first routed repair left the slews to ``repair_design``, which put one ``sg13g2_buf_4`` on each net in the central band, the only free place on the straight line. The router led one half of each net through the east margin and the other round the column, 4.2 and 5.1 mm, and sign-off failed by far more::
 
    fail slew/func/slow_1p08V_125C: 2 pins over; worst u_drain_reader/_1955_/B 3.92 ns (at most 2.507)
    fail setup/func/slow_1p08V_125C: -0.55871 ns (at least 0),
@@ -34,7 +34,7 @@ Sign-off on the final layout (``--only slack,electrical,clocks``)::
    :header-rows: 1
 
    * - Figure
-     - Before the ECO
+     - Before the routed repair
      - One repeater in the band
      - Repeaters at the column's corners
    * - Setup slack, slow, func
@@ -65,9 +65,9 @@ Sign-off on the final layout (``--only slack,electrical,clocks``)::
 Open points
 -----------
 
-- Only slack, electrical and clocks were run on the final layout. DRC, LVS, antenna, IR, equivalence and gate-level simulation of the ECO netlist wait for the whole sign-off. The flow's own equivalence check covers the placed netlist only.
-- The worst end after the ECO is ``g_bank[2].u_bank_port/address_q[6]`` at +0.084 ns. The ECO did not touch it, and it lost 0.02 ns when neighbouring nets were rerouted.
+- Only slack, electrical and clocks were run on the final layout. DRC, LVS, antenna, IR, equivalence and gate-level simulation of the routed repair netlist wait for the whole sign-off. The flow's own equivalence check covers the placed netlist only.
+- The worst end after the routed repair is ``g_bank[2].u_bank_port/address_q[6]`` at +0.084 ns. The routed repair did not touch it, and it lost 0.02 ns when neighbouring nets were rerouted.
 - The cause in placement stays. The drain reader is split between the two pockets, and its three other pocket nets keep routes of 1.9 to 4.0 mm with far-end slews up to 1.90 ns.
 - The flow still times against other views than sign-off. Its own extraction reads the final layout at +0.318 ns where sign-off reads +0.084 ns with the same Liberty. The platform's RC script gives Via1 to Via4 2 ohm each, against 20 ohm in the technology LEF, which is one candidate for the gap.
 - The netlist still holds 7,326 ``sg13g2_buf_1`` and 3,420 ``sg13g2_inv_1``, which the kit update removes.
-- A rebuild from the floorplan gave the same ``8_finish.def``, and the ECO gave the same ``final.def`` in two runs.
+- A rebuild from the floorplan gave the same ``8_finish.def``, and the routed repair gave the same ``final.def`` in two runs.

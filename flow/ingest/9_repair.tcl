@@ -1,7 +1,11 @@
 set ::clock_tree_built 1
 set stage_input 8_finish
 source flow/common/load.tcl
-source flow/ingest/settings.tcl
+source flow/ingest/settings/floorplan.tcl
+source flow/ingest/settings/cts.tcl
+source flow/ingest/settings/groute.tcl
+source flow/ingest/settings/finish.tcl
+source flow/ingest/settings/repair.tcl
 source flow/common/fences.tcl
 set_propagated_clock [all_clocks]
 set reports $build/reports
@@ -22,7 +26,7 @@ set_routing_layers -signal Metal2-Metal5
 foreach {layer adjustment} $groute_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-set_dont_use [concat $hold_dont_use $eco_dont_use]
+set_dont_use [concat $hold_dont_use $repair_dont_use]
 
 # what each net connects, to find the nets that the edits touch
 proc net_signature {net} {
@@ -116,7 +120,7 @@ foreach net [signal_nets $block] {
       continue
     }
     set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    if {[get_property $pin slew_max] > $eco_pocket_slew} {
+    if {[get_property $pin slew_max] > $repair_pocket_slew} {
       lappend far $iterm
     }
   }
@@ -130,11 +134,11 @@ foreach item $pocket_nets {
   set load_pins [lmap iterm $far { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
   set load_y [expr {[lindex [[[lindex $far 0] getInst] getLocation] 1] / double($dbu)}]
   set driver_y [expr {[lindex [[$driver getInst] getLocation] 1] / double($dbu)}]
-  set far_repeater [insert_buffer -buffer_cell $eco_repeater -load_pins $load_pins \
+  set far_repeater [insert_buffer -buffer_cell $repair_repeater -load_pins $load_pins \
     -location [list $corner_x $load_y] -buffer_name pocket_repeater -net_name pocket_net]
-  set near_repeater [insert_buffer -buffer_cell $eco_repeater -load_pins [get_pins [get_name $far_repeater]/A] \
+  set near_repeater [insert_buffer -buffer_cell $repair_repeater -load_pins [get_pins [get_name $far_repeater]/A] \
     -location [list $corner_x $driver_y] -buffer_name pocket_repeater -net_name pocket_net]
-  puts "eco: [get_full_name [lindex $load_pins 0]] behind [get_name $near_repeater] and [get_name $far_repeater]"
+  puts "repair: [get_full_name [lindex $load_pins 0]] behind [get_name $near_repeater] and [get_name $far_repeater]"
 }
 
 # other edits
@@ -143,10 +147,10 @@ foreach item $pocket_nets {
 set ties [get_cells -hierarchical -filter "ref_name =~ sg13g2_tie*"]
 set_dont_touch $ties
 set_dont_touch [get_nets -of_objects [get_pins -of_objects $ties -filter "direction == output"]]
-repair_design -slew_margin $eco_slew_margin
-repair_timing -setup -setup_margin $eco_setup_margin
-if {[sta::worst_slack -min] < $eco_hold_margin} {
-  repair_timing -hold -hold_margin $eco_hold_margin
+repair_design -slew_margin $repair_slew_margin
+repair_timing -setup -setup_margin $repair_setup_margin
+if {[sta::worst_slack -min] < $repair_hold_margin} {
+  repair_timing -hold -hold_margin $repair_hold_margin
 }
 
 # legalize the new, resized and moved cells around the others
@@ -194,27 +198,27 @@ foreach net [signal_nets $block] {
     incr rerouted
   }
 }
-puts "eco: $added cells added, $removed removed, $resized resized, $rerouted nets to reroute"
+puts "repair: $added cells added, $removed removed, $resized resized, $rerouted nets to reroute"
 
 global_route -end_incremental
 detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
-  -output_drc $reports/9_eco_drc.rpt -verbose 1
+  -output_drc $reports/9_repair_drc.rpt -verbose 1
 
-set antenna_count [check_antennas -report_file $reports/9_eco_antennas.rpt]
-puts "antenna violations after the eco: $antenna_count"
+set antenna_count [check_antennas -report_file $reports/9_repair_antennas.rpt]
+puts "antenna violations after the repair: $antenna_count"
 
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
 # the router's patches are lost once extraction runs, so write first
-write_db $build/9_eco.odb
+write_db $build/9_repair.odb
 write_def $build/final.def
 write_verilog -remove_cells $fill_cells $build/final.v
 
 # the flow's own extraction, which has no sign-off wires for the new nets
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-set stage 9_eco
+set stage 9_repair
 source flow/common/report_stage.tcl
-report_clock_skew > $reports/9_eco_skew.rpt
-report_checks -path_delay min -group_path_count 20 -sort_by_slack -digits 3 > $reports/9_eco_hold.rpt
+report_clock_skew > $reports/9_repair_skew.rpt
+report_checks -path_delay min -group_path_count 20 -sort_by_slack -digits 3 > $reports/9_repair_hold.rpt
