@@ -117,7 +117,7 @@ set status [catch {
       continue
     }
 
-    # port buffers of unread inputs drive no load, so their nets carry no wire
+    # a driver with no load has no wire to annotate
     if {[llength $pin]} {
       set net [get_nets -quiet -of_objects $pin]
       if {[llength $net] && ![llength [get_pins -quiet -of_objects $net -filter "direction == input"]]

@@ -47,6 +47,10 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set loads [$net getITerms]
+  # an input that nothing reads gets no buffer, which would drive nothing
+  if {[llength $loads] == 0} {
+    continue
+  }
   if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
     continue
   }
