@@ -6,7 +6,7 @@ TESTS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 .PHONY: own-checks scan-shift scan-shift-ingest scan-shift-drb flat-timing targets-check clock-report
 
 # every check runs, and the target fails if any of them does
-OWN_CHECKS = scan-shift x-check flat-timing targets-check clock-report
+OWN_CHECKS = scan-shift x-check flat-timing targets-check clock-report kit-check
 
 own-checks:
 	@status=0; \
