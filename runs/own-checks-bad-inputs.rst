@@ -32,3 +32,32 @@ Each of the project's own checks was run once on an input with a planted fault, 
      - ``MISS ingest IR drop cannot read: ... report.json``, the same for the top and the IR sum, ``FAIL 3 misses``, exit 2
 
 The floorplan check that CI runs on the placed partition is the script behind the targets check, so the die and keep-out cases above cover those two rules. Its other rules (pin sides, channels, utilization, chains and layers) were not run on a planted fault.
+
+Kit update
+----------
+
+The kit check was run on copies of the kit variant that ``make kit`` built at commit be8f22d, with one planted fault in each copy, and once with the installed platform missing. Each copy was made by ``cp -a build/kit build/kit_bad`` and the change below, checked with ``make kit-check KIT_BUILD=build/kit_bad``, and removed afterwards. Every run failed and make exited 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Result
+   * - kit variant
+     - the group of ``sg13g2_inv_1`` copied back from the installed slow Liberty into ``platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib``, ahead of ``sg13g2_inv_16``
+     - ``31070 lines where 30956 are expected after removing sg13g2_a221oi_1 ... sg13g2_inv_1``, ``still names sg13g2_inv_1``, ``FAIL 2 differences``
+   * - kit variant
+     - TopMetal1 scaled too in ``platform/lef/sg13g2_tech.lef`` (``CPERSQDIST 5.64E-06`` made ``6.204E-06``)
+     - ``sg13g2_tech.lef:296: changed from 'CAPACITANCE  CPERSQDIST 5.64E-06 ;' to 'CAPACITANCE  CPERSQDIST 6.204E-06 ;'``, ``FAIL 1 differences``
+   * - kit variant
+     - one Metal3 fringe value in ``platform/IHP_rcx_patterns.rules`` at 1.2 times the original (line 686, ``1.686971e-05`` made ``1.840332e-05``)
+     - ``capacitance 1.840332e-05 is not 1.10 times 1.53361e-05``, ``FAIL 1 differences``
+   * - kit variant
+     - the Metal2 resistance in ``platform/setRC.tcl`` raised by 10% (``2.53519E-03`` made ``2.788709E-03``)
+     - ``setRC.tcl:4: changed beyond its capacitance``, ``FAIL 1 differences``
+   * - kit variant
+     - the good variant against a missing installed platform, ``KIT_ORIGINAL_PLATFORM=/tmp/no_platform``
+     - ``kit check cannot run: [Errno 2] No such file or directory: '/tmp/no_platform/lef/sg13g2_tech.lef'``, the check exits 2
+
+A copy with the SRAM's LEF deleted from ``libs.ref`` and a stray file added at its top was also checked by calling the script directly. It reported ``missing`` and ``not part of the kit`` and exited 1.
