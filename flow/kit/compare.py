@@ -83,6 +83,8 @@ class LefLayers:
 
 class RcSettings:
     def positions(self, words):
+        if words[:1] == ["set_wire_rc"]:
+            return [index + 1 for index, word in enumerate(words[:-1]) if word == "-capacitance"]
         if words[:1] != ["set_layer_rc"] or "-layer" not in words:
             return []
         if words[words.index("-layer") + 1] not in SCALED_LAYERS:

@@ -165,6 +165,7 @@ def scale_rules(lines, layers):
 
 
 SET_LAYER_RC = re.compile(r"^\s*set_layer_rc\s.*-layer\s+(\S+)")
+SET_WIRE_RC = re.compile(r"^\s*set_wire_rc\s")
 RC_CAPACITANCE = re.compile(r"(-capacitance\s+)(\S+)")
 
 
@@ -173,7 +174,8 @@ def scale_rc_settings(lines):
     result = []
     for line in lines:
         match = SET_LAYER_RC.match(line)
-        if match and match.group(1) in SCALED_LAYERS:
+        # the average signal and clock wire stands for Metal2 to Metal5
+        if (match and match.group(1) in SCALED_LAYERS) or SET_WIRE_RC.match(line):
             line, replaced = RC_CAPACITANCE.subn(lambda found: found.group(1) + scaled(found.group(2)), line)
             count += replaced
         result.append(line)
