@@ -1,7 +1,7 @@
 Design review
 =============
 
-The design was reviewed by working concrete cases through it step by step and recomputing its budgets. Each row is a fault shown by such a case. Rows 1 to 7 come from the review of the first plan, rows 8 to 10 from a second review of the drain, the throughput and the memory limit, rows 11 to 16 from a review of the specification, and rows 17 and 18 from the layout of the top and the protocol models. A fix marked open is proposed and not yet applied.
+The design was reviewed by working concrete cases through it step by step and recomputing its budgets. Each row is a fault shown by such a case. Rows 1 to 7 come from the review of the first plan, rows 8 to 10 from a second review of the drain, the throughput and the memory limit, rows 11 to 16 from a review of the specification, rows 17 and 18 from the layout of the top and the protocol models, and rows 19 to 24 from a review of the revised write path and of the throughput figure. A fix marked open is proposed and not yet applied. Rows 9, 11 and 13 are fixed by the revised write path of the specification, whose RTL replaces the first revision's allocator.
 
 .. list-table::
    :header-rows: 1
@@ -51,22 +51,22 @@ The design was reviewed by working concrete cases through it step by step and re
      - A link reset loses slices that the arbiter has finished but the link has not sent. The arbiter runs up to 16 FIFO entries ahead, so restarting the current slice loses the end of the previous one, and after the last frame the partitions may already be released.
      - high
      - The framer acknowledges each completed frame. After a link reset the arbiter restarts at the oldest slice not acknowledged, and release waits for the last acknowledge.
-     - reset_link
+     - reset_link, repeated on the revised write path, where a slice's part of a frame ends with a half word
    * - 9
      - The full input rate cannot be reached when the eight ports of a partition carry hits of different slices for many cycles. Three hits of one slice need two bank words and five need three, and eight different slices give one hit a word.
      - medium
-     - None in this revision. The rate for such traffic is measured (``FIGURE mixed_hits_per_cycle``) and not specified. A fix would pair hits by slice before bank allocation and let a word go to any free bank, which changes the page structure and is left for a later revision.
-     - mixed
+     - Fixed by the revised write path. Hits are paired by slice before bank allocation, with one waiting hit per slice in a register, any word may go to any bank, each open page keeps a fill count per bank, a slice can hold a second open page, and the word buffer is sized from the bound of ``N_SLICES`` / 2 excess words.
+     - mixed at 16 and 32 slices (locked goal ``bench_mixed_hits_per_cycle``), protocol model of the revised allocator cycle
    * - 10
      - With ready falling only when no free page remains, accepted hits still in flight find no page and are discarded.
      - high
-     - Ready falls while the free pages are fewer than the reserve R = ``N_SLICES`` + 2. A lower R can be set, and discards are then counted.
-     - fill, reserve0
+     - Ready falls while the free pages are fewer than the reserve R = ``N_SLICES`` + 2. A lower R can be set, and discards are then counted. The revised write path replaces R by a margin plus the pages that the hits in flight can open, counted by slice (row 11).
+     - fill, reserve0, both repeated on the revised write path, protocol model below and at the reserve
    * - 11
      - At 32 slices the reserve is 34 pages, so ready falls once 31 pages are in use. A time-ordered spill of 32 slices of 60 hits (1,920 hits, 32 pages) into one partition opens one page per slice. When slice 30 takes the 31st page, ready falls with 33 pages free, and at most 30 x 60 + 1 + 72 = 1,873 hits are stored. The split run at 32 slices (32 slices of 8 hits) passes only because its last hits are already in flight.
      - high
-     - Open. Size the reserve from the slices actually in flight: keep a count of hits in flight per slice and drop ready when the free pages fall below the pages those hits can need beyond their tail room, plus the pages that hits accepted before ready falls can open. Otherwise build 32 slices with a small reserve and counted discards, and state the limit in the interface document.
-     - fill and split at 32 slices with 60 hits a slice
+     - Fixed by the revised write path. Each slice's hits in flight are counted, and ready falls while the free pages are fewer than a margin of 20 pages (24 at 32 slices) for the hits not yet counted, plus [h ≥ 2] + [h ≥ 18] + [h ≥ 82] pages for each slice with h hits in flight. The 32 slices of 60 hits then keep ready high with at least 32 pages free.
+     - fill and split at 32 slices with 60 hits a slice (``make bench-32``)
    * - 12
      - The interface document, section Memory and ready, guarantees 2,944 hits (46 full pages) before ready falls. Up to ``N_SLICES`` pages in use are tail pages that can hold a single hit. With 16 slices of 129 hits in time order each slice takes three pages, the third with one hit. The 47th page is taken at hit 15 x 129 + 65 = 2,000, and ready falls with about 2,000 hits stored.
      - medium
@@ -75,8 +75,8 @@ The design was reviewed by working concrete cases through it step by step and re
    * - 13
      - Time-ordered traffic loses write slots at slice changes, and at the full input rate they are never made up, because the allocator's peak of eight hits a cycle equals the input rate. With slices of 153 hits, slice 0's last hit (port 0) needs bank 0 for word 12 of its third page in the same cycle in which slice 1's first seven hits (ports 1 to 7) need a new page, which starts in bank 0. One of them waits, and its ports keep one more FIFO entry for the rest of the burst. A split of 3 and 5 hits between two word-aligned slices needs five banks and loses in the same way. Over the 15 changes of a 16-slice spill, a port charged at a few of them runs out of FIFO room and drops ready while every port still offers one hit a cycle.
      - medium
-     - Open. The interface document now states the rate within a slice and leaves the cost of a slice change unspecified. Serving the older slice first and letting a new page start in the first free bank (a 2-bit start bank kept per page) would reduce the loss without removing it.
-     - ``make bench-boundary``, which fails and is listed as open; mixed
+     - Fixed by the revised write path, as row 9. Words of the old and the new slice take any free banks, so no write slot is lost at a slice change, and a time-ordered slice of w words uses exactly ⌈w / 32⌉ pages.
+     - boundary at 16 and 32 slices (``make bench-boundary``, locked goal ``bench_boundary_hits_per_cycle``), with ready watched until the reserve; mixed
    * - 14
      - The hit inputs have a minimum input delay of 0 ns, while the clock reaches the partition's input registers only after the top's trunk down the spine (about 1,830 um), the branch to the partition's clock pin (about 1,010 um) and the partition's own tree across its 1,195 um width. The data path from the die edge is one port buffer and 20 um of wire. Each of the 1,312 hit inputs (``hit_valid`` and ``hit_data``) therefore fails hold at the fast corner by about the clock's insertion delay less one buffer delay. A partition closed with its port budgets taken from its own clock pin misses the top's part of that delay, and the ECO has no delay cells to repair it.
      - medium
@@ -102,5 +102,37 @@ The design was reviewed by working concrete cases through it step by step and re
      - medium
      - None needed while the link reset's synchronizer is no longer than the acknowledge's, which holds in the RTL (both are two-flop synchronizers on ``clk_core``, and the acknowledge is delayed two more cycles). The protocol model found the hazard with a toggle kept across the reset.
      - reset_link, with the reset swept over the cycles of a frame's end
+   * - 19
+     - The throughput figure of the first revision came from a burst of 48 cycles whose slices changed only at page ends, so it could not show the write slots lost at slice changes (row 13).
+     - medium
+     - The workload run offers one hit a cycle on all 32 ports in time order until the reserve, with slice changes wherever the traffic puts them.
+     - workload, ``FIGURE ingest_hits_per_cycle``
+   * - 20
+     - A half word written during the spill cannot be told from stale data. A slice's last five hits form two words and a lone hit, which would be written alone a few cycles later into the least full bank. The fill count says that one word is half empty but not which, and its empty half holds a hit of an earlier spill.
+     - high
+     - Fixed by the revised write path. A lone hit waits in its slice's register during the spill and pairs whenever the slice's next hit comes, so only whole words are written. The drain sends the last waiting hit of each slice from its register as a half word, and reads each bank of an open page only up to its count.
+     - fill with the memory first filled by an earlier spill, checking that no drained hit was not accepted in that spill
+   * - 21
+     - Writing lone hits at a deadline loses the full rate when slices recur slowly. At 32 slices, ports carrying slices 0 to 7, then 8 to 15 and so on give each slice one hit every four cycles, so every hit would be written alone, eight lone hits a cycle against four banks.
+     - high
+     - Fixed by the revised write path. A waiting hit costs no write slot, so the words exceed the four banks by at most ``N_SLICES`` / 2 over a spill, and the word buffer of ``N_SLICES`` / 2 + 8 words takes that excess.
+     - mixed at 32 slices with the rotating groups (``make bench-32``)
+   * - 22
+     - The new state does not fit the central band. The slice table, waiting hits, hit counts and a word buffer of about 12 words add about 120,000 um2 at 16 slices and 225,000 um2 at 32, against a band sized for 94,000 um2 of logic.
+     - high
+     - Only the loop state (open pages, fill counts, the window's slices and the prefetched pages) sits in the central band. The pairing stage, waiting registers, hits-in-flight counters and word data sit beside the lanes. The outline is derived again from the revised netlist.
+     - density of the band and placed loop path at the slow corner, at 16 and 32 slices
+   * - 23
+     - A waiting hit at the end of the spill may have no page. A slice's page closes exactly full and its 65th hit waits. Later slices use up the reserve, so at the end of the spill the half word would have no row and be counted as overflow.
+     - medium
+     - Fixed by the revised write path. The drain sends waiting hits from their registers, so they need no row or page.
+     - fill to the reserve with an odd hit count in a slice whose page closed full
+   * - 24
+     - One overflow strobe per port cannot count a discarded pair. Port 5's hits of two cycles form one word, and if that word finds no page, two of port 5's hits are discarded in one cycle while a single strobe counts one.
+     - medium
+     - Fixed by the revised write path. Each word carries both its hits' port numbers, and the partition sends a count of 0 to 8 discarded hits per port and cycle (``hit_discard_count``), which the port's overflow counter adds.
+     - reserve0 with one port in a slice of its own
 
 Checked and found sound in the review of the specification: the falling-edge SRAM write (half a cycle of setup and about 3.3 ns of hold margin), the two-cycle read capture (about 6 ns of setup margin, with the hold multicycle), the write latency of 4.5 cycles, the link rate against the drain rate, the derivation of R = ``N_SLICES`` + 2, the pin pitch on every edge including the 169 pins in the central band, the die size and keep-out band, the IR-drop split, the 8.0 ns crossing bound against the 8.333 ns shortest period, the reset lengths, and the 36 scan chains.
+
+Checked and found sound in the review of the revised write path: the bound on the excess words, no lost write slot at slice changes and with ports split between two slices, at most one new page per slice a cycle, two open pages per slice, the drain by per-bank counts, a write latency of 6.5 to 7.5 cycles, and a loop of about 27 cell levels that closes only with a bank choice that uses no adder.

@@ -77,7 +77,7 @@ Hit ports
      - 1280
      - Port p uses bits ``40p+39`` to ``40p``
 
-A hit is accepted at a rising edge of ``clk_core`` where both ``hit_valid[p]`` and ``hit_ready[p]`` are high. Each port accepts at most one hit a cycle. ``hit_ready[p]`` is high only while a spill is accepted (see Spill sequence), the port has room and the partition's memory is above its reserve. A sender must hold ``hit_valid`` and ``hit_data`` until the hit is accepted, but ``hit_ready`` may be high while ``hit_valid`` is low and may fall without a hit having been accepted.
+A hit is accepted at a rising edge of ``clk_core`` where both ``hit_valid[p]`` and ``hit_ready[p]`` are high. Each port accepts at most one hit a cycle. ``hit_ready[p]`` is high only while a spill is accepted (see Spill sequence), the port has room and the partition's reserve rule allows it (see Memory and ready). A sender must hold ``hit_valid`` and ``hit_data`` until the hit is accepted, but ``hit_ready`` may be high while ``hit_valid`` is low and may fall without a hit having been accepted.
 
 .. list-table:: Raw hit, 40 bits
    :header-rows: 1
@@ -150,16 +150,26 @@ A spill whose rising edge falls outside IDLE is refused: the ports keep ready lo
 Memory and ready
 ----------------
 
-Each partition stores up to 64 pages of 64 hits. A port accepts a hit only while the partition's free pages number at least its reserve R. R is set by the register ``RESERVE`` and is ``N_SLICES`` + 2 (18) after reset. With R of at least ``N_SLICES`` + 2 every accepted hit is stored, because at most 72 hits can be in flight behind the ports of a partition and they need at most ``N_SLICES`` + 1 new pages, plus the page taken in the cycle in which ready falls. Ready falls when the 47th page is taken. Up to ``N_SLICES`` of the pages in use are tail pages that may hold a single hit, so a partition accepts at least 2,000 hits in a spill before ready falls, and up to about 3,000 when its slices fill whole pages.
+Each partition stores up to 64 pages of 32 words, two hits of one slice to a word, 4,096 hits in all. The hits in flight of a slice, h, are its hits accepted at the partition's ports and not yet written to an SRAM or discarded, including a hit that waits in the partition for a partner of its slice. Each slice adds to the partition's need
 
-A lower R trades that guarantee for capacity. A hit that then finds its slice's page full and no free page is discarded and counted in its port's overflow counter, and the flag ``overflow`` is set. Every accepted hit is either sent on the link exactly once in its slice's frame or counted as overflow exactly once.
+  [h ≥ 2] + [h ≥ 18] + [h ≥ 82]
+
+pages, which bounds the pages that its hits in flight can still open. A port's ready is high only while
+
+  free pages ≥ margin + need
+
+where the free pages are those that hold no hit and are not open for a slice. The margin and a switch for the need are the register ``RESERVE``. Ready is registered, and it is decided on the hits accepted up to three edges before the acceptance: for an acceptance at edge y, the hits accepted at edges y − 2, y − 1 and y are not yet in the need, and the margin covers them. After reset the margin is 20 at 16 slices and 24 at 32, the pages that 24 such hits can open, and the need is switched on.
+
+With the margin at least at its reset value and the need switched on, every accepted hit is stored. In time-ordered traffic whose slices hold at least 60 hits each, ready stays high at every port while fewer than 39 pages are in use at 16 slices and fewer than 35 at 32, where a slice with n accepted hits uses ⌈⌊n / 2⌋ / 32⌉ pages. A time-ordered spill of 32 slices of 60 hits into one partition at 32 slices is therefore stored whole. Where many slices have a few hits in flight at once, the need approaches the number of slices, and ready can fall with as few as 23 pages in use at 16 slices and 3 at 32.
+
+A lower margin, or the need switched off, trades that guarantee for capacity. With ``RESERVE`` at 0, ready stays high until no page is free. A word of two hits that then finds no page for its slice is discarded, both hits are counted in their ports' overflow counters, and the flag ``overflow`` is set. Several hits of one port can be discarded in one cycle, up to eight, and its counter advances by their number. Every accepted hit is either sent on the link exactly once in its slice's frame or counted as overflow exactly once, and every hit sent was accepted in the spill whose frames carry it.
 
 Throughput
 ----------
 
-Every port accepts one hit a cycle during a burst whose hits arrive in time order, that is, where the hits at one partition's FIFO heads belong to at most two slices in a cycle and the slices change only at the timestamp boundaries. Within one slice such a burst keeps all 32 ports at one hit a cycle until memory reaches its reserve. A slice change inside a page can cost write slots, because the last words of the old slice and the first words of the new one can need the same banks. The FIFOs hold what is lost, and at the full input rate it is not made up, so a full-rate burst that crosses slice changes can drop ready on some ports before the reserve is reached. How much a change costs is not specified. Where the eight ports of a partition carry hits of different slices for many cycles, the partition stores fewer than eight hits a cycle, because a bank word holds two hits of one slice and a slice's words take consecutive banks. Ready then falls on some ports. The accepted rate for such traffic is not specified.
+Every port accepts one hit a cycle, in any mix of slices, until its partition's reserve rule lowers ready. This covers time-ordered traffic with slice changes at any hit position within a word and a page, and traffic in which the eight ports of a partition carry different slices, up to eight in a cycle, whether each port keeps its slice or the slices rotate over the ports. A write slot can be lost only in a slice order that makes one slice's words fill one bank at least nine rows further than another (specification, section Bank allocator). The rate is not guaranteed for such an order.
 
-A hit accepted at a port is written to its SRAM within 8 ``clk_core`` cycles, counted from the accepting edge, when no other hit competes for its banks.
+A hit accepted at a port is written to its SRAM within 8 ``clk_core`` cycles, counted from the accepting edge, when no other hit competes for its bank. A hit that waits for a partner of its slice is held in a register of the partition instead and counts as written when it enters it, 5 cycles after the accepting edge. It is sent at the end of its slice's part of the frame.
 
 Link
 ----
@@ -276,7 +286,7 @@ The port is synchronous to ``clk_reg`` and uses a four-phase handshake. The host
    * - 0x00C
      - ``RESERVE``
      - R/W
-     - bits 6:0 reserve R in pages, written to all four partitions; 18 after reset
+     - bits 6:0 margin in pages, bit 7 need switched on (see Memory and ready), written to all four partitions; 0x94 after reset at 16 slices, 0x98 at 32
    * - 0x010
      - ``CLEAR``
      - W
@@ -296,7 +306,7 @@ The port is synchronous to ``clk_reg`` and uses a four-phase handshake. The host
    * - 0x480 + 4n
      - ``OVERFLOW`` n
      - R
-     - hits of port n discarded for lack of memory, modulo 2\ :sup:`32`
+     - hits of port n discarded for lack of memory, modulo 2\ :sup:`32`; advances by up to 8 in a cycle
 
 Reads of unused addresses return 0, and writes to them and to read-only registers have no effect. The counters count from core reset and are cleared by ``CLEAR``. A counter read returns its value at one core cycle during the access, so a read while the port counts may return the value before or after any hit of that access's cycles. A hit counted in the same cycle as a ``CLEAR`` is lost to the counter. The counters count every cycle, including outside a spill.
 
@@ -319,7 +329,11 @@ Requests that meet
    * - A spill that starts during FLUSH, DRAIN or RELEASE
      - Refused for its whole length and flagged, see Spill sequence.
    * - ``RESERVE`` written during a spill
-     - Takes effect at once for ready. A reserve below ``N_SLICES`` + 2 can discard hits.
+     - Takes effect for ready within three cycles. A margin below its reset value, or the need switched off, can discard hits.
+   * - Two or more hits of one port discarded in one cycle
+     - All are counted, see Memory and ready.
+   * - Hits of one slice at several ports in a cycle, with an odd number in the slice
+     - One of them waits for the next hit of its slice. Which one is free, and it is sent in the same frame as the others.
    * - A link reset during DRAIN
      - Frames are repeated from the oldest frame not completed, see Link.
 
@@ -379,19 +393,19 @@ The partition runs on ``clk_core`` alone. All its outputs are registered.
    * - ``flush_done``
      - out
      - 1
-     - High while ``accept_enable`` is low and no hit is left in the ports, compressors and FIFOs, and every write has reached its SRAM
+     - High while ``accept_enable`` is low, no hit is left in the ports, compressors, FIFOs, pairing stage, word buffer and allocator (hits waiting for a partner excepted), and every write has reached its SRAM
    * - ``below_reserve``
      - out
      - 1
-     - Free pages fewer than the reserve
+     - The reserve rule holds ready low (free pages below margin plus need)
    * - ``hit_accept``
      - out
      - 8
      - One-cycle strobe for each accepted hit, one cycle after the accepting edge
-   * - ``hit_discard``
+   * - ``hit_discard_count``
      - out
-     - 8
-     - One-cycle strobe for each discarded hit, by port
+     - 32
+     - Bits 4p + 3 to 4p: the number of port p's hits discarded in this cycle, 0 to 8. Zero in every cycle without a discard.
    * - ``count_slice``
      - in
      - 5
@@ -399,7 +413,7 @@ The partition runs on ``clk_core`` alone. All its outputs are registered.
    * - ``count_value``
      - out
      - 13
-     - Hits stored in that slice, one cycle after ``count_slice``
+     - Hits of that slice to be drained, a waiting hit included, one cycle after ``count_slice``
    * - ``drain_start``
      - in
      - 1
@@ -419,7 +433,7 @@ The partition runs on ``clk_core`` alone. All its outputs are registered.
    * - ``drain_half``
      - out
      - 1
-     - Only bits 31:0 hold a hit
+     - Only bits 31:0 hold a hit. Set only on the slice's last word, which then carries the slice's hit that waited for a partner.
    * - ``drain_last``
      - out
      - 1
@@ -439,7 +453,7 @@ The partition runs on ``clk_core`` alone. All its outputs are registered.
    * - ``cfg_addr``
      - in
      - 5
-     - 0 to 9 slopes, 10 to 19 intercepts, 20 reserve
+     - 0 to 9 slopes, 10 to 19 intercepts, 20 reserve (bits 7:0 as in ``RESERVE``)
    * - ``cfg_wdata``
      - in
      - 16
@@ -453,4 +467,4 @@ The partition runs on ``clk_core`` alone. All its outputs are registered.
      - 1, 8, 8
      - Scan
 
-Hits of port p of partition q are hits of top port 8q + p. The partition's reserve after reset is ``N_SLICES`` + 2.
+Hits of port p of partition q are hits of top port 8q + p. The partition's reserve entry after reset is 0x94 at 16 slices and 0x98 at 32. The top's overflow counter of port 8q + p adds bits 4p + 3 to 4p of ``hit_discard_count`` in every cycle, and any non-zero count sets the flag ``overflow``.

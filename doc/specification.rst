@@ -5,7 +5,7 @@ Lechlade-DRB is the spill-synchronous hit derandomizer of a readout concentrator
 
 Everything seen at the ports and registers is given in the interface document, which is the reference for verification. This document gives the structure behind it, the derivation of the main sizes and the implementation plan. The targets come from the statement of work, section Targets.
 
-The RTL is frozen at commit 2651f70, after the first whole sign-off runs were read. From then on an RTL change needs a reason from a report, a review or a failing test, named in its commit message. The outlines that the freeze fixes are given in section Floorplan.
+The RTL was frozen at commit 2651f70, after the first whole sign-off runs were read. From then on an RTL change needs a reason from a report, a review or a failing test, named in its commit message. The outlines that the freeze fixes are given in section Floorplan. The partition's write path is reopened after that freeze, because the run bench-boundary fails and design review rows 9, 11 and 13 show that the first revision loses write slots at slice changes and with ports in different slices and strands memory at 32 slices. The sections from Units to End of spill and release of the partition specify the revised write path. Until its RTL lands, the RTL as built is the first revision, and the figures of the as-built layout below belong to it.
 
 Names
 -----
@@ -43,7 +43,7 @@ Partition ``ingest``
 Units
 ~~~~~
 
-The estimates below are the plan's. The synthesized counts come from the first synthesis with unit borders kept (the flow optimizes across borders and gives the total in parentheses). The partition's cell area is 462,000 um2, below the estimate, while its count is higher because most cells are small.
+The write path below is the second revision. It replaces the first revision's bank allocator, which striped every page over the banks in a fixed order and lost write slots at slice changes and with ports in different slices (design review rows 9 and 13). The cell counts are the plan's estimates for the revised partition at 16 slices. The counts of the first synthesis of the revised RTL replace them, and the planned size and outline are derived again from that netlist. The first revision synthesized to 27,842 cells in the flow, and the revision adds about 5,000 cells at 16 slices and about 9,000 at 32 (estimates).
 
 .. list-table::
    :header-rows: 1
@@ -51,133 +51,281 @@ The estimates below are the plan's. The synthesized counts come from the first s
    * - Unit
      - Function
      - Cells (estimate)
-     - Synthesized
    * - ``hit_port`` (x8)
      - input register, skid buffer, ready, accept strobe
      - 1,000
-     - 1,565
    * - ``compressor`` (x8)
      - segment select, coefficient select, 12 x 16 multiply, add, clamp, three stages
      - 9,800
-     - 11,367
    * - ``curve_table``
      - ten slopes and ten intercepts, shared by the eight compressors
      - 500
-     - 375
    * - ``port_fifo`` (x8)
      - four compressed hits with their slice numbers
      - 1,600
-     - 3,075
-   * - ``bank_allocator``
-     - bank grants, tail advance
-     - 1,500
-     - 3,362
-   * - ``slice_table``
-     - head page, tail page, tail word, half-word flag and hit count of each slice
+   * - ``hit_pairing``
+     - pairs each slice's hits into words, waiting register and hits in flight of each slice
+     - 3,500
+   * - ``word_buffer``
+     - words waiting for a bank, with their slices and both port numbers, the allocator's window
      - 1,200
-     - 2,237
+   * - ``bank_allocator``
+     - bank choice, page use, grant, discard
+     - 1,500
+   * - ``slice_table``
+     - open pages and their fill counts, head, tail and closed pages of each slice
+     - 1,200
    * - ``page_allocator``
-     - free map, one prefetched free page, next-page links
+     - free map, prefetched free pages, free-page count, next-page links
      - 600
-     - 1,526
    * - ``write_crossbar``, ``bank_port`` (x4)
      - word, mask and address registers at each SRAM's pin edge, read capture
      - 2,000
-     - 2,445
    * - ``drain_reader``
-     - walks one slice's chain, issues reads
+     - walks one slice's chain, reads each bank of a page up to its count, sends the waiting hit
      - 600
-     - 877
    * - ``partition_regs``
-     - curve table and reserve access
+     - curve table and reserve access, reserve rule, ``flush_done``
      - 300
-     - 424
    * - Total
      -
-     - 19,100
-     - 28,616 (27,842 in the flow)
+     - 23,800
 
-The statement of work plans about 16,000 cells a partition, and the synthesized partition has 27,842. The planned size is corrected to 28,000 cells. The outline is sized from the synthesized area with scan flops and the layout's buffers in, as the section Floorplan derives.
+The word buffer specified below holds 16 words of 75 bits at 16 slices, 1,200 flip-flops before its multiplexers, so its estimate is low by about 1,000 cells.
 
-Pages, chains and tails
-~~~~~~~~~~~~~~~~~~~~~~~
+Only the loop state (the open pages and fill counts of the slice table, the allocator's window of slices, the prefetched pages) sits in the central band. The pairing stage, the waiting registers, the hits-in-flight counters and the word data of the buffer sit beside the lanes, outside the loop.
 
-Each partition has four ``RM_IHPSG13_1P_512x64_c2_bm_bist`` SRAMs of 512 words of 64 bits with a bit write mask. A bank word holds two stored hits. A page is 32 words striped over the four banks. Word w of page g is in bank w mod 4 at bank address 8g + w / 4. The partition holds 64 pages of 64 hits, 4,096 hits in all.
+Pages, chains and open pages
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each slice has one chain of pages and one open page at its tail. The slice table holds the head page, the tail page, the tail word, a flag for a half-filled tail word and the slice's hit count. The next-page links and the free map are flops in the page allocator. A slice takes its first page with its first hit, so a slice that receives no hit holds no page.
+Each partition has four ``RM_IHPSG13_1P_512x64_c2_bm_bist`` SRAMs of 512 words of 64 bits. A bank word holds two stored hits of one slice, and only whole words are written. A page is eight rows in each of the four banks, row r of page g in bank b at bank address 8g + r. The partition holds 64 pages of 32 words, 4,096 hits in all.
 
-The SRAMs hold nothing but hits. Release clears the free map and the slice table in one cycle, and the SRAM contents are left as they are.
+Every slice has one chain of pages, linked in the order they were opened. All pages of a chain are full except its last one or two, which are the slice's open pages:
 
-Bank allocator
-~~~~~~~~~~~~~~
+* the older open page P, which is not full
+* the newer open page Q, opened when a word of the slice was given a bank in which P is full
 
-Each cycle the allocator looks at the eight FIFO heads and serves at most two slices.
+Each open page has a fill count per bank, 0 to 8, kept as an 8-bit thermometer code. Row r of bank b of an open page holds a word exactly when r is below that bank's count. When P becomes full in all four banks it is closed, and Q, if open, becomes P. The slice table also keeps the head page, the tail page (the last page opened), the number of closed pages and the valid flags of P and Q. The next-page links and the free map are flip-flops in the page allocator. A slice takes its first page with its first word, so a slice whose hits never form a word holds no page.
 
-* Slice A is the slice of the head at the rotating priority pointer. It takes the run of consecutive banks from its tail word onward, two hits to a word. When its tail word is half full, its first hit goes into the free half through the bit mask.
-* Slice B is the next slice in priority order. It is served only on banks that slice A left free, and its hits that find no free bank wait.
-* A new page always starts in bank 0, and at most one page is taken a cycle. One prefetched free page is therefore enough. The prefetch register is empty for the cycle after each take, so pages are in fact taken at most every second cycle, and a slice that needs a page in that cycle waits. A slice at full rate needs a page every eighth cycle.
+The SRAMs hold nothing but whole words written in the current spill up to the counts. Release clears the free map, the slice table and the waiting registers in one cycle, and the SRAM contents are left as they are.
 
-Eight hits of one slice fill one word in each bank in a single cycle. The grant, the tail advance and the use of the prefetched page close in one cycle, because the next grant depends on all three. No stage can be added to this loop. The free map refills the prefetched page one cycle later, outside the loop.
+Hit pairing
+~~~~~~~~~~~
 
-A hit that finds its slice's page full and no free page is discarded at the allocator and counted in its port's overflow counter, so it does not block the hits behind it. With the reserve at its reset value this does not occur.
+Each slice has one waiting register in ``hit_pairing``, which holds at most one compressed hit with its port number. Each cycle the stage takes the eight FIFO heads together, or none of them. It forms words from the heads and the waiting registers as follows, for every slice independently:
 
-Write latency
-~~~~~~~~~~~~~
+* the slice's hits of the cycle are ordered by port number, with the waiting hit, if any, in front
+* consecutive pairs in that order form words, the first hit of a pair in bits 31:0 and the second in bits 63:32
+* a hit left over at the end becomes the slice's new waiting hit, and a slice without a left-over hit has an empty waiting register afterwards
 
-A hit must be written within 8 cycles of the edge that accepts it when no other hit competes for its banks. Counting from the accepting edge (edge 0):
+Up to eight hits of up to eight slices are paired in one cycle, and a cycle forms at most eight words (eight hits in eight slices that each had a waiting hit). The words of a cycle enter the word buffer in the order of the port number of their second hit. Each word carries its slice number and the port numbers of both its hits.
+
+A waiting hit is never written alone during the spill. It pairs with its slice's next hit whenever that comes, and the one left at the end of the spill is sent by the drain from its register (section Drain). It therefore needs no row and no page.
+
+The stage has two register stages. In the first (P1) the heads are registered with the equality of their slices and, for each head, the number of lower-numbered heads of the same slice. In the second (P2) each head reads its slice's waiting flag, which with that number decides whether it completes a word, and the words are written into the buffer and the waiting registers at the end of the cycle. P2 writes only if the buffer can take its words (section Word buffer). Otherwise P2 and P1 hold, and the FIFOs are not popped.
+
+The stage also keeps the hits in flight of each slice (section Memory and ready).
+
+Word buffer
+~~~~~~~~~~~
+
+The word buffer is a queue of D words. Its four oldest entries are the allocator's window, which the allocator reads at the start of each cycle. The allocator removes a run of 0 to 4 words from the front (section Bank allocator), and P2's words are appended behind the remaining ones at the same clock edge, into the window if there is room.
+
+The depth follows from the number of words formed. Over any run of m cycles at most 8m hits enter the pairing stage. With W\ :sub:`0` waiting hits at the start and W\ :sub:`1` at the end, the words formed are (8m + W\ :sub:`0` − W\ :sub:`1`) / 2, at most 4m + ``N_SLICES`` / 2 because W\ :sub:`0` ≤ ``N_SLICES`` and W\ :sub:`1` ≥ 0. So the words exceed the four banks by at most ``N_SLICES`` / 2 over any interval, however long. When the allocator removes min(4, B) words a cycle from a queue of B words, the occupancy after each cycle is at most the largest excess over any interval ending there plus the four words of the last cycle, so B ≤ ``N_SLICES`` / 2 + 4.
+
+P2 must decide whether to write before the grant of the same cycle is known, so it checks B + a ≤ D, where B is the registered occupancy at the start of the cycle (the words granted in that cycle still counted) and a the number of words it forms. With no lost write slot, B + a = B\ :sub:`next` + min(4, B) ≤ ``N_SLICES`` / 2 + 8, so D = ``N_SLICES`` / 2 + 8 never holds P2.
 
 .. list-table::
    :header-rows: 1
 
-   * - Edge
+   * - ``N_SLICES``
+     - Excess words
+     - Occupancy after a cycle
+     - Depth D
+     - Entry width
+   * - 16
+     - 8
+     - at most 12
+     - 16
+     - 64 + 4 + 2 x 3 = 74 bits
+   * - 32
+     - 16
+     - at most 20
+     - 24
+     - 64 + 5 + 2 x 3 = 75 bits
+
+If the buffer is full because write slots were lost (a blocked word, section Bank allocator), P2 holds, the FIFOs fill, the compressors stop taking hits and ready falls at the ports whose skid buffers fill. No hit is lost, and the ports resume as the buffer drains.
+
+Bank allocator
+~~~~~~~~~~~~~~
+
+Each cycle the allocator gives the words of the window distinct banks, oldest word first. A word may go to any bank. For each word the level of a bank is its slice's fill count of P in that bank, or 8 plus the count of Q where P is full, as one 16-bit thermometer code (P's code, then Q's, which is empty unless P is full in that bank). The words are served in age order, and each takes, among the banks not taken by an older word of the window, the one with the lowest level for its slice. Ties go to the lowest-numbered bank. Four words in the window therefore fill the four banks in every cycle.
+
+The word is written at row c of the chosen bank, where c is the count of P in that bank if P is not full there, and otherwise of Q. It then has one of the outcomes below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - P has a free row in the bank, or Q is open and has one
+     - granted, written at that row
+   * - P is full in the bank and Q is not open (or the slice has no open page), and a free page is available
+     - granted, the page is opened as Q (as P for a slice without an open page) and linked after the tail, the word written at row 0
+   * - P and Q are both full in the bank, or a page is needed and the prefetch queue has none left for the word while the free map is not empty or P has a free row in another bank
+     - blocked
+   * - a page is needed, the slice has no open page, and the prefetch queue and the free map are both empty
+     - discarded
+
+Words are removed only as a run from the front of the window. The first blocked word and every younger word stay in the window. A blocked word is the oldest in the next cycle, where it takes its slice's lowest bank, in which P has a free row, or the front page of the refilled queue if its slice has no open page, so it is granted then. A discarded word is removed, its bank is not written, and it counts as overflow (section Overflow).
+
+At most one page is opened for a slice in a cycle. A second word of the same slice in the window that also needs a page uses the page that the first opened. The four words of a cycle open at most four pages.
+
+Two open pages are enough for every slice, because the guard above never lets a word need a third. A word would need a third page only in a bank where P and Q are both full, and that case is blocked. The oldest word of the window is blocked only in a cycle that starts with an empty prefetch queue and pages left in the map, because its slice's lowest bank has a free row in P while P is open. For the traffic of the requirement the guard never acts, as follows. A slice's levels differ between banks only where another slice's older word took the slice's lowest bank. In time-ordered traffic the window holds words of the slice that ends, then of the slice that starts. The ending slice takes its lowest banks first. The starting slice has all levels at 0 when its first words take what is left, so its levels differ by at most one, and a window of four words of one slice adds one to every bank, which keeps that difference. Every slice's levels therefore differ by at most one, so Q is opened only when P has fewer free rows than the slice has words in the window, and a slice of w words uses exactly ⌈w / 32⌉ pages. With ports carrying fixed or rotating slices the window repeats the same slices in the same order, and the levels differ by at most one again. For an arbitrary order the rule alone does not bound the difference. A block needs a slice whose levels differ by at least nine between two banks, and costs at most three write slots. The bench counts blocked words (section Verification).
+
+Pages are taken from a queue of eight prefetched free pages in the page allocator. The first word of the window that opens a page takes the front entry, the next one the entry behind it, and the queue shifts by the number taken. A one-hot pointer that moves one place at each opening word selects the entry, so no count is formed in the loop. The refill is outside the loop. In each cycle it adds f = min(4, 8 − q) pages, where q is the registered number of entries, and it takes them one each from four quarters of the free map (pages 16k to 16k + 15), in rotation, with a 16-bit priority encoder per quarter. Because the quarters are dealt in rotation their free counts differ by at most one, so any four free pages left in the map lie in four quarters. With q ≥ 4 at the start of a cycle, q − 4 + min(4, 8 − q) ≥ 4 at the end, so four pages are available in every cycle while the map holds four. A word that needs a page when the queue is short of pages but the map is not empty is blocked, and a word is discarded only when the queue and the map are both empty.
+
+At the end of the cycle the allocator writes a retirement record (granted and discarded words with their slices and ports, the pages opened). The free-page count, the hits-in-flight counters, the head, tail and closed-page count of each slice, the links and the overflow counts are updated from that record one cycle later, outside the loop.
+
+Allocator loop
+~~~~~~~~~~~~~~
+
+The grant, the advance of the fill counts, the page close and the use of prefetched pages close in one cycle, because the next grant depends on all of them. No pipeline stage can be added to this loop. The count advance is a shift of a thermometer code, the bank choice compares thermometer codes, and the page pointer is one-hot, so the loop holds no adder. Its depth is estimated below in cell levels of two-input equivalents, before synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Levels at 16 slices
+     - Levels at 32 slices
+   * - read the window's four slices' counts from the slice table (multiplexer on the registered slice number)
+     - 4
+     - 5
+   * - compare the 16-bit levels of each word's banks in pairs (six comparisons a word, in parallel)
+     - 3
+     - 3
+   * - choose a bank for each word in age order, with the mask of banks taken
+     - 11
+     - 11
+   * - blocked, discarded and the granted run
+     - 2
+     - 2
+   * - page selection and one-hot page pointer
+     - 2
+     - 2
+   * - count advance, page close, Q moved to P, window and queue shift
+     - 5
+     - 5
+   * - Total
+     - 27
+     - 28
+
+At the slow corner this is about 6.8 ns at 0.25 ns a level, plus the clock-to-output time and setup of the slice-table flip-flops, against 8.08 ns after uncertainty (an estimate, to be replaced by the placed loop path). The slice-table read at 32 slices adds one level.
+
+Write latency
+~~~~~~~~~~~~~
+
+A hit must be written within 8 cycles of the edge that accepts it when no other hit competes for its bank. A waiting hit counts as written when it enters its waiting register. Counting from the accepting edge (edge 0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge or cycle
      - Step
-   * - 0
+   * - edge 0
      - hit accepted into the input register
-   * - 1, 2, 3
+   * - edges 1, 2, 3
      - compressor stage registers
-   * - 3 to 4
-     - FIFO write or bypass, allocator grant
-   * - 4
-     - bank register at the SRAM pin edge
-   * - 4.5
+   * - cycle 3, edge 4
+     - FIFO write or bypass, P1 register of the pairing stage
+   * - cycle 4, edge 5
+     - P2 pairing, word into the buffer's window, or hit into its waiting register
+   * - cycle 5, edge 6
+     - grant, bank register at the SRAM pin edge
+   * - 6.5
      - SRAM write at the falling edge of ``clk_core``
 
-The write completes 4.5 cycles after acceptance. This leaves 3.5 cycles of the 8, which are kept for timing repair and are not spent on extra stages in the allocator loop.
+The write completes 6.5 cycles after acceptance, and a waiting hit is in its register after 5. The 1.5 cycles left of the 8 are for timing repair. At most one register stage may be added outside the loop (for example on the word data from the buffer to the bank registers, which cross the central band), which gives 7.5 cycles.
 
 Memory and ready
 ~~~~~~~~~~~~~~~~
 
-A port accepts hits only while the partition has at least R free pages. R is the register ``RESERVE`` and resets to ``N_SLICES`` + 2 (18 as built, 34 at 32 slices). R is derived from the hits that can still arrive after ready falls.
+Ready falls while the free pages no longer cover the pages that the hits in flight can open. The hits in flight of slice s, h\ :sub:`s`, are its hits accepted and not yet granted or discarded, including its waiting hit. ``hit_pairing`` keeps h\ :sub:`s` in an 8-bit counter per slice. It adds the slice's hits accepted at the edge before (from a register of each port's accepted slice), and subtracts two for every word of the slice in the retirement record.
 
-.. list-table:: Hits in flight behind one port
+A page is opened for a slice only where its open pages have at most 24 free rows: a slice without an open page has none, Q is opened only where P is full in a bank, and a new page follows Q only after P has closed and Q, as the new P, is full in a bank. With F free rows at the start and w words written, the slice opens n pages, and before the last opening F + 32(n − 1) − (w − 1) ≤ 24, so n ≤ 1 + ⌊(w + 23 − F) / 32⌋ for w ≥ 1. With F = 0 and w ≤ ⌊h\ :sub:`s` / 2⌋, the pages that the hits in flight of a slice can open are
+
+  n\ :sub:`s` = [h\ :sub:`s` ≥ 2] + [h\ :sub:`s` ≥ 18] + [h\ :sub:`s` ≥ 82]
+
+A fourth term would start at 146 hits, above the 113 hits that one slice can have in flight. The three flags of each slice are registered with its counter. The need is the sum of the flags over all slices.
+
+Ready is registered. It is high in a cycle when ``accept_enable`` is high, the port's skid buffer has room, and
+
+  free pages ≥ margin + need (or free pages ≥ margin, with the slice term off)
+
+where the free pages are those neither in a chain nor open (the free map and the prefetch queue), counted in a register that the retirement record updates at the same edge as the counters. The margin and the switch of the slice term are the register ``RESERVE``.
+
+The margin covers the hits that are accepted but not yet in the counters. A hit accepted at edge a is in its counter at edge a + 1. The sum and the comparison take cycle a + 1, and ready is registered at edge a + 2. An acceptance at edge y is therefore decided on the counts of the hits accepted up to edge y − 3, and the hits accepted at edges y − 2, y − 1 and y are not yet counted, 24 at most. Each of them forms at most one word, so the slice of δ such hits can open at most ⌈δ / 2⌉ pages more than its flags count (a hit pairs with a waiting hit already counted, or with another uncounted hit). Over at most ``N_SLICES`` slices that is at most min(24, ``N_SLICES`` + (24 − ``N_SLICES``) / 2) pages, 20 at 16 slices and 24 at 32. The margin after reset is that figure.
+
+With the margin at its reset value no accepted hit is discarded. At the last edge at which any port accepts, the register values satisfy free ≥ margin + need. Every page opened later is opened by a hit accepted by then, and those hits can open at most need + margin pages, so a free page exists for every opening, and a word is discarded only when none does.
+
+.. list-table:: Reserve figures (derived, not measured)
    :header-rows: 1
 
-   * - Stage
-     - Hits
-   * - skid buffer
-     - 2
-   * - compressor
-     - 3
-   * - FIFO
-     - 4
-   * - Total
-     - 9
+   * - Item
+     - 16 slices
+     - 32 slices
+   * - Hits in flight of a partition: skid 16, compressors and FIFOs 32, P1 8, buffer 2D, waiting registers, one retirement record 8
+     - 112
+     - 144
+   * - Hits in flight of one slice
+     - 97
+     - 113
+   * - Margin after reset
+     - 20
+     - 24
+   * - ``RESERVE`` after reset
+     - 0x94
+     - 0x98
+   * - Need while slices of at least 60 hits arrive in time order (at most three slices in flight)
+     - at most 5
+     - at most 5
+   * - Pages in use before ready can fall, in that traffic
+     - at least 39
+     - at least 35
+   * - Largest need in any traffic (two hits in flight in every slice, the rest spread to reach 18)
+     - 21
+     - 37
+   * - Pages in use before ready can fall, any traffic
+     - at least 23
+     - at least 3
 
-A partition therefore has at most 72 hits in flight. A slice with h of them needs at most ⌈h / 64⌉ new pages. Summed over at most ``N_SLICES`` slices with 72 hits in all, that is at most ``N_SLICES`` + ⌊72 / 64⌋ = ``N_SLICES`` + 1 pages. One more page can be taken in the cycle in which ready falls, which gives R = ``N_SLICES`` + 2. With R at this value no accepted hit is discarded.
+In time-ordered traffic at 32 slices, a spill of 32 slices of 60 hits (30 words each) into one partition takes one page per slice, because each slice's levels differ by at most one (section Bank allocator). While slice 31 is accepted at most 32 pages are in use, so at least 32 are free. The hits in flight then belong to slices 29 to 31 and number at most 72, which gives a need of at most 1 + 2 + 2 = 5, and 5 + 24 = 29 ≤ 32. Ready stays high, and all 1,920 hits are stored. The first revision stopped at about 1,873 (design review row 11).
 
-Ready stays high while 64 − R = 46 pages or fewer are in use and falls when the 47th is taken. Up to ``N_SLICES`` of the pages in use are tail pages, each holding at least one hit, and the others are full. A partition therefore stores at least 31 full pages and 16 further hits, 2,000 hits, before ready falls. The 46 pages hold 2,944 hits only when all of them are full, as when a spill falls into one slice. The interface document, section Memory and ready, gives 2,944 hits as the guaranteed figure, which is an open item of the design review. At 32 slices 30 pages are usable, and ready falls as soon as 31 slices have opened a page (also an open review item).
+The rule counts every slice as if its open pages had no free row, so it is exact for a slice that is about to start a page and conservative for one with room. Where many slices have a few hits in flight at once, as when the ports of one partition spread over all 32 slices, the need approaches the number of slices and ready falls with much of the memory free (last row of the table). A term that credits the free rows of the open pages would lift that limit but needs the fill counts and the counters from the same edge, which the retirement record's extra cycle does not give, and it is not specified.
 
-A lower R is configurable for more capacity. Hits that then find no page are discarded and counted, and the flag ``overflow`` is set.
+A lower margin, or the slice term switched off, is configurable for more capacity and to exercise overflow. With ``RESERVE`` at 0 ready stays high until no page is free, and the hits in flight that then need a page are discarded and counted.
 
 Throughput
 ~~~~~~~~~~
 
-Hits of one slice are written at eight a cycle, so all eight ports accept one hit a cycle during a burst within a slice. The allocator's peak of eight hits a cycle equals the input rate of a partition, so a cycle in which it writes fewer than eight hits while all ports offer one leaves its backlog in the FIFOs until the burst ends. Cycles of this kind occur where the heads hold two slices whose runs meet on a bank, or where both slices have an odd number of hits at the heads and so need five banks. Traffic in which the eight ports carry hits of different slices for many cycles is not written at eight hits a cycle. Its rate is measured in the run mixed and is not specified. The loss at slice changes in time-ordered traffic is an open item of the design review.
+The banks take four words a cycle, which is the eight hits a cycle of the ports. The allocator retires min(4, B) words in every cycle in which no word is blocked, so the buffer never exceeds ``N_SLICES`` / 2 + 4 words, P2 never holds, the FIFOs pass every hit on in the cycle it arrives, and ready stays high at every port until the reserve. No write slot is lost at a slice change, wherever it falls within a word or a page, because the words of the old and the new slice take any free banks, and none is lost with ports in different slices, because a waiting hit costs no write slot and the excess words over a spill are bounded. The case of the first revision with ports 0 to 2 in slice 3 and ports 3 to 7 in slice 4 forms three and five words in alternate cycles, four on average, because each slice's odd hit waits one cycle for its partner. With eight ports in eight slices, a cycle forms no word and the next one eight, which the buffer takes.
 
-Drain and release
-~~~~~~~~~~~~~~~~~
+Overflow
+~~~~~~~~
 
-At the end of a spill the ports drop ready, the compressors and FIFOs empty into memory and the partition raises ``flush_done``. In DRAIN the top asks each partition for the count of a slice (``count_slice``, ``count_value``) and starts a read with ``drain_start``. The drain reader walks the slice's chain from its head page, word by word, and offers each word with ``drain_valid``. ``drain_half`` marks a word whose upper hit is empty and ``drain_last`` marks the slice's last word. Reads are issued at most every second cycle and read data are captured two rising edges after the read is issued. The SRAM ports are never shared between writes and reads, because the drain runs only between spills. ``release_pages`` frees all pages and clears the slice table.
+A word is discarded when its slice has no open page and no free page exists (section Bank allocator). Both its hits are counted as overflow in their ports' counters. Up to four words are discarded in a cycle, and a word can hold two hits of one port, so a port can lose up to eight hits in one cycle. From the retirement record the partition forms, for each port, the number of its hits discarded in the cycle (0 to 8) and sends it to the top on ``hit_discard_count``. The top's overflow counter of the port adds that number, and a non-zero count sets the flag ``overflow``. A waiting hit is never discarded.
+
+Drain
+~~~~~
+
+In DRAIN the top asks each partition for the count of a slice (``count_slice``, ``count_value``) and starts a read with ``drain_start``. The count is 64 times the closed pages, plus twice the fill counts of P and Q over the four banks, plus one for a waiting hit. The drain reader walks the slice's chain from its head page. For a closed page it reads rows 0 to 7 of every bank. For P and for Q it reads rows 0 to c − 1 of bank b, where c is that page's count in bank b, row by row and within a row bank by bank. After the last page it offers the waiting hit, if any, from its register as a half word (``drain_half``, the hit in bits 31:0), marked with ``drain_last``. Without a waiting hit the last word read from SRAM carries ``drain_last``. No other word is a half word.
+
+The drain reads only rows that were written in the current spill: a closed page was full, and an open page's count covers exactly the rows written since it was opened. Stale SRAM contents are therefore never drained. Reads are issued at most every second cycle and read data are captured two rising edges after the read is issued. The SRAM ports are never shared between writes and reads, because the drain runs only between spills.
+
+End of spill and release
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+At the end of a spill the ports drop ready, and the skid buffers, compressors, FIFOs, P1, P2, the word buffer and the allocator empty into memory, while the waiting registers keep their hits. The partition raises ``flush_done`` when all of these are empty except the waiting registers and every bank register has written its SRAM. Blocked words are granted in the following cycles, so the flush ends within D + 8 cycles of the last FIFO pop (an estimate). ``release_pages`` frees all pages, clears the slice table, the waiting registers and the hits-in-flight counters, and empties the prefetch queue, which the refill fills again within two cycles.
 
 Top ``drb``
 -----------
@@ -568,21 +716,24 @@ The reference model defines the compressed amplitude bit for bit and the expecte
    * - workload
      - all 32 ports offer one hit a cycle in time order, then a full drain
      - ``FIGURE ingest_hits_per_cycle`` is 32, ``FIGURE link_cycles_per_hit`` is at most 2.0, activity for power
+   * - boundary
+     - all 32 ports offer one hit a cycle in time order to the reserve, with slice changes at every hit position within a word and a page
+     - ``FIGURE boundary_hits_per_cycle`` is 32, ready high at every port until the reserve, no blocked word
    * - mixed
-     - the eight ports of a partition carry hits of different slices for many cycles
-     - frames against the model, ``FIGURE mixed_hits_per_cycle`` reported
+     - the eight ports of a partition carry different slices at one hit a cycle: ports 0 to 2 in one slice and 3 to 7 in the next, each port in its own slice, and at 32 slices the groups of slices 0 to 7, 8 to 15 and so on in rotation
+     - ``FIGURE mixed_hits_per_cycle`` is 32, frames against the model, no blocked word
    * - fill
-     - 4,200 hits into one partition
-     - ``flush_done`` rises, frame counts plus overflow equal the accepted counters, no discard at the reset reserve
+     - 4,200 hits into one partition, after an earlier spill has filled the memory with other hits, and with an odd hit count in a slice whose page closed full
+     - ``flush_done`` rises, frame counts plus overflow equal the accepted counters, no discard at the reset reserve, no drained hit that was not accepted in that spill, the waiting hit drained as a half word
    * - split
-     - one slice of 600 hits and thirteen of 100, at 16 slices
-     - drained hits equal offered hits
+     - one slice of 600 hits and thirteen of 100 at 16 slices, 32 slices of 60 hits in time order into one partition at 32 slices
+     - drained hits equal offered hits, no discard
    * - fullrange
      - timestamps over the whole range
      - drained hits equal offered hits
    * - reserve0
-     - reserve set to 0, memory overfilled
-     - discards counted, accepted equals drained plus overflow
+     - ``RESERVE`` set to 0, memory overfilled, one port in a slice of its own
+     - discards counted, a port's overflow counter advancing by more than one in a cycle, accepted equals drained plus overflow
    * - regs
      - all registers, reset values, write-1-to-clear, ``CLEAR`` against a counting port, unused addresses
      - read-back against the interface document
@@ -602,9 +753,11 @@ The reference model defines the compressed amplitude bit for bit and the expecte
      - random traffic, spills and register accesses
      - frames and counters against the model
 
-The runs use ``N_SLICES`` = 16. The runs fill, split and fullrange are also made at 32 slices (32 slices of 8 hits for split). They are outside sign-off's bench and are run by make.
+The runs use ``N_SLICES`` = 16. The runs boundary, mixed, fill, split and fullrange are also made at 32 slices by ``make bench-32``, outside sign-off's bench. The bank allocator reports every blocked word to the simulator as a cover point, and the runs boundary, mixed and workload fail on one.
 
 The protocol of pages, chains and tails is model-checked in Murphi before the allocator's RTL is written. One model covers the messages between ports, allocator, banks and drain, with an unexpected message treated as an error. The other follows the allocator cycle by cycle with its tables and only the stalls and bypasses stated here. Both run at two ports, two banks, three slices and two pages, so that open slices outnumber pages. They check page ownership, that every accepted hit is either drained or counted as overflow exactly once, the order within a chain, and freedom from deadlock with full memory, a spill during a drain and a link reset during a drain. ``make model`` runs them outside CI. Each counterexample becomes a testbench run. The cases, their results, what the models leave out and the decisions taken while writing them are given in ``model/README.rst``. At the smallest size the scaled reserve exceeds the two pages, so the reserve rule itself is checked at four and five pages, where a reserve two pages below the rule is seen to overflow. The models show that the hits in flight can open at most ``N_SLICES`` pages, because only one page can be taken between the count that ready is computed from and the last accepting cycle, so the built reserve of ``N_SLICES`` + 2 keeps one spare page.
+
+These models cover the first revision. The revised write path is modelled again before its RTL is written, cycle by cycle with the waiting registers, the word buffer and window, the fill counts per bank, two open pages per slice, the blocked and discarded cases, the prefetch queue and the reserve rule with its counters and lag, at the smallest size at which slices compete for banks and pages. It checks that no slice needs a third page, that no row is read by the drain that was not written in the spill, that every accepted hit is drained or counted as overflow exactly once, and that no hit is discarded with the margin at its derived value.
 
 Sign-off adds coverage and mutants on the testbench. An equivalence check proves each synthesized and routed netlist equal to the RTL. The project's own checks cover the rest:
 
