@@ -695,10 +695,12 @@ The partition's budgets are derived from the top. The hit ports get 4.0 ns outsi
 Technology change and ECO
 -------------------------
 
-After the frozen design is signed off, a script makes a copy of the installed kit outside the repository with the following changes:
+After the frozen design is signed off, ``make kit`` builds an updated copy of the installed kit in ``build/kit`` from the views that the flow and sign-off read for the frozen design: the layout platform (``build/kit/platform``), the kit's cell and SRAM views (``build/kit/libs.ref``) and the extraction rules that sign-off reads for every corner (``build/kit/libs.tech/librelane/openrcx``). It differs from the installed kit in two ways only:
 
-* the cells ``sg13g2_inv_1``, ``sg13g2_buf_1``, ``sg13g2_dlygate4sd1_1``, ``sg13g2_dlygate4sd2_1``, ``sg13g2_dlygate4sd3_1`` and ``sg13g2_a221oi_1`` removed
-* wire capacitance on Metal1 to Metal5 raised by 10% in the technology LEF, in the layout tool's RC settings and in the extraction rules
+* the cells ``sg13g2_inv_1``, ``sg13g2_buf_1``, ``sg13g2_dlygate4sd1_1``, ``sg13g2_dlygate4sd2_1``, ``sg13g2_dlygate4sd3_1`` and ``sg13g2_a221oi_1`` are removed from the Liberty of every corner and from the cell LEF, so no tool can pick them and a design that keeps one cannot be read
+* the wire capacitance of Metal1 to Metal5 is 10% higher in the technology LEF (area and edge capacitance), in the layout tool's RC settings (each layer, and the average signal and clock wire, which runs on those layers) and in every capacitance table of those layers in the extraction rules, while resistance and the TopMetal1 and TopMetal2 values are unchanged
+
+``make kit-check``, one of the project's own checks, compares the copy with the installed kit and fails on any other difference. The cells' layouts, netlists and simulation models are left as they are, because the frozen netlists still need them.
 
 The flow takes its platform as a make variable from the start, so the ECO configurations point it at the copy. The ECO runs as a script on the routed database of each level. It swaps and adds cells and moves no macro or pin. ``sg13g2_a221oi_1`` has no other size, so each instance is replaced by two cells. Hold repair at the ECO level uses buffers in place of the removed delay cells. The frozen RTL and scripts stay unchanged, so make still rebuilds the frozen database, and any RTL or test change for the ECO is a patch that make applies to a copy. The ECO record counts the instances swapped and added.
 
