@@ -41,6 +41,7 @@ include model/model.mk
 include tools/tools.mk
 include flow/ingest.mk
 include flow/drb.mk
+include flow/eco.mk
 include flow/kit.mk
 include tests/tests.mk
 
