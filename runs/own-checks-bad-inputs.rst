@@ -61,3 +61,23 @@ The kit check was run on copies of the kit variant that ``make kit`` built at co
      - ``kit check cannot run: [Errno 2] No such file or directory: '/tmp/no_platform/lef/sg13g2_tech.lef'``, the check exits 2
 
 A copy with the SRAM's LEF deleted from ``libs.ref`` and a stray file added at its top was also checked by calling the script directly. It reported ``missing`` and ``not part of the kit`` and exited 1.
+
+ECO level
+---------
+
+The banned-cell item of the targets check was run by calling ``tests/targets.py --netlist LEVEL=NETLIST`` on the signed-off netlists of the frozen design, which still hold the cells that the kit update removes, and on an empty file. Both runs failed with exit 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Result
+   * - targets, banned cells
+     - the frozen partition's and top's final netlists as the ECO netlists
+     - ``MISS ingest no banned cell 424 sg13g2_a221oi_1, 7326 sg13g2_buf_1, 3420 sg13g2_inv_1``, ``MISS drb no banned cell 114 sg13g2_a221oi_1, 2434 sg13g2_buf_1, 598 sg13g2_inv_1``, ``FAIL 2 misses``
+   * - targets, banned cells
+     - an empty file (``/dev/null``) as the partition's netlist
+     - ``MISS ingest no banned cell cannot read: /dev/null holds no cell instance``, ``FAIL 1 misses``
+
+The split of ``sg13g2_a221oi_1`` was proved by ``make eco-split-proof`` against the cell's Liberty function. With ``C1`` and the sum of products exchanged on the two inputs of ``sg13g2_nor2b_1`` the same proof ends with ``SAT proof finished - model found: FAIL!``.

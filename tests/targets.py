@@ -20,6 +20,10 @@ FLOORPLAN_HEADER = re.compile(r"^(ingest|drb): \S+$")
 FLOORPLAN_VERDICT = re.compile(r"^(PASS|FAIL \d+ misses)$")
 FLOORPLAN_CRASH = re.compile(r"^MISS could not check: (.*)$")
 
+# cells that the kit update removes, which no netlist of the ECO level may hold
+BANNED_CELL = re.compile(r"sg13g2_(inv_1|buf_1|dlygate4sd[123]_1|a221oi_1)")
+INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(", re.M)
+
 
 class TargetError(Exception):
     pass
@@ -65,10 +69,23 @@ def read_floorplan(path):
     return items
 
 
+def banned_cells(path):
+    instances = INSTANCE.findall(Path(path).read_text())
+    if not instances:
+        raise TargetError(f"{path} holds no cell instance")
+    counts = {}
+    for cell, _ in instances:
+        if BANNED_CELL.fullmatch(cell):
+            counts[cell] = counts.get(cell, 0) + 1
+    return counts
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--signoff", action="append", required=True, metavar="LEVEL=REPORT_JSON")
-    parser.add_argument("--floorplan", action="append", required=True, metavar="LEVEL=REPORT")
+    parser.add_argument("--signoff", action="append", default=[], metavar="LEVEL=REPORT_JSON")
+    parser.add_argument("--floorplan", action="append", default=[], metavar="LEVEL=REPORT")
+    parser.add_argument("--netlist", action="append", default=[], metavar="LEVEL=NETLIST",
+                        help="a netlist that may hold no cell that the kit update removes")
     parser.add_argument("--root", default=".")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
@@ -93,10 +110,10 @@ def main():
             judge(f"{level} sign-off run is current", not changed, f"{len(changed)} inputs changed since the run {changed[:3]}")
         except (OSError, ValueError, KeyError, TargetError) as error:
             judge(f"{level} IR drop", False, f"cannot read: {error}")
-    if set(drops) == set(IR_BUDGET):
+    if arguments.signoff and set(drops) == set(IR_BUDGET):
         total = sum(drops.values())
         judge("IR drop of both levels", total <= IR_TOTAL, f"{total:.3f} %, at most {IR_TOTAL:.1f}")
-    else:
+    elif arguments.signoff:
         judge("IR drop of both levels", False, f"figures of {sorted(drops)} only")
 
     for pair in arguments.floorplan:
@@ -113,6 +130,16 @@ def main():
             for name in names:
                 passed, text = items[name]
                 judge(name, passed, text)
+
+    for pair in arguments.netlist:
+        level, path = pair.split("=", 1)
+        try:
+            counts = banned_cells(path)
+        except (OSError, TargetError) as error:
+            judge(f"{level} no banned cell", False, f"cannot read: {error}")
+            continue
+        found = ", ".join(f"{count} {cell}" for cell, count in sorted(counts.items()))
+        judge(f"{level} no banned cell", not counts, found or f"none in {path}")
 
     rows.append(f"FAIL {misses} misses" if misses else "PASS")
     Path(arguments.out).write_text("\n".join(rows) + "\n")
