@@ -112,6 +112,8 @@ TARGETS_BUILD = $(TESTS_BUILD)/targets
 TARGETS_TOP_DEF ?= $(firstword $(wildcard $(DRB_BUILD)/final.def) $(DRB_BUILD)/4_place.def)
 TARGETS_PARTITION_DEF ?= $(INGEST_BUILD)/4_1_global.def
 TARGETS_TIMEOUT ?= 600
+TARGETS_SIGNOFF = --signoff ingest=$(SIGNOFF_OUT)/ingest/report.json --signoff drb=$(SIGNOFF_OUT)/drb/report.json
+TARGETS_NETLISTS =
 
 targets-check:
 	rm -rf $(TARGETS_BUILD)
@@ -120,6 +122,53 @@ targets-check:
 	  timeout $(TARGETS_TIMEOUT) $(PNR) -log $(TARGETS_BUILD)/floorplan_drb.log tests/floorplan_check.tcl || true
 	$(INGEST_ENV) CHECK_LEVEL=ingest CHECK_DEF=$(TARGETS_PARTITION_DEF) CHECK_REPORT=$(TARGETS_BUILD)/floorplan_ingest.rpt \
 	  timeout $(TARGETS_TIMEOUT) $(PNR) -log $(TARGETS_BUILD)/floorplan_ingest.log tests/floorplan_check.tcl || true
-	python3 tests/targets.py --signoff ingest=$(SIGNOFF_OUT)/ingest/report.json --signoff drb=$(SIGNOFF_OUT)/drb/report.json \
+	python3 tests/targets.py $(TARGETS_SIGNOFF) $(TARGETS_NETLISTS) \
 	  --floorplan ingest=$(TARGETS_BUILD)/floorplan_ingest.rpt --floorplan drb=$(TARGETS_BUILD)/floorplan_drb.rpt \
 	  --out $(TESTS_BUILD)/targets.rpt
+
+# the ECO level
+# the same checks on the kit update's layouts, its sign-off runs and the
+# variant's Liberty, each in a build folder of its own
+ECO_TESTS_BUILD = $(BUILD)/tests_eco
+ECO_TESTS_VARS = TESTS_BUILD=$(ECO_TESTS_BUILD) \
+  SCAN_NETLIST_INGEST=$(INGEST_ECO_BUILD)/final.v SCAN_NETLIST_DRB=$(DRB_ECO_BUILD)/final.v \
+  FLAT_TOP_RUN=$(SIGNOFF_OUT)/drb_eco FLAT_PARTITION_RUN=$(SIGNOFF_OUT)/ingest_eco \
+  SIGNOFF_CELL_LIB_SLOW=$(ECO_SIGNOFF_CELL_LIB_SLOW) SIGNOFF_CELL_LIB_FAST=$(ECO_SIGNOFF_CELL_LIB_FAST)
+OWN_CHECKS_ECO = scan-shift-eco x-check-eco flat-timing-eco targets-check-eco
+
+.PHONY: own-checks-eco scan-shift-eco x-check-eco flat-timing-eco targets-check-eco
+
+own-checks-eco:
+	@status=0; \
+	for check in $(OWN_CHECKS_ECO); do \
+	  if $(TESTS_MAKE) $$check; then \
+	    results="$$results$$check: pass\n"; \
+	  else \
+	    results="$$results$$check: FAIL\n"; status=1; \
+	  fi; \
+	done; \
+	printf "$$results"; \
+	exit $$status
+
+scan-shift-eco:
+	$(TESTS_MAKE) scan-shift $(ECO_TESTS_VARS)
+
+flat-timing-eco:
+	$(TESTS_MAKE) flat-timing $(ECO_TESTS_VARS)
+
+# the bench's smoke run on the ECO netlists of both levels, from unknown in
+# four states: no control output may stay unknown once reset has acted
+X_CHECK_ECO = $(ECO_TESTS_BUILD)/x_check
+
+x-check-eco:
+	rm -rf $(X_CHECK_ECO)
+	mkdir -p $(X_CHECK_ECO)
+	printf '%s\n' $(BENCH_DEFINES) $(CELL_MODELS) $(SRAM_MODELS) $(DRB_ECO_BUILD)/final.v $(INGEST_ECO_BUILD)/final.v \
+	  $(BENCH_FILES) > $(X_CHECK_ECO)/files.f
+	tests/run_bench.sh $(X_CHECK_ECO)/runs 0 +test=smoke -- \
+	  $(SIMULATE_NETLIST) -f $(X_CHECK_ECO)/files.f --top drb_tb --seed 1
+
+targets-check-eco:
+	$(TESTS_MAKE) targets-check $(ECO_TESTS_VARS) TARGETS_TOP_DEF=$(DRB_ECO_BUILD)/final.def \
+	  TARGETS_SIGNOFF="--signoff ingest=$(SIGNOFF_OUT)/ingest_eco/report.json --signoff drb=$(SIGNOFF_OUT)/drb_eco/report.json" \
+	  TARGETS_NETLISTS="--netlist ingest=$(INGEST_ECO_BUILD)/final.v --netlist drb=$(DRB_ECO_BUILD)/final.v"
