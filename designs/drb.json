@@ -73,6 +73,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
+      "+test=boundary",
       "+test=mixed",
       "+test=fill",
       "+test=split",
@@ -81,8 +82,7 @@
       "+test=regs",
       "+test=reset_core",
       "+test=reset_link",
-      "+test=reset_reg",
-      "+test=resets_all",
+      "+test=reset_reg,resets_all",
       "+test=random +seed=1"
     ]
   },

@@ -52,6 +52,7 @@
     "instance": "dut.u_ingest0",
     "plusargs": [
       "+test=workload",
+      "+test=boundary",
       "+test=mixed",
       "+test=fill",
       "+test=split",
@@ -60,8 +61,7 @@
       "+test=regs",
       "+test=reset_core",
       "+test=reset_link",
-      "+test=reset_reg",
-      "+test=resets_all",
+      "+test=reset_reg,resets_all",
       "+test=random +seed=1"
     ]
   },

@@ -7,6 +7,11 @@ BENCH_SOURCES = $(wildcard rtl/common/*.sv rtl/ingest/*.sv rtl/drb/*.sv)
 BENCH_RTL = $(filter %_pkg.sv,$(BENCH_SOURCES)) $(filter-out %_pkg.sv,$(BENCH_SOURCES))
 BENCH_FILES = tb/drb_model_pkg.sv tb/drb_tb.sv
 
+# The SRAM write checks bind into the partition, which the sign-off bench
+# may not reach, so only these builds carry them. +sram_writes makes the
+# bench insist on them.
+BENCH_MONITOR = tb/sram_write_monitor.sv
+
 # kit models for the clock gate and SRAM wrappers
 BENCH_KIT = $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_udp.v \
   $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
@@ -26,26 +31,24 @@ define bench_verilated
 	rm -rf $(1)
 	mkdir -p $(1)
 	$(VERILATOR) $(BENCH_VERILATOR_FLAGS) $(BENCH_DEFINES) $(2) --Mdir $(1)/obj -o bench \
-	  $(BENCH_KIT) $(BENCH_RTL) $(BENCH_FILES) > $(1)/build.log 2>&1 || { tail -n 30 $(1)/build.log; exit 1; }
+	  $(BENCH_KIT) $(BENCH_RTL) $(filter %_pkg.sv,$(BENCH_FILES)) $(BENCH_MONITOR) \
+	  $(filter-out %_pkg.sv,$(BENCH_FILES)) > $(1)/build.log 2>&1 || { tail -n 30 $(1)/build.log; exit 1; }
 endef
 
-$(BENCH_BUILD)/verilator/obj/bench: $(BENCH_RTL) $(BENCH_FILES)
+$(BENCH_BUILD)/verilator/obj/bench: $(BENCH_RTL) $(BENCH_FILES) $(BENCH_MONITOR)
 	$(call bench_verilated,$(BENCH_BUILD)/verilator)
 
-$(BENCH_BUILD)/verilator32/obj/bench: $(BENCH_RTL) $(BENCH_FILES)
+$(BENCH_BUILD)/verilator32/obj/bench: $(BENCH_RTL) $(BENCH_FILES) $(BENCH_MONITOR)
 	$(call bench_verilated,$(BENCH_BUILD)/verilator32,+define+DRB_N_SLICES=32)
 
 .PHONY: bench bench-32 bench-boundary
 
 bench: $(BENCH_BUILD)/verilator/obj/bench
-	tests/run_bench.sh $(BENCH_BUILD)/verilator/runs $(BENCH_BUDGET_S) . -- $<
+	tests/run_bench.sh $(BENCH_BUILD)/verilator/runs $(BENCH_BUDGET_S) . -- $< +sram_writes
 
-# the memory runs again at 32 slices
+# the rate and memory runs again at 32 slices
 bench-32: $(BENCH_BUILD)/verilator32/obj/bench
-	tests/run_bench.sh $(BENCH_BUILD)/verilator32/runs 0 'test=(split|fill|fullrange)' -- $<
+	tests/run_bench.sh $(BENCH_BUILD)/verilator32/runs 0 'test=(workload|boundary|mixed|split|fill|fullrange)' -- $< +sram_writes
 
-# Slices that change 4 or 12 hits into a page let ready fall in a full-rate
-# burst, which the throughput rule does not allow. The run fails on the
-# present RTL and is not in the sign-off list.
 bench-boundary: $(BENCH_BUILD)/verilator/obj/bench
-	tests/run_bench.sh $(BENCH_BUILD)/verilator/runs 0 +test=boundary -- $<
+	tests/run_bench.sh $(BENCH_BUILD)/verilator/runs 0 +test=boundary -- $< +sram_writes

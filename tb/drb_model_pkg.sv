@@ -10,8 +10,20 @@ package drb_model_pkg;
   localparam int N_PARTITIONS = 4;
   localparam int PAGES = 64;
   localparam int HITS_PER_PAGE = 64;
-  localparam int DEFAULT_RESERVE = N_SLICES + 2;
-  localparam int MIN_ACCEPTED = (PAGES - DEFAULT_RESERVE) * HITS_PER_PAGE;
+  localparam int WORDS_PER_PAGE = 32;
+
+  // reserve: bits 6:0 margin in pages, bit 7 the slice term switched on
+  localparam int DEFAULT_MARGIN = N_SLICES == 32 ? 24 : 20;
+  localparam int DEFAULT_RESERVE = 8'h80 | DEFAULT_MARGIN;
+
+  // In time-ordered traffic of slices of 60 hits or more, ready stays high
+  // while fewer pages than this are in use.
+  localparam int ORDERED_PAGES = N_SLICES == 32 ? 35 : 39;
+
+  // Hits accepted this many edges ago or earlier are taken as granted when
+  // the bench bounds the hits in flight, a waiting hit aside. The latency
+  // rule gives 8 and the word buffer up to 3 more at full rate.
+  localparam int FLIGHT_EDGES = 16;
 
   // register map
   localparam bit [11:0] REG_ID = 12'h000;
@@ -90,6 +102,27 @@ package drb_model_pkg;
     return {raw[39:32], raw[27:16], compressed, raw[3:0]};
   endfunction
 
+  // SRAM writes, recorded by the monitor bound to each macro
+  typedef struct {
+    int partition;
+    int bank;
+    bit [8:0] address;
+    bit [63:0] data;
+    bit [63:0] mask;
+    realtime time_ns;
+  } sram_write_t;
+
+  sram_write_t sram_writes[$];
+  int sram_monitors;
+
+  // digit after the first occurrence of prefix in an instance path
+  function automatic int sram_place(string path, string prefix);
+    for (int index = 0; index + prefix.len() < path.len(); index++)
+      if (path.substr(index, index + prefix.len() - 1) == prefix)
+        return path.getc(index + prefix.len()) - "0";
+    return -1;
+  endfunction
+
   // frames
 
   function automatic bit [15:0] crc16_word(bit [15:0] crc, bit [15:0] word);
@@ -123,6 +156,8 @@ package drb_model_pkg;
     bit batch_lossy;
     bit [31:0] received_hits[N_SLICES][$];
     bit slice_received[N_SLICES];
+    bit overflow_flag;
+    int unsigned earlier_hits[bit [31:0]];
 
     function new();
       reset_core();
@@ -156,6 +191,8 @@ package drb_model_pkg;
           intercept_table[partition][segment] = 16'd0;
         end
       reserve = DEFAULT_RESERVE;
+      overflow_flag = 1'b0;
+      earlier_hits.delete();
       clear_counters();
       clear_batch();
     endfunction
@@ -165,9 +202,11 @@ package drb_model_pkg;
       int offset;
       word_address = {address[11:2], 2'b00};
       if (word_address == REG_RESERVE)
-        reserve = int'(data[6:0]);
+        reserve = int'(data[7:0]);
       if (word_address == REG_CLEAR && data[0])
         clear_counters();
+      if (word_address == REG_FLAGS && data[1])
+        overflow_flag = 1'b0;
       if (word_address >= 12'h100 && word_address < 12'h300) begin
         offset = int'(word_address - 12'h100) % 'h80;
         if (offset < 'h28)
@@ -229,7 +268,7 @@ package drb_model_pkg;
       slice = slice_of(raw[31:16]);
       accepted_total[port]++;
       batch_accepted[port]++;
-      if (reserve < DEFAULT_RESERVE)
+      if (reserve[6:0] < DEFAULT_MARGIN || !reserve[7])
         batch_lossy = 1;
       if (expected_hits[slice].exists(stored))
         expected_hits[slice][stored]++;
@@ -269,6 +308,8 @@ package drb_model_pkg;
           seen[stored]++;
         else
           seen[stored] = 1;
+        if (!expected_hits[slice].exists(stored) && earlier_hits.exists(stored))
+          return $sformatf("slice %0d hit %0d %08h is from an earlier spill", slice, index, stored);
         if (!expected_hits[slice].exists(stored))
           return $sformatf("slice %0d hit %0d %08h not expected", slice, index, stored);
         if (seen[stored] > expected_hits[slice][stored])
@@ -284,25 +325,73 @@ package drb_model_pkg;
     endfunction
 
     // The last complete frame of every slice has been checked against the
-    // batch, so what a port accepted and did not drain is its overflow.
-    function void close_batch();
+    // batch, so what a port accepted and did not drain is its overflow. With
+    // the reserve at its reset value nothing may be discarded. Returns the
+    // ports that accepted hits, whose counters the caller then reads.
+    function void close_batch(output string problems[$], output int ports[$]);
       int drained[N_PORTS];
+      problems.delete();
+      ports.delete();
       for (int port = 0; port < N_PORTS; port++)
         drained[port] = 0;
-      for (int slice = 0; slice < N_SLICES; slice++)
+      for (int slice = 0; slice < N_SLICES; slice++) begin
+        if (!slice_received[slice])
+          problems.push_back($sformatf("no complete frame of slice %0d, which accepted %0d hits",
+                                       slice, expected_count[slice]));
         for (int index = 0; index < received_hits[slice].size(); index++)
           drained[port_of_stored(received_hits[slice][index])]++;
-      for (int port = 0; port < N_PORTS; port++)
-        overflow_total[port] += longint'(batch_accepted[port] - drained[port]);
+      end
+      for (int port = 0; port < N_PORTS; port++) begin
+        if (batch_accepted[port] > 0)
+          ports.push_back(port);
+        if (drained[port] > batch_accepted[port])
+          problems.push_back($sformatf("port %0d: %0d hits drained, %0d accepted", port, drained[port],
+                                       batch_accepted[port]));
+        else if (!batch_lossy && drained[port] != batch_accepted[port])
+          problems.push_back($sformatf("port %0d: %0d of %0d accepted hits drained at the reset reserve", port,
+                                       drained[port], batch_accepted[port]));
+        else begin
+          overflow_total[port] += longint'(batch_accepted[port] - drained[port]);
+          if (drained[port] != batch_accepted[port])
+            overflow_flag = 1'b1;
+        end
+      end
+      for (int slice = 0; slice < N_SLICES; slice++)
+        foreach (expected_hits[slice][stored])
+          earlier_hits[stored] = 1;
       clear_batch();
     endfunction
 
-    // Pages that the accepted hits of a partition fill, one chain a slice.
+    // Pages that the accepted hits of a partition fill once paired, one
+    // chain a slice, in traffic whose slices keep their bank levels within
+    // one of each other (time order, fixed or rotating slices at the ports).
     function int pages_in_use(int partition);
       int pages = 0;
       for (int slice = 0; slice < N_SLICES; slice++)
-        pages += (partition_count[partition][slice] + HITS_PER_PAGE - 1) / HITS_PER_PAGE;
+        pages += (partition_count[partition][slice] / 2 + WORDS_PER_PAGE - 1) / WORDS_PER_PAGE;
       return pages;
+    endfunction
+
+    // Upper bound of the reserve rule's need: every hit accepted in the last
+    // FLIGHT_EDGES edges, and one older hit of a slice with an odd count
+    // before them, may still be in flight.
+    function int need_bound(int partition, int recent[N_SLICES]);
+      int need = 0;
+      int flight;
+      if (!reserve[7])
+        return 0;
+      for (int slice = 0; slice < N_SLICES; slice++) begin
+        flight = recent[slice] + (partition_count[partition][slice] - recent[slice]) % 2;
+        need += int'(flight >= 2) + int'(flight >= 18) + int'(flight >= 82);
+      end
+      return need;
+    endfunction
+
+    // The reserve rule keeps ready high while free >= margin + need. With
+    // the pages in use and the need taken at their largest, ready that falls
+    // while this holds falls before the reserve.
+    function bit ready_required(int partition, int recent[N_SLICES]);
+      return PAGES - pages_in_use(partition) >= int'(reserve[6:0]) + need_bound(partition, recent);
     endfunction
 
     function longint unsigned overflow_sum();

@@ -11,9 +11,6 @@ module drb_tb;
   localparam int REG_RESET_EXTRA_CYCLES = 8;
   localparam real REG_RESET_OFFSETS[3] = '{3.1, 17.9, 34.3};
 
-  // hits that can sit behind the ports of one partition
-  localparam int IN_FLIGHT_HITS = 72;
-
   // Spill fall to first header: 3 cycles of synchronizer, 72 hits in flight
   // at one a cycle, 8 cycles to the SRAM, a few for flush_done, the slice
   // count and the link FIFO crossing, about 850 ns in all.
@@ -117,9 +114,81 @@ module drb_tb;
   );
 
   always @(negedge rst_core_n) begin
-    if (checks_on)
+    if (checks_on) begin
       model.reset_core();
+      unwritten.delete();
+      clear_history();
+    end
   end
+
+  // SRAM writes against the accepted hits
+  typedef struct {
+    realtime accepted_ns;
+    bit timed;
+  } unwritten_hit_t;
+
+  unwritten_hit_t unwritten[bit [33:0]][$];
+  bit latency_watch;
+  real latency_max;
+  real latency_max_timed;
+  int latency_timed;
+  longint sram_words;
+  longint partial_words;
+
+  function automatic void note_accepted(int port, bit [39:0] raw);
+    bit [33:0] key;
+    key = {2'(port / 8), model.stored_of(port, raw)};
+    unwritten[key].push_back('{$realtime, latency_watch});
+  endfunction
+
+  function automatic void check_written_half(sram_write_t write, bit [31:0] stored);
+    bit [33:0] key;
+    unwritten_hit_t hit;
+    real cycles;
+    key = {2'(write.partition), stored};
+    if (!unwritten.exists(key) || unwritten[key].size() == 0) begin
+      error($sformatf("partition %0d bank %0d row %0d written with %08h, which is no accepted hit waiting for a write",
+                      write.partition, write.bank, write.address, stored));
+      return;
+    end
+    hit = unwritten[key].pop_front();
+    if (unwritten[key].size() == 0)
+      unwritten.delete(key);
+    cycles = (write.time_ns - hit.accepted_ns) / core_period;
+    if (cycles > latency_max)
+      latency_max = cycles;
+    if (hit.timed) begin
+      latency_timed++;
+      if (cycles > latency_max_timed)
+        latency_max_timed = cycles;
+      if (cycles > 8.0)
+        error($sformatf("hit %08h of partition %0d written %.1f cycles after it was accepted", stored, write.partition, cycles));
+    end
+  endfunction
+
+  function automatic void check_sram_writes();
+    sram_write_t write;
+    while (sram_writes.size() > 0) begin
+      write = sram_writes.pop_front();
+      sram_words++;
+      if (!checks_on || !rst_core_n)
+        continue;
+      if (write.partition < 0 || write.partition >= N_PARTITIONS || write.bank < 0 || write.bank > 3) begin
+        error($sformatf("SRAM write from an unknown place, partition %0d bank %0d", write.partition, write.bank));
+        continue;
+      end
+      // one error for the first partial word, so that the run goes on
+      if (write.mask != '1) begin
+        if (partial_words == 0)
+          error($sformatf("partition %0d bank %0d row %0d written with mask %016h, not as a whole word",
+                          write.partition, write.bank, write.address, write.mask));
+        partial_words++;
+      end
+      for (int half = 0; half < 2; half++)
+        if (write.mask[32*half +: 32] == '1)
+          check_written_half(write, write.data[32*half +: 32]);
+    end
+  endfunction
 
   // hit ports
   bit [39:0] port_queue[N_PORTS][$];
@@ -138,8 +207,17 @@ module drb_tb;
   int offers_after_reset;
   bit core_reset_released;
 
+  // hits accepted in the last edges, and the rate while ready is required
+  int accept_history[N_PARTITIONS][FLIGHT_EDGES][N_SLICES];
+  int recent_hits[N_PARTITIONS][N_SLICES];
+  bit required[N_PARTITIONS];
+  longint rate_cycles[N_PARTITIONS];
+  longint rate_accepted[N_PARTITIONS];
+
   always @(posedge clk_core) begin
     bit accepted;
+    int history_slot;
+    int slice;
     core_cycle++;
     spill_low_cycles = spill ? 0 : spill_low_cycles + 1;
 
@@ -155,21 +233,43 @@ module drb_tb;
       if (rst_core_n && !core_reset_released && hit_valid != 0)
         offers_after_reset++;
 
-      // ready may fall only once memory reaches the reserve
-      if (ready_watch)
-        for (int partition = 0; partition < N_PARTITIONS; partition++)
-          if (hit_ready[8*partition +: 8] != 8'hFF && !ready_fell[partition]
-              && model.pages_in_use(partition) < PAGES - DEFAULT_RESERVE) begin
-            ready_fell[partition] = 1'b1;
-            error($sformatf("hit_ready %02h in partition %0d with %0d pages in use", hit_ready[8*partition +: 8],
-                            partition, model.pages_in_use(partition)));
-          end
+      // ready may fall only once the reserve rule allows it
+      for (int partition = 0; partition < N_PARTITIONS; partition++) begin
+        required[partition] = ready_watch && model.ready_required(partition, recent_hits[partition]);
+        if (ready_watch && required[partition] && hit_ready[8*partition +: 8] != 8'hFF && !ready_fell[partition]) begin
+          ready_fell[partition] = 1'b1;
+          error($sformatf("hit_ready %02h in partition %0d with %0d pages in use and a need of at most %0d",
+                          hit_ready[8*partition +: 8], partition, model.pages_in_use(partition),
+                          model.need_bound(partition, recent_hits[partition])));
+        end
+        if (ready_watch && required[partition] && hit_valid[8*partition +: 8] == 8'hFF)
+          rate_cycles[partition]++;
+      end
     end
     core_reset_released = rst_core_n;
+
+    check_sram_writes();
+
+    // hits of the last FLIGHT_EDGES edges, by slice, kept while ready is watched
+    history_slot = int'(core_cycle % FLIGHT_EDGES);
+    if (ready_watch)
+      for (int partition = 0; partition < N_PARTITIONS; partition++)
+        for (int slice = 0; slice < N_SLICES; slice++) begin
+          recent_hits[partition][slice] -= accept_history[partition][history_slot][slice];
+          accept_history[partition][history_slot][slice] = 0;
+        end
 
     for (int port = 0; port < N_PORTS; port++) begin
       accepted = checks_on && rst_core_n && hit_valid[port] && hit_ready[port] === 1'b1;
       if (accepted) begin
+        slice = slice_of(hit_data[40*port + 16 +: 16]);
+        if (ready_watch) begin
+          accept_history[port / 8][history_slot][slice]++;
+          recent_hits[port / 8][slice]++;
+        end
+        if (ready_watch && required[port / 8] && hit_valid[8*(port/8) +: 8] == 8'hFF)
+          rate_accepted[port / 8]++;
+        note_accepted(port, hit_data[40*port +: 40]);
         model.accept(port, hit_data[40*port +: 40]);
         void'(port_queue[port].pop_front());
         spill_accepted++;
@@ -197,10 +297,34 @@ module drb_tb;
     return total;
   endfunction
 
+  function automatic void clear_history();
+    foreach (recent_hits[partition, slice]) begin
+      recent_hits[partition][slice] = 0;
+      for (int slot = 0; slot < FLIGHT_EDGES; slot++)
+        accept_history[partition][slot][slice] = 0;
+    end
+  endfunction
+
   function automatic void clear_window();
+    clear_history();
     window_accepted = 0;
     window_first_cycle = -1;
     window_last_cycle = -1;
+    for (int partition = 0; partition < N_PARTITIONS; partition++) begin
+      rate_cycles[partition] = 0;
+      rate_accepted[partition] = 0;
+      ready_fell[partition] = 1'b0;
+    end
+  endfunction
+
+  // Hits accepted per cycle on all 32 ports, over the cycles in which every
+  // port of a partition offers a hit and the reserve rule requires ready.
+  function automatic real required_rate();
+    real rate = 0.0;
+    for (int partition = 0; partition < N_PARTITIONS; partition++)
+      if (rate_cycles[partition] > 0)
+        rate += real'(rate_accepted[partition]) / real'(rate_cycles[partition]);
+    return rate;
   endfunction
 
   // link monitor
@@ -423,8 +547,15 @@ module drb_tb;
     end
   end
 
+  // Callers in parallel branches take turns. The loop checks the flag again
+  // after every wake-up, because two callers can wake in one time step.
+  bit host_busy = 1'b0;
+
   task automatic reg_call(input bit write, input bit [11:0] address, input bit [31:0] data,
                           output bit [31:0] read_data, output bit lost, input int extra_cycles = 0);
+    while (host_busy)
+      @(host_busy);
+    host_busy = 1'b1;
     host_write = write;
     host_address = address;
     host_data = data;
@@ -433,6 +564,7 @@ module drb_tb;
     wait (host_done == host_requests);
     read_data = host_read;
     lost = host_lost;
+    host_busy = 1'b0;
   endtask
 
   task automatic reg_write_checked(input bit [11:0] address, input bit [31:0] data);
@@ -486,10 +618,10 @@ module drb_tb;
     end
   endtask
 
-  task automatic check_flags(input bit [1:0] expected);
+  task automatic check_flags(input bit [1:0] expected, input bit [1:0] compared = 2'b11);
     bit [31:0] value;
     reg_read(REG_FLAGS, value);
-    if (value[1:0] != expected)
+    if ((value[1:0] & compared) != (expected & compared))
       error($sformatf("FLAGS %08h, expected bits 1:0 %02b", value, expected));
   endtask
 
@@ -676,7 +808,26 @@ module drb_tb;
       @(negedge clk_link);
       quiet = (link_valid || !rst_link_n || link_state != LINK_IDLE) ? 0 : quiet + 1;
     end
-    model.close_batch();
+    close_accounts();
+  endtask
+
+  // Every accepted hit is drained or counted as overflow, once. A lossy
+  // batch reads the overflow counter of every port that took hits, and any
+  // other batch the overflow flag, which a discard would have set.
+  task automatic close_accounts();
+    string problems[$];
+    int ports[$];
+    bit lossy;
+    lossy = model.batch_lossy;
+    model.close_batch(problems, ports);
+    unwritten.delete();
+    foreach (problems[index])
+      error(problems[index]);
+    if (lossy)
+      foreach (ports[index])
+        reg_read_checked(REG_OVERFLOW + 12'(4 * ports[index]));
+    else
+      check_flags({model.overflow_flag, 1'b0}, 2'b10);
   endtask
 
   // Drain time from the hits accepted: two link cycles a hit, five a frame
@@ -825,20 +976,65 @@ module drb_tb;
   endtask
 
   // tests
-  task automatic test_workload();
-    real ingest_rate;
-    write_curves(CURVES_FULL);
-    load_burst(48);
+
+  // Offers every queued hit at one a cycle from the first cycle in which all
+  // ports are ready, with ready watched, until the queues are empty or no hit
+  // has been accepted for idle_cycles.
+  task automatic watched_burst(input int idle_cycles, input int limit_cycles);
     offer_enable = 1'b0;
     open_spill();
     wait_ready(40);
     clear_window();
+    ready_watch = 1'b1;
     offer_enable = 1'b1;
-    wait_sent(50, 2000);
-    ingest_rate = real'(window_accepted) / real'(window_last_cycle - window_first_cycle + 1);
-    $display("FIGURE ingest_hits_per_cycle %.2f", ingest_rate);
-    if (window_accepted != 48 * N_PORTS || ingest_rate < 32.0)
-      error($sformatf("burst: %0d hits accepted in %0d cycles", window_accepted, window_last_cycle - window_first_cycle + 1));
+    wait_sent(idle_cycles, limit_cycles);
+    ready_watch = 1'b0;
+  endtask
+
+  task automatic report_rate(input string figure);
+    $display("FIGURE %s %.2f", figure, required_rate());
+    for (int partition = 0; partition < N_PARTITIONS; partition++) begin
+      $display("%s: partition %0d accepted %0d hits in %0d cycles with ready required, %0d pages in use at the end",
+               figure, partition, rate_accepted[partition], rate_cycles[partition], model.pages_in_use(partition));
+      if (rate_cycles[partition] == 0)
+        error($sformatf("partition %0d: no cycle measured for %s", partition, figure));
+    end
+    if (required_rate() < 32.0)
+      error($sformatf("%s %.2f, below 32", figure, required_rate()));
+  endtask
+
+  // Once no hit is in flight, ready stays low only while the free pages are
+  // fewer than the margin, so a partition whose ports still hold hits has
+  // filled its memory to the margin.
+  task automatic check_filled(input string name, input int partitions = N_PARTITIONS);
+    for (int partition = 0; partition < partitions; partition++) begin
+      if (queued_in_partition(partition) == 0)
+        error($sformatf("%s: ready never fell in partition %0d", name, partition));
+      else if (PAGES - model.pages_in_use(partition) >= DEFAULT_MARGIN)
+        error($sformatf("%s: partition %0d holds its ready low with %0d pages in use", name, partition,
+                        model.pages_in_use(partition)));
+    end
+  endtask
+
+  // Time-ordered slices of random length on every partition, more than the
+  // memory takes.
+  task automatic test_workload();
+    int slice_hits[$];
+    int total;
+    write_curves(CURVES_FULL);
+    for (int partition = 0; partition < N_PARTITIONS; partition++) begin
+      slice_hits.delete();
+      total = 0;
+      for (int slice = 0; slice < N_SLICES; slice++) begin
+        slice_hits.push_back(random.range(20, N_SLICES == 32 ? 240 : 480));
+        total += slice_hits[slice];
+      end
+      slice_hits[N_SLICES - 1] += total < 5000 ? 5000 - total : 0;
+      load_partition_ordered(partition, slice_hits, 0);
+    end
+    watched_burst(100, 8000);
+    report_rate("ingest_hits_per_cycle");
+    check_filled("workload");
     body_cycles = 0;
     hits_sent = 0;
     close_spill();
@@ -848,6 +1044,33 @@ module drb_tb;
       error("link cycles per hit above 2");
     check_counters(0, N_PORTS - 1, 1, 1'b0);
     check_flags(2'b00);
+  endtask
+
+  // Time-ordered slices of at least 60 hits whose ends fall at every hit
+  // position within a word and a page (length modulo 64), then a long slice
+  // into the reserve. At 16 slices the 60 changes leave out positions 60 to
+  // 63, which the run mixed covers.
+  task automatic test_boundary();
+    int slice_hits[$];
+    int position;
+    int changes;
+    write_curves(CURVES_SHORT);
+    changes = N_SLICES == 32 ? 16 : N_SLICES - 1;
+    for (int partition = 0; partition < N_PARTITIONS; partition++) begin
+      slice_hits.delete();
+      for (int slice = 0; slice < changes; slice++) begin
+        position = N_SLICES == 32 ? 16 * partition + slice : 4 * slice + partition;
+        slice_hits.push_back(position < 60 ? position + HITS_PER_PAGE : position);
+      end
+      slice_hits.push_back(4000);
+      load_partition_ordered(partition, slice_hits, 0);
+    end
+    watched_burst(100, 8000);
+    report_rate("boundary_hits_per_cycle");
+    check_filled("boundary");
+    close_spill();
+    finish_drain(drain_limit(model.batch_total()));
+    check_counters(0, N_PORTS - 1, 3, 1'b1);
   endtask
 
   // A slice stops one to seven hits short of its page end, a new slice
@@ -876,60 +1099,81 @@ module drb_tb;
     finish_drain(drain_limit(model.batch_total()));
   endtask
 
+  // slice of a port (0 to 7) of a partition in one cycle of a mixed phase
+  function automatic int mixed_slice(int phase, int partition, int cycle, int port);
+    case (phase)
+      // four slices of two ports each, whose pages fill together
+      0: return (4 * partition + port / 2) % N_SLICES;
+      // rotating groups of eight slices, each slice once in N_SLICES / 8 cycles
+      1: return 8 * (cycle % (N_SLICES / 8)) + port;
+      // ports 0 to 2 in one slice and 3 to 7 in the next, or a slice a port
+      default:
+        case (partition)
+          0: return port < 3 ? 3 : 4;
+          1: return port;
+          2: return port < 3 ? 10 : 11;
+          default: return N_SLICES - 8 + port;
+        endcase
+    endcase
+  endfunction
+
+  function automatic void load_mixed(int phase, int cycles, int partition);
+    for (int cycle = 0; cycle < cycles; cycle++)
+      for (int port = 0; port < 8; port++)
+        send(8 * partition + port, slice_timestamp(mixed_slice(phase, partition, cycle, port)));
+  endfunction
+
+  // Ports in different slices at one hit a cycle, sustained until partition 0
+  // reaches its reserve, and then time-ordered slices of 1 to 64 hits, so that
+  // a slice ends at every position within a word and a page, and slices end
+  // with waiting hits when the spill falls.
   task automatic test_mixed();
-    int slices_a[8];
-    int slices_b[8];
+    int slice_hits[$];
+    int odd_slices;
     write_curves(CURVES_SHORT);
-    for (int port = 0; port < 8; port++) begin
-      slices_a[port] = port < 3 ? 3 : 4;
-      slices_b[port] = port;
+    for (int partition = 0; partition < N_PARTITIONS; partition++) begin
+      load_mixed(0, 40, partition);
+      load_mixed(2, 40, partition);
+      load_mixed(1, 48, partition);
+      load_mixed(2, partition == 0 ? 400 : 0, partition);
     end
-    for (int hit = 0; hit < 24; hit++)
-      for (int port = 0; port < 8; port++) begin
-        send(port, slice_timestamp(slices_a[port]));
-        send(8 + port, slice_timestamp(slices_b[port]));
-        send(16 + port, slice_timestamp(slices_a[port] + 7));
-        send(24 + port, slice_timestamp(N_SLICES - 8 + slices_b[port]));
-      end
-    offer_enable = 1'b0;
-    open_spill();
-    wait_ready(40);
-    clear_window();
-    offer_enable = 1'b1;
-    wait_sent(200, 20000);
-    $display("FIGURE mixed_hits_per_cycle %.2f",
-             real'(window_accepted) / real'(window_last_cycle - window_first_cycle + 1));
-    if (window_accepted != 24 * N_PORTS)
-      error($sformatf("mixed: %0d of %0d hits accepted", window_accepted, 24 * N_PORTS));
+    watched_burst(100, 8000);
+    report_rate("mixed_hits_per_cycle");
+    if (queued_in_partition(0) == 0)
+      error("mixed: partition 0 never reached its reserve");
     close_spill();
     finish_drain(drain_limit(model.batch_total()));
-    check_counters(0, N_PORTS - 1, 4, 1'b0);
+    check_counters(0, N_PORTS - 1, 4, 1'b1);
+
+    for (int partition = 0; partition < N_PARTITIONS; partition++) begin
+      slice_hits.delete();
+      for (int slice = 0; slice < N_SLICES; slice++)
+        slice_hits.push_back((partition * N_SLICES + slice) % HITS_PER_PAGE + 1);
+      load_partition_ordered(partition, slice_hits, 0);
+    end
+    watched_burst(50, 2000);
+    odd_slices = 0;
+    for (int slice = 0; slice < N_SLICES; slice++)
+      for (int partition = 0; partition < N_PARTITIONS; partition++)
+        odd_slices += model.partition_count[partition][slice] % 2;
+    $display("mixed: the spill falls with %0d slices holding a waiting hit", odd_slices);
+    close_spill();
+    finish_drain(drain_limit(model.batch_total()));
     check_flags(2'b00);
     page_end_sweep();
     check_counters(0, N_PORTS - 1, 5, 1'b1);
   endtask
 
-  // Ready falls when the page below the reserve is taken. The hits behind
-  // the ports then fill at most two more pages, or three where they are
-  // split over two slices, as in the fill.
-  function automatic int pages_at_ready_fall();
-    return PAGES - DEFAULT_RESERVE + 1 + (IN_FLIGHT_HITS + HITS_PER_PAGE - 1) / HITS_PER_PAGE + 1;
-  endfunction
-
-  // Ready may fall only once the free pages are fewer than the reserve, so
-  // the accepted hits must fill at least the pages above it. Partitions 0
-  // and 2 fill whole pages, and 1 and 3 end each slice 40 hits into a page.
-  // One port of each partition rests in every cycle, so a slice mostly
-  // continues from an odd position. A slice that ends 4 or 12 hits into a
-  // page lets ready fall (test_boundary), so those are left out here.
+  // Partitions 0 and 1 are filled in time order with one port resting in
+  // every cycle, so a slice mostly continues from an odd position. Partition
+  // 1's slices of 1,025 hits close their pages full with one hit waiting when
+  // the reserve is reached. The runs workload and boundary fill all four.
   task automatic test_fill();
-    int chain_hits[N_PARTITIONS] = '{1024, 1000, 1088, 1064};
+    int chain_hits[2] = '{1024, 1025};
     int slice_hits[$];
     int state;
-    int pages;
-    int accepted;
     bit [31:0] status;
-    for (int partition = 0; partition < N_PARTITIONS; partition++) begin
+    for (int partition = 0; partition < 2; partition++) begin
       slice_hits.delete();
       repeat (5)
         slice_hits.push_back(chain_hits[partition]);
@@ -945,26 +1189,15 @@ module drb_tb;
     wait_sent(200, 6000);
     ready_watch = 1'b0;
 
-    for (int partition = 0; partition < N_PARTITIONS; partition++) begin
-      accepted = partition_accepted(partition);
-      pages = model.pages_in_use(partition);
-      $display("fill: partition %0d accepted %0d hits in %0d pages before ready fell", partition, accepted, pages);
-      if (queued_in_partition(partition) == 0)
-        error($sformatf("ready never fell in partition %0d", partition));
-      if (pages < PAGES - DEFAULT_RESERVE || pages > PAGES)
-        error($sformatf("partition %0d accepted hits for %0d pages, expected %0d at least",
-                        partition, pages, PAGES - DEFAULT_RESERVE));
-      if (pages > pages_at_ready_fall())
-        error($sformatf("partition %0d accepted hits for %0d pages, expected %0d at most",
-                        partition, pages, pages_at_ready_fall()));
-    end
-    if (partition_accepted(0) < MIN_ACCEPTED)
-      error($sformatf("%0d hits in whole pages accepted, expected %0d at least", partition_accepted(0), MIN_ACCEPTED));
-    if (hit_ready != 0)
-      error($sformatf("hit_ready %08h with every partition full", hit_ready));
+    for (int partition = 0; partition < 2; partition++)
+      $display("fill: partition %0d accepted %0d hits in %0d pages", partition, partition_accepted(partition),
+               model.pages_in_use(partition));
+    check_filled("fill", 2);
+    if (hit_ready[15:0] != 0)
+      error($sformatf("hit_ready %08h with partitions 0 and 1 full", hit_ready));
     read_status(state, status);
-    if (state != STATE_SPILL || status[7:4] != 4'hF)
-      error($sformatf("STATUS %08h with every partition below its reserve", status));
+    if (state != STATE_SPILL || status[7:4] != 4'h3)
+      error($sformatf("STATUS %08h with partitions 0 and 1 below their reserve", status));
     close_spill();
     skip_rotation = 1'b0;
 
@@ -979,9 +1212,60 @@ module drb_tb;
     join
     check_flags(2'b00);
 
+    spill_over_old_rows();
+    if (N_SLICES == 32)
+      sixty_hit_slices(N_PARTITIONS);
     load_segments();
     spill_and_drain(2000);
     check_counters(0, N_PORTS - 1, 9, 1'b1);
+  endtask
+
+  // Rows written by the last spill still hold its hits. Pairs of ports in one
+  // slice give three words a cycle with no hit left waiting, so each hit must
+  // reach its SRAM within 8 cycles. Lone hits then wait in three slices until
+  // the drain, and no drained hit may come from the earlier spill.
+  task automatic spill_over_old_rows();
+    bit [15:0] timestamp;
+    for (int partition = 0; partition < N_PARTITIONS; partition++)
+      for (int cycle = 0; cycle < 48; cycle++)
+        for (int pair = 0; pair < 3; pair++) begin
+          timestamp = slice_timestamp((3 * cycle + pair + partition) % N_SLICES);
+          send(8 * partition + 2 * pair, timestamp);
+          send(8 * partition + 2 * pair + 1, timestamp);
+        end
+    offer_enable = 1'b0;
+    open_spill();
+    wait_ready(40);
+    latency_watch = 1'b1;
+    offer_enable = 1'b1;
+    wait_sent(50, 2000);
+    latency_watch = 1'b0;
+    for (int partition = 0; partition < N_PARTITIONS; partition++)
+      for (int slice = 1; slice < N_SLICES; slice += 5)
+        send(8 * partition + 7, slice_timestamp(slice));
+    wait_sent(50, 1000);
+    close_spill();
+    finish_drain(drain_limit(model.batch_total()));
+    if (sram_monitors > 0 && latency_timed == 0)
+      error("no hit timed from acceptance to its SRAM write");
+  endtask
+
+  // 32 slices of 60 hits in time order fit below the reserve, so every hit
+  // is taken with ready high throughout.
+  task automatic sixty_hit_slices(input int partitions);
+    int slice_hits[$];
+    repeat (N_SLICES)
+      slice_hits.push_back(60);
+    for (int partition = 0; partition < partitions; partition++)
+      load_partition_ordered(partition, slice_hits, 0);
+    watched_burst(50, 2000);
+    for (int partition = 0; partition < partitions; partition++)
+      if (ready_fell[partition] || queued_in_partition(partition) != 0)
+        error($sformatf("partition %0d took %0d of %0d hits of 60-hit slices", partition,
+                        partition_accepted(partition), 60 * N_SLICES));
+    $display("60-hit slices: %.2f hits a cycle while ready was required", required_rate());
+    close_spill();
+    finish_drain(drain_limit(model.batch_total()));
   endtask
 
   // Pages stay within the reserve at both slice counts, so every hit offered
@@ -1012,6 +1296,8 @@ module drb_tb;
     check_counters(0, N_PORTS - 1, 1, 1'b0);
     check_counters(24, N_PORTS - 1, 1, 1'b1);
     check_flags(2'b00);
+    if (N_SLICES == 32)
+      sixty_hit_slices(N_PARTITIONS);
   endtask
 
   // One hit is offered in each cycle around the spill fall, so that the
@@ -1067,26 +1353,33 @@ module drb_tb;
     check_counters(0, N_PORTS - 1, 7, 1'b0);
   endtask
 
-  // Fifteen slices fill three pages and one hit of a fourth, and the last
-  // slice fills the remaining four pages and goes on, so hits at its end
-  // find no page.
+  // Fifteen slices fill three pages and one word of a fourth. Then port 5
+  // alone carries the last slice, which finds four pages, while the other
+  // ports go on in slice 14. Words of port 5 that find no page discard two
+  // of its hits at once.
   task automatic test_reserve0();
     int slice_hits[$];
     bit [31:0] flags;
     reg_write_checked(REG_RESERVE, 32'd0);
     reg_read_checked(REG_RESERVE);
     repeat (N_SLICES - 1)
-      slice_hits.push_back(3 * HITS_PER_PAGE + 1);
-    slice_hits.push_back((PAGES - 4 * (N_SLICES - 1)) * HITS_PER_PAGE + 100);
+      slice_hits.push_back(3 * HITS_PER_PAGE + 2);
     load_partition_ordered(0, slice_hits, 0);
+    for (int hit = 0; hit < (PAGES - 4 * (N_SLICES - 1)) * HITS_PER_PAGE + 100; hit++)
+      send(5, slice_timestamp(N_SLICES - 1));
+    for (int port = 0; port < 8; port++)
+      if (port != 5)
+        repeat (40)
+          send(port, slice_timestamp(N_SLICES - 2));
     open_spill();
     wait_sent(200, 4000);
     $display("reserve0: %0d hits accepted, %0d left", spill_accepted, queued_hits());
     close_spill();
     finish_drain(drain_limit(model.batch_total()));
-    $display("reserve0: %0d hits counted as overflow", model.overflow_sum());
-    if (model.overflow_sum() == 0)
-      error("no hit discarded with a reserve of 0");
+    $display("reserve0: %0d hits counted as overflow, %0d of them from port 5", model.overflow_sum(),
+             model.overflow_total[5]);
+    if (model.overflow_total[5] < 2)
+      error("no pair of port 5's hits discarded with a reserve of 0");
     check_counters(0, 7, 1, 1'b1);
     reg_read(REG_FLAGS, flags);
     if (flags[1] != 1'b1)
@@ -1102,15 +1395,16 @@ module drb_tb;
   endtask
 
   // Pages above the default reserve are taken only at a low reserve. Fifteen
-  // slices of one hit each take the first pages, and slice 0 then chains
+  // slices of one word each take the first pages, and slice 0 then chains
   // through all but the last two, so that every high page except the tail
   // is linked to its successor before the drain reads it.
   task automatic high_pages();
     int slice_hits[$];
     reg_write_checked(REG_RESERVE, 32'd0);
     for (int slice = 1; slice < N_SLICES; slice++)
-      send(slice % 8, slice_timestamp(slice));
-    slice_hits.push_back((PAGES - 2 - (N_SLICES - 1) - 1) * HITS_PER_PAGE + 1);
+      repeat (2)
+        send(slice % 8, slice_timestamp(slice));
+    slice_hits.push_back((PAGES - 2 - (N_SLICES - 1) - 1) * HITS_PER_PAGE + 2);
     load_partition_ordered(0, slice_hits, 0);
     open_spill();
     wait_sent(200, 4000);
@@ -1559,33 +1853,6 @@ module drb_tb;
     check_flags(2'b00);
   endtask
 
-  // A full-rate burst in time order whose slices end 4 and 12 hits into a
-  // page. Ready falls at the slice change long before the reserve, against
-  // the throughput rule, so this run is kept out of the sign-off list. The
-  // stored hits are cleared by a core reset instead of a drain.
-  task automatic test_boundary();
-    int slice_hits[$];
-    for (int partition = 0; partition < N_PARTITIONS; partition++) begin
-      slice_hits.delete();
-      repeat (3)
-        slice_hits.push_back(partition % 2 == 0 ? 900 : 1100);
-      load_partition_ordered(partition, slice_hits, 0);
-    end
-    offer_enable = 1'b0;
-    open_spill();
-    wait_ready(40);
-    ready_watch = 1'b1;
-    offer_enable = 1'b1;
-    wait_sent(200, 4000);
-    ready_watch = 1'b0;
-    rst_core_n = 1'b0;
-    #(RESET_NS / 2.0);
-    spill = 1'b0;
-    #(RESET_NS / 2.0);
-    rst_core_n = 1'b1;
-    access_after_reset();
-  endtask
-
   task automatic test_smoke();
     write_curves(CURVES_SHORT);
     load_random(4);
@@ -1596,6 +1863,8 @@ module drb_tb;
   // main sequence
   initial begin
     int seed;
+    string test_list;
+    int comma;
     errors = 0;
     checks_on = 1'b0;
     gap_percent = 0;
@@ -1634,7 +1903,20 @@ module drb_tb;
     rst_reg_n = 1'b1;
     access_after_reset();
 
-    case (test_name)
+    // a run may name several tests, separated by commas
+    test_list = test_name;
+    while (test_list.len() > 0) begin
+      comma = 0;
+      while (comma < test_list.len() && test_list[comma] != ",")
+        comma++;
+      run_test(test_list.substr(0, comma - 1));
+      test_list = comma < test_list.len() ? test_list.substr(comma + 1, test_list.len() - 1) : "";
+    end
+    finish();
+  end
+
+  task automatic run_test(input string name);
+    case (name)
       "workload": test_workload();
       "mixed": test_mixed();
       "fill": test_fill();
@@ -1649,10 +1931,9 @@ module drb_tb;
       "random": test_random();
       "smoke": test_smoke();
       "boundary": test_boundary();
-      default: error($sformatf("unknown test %s", test_name));
+      default: error($sformatf("unknown test %s", name));
     endcase
-    finish();
-  end
+  endtask
 
   initial begin
     wait (errors >= 30);
@@ -1660,6 +1941,13 @@ module drb_tb;
   end
 
   task automatic finish();
+    if ((sram_monitors != 0 || $test$plusargs("sram_writes")) && sram_monitors != 4 * N_PARTITIONS)
+      error($sformatf("%0d SRAM monitors, expected %0d", sram_monitors, 4 * N_PARTITIONS));
+    if (sram_monitors == 0)
+      $display("SRAM writes not checked in this build");
+    else
+      $display("SRAM writes: %0d monitors, %0d words, %0d partial, longest write latency %.1f cycles, %.1f over %0d timed hits",
+             sram_monitors, sram_words, partial_words, latency_max, latency_max_timed, latency_timed);
     $display("FIGURE cycles %0d", core_cycle);
     $display("test %s: %0d frames, %0d hits sent, %0d errors, longest flush %.1f ns",
              test_name, frames_completed, hits_sent, errors, flush_ns_max);
