@@ -19,6 +19,21 @@ ECO_SCRIPTS = flow/eco/settings.tcl flow/eco/load.tcl flow/eco/edits.tcl flow/co
 # sign-off reads the same kit through its [vars]
 ECO_SIGNOFF_VARS = -D kit=$(ECO_KIT)
 
+# the abstracts of the removed cells alone, from the installed platform.
+# sign-off reads them beside the variant's so that the frozen check can read
+# the start layout, which still holds those cells.
+ECO_REMOVED_LEF = $(BUILD)/eco/removed_cells.lef
+ECO_REMOVED_PATTERN = ^sg13g2_(inv_1|buf_1|dlygate4sd[123]_1|a221oi_1)$$
+
+$(ECO_REMOVED_LEF): $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+	mkdir -p $(@D)
+	awk '/^(VERSION|BUSBITCHARS|DIVIDERCHAR)/ { print } \
+	  /^MACRO / { keep = ($$2 ~ /$(ECO_REMOVED_PATTERN)/) } \
+	  keep { print } \
+	  /^END / && keep && $$2 ~ /$(ECO_REMOVED_PATTERN)/ { keep = 0; print "" } \
+	  END { print "END LIBRARY" }' $< > $@
+	test $$(grep -c '^MACRO' $@) -eq 6
+
 # the split of sg13g2_a221oi_1, proved against the cell it replaces
 ECO_PROOF = $(BUILD)/eco_proof
 
@@ -50,7 +65,7 @@ endef
 
 .PHONY: ingest-eco ingest-eco-before ingest-eco-swap ingest-eco-repair ingest-eco-finish ingest-eco-views ingest-eco-clean
 
-ingest-eco: ingest-eco-finish ingest-eco-views
+ingest-eco: ingest-eco-finish ingest-eco-views $(ECO_REMOVED_LEF) eco-split-proof
 ingest-eco-swap: $(INGEST_ECO_BUILD)/eco_1_swap.odb
 ingest-eco-repair: $(INGEST_ECO_BUILD)/eco_2_repair.odb
 ingest-eco-finish: $(INGEST_ECO_BUILD)/final.gds $(INGEST_ECO_BUILD)/ingest_routed.png
@@ -59,9 +74,9 @@ ingest-eco-views: $(INGEST_ECO_BUILD)/ingest.lef $(foreach corner,slow typ fast,
 
 # the frozen layout at the new capacitance, timed by sign-off with the
 # cells that it still holds
-ingest-eco-before: $(ECO_KIT_FILES)
+ingest-eco-before: $(ECO_KIT_FILES) $(ECO_REMOVED_LEF)
 	$(SIGNOFF) run signoff/ingest_eco.toml --only parasitics,slack,electrical $(ECO_SIGNOFF_VARS) \
-	  -D layout_def=$(INGEST_ECO_START_DEF) -D cell_lef=$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef -D cell_libs=$(PLATFORM_DIR)/lib \
+	  -D layout_def=$(INGEST_ECO_START_DEF) -D cell_libs=$(PLATFORM_DIR)/lib \
 	  -j 8 --out $(BUILD)/signoff/ingest_eco_before
 
 $(INGEST_ECO_BUILD)/eco_1_swap.odb: $(INGEST_ECO_START) flow/eco/swap.tcl $(INGEST_ECO_SCRIPTS) $(ECO_KIT_FILES)
@@ -73,7 +88,7 @@ $(INGEST_ECO_BUILD)/eco_1_swap.def: $(INGEST_ECO_BUILD)/eco_1_swap.odb ;
 INGEST_ECO_SWAP_SIGNOFF = $(BUILD)/signoff/ingest_eco_swap
 INGEST_ECO_SWAP_SPEF = $(INGEST_ECO_SWAP_SIGNOFF)/parasitics/slow_1p08V_125C.spef
 
-$(INGEST_ECO_SWAP_SPEF): $(INGEST_ECO_BUILD)/eco_1_swap.def signoff/ingest_eco.toml
+$(INGEST_ECO_SWAP_SPEF): $(INGEST_ECO_BUILD)/eco_1_swap.def signoff/ingest_eco.toml $(ECO_REMOVED_LEF)
 	$(SIGNOFF) run signoff/ingest_eco.toml --only parasitics $(ECO_SIGNOFF_VARS) \
 	  -D layout_def=$(INGEST_ECO_BUILD)/eco_1_swap.def -j $(THREADS) --out $(INGEST_ECO_SWAP_SIGNOFF)
 
@@ -81,8 +96,22 @@ $(INGEST_ECO_BUILD)/eco_2_repair.odb: $(INGEST_ECO_BUILD)/eco_1_swap.odb $(INGES
 	$(call ingest_eco_stage,eco_2_repair,flow/eco/repair.tcl,ECO_INPUT=$(INGEST_ECO_BUILD)/eco_1_swap.odb \
 	  ECO_PARASITICS=$(INGEST_ECO_SWAP_SIGNOFF)/parasitics)
 
-$(INGEST_ECO_BUILD)/final.odb: $(INGEST_ECO_BUILD)/eco_2_repair.odb flow/eco/finish.tcl $(INGEST_ECO_SCRIPTS)
-	$(call ingest_eco_stage,eco_3_finish,flow/eco/finish.tcl,ECO_INPUT=$(INGEST_ECO_BUILD)/eco_2_repair.odb)
+$(INGEST_ECO_BUILD)/eco_2_repair.def: $(INGEST_ECO_BUILD)/eco_2_repair.odb ;
+
+# sign-off's extraction of the repaired layout, and a repair on it
+INGEST_ECO_REPAIR_SIGNOFF = $(BUILD)/signoff/ingest_eco_repair
+INGEST_ECO_REPAIR_SPEF = $(INGEST_ECO_REPAIR_SIGNOFF)/parasitics/slow_1p08V_125C.spef
+
+$(INGEST_ECO_REPAIR_SPEF): $(INGEST_ECO_BUILD)/eco_2_repair.def signoff/ingest_eco.toml $(ECO_REMOVED_LEF)
+	$(SIGNOFF) run signoff/ingest_eco.toml --only parasitics $(ECO_SIGNOFF_VARS) \
+	  -D layout_def=$(INGEST_ECO_BUILD)/eco_2_repair.def -j $(THREADS) --out $(INGEST_ECO_REPAIR_SIGNOFF)
+
+$(INGEST_ECO_BUILD)/eco_3_signoff_repair.odb: $(INGEST_ECO_BUILD)/eco_2_repair.odb $(INGEST_ECO_REPAIR_SPEF) flow/eco/signoff_repair.tcl $(INGEST_ECO_SCRIPTS)
+	$(call ingest_eco_stage,eco_3_signoff_repair,flow/eco/signoff_repair.tcl,ECO_INPUT=$(INGEST_ECO_BUILD)/eco_2_repair.odb \
+	  ECO_PARASITICS=$(INGEST_ECO_REPAIR_SIGNOFF)/parasitics)
+
+$(INGEST_ECO_BUILD)/final.odb: $(INGEST_ECO_BUILD)/eco_3_signoff_repair.odb flow/eco/finish.tcl $(INGEST_ECO_SCRIPTS)
+	$(call ingest_eco_stage,eco_4_finish,flow/eco/finish.tcl,ECO_INPUT=$(INGEST_ECO_BUILD)/eco_3_signoff_repair.odb)
 
 $(INGEST_ECO_BUILD)/final.def $(INGEST_ECO_BUILD)/final.v: $(INGEST_ECO_BUILD)/final.odb ;
 
@@ -143,7 +172,7 @@ endef
 
 .PHONY: drb-eco drb-eco-before drb-eco-swap drb-eco-repair drb-eco-finish drb-eco-views drb-eco-clean
 
-drb-eco: drb-eco-finish drb-eco-views
+drb-eco: drb-eco-finish drb-eco-views $(ECO_REMOVED_LEF)
 drb-eco-swap: $(DRB_ECO_BUILD)/eco_1_swap.odb
 drb-eco-repair: $(DRB_ECO_BUILD)/eco_2_repair.odb
 drb-eco-finish: $(DRB_ECO_BUILD)/final.gds $(DRB_ECO_BUILD)/drb_routed.png
@@ -151,10 +180,10 @@ drb-eco-views: $(DRB_ECO_BUILD)/drb.lef $(foreach corner,slow typ fast,$(DRB_ECO
 
 # the frozen top at the new capacitance, with the partition views it was
 # built with
-drb-eco-before: $(ECO_KIT_FILES)
+drb-eco-before: $(ECO_KIT_FILES) $(ECO_REMOVED_LEF)
 	$(SIGNOFF) run signoff/drb_eco.toml --only parasitics,slack,electrical $(ECO_SIGNOFF_VARS) \
 	  -D layout_def=$(DRB_ECO_START_DEF) -D partition_views=$(DRB_ECO_START_PARTITION) \
-	  -D cell_lef=$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef -D cell_libs=$(PLATFORM_DIR)/lib \
+	  -D cell_libs=$(PLATFORM_DIR)/lib \
 	  -j 8 --out $(BUILD)/signoff/drb_eco_before
 
 $(DRB_ECO_BUILD)/eco_1_swap.odb: $(DRB_ECO_START) $(DRB_ECO_VIEWS) flow/eco/swap.tcl $(DRB_ECO_SCRIPTS) $(ECO_KIT_FILES)
@@ -166,7 +195,7 @@ $(DRB_ECO_BUILD)/eco_1_swap.def: $(DRB_ECO_BUILD)/eco_1_swap.odb ;
 DRB_ECO_SWAP_SIGNOFF = $(BUILD)/signoff/drb_eco_swap
 DRB_ECO_SWAP_SPEF = $(DRB_ECO_SWAP_SIGNOFF)/parasitics/slow_1p08V_125C.spef
 
-$(DRB_ECO_SWAP_SPEF): $(DRB_ECO_BUILD)/eco_1_swap.def $(DRB_ECO_PARTITION)/final.gds signoff/drb_eco.toml
+$(DRB_ECO_SWAP_SPEF): $(DRB_ECO_BUILD)/eco_1_swap.def $(DRB_ECO_PARTITION)/final.gds signoff/drb_eco.toml $(ECO_REMOVED_LEF)
 	$(SIGNOFF) run signoff/drb_eco.toml --only parasitics $(ECO_SIGNOFF_VARS) \
 	  -D layout_def=$(DRB_ECO_BUILD)/eco_1_swap.def -j $(THREADS) --out $(DRB_ECO_SWAP_SIGNOFF)
 
@@ -174,8 +203,22 @@ $(DRB_ECO_BUILD)/eco_2_repair.odb: $(DRB_ECO_BUILD)/eco_1_swap.odb $(DRB_ECO_SWA
 	$(call drb_eco_stage,eco_2_repair,flow/eco/repair.tcl,ECO_INPUT=$(DRB_ECO_BUILD)/eco_1_swap.odb \
 	  ECO_PARASITICS=$(DRB_ECO_SWAP_SIGNOFF)/parasitics)
 
-$(DRB_ECO_BUILD)/final.odb: $(DRB_ECO_BUILD)/eco_2_repair.odb flow/eco/finish.tcl $(DRB_ECO_SCRIPTS) tools/def_order.py
-	$(call drb_eco_stage,eco_3_finish,flow/eco/finish.tcl,ECO_INPUT=$(DRB_ECO_BUILD)/eco_2_repair.odb)
+$(DRB_ECO_BUILD)/eco_2_repair.def: $(DRB_ECO_BUILD)/eco_2_repair.odb ;
+
+DRB_ECO_REPAIR_SIGNOFF = $(BUILD)/signoff/drb_eco_repair
+DRB_ECO_REPAIR_SPEF = $(DRB_ECO_REPAIR_SIGNOFF)/parasitics/slow_1p08V_125C.spef
+
+$(DRB_ECO_REPAIR_SPEF): $(DRB_ECO_BUILD)/eco_2_repair.def signoff/drb_eco.toml $(ECO_REMOVED_LEF)
+	$(DEF_ORDER) $(DRB_ECO_BUILD)/eco_2_repair.def
+	$(SIGNOFF) run signoff/drb_eco.toml --only parasitics $(ECO_SIGNOFF_VARS) \
+	  -D layout_def=$(DRB_ECO_BUILD)/eco_2_repair.def -j $(THREADS) --out $(DRB_ECO_REPAIR_SIGNOFF)
+
+$(DRB_ECO_BUILD)/eco_3_signoff_repair.odb: $(DRB_ECO_BUILD)/eco_2_repair.odb $(DRB_ECO_REPAIR_SPEF) flow/eco/signoff_repair.tcl $(DRB_ECO_SCRIPTS)
+	$(call drb_eco_stage,eco_3_signoff_repair,flow/eco/signoff_repair.tcl,ECO_INPUT=$(DRB_ECO_BUILD)/eco_2_repair.odb \
+	  ECO_PARASITICS=$(DRB_ECO_REPAIR_SIGNOFF)/parasitics)
+
+$(DRB_ECO_BUILD)/final.odb: $(DRB_ECO_BUILD)/eco_3_signoff_repair.odb flow/eco/finish.tcl $(DRB_ECO_SCRIPTS) tools/def_order.py
+	$(call drb_eco_stage,eco_4_finish,flow/eco/finish.tcl,ECO_INPUT=$(DRB_ECO_BUILD)/eco_3_signoff_repair.odb)
 	$(DEF_ORDER) $(DRB_ECO_BUILD)/final.def
 
 $(DRB_ECO_BUILD)/final.def $(DRB_ECO_BUILD)/final.v: $(DRB_ECO_BUILD)/final.odb ;

@@ -1,7 +1,7 @@
 source flow/eco/settings.tcl
 source flow/eco/load.tcl
 source flow/eco/$::env(DESIGN).tcl
-set stage eco_3_finish
+set stage eco_4_finish
 
 filler_placement $fill_cells
 global_connect
