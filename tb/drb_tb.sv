@@ -208,7 +208,8 @@ module drb_tb;
   bit core_reset_released;
 
   // hits accepted in the last edges, and the rate while ready is required
-  int accept_history[N_PARTITIONS][FLIGHT_EDGES][N_SLICES];
+  // one flat array, so that the simulator loops over it instead of unrolling
+  int accept_history[N_PARTITIONS * FLIGHT_EDGES * N_SLICES];
   int recent_hits[N_PARTITIONS][N_SLICES];
   bit required[N_PARTITIONS];
   longint rate_cycles[N_PARTITIONS];
@@ -255,8 +256,8 @@ module drb_tb;
     if (ready_watch)
       for (int partition = 0; partition < N_PARTITIONS; partition++)
         for (int slice = 0; slice < N_SLICES; slice++) begin
-          recent_hits[partition][slice] -= accept_history[partition][history_slot][slice];
-          accept_history[partition][history_slot][slice] = 0;
+          recent_hits[partition][slice] -= accept_history[history_index(partition, history_slot, slice)];
+          accept_history[history_index(partition, history_slot, slice)] = 0;
         end
 
     for (int port = 0; port < N_PORTS; port++) begin
@@ -264,7 +265,7 @@ module drb_tb;
       if (accepted) begin
         slice = slice_of(hit_data[40*port + 16 +: 16]);
         if (ready_watch) begin
-          accept_history[port / 8][history_slot][slice]++;
+          accept_history[history_index(port / 8, history_slot, slice)]++;
           recent_hits[port / 8][slice]++;
         end
         if (ready_watch && required[port / 8] && hit_valid[8*(port/8) +: 8] == 8'hFF)
@@ -298,11 +299,14 @@ module drb_tb;
   endfunction
 
   function automatic void clear_history();
-    foreach (recent_hits[partition, slice]) begin
+    foreach (recent_hits[partition, slice])
       recent_hits[partition][slice] = 0;
-      for (int slot = 0; slot < FLIGHT_EDGES; slot++)
-        accept_history[partition][slot][slice] = 0;
-    end
+    foreach (accept_history[index])
+      accept_history[index] = 0;
+  endfunction
+
+  function automatic int history_index(int partition, int slot, int slice);
+    return (partition * FLIGHT_EDGES + slot) * N_SLICES + slice;
   endfunction
 
   function automatic void clear_window();
