@@ -177,6 +177,8 @@ The word is written at row c of the chosen bank, where c is the count of P in th
    * - a page is needed, the slice has no open page, and the prefetch queue and the free map are both empty
      - discarded
 
+The block condition is read from the fill counts registered at the start of the cycle. The queue counts as empty for a word when the older words of the window have taken all its entries. A discarded word takes its bank in the mask of taken banks, and that bank is not written in the cycle.
+
 Words are removed only as a run from the front of the window. The first blocked word and every younger word stay in the window. A blocked word is the oldest in the next cycle, where it takes its slice's lowest bank, in which P has a free row, or the front page of the refilled queue if its slice has no open page, so it is granted then. A discarded word is removed, its bank is not written, and it counts as overflow (section Overflow).
 
 At most one page is opened for a slice in a cycle. A second word of the same slice in the window that also needs a page uses the page that the first opened. The four words of a cycle open at most four pages.
@@ -325,7 +327,7 @@ The drain reads only rows that were written in the current spill: a closed page 
 End of spill and release
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-At the end of a spill the ports drop ready, and the skid buffers, compressors, FIFOs, P1, P2, the word buffer and the allocator empty into memory, while the waiting registers keep their hits. The partition raises ``flush_done`` when all of these are empty except the waiting registers and every bank register has written its SRAM. Blocked words are granted in the following cycles, so the flush ends within D + 8 cycles of the last FIFO pop (an estimate). ``release_pages`` frees all pages, clears the slice table, the waiting registers and the hits-in-flight counters, and empties the prefetch queue, which the refill fills again within two cycles.
+At the end of a spill the ports drop ready, and the skid buffers, compressors, FIFOs, P1, P2, the word buffer and the allocator empty into memory, while the waiting registers keep their hits. The partition raises ``flush_done`` when all of these are empty except the waiting registers, every bank register has written its SRAM and the last retirement record has been applied. Blocked words are granted in the following cycles, so the flush ends within D + 8 cycles of the last FIFO pop (an estimate). ``release_pages`` frees all pages, clears the slice table, the waiting registers and the hits-in-flight counters, and empties the prefetch queue, which the refill fills again within two cycles.
 
 Top ``drb``
 -----------
