@@ -23,16 +23,38 @@ ECO_SIGNOFF_VARS = -D kit=$(ECO_KIT)
 # sign-off reads them beside the variant's so that the frozen check can read
 # the start layout, which still holds those cells.
 ECO_REMOVED_LEF = $(BUILD)/eco/removed_cells.lef
-ECO_REMOVED_PATTERN = ^sg13g2_(inv_1|buf_1|dlygate4sd[123]_1|a221oi_1)$$
+ECO_REMOVED_CELLS = sg13g2_(inv_1|buf_1|dlygate4sd[123]_1|a221oi_1)
 
 $(ECO_REMOVED_LEF): $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 	mkdir -p $(@D)
 	awk '/^(VERSION|BUSBITCHARS|DIVIDERCHAR)/ { print } \
-	  /^MACRO / { keep = ($$2 ~ /$(ECO_REMOVED_PATTERN)/) } \
+	  /^MACRO / { keep = ($$2 ~ /^$(ECO_REMOVED_CELLS)$$/) } \
 	  keep { print } \
-	  /^END / && keep && $$2 ~ /$(ECO_REMOVED_PATTERN)/ { keep = 0; print "" } \
+	  /^END / && keep && $$2 ~ /^$(ECO_REMOVED_CELLS)$$/ { keep = 0; print "" } \
 	  END { print "END LIBRARY" }' $< > $@
 	test $$(grep -c '^MACRO' $@) -eq 6
+
+# and their Liberty, by which sign-off's frozen check reads the start's
+# logic. the variant's own Liberty still times the ECO's layout.
+ECO_REMOVED_LIBS = $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(BUILD)/eco/removed_cells_$(corner).lib)
+
+$(BUILD)/eco/removed_cells_%.lib: $(PLATFORM_DIR)/lib/sg13g2_stdcell_%.lib flow/eco/removed_cells.py
+	mkdir -p $(@D)
+	python3 flow/eco/removed_cells.py $< --cells '$(ECO_REMOVED_CELLS)' \
+	  --library removed_cells_$* --out $@
+
+ECO_REMOVED = $(ECO_REMOVED_LEF) $(ECO_REMOVED_LIBS)
+
+# the router's own extraction reads 12 % less wire capacitance than
+# sign-off's on the same layout (0.457 against 0.514 pF on the drain reader's
+# longest pocket net), so the routed repair extracts with rules scaled to
+# match
+ECO_RULES_FACTOR ?= 1.12
+ECO_FLOW_RULES = $(BUILD)/eco/flow_rules_$(ECO_RULES_FACTOR).rules
+
+$(ECO_FLOW_RULES): $(ECO_PLATFORM_DIR)/rcx_patterns.rules flow/eco/scale_rules.py
+	mkdir -p $(@D)
+	python3 flow/eco/scale_rules.py $< --factor $(ECO_RULES_FACTOR) --out $@
 
 # the split of sg13g2_a221oi_1, proved against the cell it replaces
 ECO_PROOF = $(BUILD)/eco_proof
@@ -58,6 +80,10 @@ INGEST_ECO_ENV = DESIGN=ingest LEVEL_BUILD=$(INGEST_ECO_BUILD) $(ECO_PLATFORM_EN
 INGEST_ECO_SCRIPTS = $(ECO_SCRIPTS) flow/eco/ingest.tcl flow/common/fences.tcl \
   $(INGEST_SETTINGS)/floorplan.tcl $(INGEST_SETTINGS)/groute.tcl
 
+# the swap times the frozen layout, whose removed cells only the installed
+# platform's Liberty describes
+INGEST_ECO_START_LIBS = LIBS="$(SIGNOFF_CELL_LIB_SLOW) $(SRAM_LIB_SLOW)" FAST_LIBS="$(SIGNOFF_CELL_LIB_FAST) $(SRAM_LIB_FAST)"
+
 define ingest_eco_stage
 	mkdir -p $(INGEST_ECO_REPORTS)
 	$(INGEST_ECO_ENV) $(3) $(PNR) -log $(INGEST_ECO_BUILD)/$(1).log $(2)
@@ -65,22 +91,20 @@ endef
 
 .PHONY: ingest-eco ingest-eco-before ingest-eco-swap ingest-eco-repair ingest-eco-finish ingest-eco-views ingest-eco-clean
 
-ingest-eco: ingest-eco-finish ingest-eco-views $(ECO_REMOVED_LEF) eco-split-proof
+ingest-eco: ingest-eco-finish ingest-eco-views $(ECO_REMOVED) eco-split-proof
 ingest-eco-swap: $(INGEST_ECO_BUILD)/eco_1_swap.odb
 ingest-eco-repair: $(INGEST_ECO_BUILD)/eco_2_repair.odb
 ingest-eco-finish: $(INGEST_ECO_BUILD)/final.gds $(INGEST_ECO_BUILD)/ingest_routed.png
 ingest-eco-views: $(INGEST_ECO_BUILD)/ingest.lef $(foreach corner,slow typ fast,$(INGEST_ECO_BUILD)/ingest_$(corner).lib) \
   $(INGEST_ECO_BUILD)/ingest_pins.txt
 
-# the frozen layout at the new capacitance, timed by sign-off with the
-# cells that it still holds
-ingest-eco-before: $(ECO_KIT_FILES) $(ECO_REMOVED_LEF)
+# the frozen layout at the new capacitance, timed by sign-off
+ingest-eco-before: $(ECO_KIT_FILES) $(ECO_REMOVED)
 	$(SIGNOFF) run signoff/ingest_eco.toml --only parasitics,slack,electrical $(ECO_SIGNOFF_VARS) \
-	  -D layout_def=$(INGEST_ECO_START_DEF) -D cell_libs=$(PLATFORM_DIR)/lib \
-	  -j 8 --out $(BUILD)/signoff/ingest_eco_before
+	  -D layout_def=$(INGEST_ECO_START_DEF) -j 8 --out $(BUILD)/signoff/ingest_eco_before
 
 $(INGEST_ECO_BUILD)/eco_1_swap.odb: $(INGEST_ECO_START) flow/eco/swap.tcl $(INGEST_ECO_SCRIPTS) $(ECO_KIT_FILES)
-	$(call ingest_eco_stage,eco_1_swap,flow/eco/swap.tcl,ECO_INPUT=$(INGEST_ECO_START))
+	$(call ingest_eco_stage,eco_1_swap,flow/eco/swap.tcl,ECO_INPUT=$(INGEST_ECO_START) $(INGEST_ECO_START_LIBS))
 
 $(INGEST_ECO_BUILD)/eco_1_swap.def: $(INGEST_ECO_BUILD)/eco_1_swap.odb ;
 
@@ -88,13 +112,14 @@ $(INGEST_ECO_BUILD)/eco_1_swap.def: $(INGEST_ECO_BUILD)/eco_1_swap.odb ;
 INGEST_ECO_SWAP_SIGNOFF = $(BUILD)/signoff/ingest_eco_swap
 INGEST_ECO_SWAP_SPEF = $(INGEST_ECO_SWAP_SIGNOFF)/parasitics/slow_1p08V_125C.spef
 
-$(INGEST_ECO_SWAP_SPEF): $(INGEST_ECO_BUILD)/eco_1_swap.def signoff/ingest_eco.toml $(ECO_REMOVED_LEF)
+$(INGEST_ECO_SWAP_SPEF): $(INGEST_ECO_BUILD)/eco_1_swap.def signoff/ingest_eco.toml $(ECO_REMOVED)
 	$(SIGNOFF) run signoff/ingest_eco.toml --only parasitics $(ECO_SIGNOFF_VARS) \
 	  -D layout_def=$(INGEST_ECO_BUILD)/eco_1_swap.def -j $(THREADS) --out $(INGEST_ECO_SWAP_SIGNOFF)
 
-$(INGEST_ECO_BUILD)/eco_2_repair.odb: $(INGEST_ECO_BUILD)/eco_1_swap.odb $(INGEST_ECO_SWAP_SPEF) flow/eco/repair.tcl $(INGEST_ECO_SCRIPTS)
+$(INGEST_ECO_BUILD)/eco_2_repair.odb: $(INGEST_ECO_BUILD)/eco_1_swap.odb $(INGEST_ECO_SWAP_SPEF) $(ECO_FLOW_RULES) \
+  flow/eco/repair.tcl $(INGEST_ECO_SCRIPTS)
 	$(call ingest_eco_stage,eco_2_repair,flow/eco/repair.tcl,ECO_INPUT=$(INGEST_ECO_BUILD)/eco_1_swap.odb \
-	  ECO_PARASITICS=$(INGEST_ECO_SWAP_SIGNOFF)/parasitics)
+	  ECO_PARASITICS=$(INGEST_ECO_SWAP_SIGNOFF)/parasitics ECO_RULES=$(ECO_FLOW_RULES))
 
 $(INGEST_ECO_BUILD)/eco_2_repair.def: $(INGEST_ECO_BUILD)/eco_2_repair.odb ;
 
@@ -102,7 +127,7 @@ $(INGEST_ECO_BUILD)/eco_2_repair.def: $(INGEST_ECO_BUILD)/eco_2_repair.odb ;
 INGEST_ECO_REPAIR_SIGNOFF = $(BUILD)/signoff/ingest_eco_repair
 INGEST_ECO_REPAIR_SPEF = $(INGEST_ECO_REPAIR_SIGNOFF)/parasitics/slow_1p08V_125C.spef
 
-$(INGEST_ECO_REPAIR_SPEF): $(INGEST_ECO_BUILD)/eco_2_repair.def signoff/ingest_eco.toml $(ECO_REMOVED_LEF)
+$(INGEST_ECO_REPAIR_SPEF): $(INGEST_ECO_BUILD)/eco_2_repair.def signoff/ingest_eco.toml $(ECO_REMOVED)
 	$(SIGNOFF) run signoff/ingest_eco.toml --only parasitics $(ECO_SIGNOFF_VARS) \
 	  -D layout_def=$(INGEST_ECO_BUILD)/eco_2_repair.def -j $(THREADS) --out $(INGEST_ECO_REPAIR_SIGNOFF)
 
@@ -165,6 +190,9 @@ DRB_ECO_ENV = DESIGN=drb LEVEL_BUILD=$(DRB_ECO_BUILD) $(ECO_PLATFORM_ENV) \
 DRB_ECO_SCRIPTS = $(ECO_SCRIPTS) flow/eco/drb.tcl flow/drb/settings.tcl flow/drb/scan_timing.tcl
 DRB_ECO_VIEWS = $(addprefix $(DRB_ECO_PARTITION)/,ingest.lef ingest_slow.lib ingest_fast.lib)
 
+DRB_ECO_START_LIBS = LIBS="$(SIGNOFF_CELL_LIB_SLOW) $(DRB_ECO_START_PARTITION)/ingest_slow.lib" \
+  FAST_LIBS="$(SIGNOFF_CELL_LIB_FAST) $(DRB_ECO_START_PARTITION)/ingest_fast.lib"
+
 define drb_eco_stage
 	mkdir -p $(DRB_ECO_REPORTS)
 	$(DRB_ECO_ENV) $(3) $(PNR) -log $(DRB_ECO_BUILD)/$(1).log $(2)
@@ -172,7 +200,7 @@ endef
 
 .PHONY: drb-eco drb-eco-before drb-eco-swap drb-eco-repair drb-eco-finish drb-eco-views drb-eco-clean
 
-drb-eco: drb-eco-finish drb-eco-views $(ECO_REMOVED_LEF)
+drb-eco: drb-eco-finish drb-eco-views $(ECO_REMOVED)
 drb-eco-swap: $(DRB_ECO_BUILD)/eco_1_swap.odb
 drb-eco-repair: $(DRB_ECO_BUILD)/eco_2_repair.odb
 drb-eco-finish: $(DRB_ECO_BUILD)/final.gds $(DRB_ECO_BUILD)/drb_routed.png
@@ -180,14 +208,13 @@ drb-eco-views: $(DRB_ECO_BUILD)/drb.lef $(foreach corner,slow typ fast,$(DRB_ECO
 
 # the frozen top at the new capacitance, with the partition views it was
 # built with
-drb-eco-before: $(ECO_KIT_FILES) $(ECO_REMOVED_LEF)
+drb-eco-before: $(ECO_KIT_FILES) $(ECO_REMOVED)
 	$(SIGNOFF) run signoff/drb_eco.toml --only parasitics,slack,electrical $(ECO_SIGNOFF_VARS) \
 	  -D layout_def=$(DRB_ECO_START_DEF) -D partition_views=$(DRB_ECO_START_PARTITION) \
-	  -D cell_libs=$(PLATFORM_DIR)/lib \
 	  -j 8 --out $(BUILD)/signoff/drb_eco_before
 
 $(DRB_ECO_BUILD)/eco_1_swap.odb: $(DRB_ECO_START) $(DRB_ECO_VIEWS) flow/eco/swap.tcl $(DRB_ECO_SCRIPTS) $(ECO_KIT_FILES)
-	$(call drb_eco_stage,eco_1_swap,flow/eco/swap.tcl,ECO_INPUT=$(DRB_ECO_START))
+	$(call drb_eco_stage,eco_1_swap,flow/eco/swap.tcl,ECO_INPUT=$(DRB_ECO_START) $(DRB_ECO_START_LIBS))
 	$(DEF_ORDER) $(DRB_ECO_BUILD)/eco_1_swap.def
 
 $(DRB_ECO_BUILD)/eco_1_swap.def: $(DRB_ECO_BUILD)/eco_1_swap.odb ;
@@ -195,20 +222,21 @@ $(DRB_ECO_BUILD)/eco_1_swap.def: $(DRB_ECO_BUILD)/eco_1_swap.odb ;
 DRB_ECO_SWAP_SIGNOFF = $(BUILD)/signoff/drb_eco_swap
 DRB_ECO_SWAP_SPEF = $(DRB_ECO_SWAP_SIGNOFF)/parasitics/slow_1p08V_125C.spef
 
-$(DRB_ECO_SWAP_SPEF): $(DRB_ECO_BUILD)/eco_1_swap.def $(DRB_ECO_PARTITION)/final.gds signoff/drb_eco.toml $(ECO_REMOVED_LEF)
+$(DRB_ECO_SWAP_SPEF): $(DRB_ECO_BUILD)/eco_1_swap.def $(DRB_ECO_PARTITION)/final.gds signoff/drb_eco.toml $(ECO_REMOVED)
 	$(SIGNOFF) run signoff/drb_eco.toml --only parasitics $(ECO_SIGNOFF_VARS) \
 	  -D layout_def=$(DRB_ECO_BUILD)/eco_1_swap.def -j $(THREADS) --out $(DRB_ECO_SWAP_SIGNOFF)
 
-$(DRB_ECO_BUILD)/eco_2_repair.odb: $(DRB_ECO_BUILD)/eco_1_swap.odb $(DRB_ECO_SWAP_SPEF) flow/eco/repair.tcl $(DRB_ECO_SCRIPTS)
+$(DRB_ECO_BUILD)/eco_2_repair.odb: $(DRB_ECO_BUILD)/eco_1_swap.odb $(DRB_ECO_SWAP_SPEF) $(ECO_FLOW_RULES) \
+  flow/eco/repair.tcl $(DRB_ECO_SCRIPTS)
 	$(call drb_eco_stage,eco_2_repair,flow/eco/repair.tcl,ECO_INPUT=$(DRB_ECO_BUILD)/eco_1_swap.odb \
-	  ECO_PARASITICS=$(DRB_ECO_SWAP_SIGNOFF)/parasitics)
+	  ECO_PARASITICS=$(DRB_ECO_SWAP_SIGNOFF)/parasitics ECO_RULES=$(ECO_FLOW_RULES))
 
 $(DRB_ECO_BUILD)/eco_2_repair.def: $(DRB_ECO_BUILD)/eco_2_repair.odb ;
 
 DRB_ECO_REPAIR_SIGNOFF = $(BUILD)/signoff/drb_eco_repair
 DRB_ECO_REPAIR_SPEF = $(DRB_ECO_REPAIR_SIGNOFF)/parasitics/slow_1p08V_125C.spef
 
-$(DRB_ECO_REPAIR_SPEF): $(DRB_ECO_BUILD)/eco_2_repair.def signoff/drb_eco.toml $(ECO_REMOVED_LEF)
+$(DRB_ECO_REPAIR_SPEF): $(DRB_ECO_BUILD)/eco_2_repair.def signoff/drb_eco.toml $(ECO_REMOVED)
 	$(DEF_ORDER) $(DRB_ECO_BUILD)/eco_2_repair.def
 	$(SIGNOFF) run signoff/drb_eco.toml --only parasitics $(ECO_SIGNOFF_VARS) \
 	  -D layout_def=$(DRB_ECO_BUILD)/eco_2_repair.def -j $(THREADS) --out $(DRB_ECO_REPAIR_SIGNOFF)

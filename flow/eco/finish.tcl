@@ -18,3 +18,22 @@ write_verilog -remove_cells $fill_cells $build/final.v
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 source flow/common/report_stage.tcl
 report_checks -path_delay min -corner fast -group_path_count 20 -sort_by_slack -digits 3 > $reports/${stage}_hold.rpt
+
+# hold where the plan watches it: the SRAMs' data and mask pins and the
+# paths from the hit inputs
+set hold [open $reports/${stage}_hold_groups.rpt w]
+foreach {group pins} [list \
+  "sram data" [get_pins -hierarchical */A_DIN*] \
+  "sram mask" [get_pins -hierarchical */A_BM*] \
+  "from hit inputs" {}] {
+  foreach corner {slow fast} {
+    if {$group eq "from hit inputs"} {
+      set paths [find_timing_paths -path_delay min -corner $corner -from [get_ports hit_*] -group_path_count 1]
+    } else {
+      set paths [find_timing_paths -path_delay min -corner $corner -to $pins -group_path_count 1]
+    }
+    set slack [expr {[llength $paths] ? [format %.3f [get_property [lindex $paths 0] slack]] : "no path"}]
+    puts $hold [format "%-16s %-5s hold %s ns" $group $corner $slack]
+  }
+}
+close $hold

@@ -24,14 +24,18 @@ set_dont_touch [get_nets -of_objects [get_pins -of_objects $ties -filter "direct
 # sign-off's frozen logic allows sizes, buffers and inverter pairs only.
 # a repair on sign-off's parasitics alone only resized cells and took back
 # every buffer it tried (-0.582 to -0.555 ns), so the router's repair
-# extracts, routes and extracts again after each round.
+# extracts, routes and extracts again after each round. its extraction is
+# scaled to sign-off's, which still reads the worst paths up to 0.18 ns
+# later, so it aims for the larger margin. where it falls short, the last
+# rounds shorten late nets that go round and clock the late bank registers
+# later, which have 0.85 ns of setup after them and 0.25 ns of hold before.
 set_opt_config -keep_logic 1 -area_per_period $eco_area_per_period
 dict for {layer resistance} $lef_cut_resistance {
   $layer setResistance $resistance
 }
-repair_routed_timing -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin -more_rounds \
+repair_routed_timing -setup_margin $eco_routed_setup_margin -hold_margin $eco_hold_margin -more_rounds -all_gains \
   -design_args "-slew_margin $eco_slew_margin -cap_margin $eco_cap_margin" \
-  -extract_args "-ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules"
+  -extract_args "-ext_model_file $::env(ECO_RULES)"
 
 set stage eco_2_repair
 report_changes $block $snapshot $reports/${stage}_changes.rpt

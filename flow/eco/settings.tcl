@@ -8,13 +8,16 @@ set replacements {
   sg13g2_dlygate4sd3_1 sg13g2_buf_2
 }
 
-# sg13g2_a221oi_1 has no other size. sg13g2_nor2b_1 computes !A & B_N, so
-# C1 goes to A and the sum of products from sg13g2_a22oi_1 to B_N.
-set split_sum sg13g2_a22oi_1
-set split_nor sg13g2_nor2b_1
+# sg13g2_a221oi_1 has no other size, so it is split in two. sg13g2_nor2b_1
+# computes !A & B_N, so C1 goes to A and !(A1 A2 + B1 B2) from
+# sg13g2_a22oi_1 to B_N. where a pair is later, sg13g2_a21oi_1 takes it with
+# the other pair and C1 summed by sg13g2_a21o_1 on B1.
+set split_by_c1 {sg13g2_a22oi_1 sg13g2_nor2b_1}
+set split_by_pair {sg13g2_a21o_1 sg13g2_a21oi_1}
 
 # repair
 set eco_setup_margin 0.1
+set eco_routed_setup_margin 0.3
 set eco_hold_margin 0.05
 set eco_slew_margin 5
 set eco_cap_margin 5

@@ -20,17 +20,18 @@ set ties [get_cells -hierarchical -filter "ref_name =~ sg13g2_tie*"]
 set_dont_touch $ties
 set_dont_touch [get_nets -of_objects [get_pins -of_objects $ties -filter "direction == output"]]
 
-# the pocket nets of the drain reader read about 12 % more load at sign-off
-# than in the router's extraction, which left their small drivers 0.5 ns
-# short. here they are sized against sign-off's own wires.
-set_opt_config -keep_logic 1 -area_per_period $eco_area_per_period
+# limits and hold on sign-off's own wires. setup repair here lost up to
+# 0.12 ns at sign-off, because it prices every net that it touches as a
+# rough estimate, so setup is left to the routed repair.
+set_opt_config -keep_logic 1
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
+
+set stage eco_3_signoff_repair
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 3 > $reports/${stage}_setup.rpt
 
 eco_adopt $block
 legalize_changed $block $snapshot
-set stage eco_3_signoff_repair
 report_changes $block $snapshot $reports/${stage}_changes.rpt
 set unrouted [unroute_changed $block $snapshot]
 puts "repair: [exec cat $reports/${stage}_changes.rpt]"

@@ -12,6 +12,15 @@ dict for {master count} $found {
 close $report
 puts "banned cells found: $found"
 
+# the frozen layout at the new capacitance, with the cells that it still holds
+dict for {layer resistance} $lef_cut_resistance {
+  $layer setResistance $resistance
+}
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+set stage eco_0_frozen
+source flow/common/report_stage.tcl
+set stage eco_1_swap
+
 eco_route_layers
 remove_fillers
 global_route -start_incremental
@@ -28,15 +37,30 @@ dict for {banned replacement} $replacements {
   }
 }
 
-# each sg13g2_a221oi_1 becomes an and-or-invert of its four inputs and a
-# nor with C1. the nor keeps the output net and stands beside the first cell.
-set sum_master [$db findMaster $split_sum]
-set nor_master [$db findMaster $split_nor]
-set sum_width [$sum_master getWidth]
+# each sg13g2_a221oi_1 becomes two cells. one input pair or C1 reaches the
+# output through one stage and the rest through two, so the split puts the
+# input with the least setup slack on the short way.
+set splits {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "sg13g2_a221oi_1"} {
     continue
   }
+  set worst_pin ""
+  set worst_slack 1e30
+  foreach pin {A1 A2 B1 B2 C1} {
+    set slack [get_property [get_pins [$inst getName]/$pin] slack_max]
+    if {$slack < $worst_slack} {
+      set worst_slack $slack
+      set worst_pin $pin
+    }
+  }
+  lappend splits [list $inst $worst_pin]
+}
+
+set db [ord::get_db]
+set split_counts {}
+foreach item $splits {
+  lassign $item inst late_pin
   set name [$inst getName]
   set nets {}
   foreach iterm [$inst getITerms] {
@@ -47,32 +71,53 @@ foreach inst [$block getInsts] {
   set region [$inst getRegion]
   odb::dbInst_destroy $inst
 
-  set sum [odb::dbInst_create $block $sum_master ${name}_sum]
-  set nor [odb::dbInst_create $block $nor_master ${name}_nor]
-  set middle [odb::dbNet_create $block ${name}_sum_n]
-  $sum setOrient $orient
-  $nor setOrient $orient
-  $sum setLocation $x $y
-  $nor setLocation [expr {$x + $sum_width}] $y
-  foreach cell [list $sum $nor] {
+  # C1 late: !(A1 A2 + B1 B2) into B_N of a nor with C1 on A
+  # a pair late: that pair into an and-or-invert whose third input is the
+  # other pair and C1, summed by an and-or
+  if {$late_pin eq "C1"} {
+    set form $split_by_c1
+    set short {A C1}
+    set long {A1 A1 A2 A2 B1 B1 B2 B2}
+    set inner_output Y
+    set outer_input B_N
+  } else {
+    set form $split_by_pair
+    if {$late_pin in {A1 A2}} {
+      set short {A1 A1 A2 A2}
+      set long {A1 B1 A2 B2 B1 C1}
+    } else {
+      set short {A1 B1 A2 B2}
+      set long {A1 A1 A2 A2 B1 C1}
+    }
+    set inner_output X
+    set outer_input B1
+  }
+  lassign $form inner_cell outer_cell
+  dict incr split_counts "$inner_cell + $outer_cell"
+  set inner [odb::dbInst_create $block [$db findMaster $inner_cell] ${name}_inner]
+  set outer [odb::dbInst_create $block [$db findMaster $outer_cell] ${name}_outer]
+  set partial [odb::dbNet_create $block ${name}_partial]
+  foreach {cell offset} [list $inner 0 $outer [[$db findMaster $inner_cell] getWidth]] {
+    $cell setOrient $orient
+    $cell setLocation [expr {$x + $offset}] $y
     $cell setPlacementStatus PLACED
     if {$region ne "NULL"} {
       $region addInst $cell
     }
   }
-  foreach pin {A1 A2 B1 B2} {
-    [$sum findITerm $pin] connect [dict get $nets $pin]
+  foreach {cell_pin pin} $long {
+    [$inner findITerm $cell_pin] connect [dict get $nets $pin]
   }
-  [$sum findITerm Y] connect $middle
-  [$nor findITerm A] connect [dict get $nets C1]
-  [$nor findITerm B_N] connect $middle
-  [$nor findITerm Y] connect [dict get $nets Y]
-  foreach supply {VDD VSS} {
-    if {[dict exists $nets $supply] && [dict get $nets $supply] ne "NULL"} {
-      [$sum findITerm $supply] connect [dict get $nets $supply]
-      [$nor findITerm $supply] connect [dict get $nets $supply]
-    }
+  foreach {cell_pin pin} $short {
+    [$outer findITerm $cell_pin] connect [dict get $nets $pin]
   }
+  [$inner findITerm $inner_output] connect $partial
+  [$outer findITerm $outer_input] connect $partial
+  [$outer findITerm Y] connect [dict get $nets Y]
+}
+global_connect
+dict for {form count} $split_counts {
+  puts "swap: $count sg13g2_a221oi_1 split into $form"
 }
 
 legalize_changed $block $snapshot
