@@ -5,40 +5,40 @@ patience = 6
 # kit is the variant that flow/kit.mk writes. partition_views are the top's
 # copy of the partition's ECO views. frozen_start is the frozen top's routed
 # layout, layout_def the ECO's, which the ECO stage also points at its swapped
-# layout for sign-off's extraction. cell_libs names the installed platform's
-# Liberty only for timing the frozen layout, which still holds the removed
-# cells.
+# layout for sign-off's extraction.
 [vars]
 kit = "build/kit"
 partition_views = "build/drb_eco/partition"
 frozen_start = "build/drb/final.def"
 layout_def = "build/drb_eco/final.def"
-cell_libs = "$kit/platform/lib"
 
 [files]
 synth = "build/drb/synth.v"
 def = "$layout_def"
 gds = "build/drb_eco/final.gds"
 
-# the removed cells' abstracts (make build/eco/removed_cells.lef) are read
-# only so that the frozen check can read its start. the variant's Liberty
-# has no view of them, and the targets check fails on any of them.
+# the removed cells' abstracts and Liberty (build/eco/removed_cells*) are read
+# only so that the frozen check can read the start's layout and logic. the
+# targets check fails on any of them in the ECO's netlists.
 [platform]
 lef = ["$kit/platform/lef/sg13g2_tech.lef", "$kit/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef", "build/eco/removed_cells.lef"]
 
 [[corner]]
 name = "slow_1p08V_125C"
-lib = "$cell_libs/sg13g2_stdcell_slow_1p08V_125C.lib"
+lib = "$kit/platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+extra_lib = "build/eco/removed_cells_slow_1p08V_125C.lib"
 rcx = "$kit/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules"
 
 [[corner]]
 name = "typ_1p20V_25C"
-lib = "$cell_libs/sg13g2_stdcell_typ_1p20V_25C.lib"
+lib = "$kit/platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+extra_lib = "build/eco/removed_cells_typ_1p20V_25C.lib"
 rcx = "$kit/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules"
 
 [[corner]]
 name = "fast_1p32V_m40C"
-lib = "$cell_libs/sg13g2_stdcell_fast_1p32V_m40C.lib"
+lib = "$kit/platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
+extra_lib = "build/eco/removed_cells_fast_1p32V_m40C.lib"
 rcx = "$kit/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules"
 
 [frozen]
