@@ -150,24 +150,24 @@ A spill whose rising edge falls outside IDLE is refused: the ports keep ready lo
 Memory and ready
 ----------------
 
-Each partition stores up to 64 pages of 32 words, two hits of one slice to a word, 4,096 hits in all. The hits in flight of a slice, h, are its hits accepted at the partition's ports and not yet written to an SRAM or discarded, including a hit that waits in the partition for a partner of its slice. Each slice adds to the partition's need
+Each partition stores up to 64 pages of 32 words, two hits of one slice to a word, 4,096 hits in all. The hits in flight of a slice, h, are its hits accepted at the partition's ports and not yet written to an SRAM or discarded, including a hit that waits in the partition for a partner of its slice. The words that a slice can still write into its open pages before any of them can need a new page, r, are 0 for a slice without an open page, the fewest free rows in any bank of its older open page while it has one open page, and the free rows of the older page over all four banks plus the fewest free rows in any bank of the newer page while it has two. Each slice adds to the partition's need
 
-  [h ≥ 2] + [h ≥ 18] + [h ≥ 82]
+  [h ≥ 2r + 2] + [h ≥ 2r + 18] + [h ≥ 2r + 82]
 
 pages, which bounds the pages that its hits in flight can still open. A port's ready is high only while
 
   free pages ≥ margin + need
 
-where the free pages are those that hold no hit and are not open for a slice. The margin and a switch for the need are the register ``RESERVE``. Ready is registered, and it is decided on the hits accepted up to three edges before the acceptance: for an acceptance at edge y, the hits accepted at edges y − 2, y − 1 and y are not yet in the need, and the margin covers them. After reset the margin is 20 at 16 slices and 24 at 32, the pages that 24 such hits can open, and the need is switched on.
+where the free pages are those that hold no hit and are not open for a slice. The margin and a switch for the need are the register ``RESERVE``. Ready is registered, and it is decided on the hits accepted up to three edges before the acceptance: for an acceptance at edge y, the hits accepted at edges y − 2, y − 1 and y are not yet in the need, and the margin covers them. After reset the margin is 16 at 16 slices and 24 at 32, the most by which 24 such hits can raise the need, and the need is switched on.
 
-With the margin at least at its reset value and the need switched on, every accepted hit is stored. In time-ordered traffic whose slices hold at least 60 hits each, ready stays high at every port while fewer than 39 pages are in use at 16 slices and fewer than 35 at 32, where a slice with n accepted hits uses ⌈⌊n / 2⌋ / 32⌉ pages. A time-ordered spill of 32 slices of 60 hits into one partition at 32 slices is therefore stored whole. Where many slices have a few hits in flight at once, the need approaches the number of slices, and ready can fall with as few as 23 pages in use at 16 slices and 3 at 32.
+With the margin at least at its reset value and the need switched on, every accepted hit is stored. In time-ordered traffic whose slices hold at least 60 hits each, ready stays high at every port while fewer than 43 pages are in use at 16 slices and fewer than 35 at 32, where a slice with n accepted hits uses ⌈⌊n / 2⌋ / 32⌉ pages. A time-ordered spill of 32 slices of 60 hits into one partition at 32 slices is therefore stored whole. A slice adds to the need only when its hits in flight exceed the rows left in its open pages, so ports that spread over many slices keep ready high while those slices' pages have room.
 
-A lower margin, or the need switched off, trades that guarantee for capacity. With ``RESERVE`` at 0, ready stays high until no page is free. A word of two hits that then finds no page for its slice is discarded, both hits are counted in their ports' overflow counters, and the flag ``overflow`` is set. Several hits of one port can be discarded in one cycle, up to eight, and its counter advances by their number. Every accepted hit is either sent on the link exactly once in its slice's frame or counted as overflow exactly once, and every hit sent was accepted in the spill whose frames carry it.
+A lower margin, or the need switched off, trades that guarantee for capacity. With ``RESERVE`` at 0 the rule never lowers ready. A word of two hits that then finds no page for its slice is discarded, both hits are counted in their ports' overflow counters, and the flag ``overflow`` is set. Several hits of one port can be discarded in one cycle, up to eight, and its counter advances by their number. Every accepted hit is either sent on the link exactly once in its slice's frame or counted as overflow exactly once, and every hit sent was accepted in the spill whose frames carry it.
 
 Throughput
 ----------
 
-Every port accepts one hit a cycle, in any mix of slices, until its partition's reserve rule lowers ready. This covers time-ordered traffic with slice changes at any hit position within a word and a page, and traffic in which the eight ports of a partition carry different slices, up to eight in a cycle, whether each port keeps its slice or the slices rotate over the ports. A write slot can be lost only in a slice order that makes one slice's words fill one bank at least nine rows further than another (specification, section Bank allocator). The rate is not guaranteed for such an order.
+Every port accepts one hit a cycle, in any mix of slices, until its partition's reserve rule lowers ready. This covers time-ordered traffic with slice changes at any hit position within a word and a page, and traffic in which the eight ports of a partition carry different slices, up to eight in a cycle, whether each port keeps its slice or the slices rotate over the ports. A write slot can be lost only in a slice order that makes one slice's words fill one bank at least nine rows further than another, as when each port keeps time order but the ports are skewed so that they change slice in different cycles (specification, section Bank allocator). The rate is not guaranteed for such an order.
 
 A hit accepted at a port is written to its SRAM within 8 ``clk_core`` cycles, counted from the accepting edge, when no other hit competes for its bank. A hit that waits for a partner of its slice is held in a register of the partition instead and counts as written when it enters it, 5 cycles after the accepting edge. It is sent at the end of its slice's part of the frame.
 
@@ -286,7 +286,7 @@ The port is synchronous to ``clk_reg`` and uses a four-phase handshake. The host
    * - 0x00C
      - ``RESERVE``
      - R/W
-     - bits 6:0 margin in pages, bit 7 need switched on (see Memory and ready), written to all four partitions; 0x94 after reset at 16 slices, 0x98 at 32
+     - bits 6:0 margin in pages, bit 7 need switched on (see Memory and ready), written to all four partitions; 0x90 after reset at 16 slices, 0x98 at 32
    * - 0x010
      - ``CLEAR``
      - W
@@ -467,4 +467,4 @@ The partition runs on ``clk_core`` alone. All its outputs are registered.
      - 1, 8, 8
      - Scan
 
-Hits of port p of partition q are hits of top port 8q + p. The partition's reserve entry after reset is 0x94 at 16 slices and 0x98 at 32. The top's overflow counter of port 8q + p adds bits 4p + 3 to 4p of ``hit_discard_count`` in every cycle, and any non-zero count sets the flag ``overflow``.
+Hits of port p of partition q are hits of top port 8q + p. The partition's reserve entry after reset is 0x90 at 16 slices and 0x98 at 32. The top's overflow counter of port 8q + p adds bits 4p + 3 to 4p of ``hit_discard_count`` in every cycle, and any non-zero count sets the flag ``overflow``.

@@ -183,7 +183,7 @@ Words are removed only as a run from the front of the window. The first blocked 
 
 At most one page is opened for a slice in a cycle. A second word of the same slice in the window that also needs a page uses the page that the first opened. The four words of a cycle open at most four pages.
 
-Two open pages are enough for every slice, because the guard above never lets a word need a third. A word would need a third page only in a bank where P and Q are both full, and that case is blocked. The oldest word of the window is blocked only in a cycle that starts with an empty prefetch queue and pages left in the map, because its slice's lowest bank has a free row in P while P is open. For the traffic of the requirement the guard never acts, as follows. A slice's levels differ between banks only where another slice's older word took the slice's lowest bank. In time-ordered traffic the window holds words of the slice that ends, then of the slice that starts. The ending slice takes its lowest banks first. The starting slice has all levels at 0 when its first words take what is left, so its levels differ by at most one, and a window of four words of one slice adds one to every bank, which keeps that difference. Every slice's levels therefore differ by at most one, so Q is opened only when P has fewer free rows than the slice has words in the window, and a slice of w words uses exactly ⌈w / 32⌉ pages. With ports carrying fixed or rotating slices the window repeats the same slices in the same order, and the levels differ by at most one again. For an arbitrary order the rule alone does not bound the difference. A block needs a slice whose levels differ by at least nine between two banks, and costs at most three write slots. The bench counts blocked words (section Verification).
+Two open pages are enough for every slice, because the guard above never lets a word need a third. A word would need a third page only in a bank where P and Q are both full, and that case is blocked. The oldest word of the window is blocked only in a cycle that starts with an empty prefetch queue and pages left in the map, because its slice's lowest bank has a free row in P while P is open. For the traffic of the requirement the guard never acts, as follows. A slice's levels differ between banks only where another slice's older word took the slice's lowest bank. In time-ordered traffic the window holds words of the slice that ends, then of the slice that starts. The ending slice takes its lowest banks first. The starting slice has all levels at 0 when its first words take what is left, so its levels differ by at most one, and a window of four words of one slice adds one to every bank, which keeps that difference. Every slice's levels therefore differ by at most one, so Q is opened only when P has fewer free rows than the slice has words in the window, and a slice of w words uses exactly ⌈w / 32⌉ pages. With ports carrying fixed or rotating slices the window repeats the same slices in the same order, and the levels differ by at most one again. For an arbitrary order the rule alone does not bound the difference. A block needs a slice whose levels differ by at least nine between two banks, and costs at most three write slots. Such an order arises where each port keeps time order but the ports are skewed against each other, so that they carry three or four consecutive slices at once and change slice in different cycles: a slice whose word is always the youngest of the window is always given the bank that the older words leave, and its levels drift apart until a word is blocked (for example, port p carrying slice ⌊(c + 6p) / 17⌋ in cycle c blocks a word after about 160 cycles). Enough blocks fill the word buffer and lower ready before the reserve. This order is not covered by the rate of the interface document, and the bench's run skew measures it.
 
 Pages are taken from a queue of eight prefetched free pages in the page allocator. The first word of the window that opens a page takes the front entry, the next one the entry behind it, and the queue shifts by the number taken. A one-hot pointer that moves one place at each opening word selects the entry, so no count is formed in the loop. The refill is outside the loop. In each cycle it adds f = min(4, 8 − q) pages, where q is the registered number of entries, and it takes them one each from four quarters of the free map (pages 16k to 16k + 15), in rotation, with a 16-bit priority encoder per quarter. Because the quarters are dealt in rotation their free counts differ by at most one, so any four free pages left in the map lie in four quarters. With q ≥ 4 at the start of a cycle, q − 4 + min(4, 8 − q) ≥ 4 at the end, so four pages are available in every cycle while the map holds four. A word that needs a page when the queue is short of pages but the map is not empty is blocked, and a word is discarded only when the queue and the map are both empty.
 
@@ -200,12 +200,12 @@ The grant, the advance of the fill counts, the page close and the use of prefetc
    * - Step
      - Levels at 16 slices
      - Levels at 32 slices
-   * - read the window's four slices' counts from the slice table (multiplexer on the registered slice number)
-     - 4
+   * - read the window's four slices' counts from the slice table (multiplexer on the registered slice number, 20 and 37 inputs a bit)
      - 5
-   * - compare the 16-bit levels of each word's banks in pairs (six comparisons a word, in parallel)
-     - 3
-     - 3
+     - 6
+   * - compare the 16-bit levels of each word's banks in pairs (six comparisons a word, in parallel; every bit of both codes decides the result, so at least five levels)
+     - 5
+     - 5
    * - choose a bank for each word in age order, with the mask of banks taken
      - 11
      - 11
@@ -219,10 +219,10 @@ The grant, the advance of the fill counts, the page close and the use of prefetc
      - 5
      - 5
    * - Total
-     - 27
-     - 28
+     - 30
+     - 31
 
-At the slow corner this is about 6.8 ns at 0.25 ns a level, plus the clock-to-output time and setup of the slice-table flip-flops, against 8.08 ns after uncertainty (an estimate, to be replaced by the placed loop path). The slice-table read at 32 slices adds one level.
+At the slow corner this is about 7.5 ns at 0.25 ns a level, plus about 0.5 ns of clock-to-output time and setup of the slice-table flip-flops, against 8.08 ns after uncertainty. The estimate leaves no room for wire, so the synthesized and the placed loop paths replace it once they are known. The slice-table read at 32 slices adds one level.
 
 Write latency
 ~~~~~~~~~~~~~
@@ -254,19 +254,25 @@ Memory and ready
 
 Ready falls while the free pages no longer cover the pages that the hits in flight can open. The hits in flight of slice s, h\ :sub:`s`, are its hits accepted and not yet granted or discarded, including its waiting hit. ``hit_pairing`` keeps h\ :sub:`s` in an 8-bit counter per slice. It adds the slice's hits accepted at the edge before (from a register of each port's accepted slice), and subtracts two for every word of the slice in the retirement record.
 
-A page is opened for a slice only where its open pages have at most 24 free rows: a slice without an open page has none, Q is opened only where P is full in a bank, and a new page follows Q only after P has closed and Q, as the new P, is full in a bank. With F free rows at the start and w words written, the slice opens n pages, and before the last opening F + 32(n − 1) − (w − 1) ≤ 24, so n ≤ 1 + ⌊(w + 23 − F) / 32⌋ for w ≥ 1. With F = 0 and w ≤ ⌊h\ :sub:`s` / 2⌋, the pages that the hits in flight of a slice can open are
+A page is opened for a slice only where its open pages have at most 24 free rows: a slice without an open page has none, Q is opened only where P is full in a bank, and a new page follows Q only after P has closed and Q, as the new P, is full in a bank. With F free rows at the start and w words written, the slice opens n pages, and before the last opening F + 32(n − 1) − (w − 1) ≤ 24, so n ≤ 1 + ⌊(w + 23 − F) / 32⌋ for w ≥ 1. A slice's open pages give it r\ :sub:`s` words that it can write before any of them can need a new page, whichever banks the allocator gives them:
 
-  n\ :sub:`s` = [h\ :sub:`s` ≥ 2] + [h\ :sub:`s` ≥ 18] + [h\ :sub:`s` ≥ 82]
+* 0 for a slice without an open page
+* the fewest free rows of P in any bank while Q is not open
+* the free rows of P over all four banks plus the fewest free rows of Q in any bank while Q is open
 
-A fourth term would start at 146 hits, above the 113 hits that one slice can have in flight. The three flags of each slice are registered with its counter. The need is the sum of the flags over all slices.
+The first new page can be needed by word r\ :sub:`s` + 1, the next by word r\ :sub:`s` + 9 (the new page, opened where a bank was full, has at least 24 free rows after eight more words at most), and the third by word r\ :sub:`s` + 41. With w ≤ ⌊h\ :sub:`s` / 2⌋, the pages that the hits in flight of a slice can open are
+
+  n\ :sub:`s` = [h\ :sub:`s` ≥ 2r\ :sub:`s` + 2] + [h\ :sub:`s` ≥ 2r\ :sub:`s` + 18] + [h\ :sub:`s` ≥ 2r\ :sub:`s` + 82]
+
+A fourth term would start at 146 hits, above the 137 hits that one slice can have in flight. The free rows are read from the fill counts of P and Q, which are one cycle newer than the counters, so a word granted in the cycle before is counted both in h\ :sub:`s` and as a row used, which errs on the safe side. The three flags of each slice are registered with its counter, and the minimum over the banks of a thermometer code is the bitwise AND of the codes, so r\ :sub:`s` costs no comparison across banks. The need is the sum of the flags over all slices.
 
 Ready is registered. It is high in a cycle when ``accept_enable`` is high, the port's skid buffer has room, and
 
   free pages ≥ margin + need (or free pages ≥ margin, with the slice term off)
 
-where the free pages are those neither in a chain nor open (the free map and the prefetch queue), counted in a register that the retirement record updates at the same edge as the counters. The margin and the switch of the slice term are the register ``RESERVE``.
+where the free pages are those neither in a chain nor open (the free map and the prefetch queue), counted in a register that the retirement record updates at the same edge as the counters, less the pages opened in the cycle whose record is not yet applied (at most four). Those pages already count as open in the fill counts, so they must not count as free too. The margin and the switch of the slice term are the register ``RESERVE``.
 
-The margin covers the hits that are accepted but not yet in the counters. A hit accepted at edge a is in its counter at edge a + 1. The sum and the comparison take cycle a + 1, and ready is registered at edge a + 2. An acceptance at edge y is therefore decided on the counts of the hits accepted up to edge y − 3, and the hits accepted at edges y − 2, y − 1 and y are not yet counted, 24 at most. Each of them forms at most one word, so the slice of δ such hits can open at most ⌈δ / 2⌉ pages more than its flags count (a hit pairs with a waiting hit already counted, or with another uncounted hit). Over at most ``N_SLICES`` slices that is at most min(24, ``N_SLICES`` + (24 − ``N_SLICES``) / 2) pages, 20 at 16 slices and 24 at 32. The margin after reset is that figure.
+The margin covers the hits that are accepted but not yet in the counters. A hit accepted at edge a is in its counter at edge a + 1. The sum and the comparison take cycle a + 1, and ready is registered at edge a + 2. An acceptance at edge y is therefore decided on the counts of the hits accepted up to edge y − 3, and the hits accepted at edges y − 2, y − 1 and y are not yet counted, 24 at most. A slice's flags step at hit counts 16 or more apart after the first, so δ ≤ 24 uncounted hits of one slice raise its need by one, or by two only when δ ≥ 17. Over the slices the uncounted hits can therefore raise the need by at most min(24, ``N_SLICES``) pages, 16 at 16 slices and 24 at 32. The margin after reset is that figure.
 
 With the margin at its reset value no accepted hit is discarded. At the last edge at which any port accepts, the register values satisfy free ≥ margin + need. Every page opened later is opened by a hit accepted by then, and those hits can open at most need + margin pages, so a free page exists for every opening, and a word is discarded only when none does.
 
@@ -276,36 +282,30 @@ With the margin at its reset value no accepted hit is discarded. At the last edg
    * - Item
      - 16 slices
      - 32 slices
-   * - Hits in flight of a partition: skid 16, compressors and FIFOs 32, P1 8, buffer 2D, waiting registers, one retirement record 8
-     - 112
-     - 144
+   * - Hits in flight of a partition: skid 16, compressors 24, FIFOs 32, P1 8, buffer 2D, waiting registers, one retirement record 8
+     - 136
+     - 168
    * - Hits in flight of one slice
-     - 97
-     - 113
+     - 121
+     - 137
    * - Margin after reset
-     - 20
+     - 16
      - 24
    * - ``RESERVE`` after reset
-     - 0x94
+     - 0x90
      - 0x98
    * - Need while slices of at least 60 hits arrive in time order (at most three slices in flight)
      - at most 5
      - at most 5
    * - Pages in use before ready can fall, in that traffic
-     - at least 39
+     - at least 43
      - at least 35
-   * - Largest need in any traffic (two hits in flight in every slice, the rest spread to reach 18)
-     - 21
-     - 37
-   * - Pages in use before ready can fall, any traffic
-     - at least 23
-     - at least 3
 
 In time-ordered traffic at 32 slices, a spill of 32 slices of 60 hits (30 words each) into one partition takes one page per slice, because each slice's levels differ by at most one (section Bank allocator). While slice 31 is accepted at most 32 pages are in use, so at least 32 are free. The hits in flight then belong to slices 29 to 31 and number at most 72, which gives a need of at most 1 + 2 + 2 = 5, and 5 + 24 = 29 ≤ 32. Ready stays high, and all 1,920 hits are stored. The first revision stopped at about 1,873 (design review row 11).
 
-The rule counts every slice as if its open pages had no free row, so it is exact for a slice that is about to start a page and conservative for one with room. Where many slices have a few hits in flight at once, as when the ports of one partition spread over all 32 slices, the need approaches the number of slices and ready falls with much of the memory free (last row of the table). A term that credits the free rows of the open pages would lift that limit but needs the fill counts and the counters from the same edge, which the retirement record's extra cycle does not give, and it is not specified.
+Because the need credits the free rows of the open pages, a slice adds to it only when its hits in flight exceed the rows left in its pages. Ports that spread over many slices therefore keep ready high while those slices' pages have room, as when each of 32 slices recurs every fourth cycle. The need approaches the number of slices only where many slices are near the end of a page at once.
 
-A lower margin, or the slice term switched off, is configurable for more capacity and to exercise overflow. With ``RESERVE`` at 0 ready stays high until no page is free, and the hits in flight that then need a page are discarded and counted.
+A lower margin, or the slice term switched off, is configurable for more capacity and to exercise overflow. With ``RESERVE`` at 0 the rule never lowers ready, since free ≥ 0 always holds, and the words that then find no page are discarded and counted.
 
 Throughput
 ~~~~~~~~~~
@@ -320,7 +320,7 @@ A word is discarded when its slice has no open page and no free page exists (sec
 Drain
 ~~~~~
 
-In DRAIN the top asks each partition for the count of a slice (``count_slice``, ``count_value``) and starts a read with ``drain_start``. The count is 64 times the closed pages, plus twice the fill counts of P and Q over the four banks, plus one for a waiting hit. The drain reader walks the slice's chain from its head page. For a closed page it reads rows 0 to 7 of every bank. For P and for Q it reads rows 0 to c − 1 of bank b, where c is that page's count in bank b, row by row and within a row bank by bank. After the last page it offers the waiting hit, if any, from its register as a half word (``drain_half``, the hit in bits 31:0), marked with ``drain_last``. Without a waiting hit the last word read from SRAM carries ``drain_last``. No other word is a half word.
+In DRAIN the top asks each partition for the count of a slice (``count_slice``, ``count_value``) and starts a read with ``drain_start``. The count is 64 times the closed pages, plus twice the fill counts of P and Q over the four banks, plus one for a waiting hit. The drain reader walks the slice's chain from its head page. For a closed page it reads rows 0 to 7 of every bank. For P and for Q it reads rows 0 to c − 1 of bank b, where c is that page's count in bank b, row by row and within a row bank by bank. After the last page it offers the waiting hit, if any, from its register as a half word (``drain_half``, the hit in bits 31:0), marked with ``drain_last``. A slice with a single hit holds no page, so the reader reads no SRAM for it and offers the waiting hit as its first and last word. Without a waiting hit the last word read from SRAM carries ``drain_last``. No other word is a half word.
 
 The drain reads only rows that were written in the current spill: a closed page was full, and an open page's count covers exactly the rows written since it was opened. Stale SRAM contents are therefore never drained. Reads are issued at most every second cycle and read data are captured two rising edges after the read is issued. The SRAM ports are never shared between writes and reads, because the drain runs only between spills.
 
@@ -757,7 +757,7 @@ The reference model defines the compressed amplitude bit for bit and the expecte
      - random traffic, spills and register accesses
      - frames and counters against the model
 
-The runs use ``N_SLICES`` = 16. The runs boundary, mixed, fill, split and fullrange are also made at 32 slices by ``make bench-32``, outside sign-off's bench. The bank allocator reports every blocked word to the simulator as a cover point, and the runs boundary, mixed and workload fail on one.
+The runs use ``N_SLICES`` = 16. The runs boundary, mixed, fill, split and fullrange are also made at 32 slices by ``make bench-32``, outside sign-off's bench. The bank allocator has a cover point on a blocked word, which the bench cannot read under sign-off's rules. The runs boundary, mixed and workload fail when a port's ready falls before the reserve rule lowers it, which lost write slots cause once the word buffer is full. The run skew drives ports that keep time order but change slice in different cycles, the order in which words can be blocked (section Bank allocator).
 
 The protocol of pages, chains and tails is model-checked in Murphi before the allocator's RTL is written. One model covers the messages between ports, allocator, banks and drain, with an unexpected message treated as an error. The other follows the allocator cycle by cycle with its tables and only the stalls and bypasses stated here. Both run at two ports, two banks, three slices and two pages, so that open slices outnumber pages. They check page ownership, that every accepted hit is either drained or counted as overflow exactly once, the order within a chain, and freedom from deadlock with full memory, a spill during a drain and a link reset during a drain. ``make model`` runs them outside CI. Each counterexample becomes a testbench run. The cases, their results, what the models leave out and the decisions taken while writing them are given in ``model/README.rst``. At the smallest size the scaled reserve exceeds the two pages, so the reserve rule itself is checked at four and five pages, where a reserve two pages below the rule is seen to overflow. The models show that the hits in flight can open at most ``N_SLICES`` pages, because only one page can be taken between the count that ready is computed from and the last accepting cycle, so the built reserve of ``N_SLICES`` + 2 keeps one spare page.
 
