@@ -1,7 +1,7 @@
 Design review
 =============
 
-The design was reviewed by working concrete cases through it step by step and recomputing its budgets. Each row is a fault shown by such a case. Rows 1 to 7 come from the review of the first plan, rows 8 to 10 from a second review of the drain, the throughput and the memory limit, rows 11 to 16 from a review of the specification, rows 17 and 18 from the layout of the top and the protocol models, and rows 19 to 24 from a review of the revised write path and of the throughput figure. A fix marked open is proposed and not yet applied. Rows 9, 11 and 13 are fixed by the revised write path of the specification, whose RTL replaces the first revision's allocator.
+The design was reviewed by working concrete cases through it step by step and recomputing its budgets. Each row is a fault shown by such a case. Rows 1 to 7 come from the review of the first plan, rows 8 to 10 from a second review of the drain, the throughput and the memory limit, rows 11 to 16 from a review of the specification, rows 17 and 18 from the layout of the top and the protocol models, rows 19 to 24 from a review of the revised write path and of the throughput figure, and rows 25 to 31 from a review of the revised specification by working the required traffic cases through it cycle by cycle. A fix marked open is proposed and not yet applied. Rows 9, 11 and 13 are fixed by the revised write path of the specification, whose RTL replaces the first revision's allocator.
 
 .. list-table::
    :header-rows: 1
@@ -132,7 +132,42 @@ The design was reviewed by working concrete cases through it step by step and re
      - medium
      - Fixed by the revised write path. Each word carries both its hits' port numbers, and the partition sends a count of 0 to 8 discarded hits per port and cycle (``hit_discard_count``), which the port's overflow counter adds.
      - reserve0 with one port in a slice of its own
+   * - 25
+     - The need counted every slice as if its open pages had no free row. At 32 slices, with the ports carrying slices 0 to 7, then 8 to 15 and so on, every slice has two or three hits in flight from about the eighth cycle, so the need is 32 and ready falls with 16 pages in use, while every open page has 31 free rows. After that ready is high in about 12 of every 32 cycles. At 16 slices with two groups of eight slices in alternate cycles ready falls with 32 pages in use.
+     - high
+     - The need credits the rows left in each slice's open pages (r), so a slice counts only when its hits in flight exceed them, and the free count leaves out the pages opened in the cycle whose record is not yet applied. The fill counts are one cycle newer than the counters, which errs on the safe side.
+     - mixed at 16 and 32 slices with the rotating groups, ready checked against the rule with the reference model's free rows
+   * - 26
+     - Ports that keep time order but change slice in different cycles can block words. With port p carrying slice ⌊(c + 6p) / 17⌋ in cycle c, one slice's word is the youngest of the window in every cycle, always takes the bank that the older words leave, and its levels drift from one apart to [7, 8, 8, 16] until a word is blocked after about 160 cycles. Repeated blocks fill the word buffer and lower ready before the reserve.
+     - medium
+     - Open. Proposed: a flag per slice, registered outside the loop, that lets the word of the most unbalanced slice choose first. Until then the specification and the interface document state this order as a limit of the rate.
+     - skew at 16 and 32 slices
+   * - 27
+     - The loop depth was estimated below provable bounds. Comparing two 16-bit thermometer codes depends on all 32 bits, so it needs at least five two-input levels, not three, and the slice-table read needs at least five at 16 slices and six at 32. The loop is then at least 30 and 31 levels, about 8.0 and 8.25 ns with the flip-flop's own delays, against 8.08 ns.
+     - medium
+     - The estimate is corrected to 30 and 31 levels. The synthesized loop path at 16 and 32 slices decides. If it does not close, each slice keeps the six pairwise order bits of its banks as state, updated from the count advance, which takes the comparison out of the loop.
+     - synthesis timing of the loop at 16 and 32 slices, placed loop path at the slow corner
+   * - 28
+     - With ``RESERVE`` at 0 the rule reads free ≥ 0, which always holds, while the documents said that ready stays high until no page is free.
+     - low
+     - The documents state that ``RESERVE`` at 0 never lowers ready, and words that then find no page are discarded.
+     - reserve0
+   * - 29
+     - The table of hits in flight left out the compressors' 24 hits, which puts the partition at 136 and 168 hits and one slice at 121 and 137.
+     - low
+     - Corrected. The three-term need still holds, since a fourth term would start at 146 hits.
+     - derivation only
+   * - 30
+     - The margin at 16 slices counted words, not pages. The need steps 16 hits apart after its first step, so 24 uncounted hits over 16 slices raise it by at most 16 pages, not 20.
+     - low
+     - The margin after reset is min(24, ``N_SLICES``), 16 at 16 slices (``RESERVE`` 0x90) and 24 at 32, which gives back 256 hits of capacity a partition.
+     - regs (reset value), fill and boundary to the reserve
+   * - 31
+     - A slice with one hit holds no page, while the drain was said to walk the slice's chain from its head page.
+     - low
+     - The drain reads no SRAM for such a slice and offers the waiting hit as its first and last word.
+     - mixed with slice lengths from 1 hit
 
 Checked and found sound in the review of the specification: the falling-edge SRAM write (half a cycle of setup and about 3.3 ns of hold margin), the two-cycle read capture (about 6 ns of setup margin, with the hold multicycle), the write latency of 4.5 cycles, the link rate against the drain rate, the derivation of R = ``N_SLICES`` + 2, the pin pitch on every edge including the 169 pins in the central band, the die size and keep-out band, the IR-drop split, the 8.0 ns crossing bound against the 8.333 ns shortest period, the reset lengths, and the 36 scan chains.
 
-Checked and found sound in the review of the revised write path: the bound on the excess words, no lost write slot at slice changes and with ports split between two slices, at most one new page per slice a cycle, two open pages per slice, the drain by per-bank counts, a write latency of 6.5 to 7.5 cycles, and a loop of about 27 cell levels that closes only with a bank choice that uses no adder.
+Checked and found sound in the review of the revised write path: the bound on the excess words, no lost write slot at slice changes and with ports split between two slices, at most one new page per slice a cycle, two open pages per slice, the drain by per-bank counts, and a write latency of 6.5 to 7.5 cycles. The review of the revised specification also found sound the word buffer's depth (12 and 20 words at most, reaching D exactly with the rotating groups at 32 slices), time-ordered traffic with slice lengths from 1 to 2,047 hits at every start offset within a word and a page, ports split between two slices at every split, fixed and rotating slices, 32 slices of 60 hits stored whole, the prefetch queue's four pages a cycle, the drain count and order, and discard counts of 0 to 8 in four bits.
