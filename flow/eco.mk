@@ -45,10 +45,10 @@ $(BUILD)/eco/removed_cells_%.lib: $(PLATFORM_DIR)/lib/sg13g2_stdcell_%.lib flow/
 
 ECO_REMOVED = $(ECO_REMOVED_LEF) $(ECO_REMOVED_LIBS)
 
-# the router's own extraction reads 12 % less wire capacitance than
-# sign-off's on the same layout (0.457 against 0.514 pF on the drain reader's
-# longest pocket net), so the routed repair extracts with rules scaled to
-# match
+# sign-off extracts the slow corner with its maximum wires, which carry 12 %
+# more capacitance than the router's nominal extraction of the same layout
+# (0.514 against 0.457 pF on the drain reader's longest pocket net), so the
+# routed repair extracts with rules scaled to match
 ECO_RULES_FACTOR ?= 1.12
 ECO_FLOW_RULES = $(BUILD)/eco/flow_rules_$(ECO_RULES_FACTOR).rules
 

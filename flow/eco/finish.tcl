@@ -23,14 +23,16 @@ report_checks -path_delay min -corner fast -group_path_count 20 -sort_by_slack -
 # paths from the hit inputs
 set hold [open $reports/${stage}_hold_groups.rpt w]
 foreach {group pins} [list \
-  "sram data" [get_pins -hierarchical */A_DIN*] \
-  "sram mask" [get_pins -hierarchical */A_BM*] \
+  "sram data" [get_pins -quiet -hierarchical */A_DIN*] \
+  "sram mask" [get_pins -quiet -hierarchical */A_BM*] \
   "from hit inputs" {}] {
   foreach corner {slow fast} {
     if {$group eq "from hit inputs"} {
       set paths [find_timing_paths -path_delay min -corner $corner -from [get_ports hit_*] -group_path_count 1]
-    } else {
+    } elseif {[llength $pins]} {
       set paths [find_timing_paths -path_delay min -corner $corner -to $pins -group_path_count 1]
+    } else {
+      set paths {}
     }
     set slack [expr {[llength $paths] ? [format %.3f [get_property [lindex $paths 0] slack]] : "no path"}]
     puts $hold [format "%-16s %-5s hold %s ns" $group $corner $slack]
