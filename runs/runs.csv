@@ -26,3 +26,7 @@ run,level,stage,commit,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 025,drb,signoff,07f114a,0.796,0.000,0.100,0,0,396198,"whole sign-off with --record on the partition's repaired views: SIGNOFF PASS; flat timing passes with sign-off's Liberty and misses -0.202 ns with the kit's"
 026,all,signoff,0284404,0.084,0.000,0.100,0,0,,"make signoff from a clean checkout: SIGNOFF PASS at both levels, own checks pass, layouts identical to records 004 and 006"
 027,all,signoff,72180b1,0.084,0.000,0.100,0,0,,"make signoff from a clean checkout with the top's views: SIGNOFF PASS at both levels, own checks pass"
+028,ingest,eco,0a5b595,-0.361,-8.758,0.102,,,,"frozen layout timed by sign-off at the kit update's capacitance: 96 ends miss, two pins over their capacitance limit"
+029,ingest,eco,0a5b595,-0.319,-5.466,0.095,,0,706776,"kit-update ECO on the trial layout: 10746 cells sized up, 424 split by their least-slack input, 16 hold buffers; drain reader pocket nets and crossbar still miss"
+030,drb,eco,0a5b595,0.775,0.000,0.098,,,,"frozen top timed by sign-off at the new capacitance with the partition views it was built with: slack passes"
+031,drb,eco,0a5b595,0.873,0.000,0.107,,0,,"kit-update ECO on the trial layout: 3032 cells sized up, 114 split, 19 hold buffers; the partition views' minimum period misses by 0.236 ns, flat setup -0.333 ns inside the partitions"
