@@ -130,9 +130,11 @@ targets-check:
 # the same checks on the kit update's layouts, its sign-off runs and the
 # variant's Liberty, each in a build folder of its own
 ECO_TESTS_BUILD = $(BUILD)/tests_eco
+ECO_TOP_RUN ?= $(SIGNOFF_OUT)/drb_eco
+ECO_PARTITION_RUN ?= $(SIGNOFF_OUT)/ingest_eco
 ECO_TESTS_VARS = TESTS_BUILD=$(ECO_TESTS_BUILD) \
   SCAN_NETLIST_INGEST=$(INGEST_ECO_BUILD)/final.v SCAN_NETLIST_DRB=$(DRB_ECO_BUILD)/final.v \
-  FLAT_TOP_RUN=$(SIGNOFF_OUT)/drb_eco FLAT_PARTITION_RUN=$(SIGNOFF_OUT)/ingest_eco \
+  FLAT_TOP_RUN=$(ECO_TOP_RUN) FLAT_PARTITION_RUN=$(ECO_PARTITION_RUN) \
   SIGNOFF_CELL_LIB_SLOW=$(ECO_SIGNOFF_CELL_LIB_SLOW) SIGNOFF_CELL_LIB_FAST=$(ECO_SIGNOFF_CELL_LIB_FAST)
 OWN_CHECKS_ECO = scan-shift-eco x-check-eco flat-timing-eco targets-check-eco
 
@@ -170,5 +172,5 @@ x-check-eco:
 
 targets-check-eco:
 	$(TESTS_MAKE) targets-check $(ECO_TESTS_VARS) TARGETS_TOP_DEF=$(DRB_ECO_BUILD)/final.def \
-	  TARGETS_SIGNOFF="--signoff ingest=$(SIGNOFF_OUT)/ingest_eco/report.json --signoff drb=$(SIGNOFF_OUT)/drb_eco/report.json" \
+	  TARGETS_SIGNOFF="--signoff ingest=$(ECO_PARTITION_RUN)/report.json --signoff drb=$(ECO_TOP_RUN)/report.json" \
 	  TARGETS_NETLISTS="--netlist ingest=$(INGEST_ECO_BUILD)/final.v --netlist drb=$(DRB_ECO_BUILD)/final.v"
