@@ -67,9 +67,14 @@ Flat timing
 
 Hold from the hit inputs into the partitions reads 0.149 ns flat, against 0.150 ns for the frozen design (run record 004).
 
+Own checks of the ECO level
+---------------------------
+
+On the final netlists of both levels, ``make scan-shift-eco`` shifted every chain clean (``ingest: PASS 8 chains``, ``drb: PASS 36 chains``), and ``make x-check-eco`` ran the bench's smoke test on the two netlists from unknown in four states (``test smoke: 16 frames, 62 hits sent, 0 errors``, ``1 passed, 0 failed``). The banned-cell item of the targets check, called directly on both netlists, found none. The whole ``targets-check-eco`` was not run, since its IR items need whole sign-off runs.
+
 Open points
 -----------
 
 - The top closes only once the partition does. Its views must then be written again and this ECO rerun.
 - The frozen logic item fails on the registers behind split ``sg13g2_a221oi_1`` cells, as in the partition.
-- Not run: the whole sign-off, DRC, LVS, IR drop, power, gate-level simulation, the scan shift simulation, the four-state check and the targets check of the ECO level.
+- Not run: the whole sign-off, DRC, LVS, IR drop, power, sign-off's gate-level simulation and the whole targets check of the ECO level.

@@ -82,4 +82,4 @@ Open points
 
 - Setup misses by 0.319 ns. The worst path is the drain reader's read of bank 1: an ``sg13g2_buf_2`` behind the SRAM output drives 447 fF (1.01 ns), and a pocket net of 694 fF round the SRAM column adds 1.36 ns of wire. The frozen routed repair put repeaters at the column's west corners only where the far end read over 2.0 ns, so these nets need the same treatment at the new capacitance. The crossbar paths into the bank registers miss by up to 0.198 ns.
 - The frozen logic item fails on every register whose cone holds a split ``sg13g2_a221oi_1``, since sign-off allows only sizes, buffers, inverter pairs, clones and pin swaps. The split is proved by ``make eco-split-proof``, but the configuration lists no exception yet, because the check names the 1,756 registers and not the split cells (``except = ["*_inner", "*_outer"]`` matched nothing).
-- Not run: the whole sign-off, DRC, LVS, IR drop, power, gate-level simulation, equivalence, the scan shift simulation, the four-state check and the targets check of the ECO level. Flat timing is in the top's ECO record.
+- Not run: the whole sign-off, DRC, LVS, IR drop, power, sign-off's gate-level simulation and equivalence. Flat timing and the ECO level's own checks are in the top's ECO record.
