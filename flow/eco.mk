@@ -77,8 +77,7 @@ INGEST_ECO_SIGNOFF = $(BUILD)/signoff/ingest_eco
 INGEST_ECO_ENV = DESIGN=ingest LEVEL_BUILD=$(INGEST_ECO_BUILD) $(ECO_PLATFORM_ENV) \
   MACRO_LEFS="$(SRAM_LEF)" SDC_FUNC=$(INGEST_SDC_FUNC) \
   LIBS="$(ECO_SIGNOFF_CELL_LIB_SLOW) $(SRAM_LIB_SLOW)" FAST_LIBS="$(ECO_SIGNOFF_CELL_LIB_FAST) $(SRAM_LIB_FAST)"
-INGEST_ECO_SCRIPTS = $(ECO_SCRIPTS) flow/eco/ingest.tcl flow/common/fences.tcl \
-  $(INGEST_SETTINGS)/floorplan.tcl $(INGEST_SETTINGS)/groute.tcl
+INGEST_ECO_SCRIPTS = $(ECO_SCRIPTS) flow/eco/ingest.tcl flow/common/fences.tcl $(INGEST_SETTINGS)/groute.tcl
 
 # the swap times the frozen layout, whose removed cells only the installed
 # platform's Liberty describes

@@ -1,4 +1,3 @@
-source flow/ingest/settings/floorplan.tcl
 source flow/ingest/settings/groute.tcl
 source flow/common/fences.tcl
 

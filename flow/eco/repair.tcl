@@ -21,14 +21,10 @@ set ties [get_cells -hierarchical -filter "ref_name =~ sg13g2_tie*"]
 set_dont_touch $ties
 set_dont_touch [get_nets -of_objects [get_pins -of_objects $ties -filter "direction == output"]]
 
-# sign-off's frozen logic allows sizes, buffers and inverter pairs only.
-# a repair on sign-off's parasitics alone only resized cells and took back
-# every buffer it tried (-0.582 to -0.555 ns), so the router's repair
-# extracts, routes and extracts again after each round. its extraction is
-# scaled to sign-off's, which still reads the worst paths up to 0.18 ns
-# later, so it aims for the larger margin. where it falls short, the last
-# rounds shorten late nets that go round and clock the late bank registers
-# later, which have 0.85 ns of setup after them and 0.25 ns of hold before.
+# a setup repair on sign-off's parasitics took back every buffer it tried,
+# so the router's repair reroutes and extracts after each round, on rules
+# scaled to sign-off's maximum wires and with a wider margin for what they
+# still miss (up to 0.18 ns).
 set_opt_config -keep_logic 1 -area_per_period $eco_area_per_period
 dict for {layer resistance} $lef_cut_resistance {
   $layer setResistance $resistance
