@@ -12,6 +12,12 @@ PNR = $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -exit
 ROUTED_REPAIR ?= tools/hooks/routed_repair.tcl
 export ROUTED_REPAIR
 
+# the kit-update ECO's routed repair, and the setting that holds the layout
+# program's repairs to what the frozen logic check allows
+ECO_ROUTED_REPAIR ?= tools/hooks/eco_routed_repair.tcl
+ECO_KEEP_LOGIC ?= tools/hooks/eco_keep_logic.tcl
+export ECO_ROUTED_REPAIR ECO_KEEP_LOGIC
+
 # the layout program writes metal patches ahead of a net's paths, which
 # OpenROAD cannot order where a macro pin drives the net
 DEF_ORDER = python3 tools/def_order.py
