@@ -11,10 +11,15 @@ ECO_CELL_LIB_TYP ?= $(ECO_KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_2
 # the repair times the cells as sign-off does, with the platform's revision
 ECO_SIGNOFF_CELL_LIB_SLOW ?= $(ECO_PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 ECO_SIGNOFF_CELL_LIB_FAST ?= $(ECO_PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-ECO_KIT_FILES = $(ECO_TECH_LEF) $(ECO_CELL_LEF) $(ECO_SIGNOFF_CELL_LIB_SLOW) $(ECO_SIGNOFF_CELL_LIB_FAST)
+# the variant's record stands for its views, whose own rule has no recipe
+# and would remake every stage at each call
+ECO_KIT_FILES = $(ECO_KIT)/variant.json
 
 ECO_PLATFORM_ENV = PLATFORM_DIR=$(ECO_PLATFORM_DIR) TECH_LEF=$(ECO_TECH_LEF) CELL_LEF=$(ECO_CELL_LEF)
-ECO_SCRIPTS = flow/eco/settings.tcl flow/eco/load.tcl flow/eco/edits.tcl flow/common/read_constraints.tcl
+ECO_SCRIPTS = flow/eco/load.tcl flow/eco/edits.tcl flow/common/read_constraints.tcl
+ECO_SWAP_SETTINGS = flow/eco/settings/kit.tcl
+ECO_REPAIR_SETTINGS = flow/eco/settings/kit.tcl flow/eco/settings/repair.tcl
+ECO_FINISH_SETTINGS = flow/eco/settings/finish.tcl
 
 # sign-off reads the same kit through its [vars]
 ECO_SIGNOFF_VARS = -D kit=$(ECO_KIT)
@@ -45,16 +50,15 @@ $(BUILD)/eco/removed_cells_%.lib: $(PLATFORM_DIR)/lib/sg13g2_stdcell_%.lib flow/
 
 ECO_REMOVED = $(ECO_REMOVED_LEF) $(ECO_REMOVED_LIBS)
 
-# sign-off extracts the slow corner with its maximum wires, which carry 12 %
-# more capacitance than the router's nominal extraction of the same layout
-# (0.514 against 0.457 pF on the drain reader's longest pocket net), so the
-# routed repair extracts with rules scaled to match
+# sign-off's slow-corner parasitics carry 12 % more capacitance than the
+# same rules give (0.514 against 0.457 pF on the drain reader's longest
+# pocket net), so the routed repair extracts with rules scaled to match
 ECO_RULES_FACTOR ?= 1.12
 ECO_FLOW_RULES = $(BUILD)/eco/flow_rules_$(ECO_RULES_FACTOR).rules
 
-$(ECO_FLOW_RULES): $(ECO_PLATFORM_DIR)/rcx_patterns.rules flow/eco/scale_rules.py
+$(ECO_FLOW_RULES): $(ECO_KIT_FILES) flow/eco/scale_rules.py
 	mkdir -p $(@D)
-	python3 flow/eco/scale_rules.py $< --factor $(ECO_RULES_FACTOR) --out $@
+	python3 flow/eco/scale_rules.py $(ECO_PLATFORM_DIR)/rcx_patterns.rules --factor $(ECO_RULES_FACTOR) --out $@
 
 # the split of sg13g2_a221oi_1, proved against the cell it replaces
 ECO_PROOF = $(BUILD)/eco_proof
@@ -102,7 +106,7 @@ ingest-eco-before: $(ECO_KIT_FILES) $(ECO_REMOVED)
 	$(SIGNOFF) run signoff/ingest_eco.toml --only parasitics,slack,electrical $(ECO_SIGNOFF_VARS) \
 	  -D layout_def=$(INGEST_ECO_START_DEF) -j 8 --out $(BUILD)/signoff/ingest_eco_before
 
-$(INGEST_ECO_BUILD)/eco_1_swap.odb: $(INGEST_ECO_START) flow/eco/swap.tcl $(INGEST_ECO_SCRIPTS) $(ECO_KIT_FILES)
+$(INGEST_ECO_BUILD)/eco_1_swap.odb: $(INGEST_ECO_START) flow/eco/swap.tcl $(ECO_SWAP_SETTINGS) $(INGEST_ECO_SCRIPTS) $(ECO_KIT_FILES)
 	$(call ingest_eco_stage,eco_1_swap,flow/eco/swap.tcl,ECO_INPUT=$(INGEST_ECO_START) $(INGEST_ECO_START_LIBS))
 
 $(INGEST_ECO_BUILD)/eco_1_swap.def: $(INGEST_ECO_BUILD)/eco_1_swap.odb ;
@@ -116,7 +120,7 @@ $(INGEST_ECO_SWAP_SPEF): $(INGEST_ECO_BUILD)/eco_1_swap.def signoff/ingest_eco.t
 	  -D layout_def=$(INGEST_ECO_BUILD)/eco_1_swap.def -j $(THREADS) --out $(INGEST_ECO_SWAP_SIGNOFF)
 
 $(INGEST_ECO_BUILD)/eco_2_repair.odb: $(INGEST_ECO_BUILD)/eco_1_swap.odb $(INGEST_ECO_SWAP_SPEF) $(ECO_FLOW_RULES) \
-  flow/eco/repair.tcl $(INGEST_ECO_SCRIPTS)
+  flow/eco/repair.tcl $(ECO_REPAIR_SETTINGS) $(ECO_ROUTED_REPAIR) $(INGEST_ECO_SCRIPTS)
 	$(call ingest_eco_stage,eco_2_repair,flow/eco/repair.tcl,ECO_INPUT=$(INGEST_ECO_BUILD)/eco_1_swap.odb \
 	  ECO_PARASITICS=$(INGEST_ECO_SWAP_SIGNOFF)/parasitics ECO_RULES=$(ECO_FLOW_RULES))
 
@@ -130,11 +134,12 @@ $(INGEST_ECO_REPAIR_SPEF): $(INGEST_ECO_BUILD)/eco_2_repair.def signoff/ingest_e
 	$(SIGNOFF) run signoff/ingest_eco.toml --only parasitics $(ECO_SIGNOFF_VARS) \
 	  -D layout_def=$(INGEST_ECO_BUILD)/eco_2_repair.def -j $(THREADS) --out $(INGEST_ECO_REPAIR_SIGNOFF)
 
-$(INGEST_ECO_BUILD)/eco_3_signoff_repair.odb: $(INGEST_ECO_BUILD)/eco_2_repair.odb $(INGEST_ECO_REPAIR_SPEF) flow/eco/signoff_repair.tcl $(INGEST_ECO_SCRIPTS)
+$(INGEST_ECO_BUILD)/eco_3_signoff_repair.odb: $(INGEST_ECO_BUILD)/eco_2_repair.odb $(INGEST_ECO_REPAIR_SPEF) flow/eco/signoff_repair.tcl \
+  $(ECO_REPAIR_SETTINGS) $(ECO_KEEP_LOGIC) $(INGEST_ECO_SCRIPTS)
 	$(call ingest_eco_stage,eco_3_signoff_repair,flow/eco/signoff_repair.tcl,ECO_INPUT=$(INGEST_ECO_BUILD)/eco_2_repair.odb \
 	  ECO_PARASITICS=$(INGEST_ECO_REPAIR_SIGNOFF)/parasitics)
 
-$(INGEST_ECO_BUILD)/final.odb: $(INGEST_ECO_BUILD)/eco_3_signoff_repair.odb flow/eco/finish.tcl $(INGEST_ECO_SCRIPTS)
+$(INGEST_ECO_BUILD)/final.odb: $(INGEST_ECO_BUILD)/eco_3_signoff_repair.odb flow/eco/finish.tcl $(ECO_FINISH_SETTINGS) $(INGEST_ECO_SCRIPTS)
 	$(call ingest_eco_stage,eco_4_finish,flow/eco/finish.tcl,ECO_INPUT=$(INGEST_ECO_BUILD)/eco_3_signoff_repair.odb)
 
 $(INGEST_ECO_BUILD)/final.def $(INGEST_ECO_BUILD)/final.v: $(INGEST_ECO_BUILD)/final.odb ;
@@ -212,7 +217,7 @@ drb-eco-before: $(ECO_KIT_FILES) $(ECO_REMOVED)
 	  -D layout_def=$(DRB_ECO_START_DEF) -D partition_views=$(DRB_ECO_START_PARTITION) \
 	  -j 8 --out $(BUILD)/signoff/drb_eco_before
 
-$(DRB_ECO_BUILD)/eco_1_swap.odb: $(DRB_ECO_START) $(DRB_ECO_VIEWS) flow/eco/swap.tcl $(DRB_ECO_SCRIPTS) $(ECO_KIT_FILES)
+$(DRB_ECO_BUILD)/eco_1_swap.odb: $(DRB_ECO_START) $(DRB_ECO_VIEWS) flow/eco/swap.tcl $(ECO_SWAP_SETTINGS) $(DRB_ECO_SCRIPTS) $(ECO_KIT_FILES)
 	$(call drb_eco_stage,eco_1_swap,flow/eco/swap.tcl,ECO_INPUT=$(DRB_ECO_START) $(DRB_ECO_START_LIBS))
 	$(DEF_ORDER) $(DRB_ECO_BUILD)/eco_1_swap.def
 
@@ -226,7 +231,7 @@ $(DRB_ECO_SWAP_SPEF): $(DRB_ECO_BUILD)/eco_1_swap.def $(DRB_ECO_PARTITION)/final
 	  -D layout_def=$(DRB_ECO_BUILD)/eco_1_swap.def -j $(THREADS) --out $(DRB_ECO_SWAP_SIGNOFF)
 
 $(DRB_ECO_BUILD)/eco_2_repair.odb: $(DRB_ECO_BUILD)/eco_1_swap.odb $(DRB_ECO_SWAP_SPEF) $(ECO_FLOW_RULES) \
-  flow/eco/repair.tcl $(DRB_ECO_SCRIPTS)
+  flow/eco/repair.tcl $(ECO_REPAIR_SETTINGS) $(ECO_ROUTED_REPAIR) $(DRB_ECO_SCRIPTS)
 	$(call drb_eco_stage,eco_2_repair,flow/eco/repair.tcl,ECO_INPUT=$(DRB_ECO_BUILD)/eco_1_swap.odb \
 	  ECO_PARASITICS=$(DRB_ECO_SWAP_SIGNOFF)/parasitics ECO_RULES=$(ECO_FLOW_RULES))
 
@@ -240,11 +245,12 @@ $(DRB_ECO_REPAIR_SPEF): $(DRB_ECO_BUILD)/eco_2_repair.def signoff/drb_eco.toml $
 	$(SIGNOFF) run signoff/drb_eco.toml --only parasitics $(ECO_SIGNOFF_VARS) \
 	  -D layout_def=$(DRB_ECO_BUILD)/eco_2_repair.def -j $(THREADS) --out $(DRB_ECO_REPAIR_SIGNOFF)
 
-$(DRB_ECO_BUILD)/eco_3_signoff_repair.odb: $(DRB_ECO_BUILD)/eco_2_repair.odb $(DRB_ECO_REPAIR_SPEF) flow/eco/signoff_repair.tcl $(DRB_ECO_SCRIPTS)
+$(DRB_ECO_BUILD)/eco_3_signoff_repair.odb: $(DRB_ECO_BUILD)/eco_2_repair.odb $(DRB_ECO_REPAIR_SPEF) flow/eco/signoff_repair.tcl \
+  $(ECO_REPAIR_SETTINGS) $(ECO_KEEP_LOGIC) $(DRB_ECO_SCRIPTS)
 	$(call drb_eco_stage,eco_3_signoff_repair,flow/eco/signoff_repair.tcl,ECO_INPUT=$(DRB_ECO_BUILD)/eco_2_repair.odb \
 	  ECO_PARASITICS=$(DRB_ECO_REPAIR_SIGNOFF)/parasitics)
 
-$(DRB_ECO_BUILD)/final.odb: $(DRB_ECO_BUILD)/eco_3_signoff_repair.odb flow/eco/finish.tcl $(DRB_ECO_SCRIPTS) tools/def_order.py
+$(DRB_ECO_BUILD)/final.odb: $(DRB_ECO_BUILD)/eco_3_signoff_repair.odb flow/eco/finish.tcl $(ECO_FINISH_SETTINGS) $(DRB_ECO_SCRIPTS) tools/def_order.py
 	$(call drb_eco_stage,eco_4_finish,flow/eco/finish.tcl,ECO_INPUT=$(DRB_ECO_BUILD)/eco_3_signoff_repair.odb)
 	$(DEF_ORDER) $(DRB_ECO_BUILD)/final.def
 

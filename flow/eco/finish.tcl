@@ -1,4 +1,4 @@
-source flow/eco/settings.tcl
+source flow/eco/settings/finish.tcl
 source flow/eco/load.tcl
 source flow/eco/$::env(DESIGN).tcl
 set stage eco_4_finish

@@ -1,4 +1,5 @@
-source flow/eco/settings.tcl
+source flow/eco/settings/kit.tcl
+source flow/eco/settings/repair.tcl
 source flow/eco/load.tcl
 source flow/eco/$::env(DESIGN).tcl
 source flow/eco/edits.tcl
@@ -23,15 +24,8 @@ set_dont_touch [get_nets -of_objects [get_pins -of_objects $ties -filter "direct
 
 # a setup repair on sign-off's parasitics took back every buffer it tried,
 # so the router's repair reroutes and extracts after each round, on rules
-# scaled to sign-off's maximum wires and with a wider margin for what they
-# still miss (up to 0.18 ns).
-set_opt_config -keep_logic 1 -area_per_period $eco_area_per_period
-dict for {layer resistance} $lef_cut_resistance {
-  $layer setResistance $resistance
-}
-repair_routed_timing -setup_margin $eco_routed_setup_margin -hold_margin $eco_hold_margin -more_rounds -all_gains \
-  -design_args "-slew_margin $eco_slew_margin -cap_margin $eco_cap_margin" \
-  -extract_args "-ext_model_file $::env(ECO_RULES)"
+# scaled to sign-off's capacitance
+source $::env(ECO_ROUTED_REPAIR)
 
 set stage eco_2_repair
 report_changes $block $snapshot $reports/${stage}_changes.rpt

@@ -1,4 +1,5 @@
-source flow/eco/settings.tcl
+source flow/eco/settings/kit.tcl
+source flow/eco/settings/repair.tcl
 source flow/eco/load.tcl
 source flow/eco/$::env(DESIGN).tcl
 source flow/eco/edits.tcl
@@ -23,7 +24,7 @@ set_dont_touch [get_nets -of_objects [get_pins -of_objects $ties -filter "direct
 # limits and hold on sign-off's own wires. setup repair here lost up to
 # 0.12 ns at sign-off, because it prices every net that it touches as a
 # rough estimate, so setup is left to the routed repair.
-set_opt_config -keep_logic 1
+source $::env(ECO_KEEP_LOGIC)
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 

@@ -1,4 +1,4 @@
-source flow/eco/settings.tcl
+source flow/eco/settings/kit.tcl
 source flow/eco/load.tcl
 source flow/eco/$::env(DESIGN).tcl
 source flow/eco/edits.tcl
@@ -13,9 +13,6 @@ close $report
 puts "banned cells found: $found"
 
 # the frozen layout at the new capacitance, with the cells that it still holds
-dict for {layer resistance} $lef_cut_resistance {
-  $layer setResistance $resistance
-}
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 set stage eco_0_frozen
 source flow/common/report_stage.tcl

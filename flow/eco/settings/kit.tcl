@@ -14,14 +14,3 @@ set replacements {
 # the other pair and C1 summed by sg13g2_a21o_1 on B1.
 set split_by_c1 {sg13g2_a22oi_1 sg13g2_nor2b_1}
 set split_by_pair {sg13g2_a21o_1 sg13g2_a21oi_1}
-
-# repair
-set eco_setup_margin 0.1
-set eco_routed_setup_margin 0.3
-set eco_hold_margin 0.05
-set eco_slew_margin 5
-set eco_cap_margin 5
-set eco_area_per_period 10
-
-# plain fill only, as in the frozen flow
-set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
