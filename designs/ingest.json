@@ -9,6 +9,8 @@
     "rtl/ingest/compressor.sv",
     "rtl/ingest/curve_table.sv",
     "rtl/ingest/port_fifo.sv",
+    "rtl/ingest/hit_pairing.sv",
+    "rtl/ingest/word_buffer.sv",
     "rtl/ingest/bank_allocator.sv",
     "rtl/ingest/slice_table.sv",
     "rtl/ingest/page_allocator.sv",
