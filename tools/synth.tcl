@@ -27,7 +27,14 @@ if {[info exists ::env(SYNTH_BLACKBOXES)]} {
     lappend boxes -blackbox $module
   }
 }
-read_rtl -top $design {*}$boxes {*}$::env(RTL_FILES)
+# SYNTH_DEFINES holds NAME=VALUE words, such as DRB_N_SLICES=32
+set defines {}
+if {[info exists ::env(SYNTH_DEFINES)]} {
+  foreach define $::env(SYNTH_DEFINES) {
+    lappend defines -define $define
+  }
+}
+read_rtl -top $design {*}$boxes {*}$defines {*}$::env(RTL_FILES)
 read_sdc -read_dir $::env(SDC_DIR) $::env(SDC_FILE)
 
 synthesize -stages $out/stages
