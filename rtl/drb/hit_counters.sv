@@ -3,18 +3,23 @@ module hit_counters (
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic [7:0]  hit_accept,
-  input  logic [7:0]  hit_discard,
+  input  logic [31:0] hit_discard_count,
   input  logic        clear,
   input  logic [3:0]  read_select,
   output logic [31:0] read_value,
   output logic        discard_seen
 );
 
-  logic [15:0] strobes;
-  logic [31:0] counts [16];
+  logic [15:0][3:0] amount;
+  logic [31:0]      counts [16];
 
   // accepted counters first, overflow counters above them
-  assign strobes = {hit_discard, hit_accept};
+  always_comb begin
+    for (int port = 0; port < 8; port++) begin
+      amount[port] = {3'd0, hit_accept[port]};
+      amount[port + 8] = hit_discard_count[4 * port +: 4];
+    end
+  end
 
   // each half has its own clock gate, so the upper half is clocked only on a carry and its adder stays short
   for (genvar index = 0; index < 16; index++) begin : g_counter
@@ -22,19 +27,22 @@ module hit_counters (
     logic        high_clock;
     logic [15:0] low;
     logic [15:0] high;
+    logic [16:0] low_sum;
+
+    assign low_sum = {1'b0, low} + 17'(amount[index]);
 
     // both gates open during reset, so the counter is cleared even where
     // the reset was already low when the flops powered up
     clock_gate u_low_gate (
       .clk         (clk_core),
-      .enable      (strobes[index] | clear | !rst_n),
+      .enable      ((amount[index] != 4'd0) | clear | !rst_n),
       .test_enable (scan_en),
       .gated_clk   (low_clock)
     );
 
     clock_gate u_high_gate (
       .clk         (clk_core),
-      .enable      ((strobes[index] & (&low)) | clear | !rst_n),
+      .enable      (low_sum[16] | clear | !rst_n),
       .test_enable (scan_en),
       .gated_clk   (high_clock)
     );
@@ -45,7 +53,7 @@ module hit_counters (
       end else if (clear) begin
         low <= '0;
       end else begin
-        low <= low + 16'd1;
+        low <= low_sum[15:0];
       end
     end
 
@@ -70,6 +78,6 @@ module hit_counters (
     end
   end
 
-  assign discard_seen = |hit_discard;
+  assign discard_seen = |hit_discard_count;
 
 endmodule

@@ -1,275 +1,334 @@
 module bank_allocator #(
   parameter  int N_SLICES = 16,
-  localparam int SLICE_BITS = $clog2(N_SLICES)
+  localparam int SLICE_BITS = $clog2(N_SLICES),
+  localparam int DEPTH = N_SLICES / 2 + 8,
+  localparam int OCCUPANCY_BITS = $clog2(DEPTH + 1)
 ) (
   input  logic                                clk_core,
   input  logic                                rst_n,
-  input  logic [7:0]                          head_valid,
-  input  logic [7:0][SLICE_BITS-1:0]          head_slice,
-  input  logic [N_SLICES-1:0]                 slice_valid,
-  input  logic [N_SLICES-1:0][5:0]            slice_position,
-  input  logic [N_SLICES-1:0][5:0]            slice_tail_page,
-  input  logic                                prefetch_valid,
-  input  logic [5:0]                          prefetch_page,
-  input  logic                                pages_exhausted,
-  output logic [7:0]                          head_take,
-  output logic [7:0]                          hit_discard,
-  output logic [7:0][7:0]                     slot_select,
+  input  logic [OCCUPANCY_BITS-1:0]           occupancy,
+  input  logic [3:0]                          appended,
+  input  logic [7:0][SLICE_BITS-1:0]          new_slice,
+  input  logic [3:0][SLICE_BITS-1:0]          stored_slice,
+  input  logic [3:0][5:0]                     window_ports,
+  output logic [4:0]                          remove,
+  output logic                                window_empty,
+  input  logic [N_SLICES-1:0]                 p_valid,
+  input  logic [N_SLICES-1:0][5:0]            p_page,
+  input  logic [N_SLICES-1:0][3:0][7:0]       p_fill,
+  input  logic [N_SLICES-1:0]                 q_valid,
+  input  logic [N_SLICES-1:0][5:0]            q_page,
+  input  logic [N_SLICES-1:0][3:0][7:0]       q_fill,
+  output logic [N_SLICES-1:0]                 slice_touch,
+  output logic [N_SLICES-1:0][3:0]            p_advance,
+  output logic [N_SLICES-1:0][3:0]            q_advance,
+  output logic [N_SLICES-1:0]                 page_open,
+  output logic [N_SLICES-1:0][5:0]            open_page,
+  input  logic [7:0][5:0]                     queue_page,
+  input  logic [7:0]                          queue_valid,
+  input  logic                                map_empty,
+  output logic [4:0]                          queue_take,
   output logic [3:0]                          bank_write,
-  output logic [3:0][1:0]                     lane_write,
   output logic [3:0][8:0]                     bank_address,
-  output logic [N_SLICES-1:0]                 update_a,
-  output logic [N_SLICES-1:0]                 update_b,
-  output logic [5:0]                          new_position_a,
-  output logic [5:0]                          new_position_b,
-  output logic                                new_page_a,
-  output logic                                new_page_b,
-  output logic                                page_taken,
-  output logic                                link_write,
-  output logic [5:0]                          link_page
+  output logic [3:0][3:0]                     bank_word,
+  output logic [3:0]                          record_valid,
+  output logic [3:0]                          record_open,
+  output logic [3:0][SLICE_BITS-1:0]          record_slice,
+  output logic [3:0][5:0]                     record_page,
+  output logic [31:0]                         hit_discard_count
 );
 
-  logic [7:0]                 priority_mask;
-  logic [7:0][7:0]            same_slice;
-  logic [7:0][N_SLICES-1:0]   head_decoded;
+  logic [3:0]                 window_valid;
+  logic [3:0][SLICE_BITS-1:0] window_slice;
+  logic [3:0][N_SLICES-1:0]   window_decoded;
 
-  logic [7:0]                 first_a;
-  logic [7:0]                 match_a;
-  logic [N_SLICES-1:0]        slice_a;
-  logic                       valid_a;
-  logic [5:0]                 position_a;
-  logic [5:0]                 tail_page_a;
-  logic [7:0][2:0]            rank_a;
-  logic [3:0]                 count_a;
+  logic [3:0]                 word_p_valid;
+  logic [3:0][5:0]            word_p_page;
+  logic [3:0][3:0][7:0]       word_p_fill;
+  logic [3:0]                 word_q_valid;
+  logic [3:0][5:0]            word_q_page;
+  logic [3:0][3:0][7:0]       word_q_fill;
 
-  logic [7:0]                 first_b;
-  logic [7:0]                 match_b;
-  logic [N_SLICES-1:0]        slice_b;
-  logic                       valid_b;
-  logic [5:0]                 position_b;
-  logic [5:0]                 tail_page_b;
-  logic [7:0][2:0]            rank_b;
-  logic [3:0]                 count_b;
+  logic [3:0][3:0][3:0]       prefer;
+  logic [3:0][3:0]            best_of_three;
+  logic [3:0]                 taken_by_two;
+  logic [3:0][3:0]            chosen;
 
-  logic                       need_a;
-  logic [5:0]                 start_a;
-  logic [3:0]                 capacity_a;
-  logic [3:0]                 served_a;
-  logic                       discard_a;
-  logic [6:0]                 end_a;
-  logic [2:0]                 words_a;
+  logic [3:0]                 p_full;
+  logic [3:0]                 q_full;
+  logic [3:0][7:0]            row_fill;
+  logic [3:0][2:0]            row;
+  logic [3:0]                 needs_page;
 
-  logic                       need_b;
-  logic [5:0]                 start_b;
-  logic [3:0]                 bank_slots_b;
-  logic [1:0]                 distance_b;
-  logic                       page_allowed_b;
-  logic [3:0]                 capacity_b;
-  logic [3:0]                 served_b;
-  logic                       discard_b;
-  logic [6:0]                 end_b;
-  logic [2:0]                 words_b;
+  logic [4:0][7:0]            pointer;
+  logic [3:0]                 shares;
+  logic [3:0][5:0]            shared_page;
+  logic [3:0]                 new_open;
+  logic [3:0]                 available;
+  logic [3:0][5:0]            queue_entry;
+  logic [3:0]                 opened;
+  logic [3:0][5:0]            page;
+  logic [3:0]                 blocked;
+  logic [3:0]                 discard;
+  logic [3:0]                 in_run;
+  logic [3:0]                 granted;
 
-  logic [7:0]                 store_a;
-  logic [7:0]                 store_b;
-  logic [7:0][2:0]            slot;
+  logic [7:0][SLICE_BITS-1:0] candidate_slice;
+  logic [7:0]                 candidate_valid;
+  logic [OCCUPANCY_BITS:0]    candidate_count;
 
-  logic [7:0]                 head_discard;
+  logic [3:0]                 record_discard;
+  logic [3:0][5:0]            record_ports;
 
-  function automatic logic [7:0] first_request(logic [7:0] request, logic [7:0] mask);
-    logic [7:0] masked;
-    logic [7:0] candidates;
-    logic [7:0] chosen;
-    logic       seen;
-    masked = request & mask;
-    candidates = (masked != 8'd0) ? masked : request;
-    seen = 1'b0;
-    for (int port = 0; port < 8; port++) begin
-      chosen[port] = candidates[port] && !seen;
-      seen = seen || candidates[port];
-    end
-    return chosen;
+  function automatic logic [2:0] fill_count(logic [7:0] fill);
+    logic [2:0] count;
+    count = 3'd0;
+    for (int index = 0; index < 7; index++)
+      if (fill[index])
+        count = 3'(index + 1);
+    return count;
   endfunction
 
-  function automatic logic [3:0] minimum(logic [3:0] left, logic [3:0] right);
-    return (left < right) ? left : right;
-  endfunction
-
-  // head comparisons, independent of the choice
+  // slice state of each window word
   always_comb begin
-    for (int q = 0; q < 8; q++) begin
-      for (int p = 0; p < 8; p++)
-        same_slice[q][p] = head_slice[q] == head_slice[p];
-      for (int s = 0; s < N_SLICES; s++)
-        head_decoded[q][s] = head_slice[q] == SLICE_BITS'(s);
+    for (int w = 0; w < 4; w++) begin
+      window_decoded[w] = window_valid[w] ? (N_SLICES'(1) << window_slice[w]) : '0;
+      word_p_valid[w] = p_valid[window_slice[w]];
+      word_p_page[w] = p_page[window_slice[w]];
+      word_p_fill[w] = p_fill[window_slice[w]];
+      word_q_valid[w] = q_valid[window_slice[w]];
+      word_q_page[w] = q_page[window_slice[w]];
+      word_q_fill[w] = q_fill[window_slice[w]];
     end
   end
 
-  // slice a from the first head at or after the priority mask
+  // Levels are 16-bit thermometer codes (P's fill, then Q's), so one level
+  // is below another exactly where it lacks a bit that the other has.
   always_comb begin
-    first_a = first_request(head_valid, priority_mask);
-    for (int p = 0; p < 8; p++) begin
-      match_a[p] = 1'b0;
-      for (int q = 0; q < 8; q++)
-        match_a[p] = match_a[p] || (first_a[q] && same_slice[q][p]);
-      match_a[p] = match_a[p] && head_valid[p];
+    for (int w = 0; w < 4; w++)
+      for (int b = 0; b < 4; b++)
+        for (int c = 0; c < 4; c++) begin
+          logic [15:0] level_b;
+          logic [15:0] level_c;
+          level_b = {word_q_fill[w][b], word_p_fill[w][b]};
+          level_c = {word_q_fill[w][c], word_p_fill[w][c]};
+          if (b < c)
+            prefer[w][b][c] = (level_b & ~level_c) == 16'd0;
+          else
+            prefer[w][b][c] = (level_c & ~level_b) != 16'd0;
+        end
+  end
+
+  // Bank choice in age order. Valid window words form a prefix, so each
+  // older word has taken exactly one bank, and the choices of words 1 and 2
+  // are formed for every set of banks that can be taken before them.
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      chosen[0][b] = window_valid[0];
+      for (int c = 0; c < 4; c++)
+        if (c != b)
+          chosen[0][b] = chosen[0][b] && prefer[0][b][c];
     end
+
+    for (int taken = 0; taken < 4; taken++)
+      for (int b = 0; b < 4; b++) begin
+        best_of_three[taken][b] = (b != taken);
+        for (int c = 0; c < 4; c++)
+          if (c != b && c != taken)
+            best_of_three[taken][b] = best_of_three[taken][b] && prefer[1][b][c];
+      end
+    chosen[1] = 4'd0;
+    for (int taken = 0; taken < 4; taken++)
+      chosen[1] = chosen[1] | ({4{window_valid[1] && chosen[0][taken]}} & best_of_three[taken]);
+
+    taken_by_two = chosen[0] | chosen[1];
+    chosen[2] = 4'd0;
+    for (int x = 0; x < 4; x++)
+      for (int y = x + 1; y < 4; y++) begin
+        logic [3:0] best_of_two;
+        int         first;
+        int         other;
+        first = (x == 0) ? ((y == 1) ? 2 : 1) : 0;
+        other = 6 - x - y - first;
+        best_of_two = 4'd0;
+        best_of_two[first] = prefer[2][first][other];
+        best_of_two[other] = !prefer[2][first][other];
+        chosen[2] = chosen[2] | ({4{window_valid[2] && taken_by_two[x] && taken_by_two[y]}} & best_of_two);
+      end
+
+    chosen[3] = {4{window_valid[3]}} & ~(taken_by_two | chosen[2]);
+  end
+
+  // row and page need in the chosen bank
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      p_full[w] = 1'b0;
+      q_full[w] = 1'b0;
+      row_fill[w] = 8'd0;
+      for (int b = 0; b < 4; b++) begin
+        p_full[w] = p_full[w] | (chosen[w][b] & word_p_fill[w][b][7]);
+        q_full[w] = q_full[w] | (chosen[w][b] & word_q_fill[w][b][7]);
+        row_fill[w] = row_fill[w] | ({8{chosen[w][b]}} & (word_p_fill[w][b][7] ? word_q_fill[w][b] : word_p_fill[w][b]));
+      end
+      row[w] = fill_count(row_fill[w]);
+      needs_page[w] = !word_p_valid[w] || (p_full[w] && !word_q_valid[w]);
+    end
+  end
+
+  // Pages come from the prefetch queue through a one-hot pointer that moves
+  // one entry at each word opening a page. A younger word of a slice that
+  // already opened a page in this cycle writes into that page.
+  always_comb begin
+    pointer[0] = 8'd1;
+    for (int w = 0; w < 4; w++) begin
+      shares[w] = 1'b0;
+      shared_page[w] = 6'd0;
+      for (int v = 0; v < w; v++)
+        if (opened[v] && window_slice[v] == window_slice[w]) begin
+          shares[w] = 1'b1;
+          shared_page[w] = queue_entry[v];
+        end
+      new_open[w] = window_valid[w] && needs_page[w] && !shares[w];
+      available[w] = |(pointer[w] & queue_valid);
+      queue_entry[w] = 6'd0;
+      for (int index = 0; index < 8; index++)
+        queue_entry[w] = queue_entry[w] | ({6{pointer[w][index]}} & queue_page[index]);
+      opened[w] = new_open[w] && available[w];
+      pointer[w + 1] = new_open[w] ? {pointer[w][6:0], 1'b0} : pointer[w];
+
+      if (word_p_valid[w] && !p_full[w])
+        page[w] = word_p_page[w];
+      else if (word_p_valid[w] && word_q_valid[w])
+        page[w] = word_q_page[w];
+      else if (shares[w])
+        page[w] = shared_page[w];
+      else
+        page[w] = queue_entry[w];
+    end
+  end
+
+  // outcome of each word, and the run that leaves the window
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      blocked[w] = window_valid[w] && ((p_full[w] && q_full[w]) || (new_open[w] && !available[w] && (!map_empty || word_p_valid[w])));
+      discard[w] = new_open[w] && !available[w] && map_empty && !word_p_valid[w];
+      in_run[w] = window_valid[w] && !blocked[w];
+      if (w > 0)
+        in_run[w] = in_run[w] && in_run[w - 1];
+      granted[w] = in_run[w] && !discard[w];
+    end
+    remove[0] = !in_run[0];
+    for (int count = 1; count < 4; count++)
+      remove[count] = in_run[count - 1] && !in_run[count];
+    remove[4] = in_run[3];
+    queue_take = 5'd0;
+    for (int count = 0; count < 5; count++)
+      queue_take = queue_take | ({5{remove[count]}} & pointer[count][4:0]);
+  end
+
+  // slice table updates
+  always_comb begin
     for (int s = 0; s < N_SLICES; s++) begin
-      slice_a[s] = 1'b0;
-      for (int q = 0; q < 8; q++)
-        slice_a[s] = slice_a[s] || (first_a[q] && head_decoded[q][s]);
-    end
-  end
-
-  // slice b from the next head of another slice
-  always_comb begin
-    first_b = first_request(head_valid & ~match_a, priority_mask);
-    for (int p = 0; p < 8; p++) begin
-      match_b[p] = 1'b0;
-      for (int q = 0; q < 8; q++)
-        match_b[p] = match_b[p] || (first_b[q] && same_slice[q][p]);
-      match_b[p] = match_b[p] && head_valid[p];
-    end
-    for (int s = 0; s < N_SLICES; s++) begin
-      slice_b[s] = 1'b0;
-      for (int q = 0; q < 8; q++)
-        slice_b[s] = slice_b[s] || (first_b[q] && head_decoded[q][s]);
-    end
-  end
-
-  // slice table lookup
-  always_comb begin
-    valid_a = 1'b0;
-    position_a = 6'd0;
-    tail_page_a = 6'd0;
-    valid_b = 1'b0;
-    position_b = 6'd0;
-    tail_page_b = 6'd0;
-    for (int s = 0; s < N_SLICES; s++) begin
-      valid_a = valid_a | (slice_a[s] & slice_valid[s]);
-      position_a = position_a | ({6{slice_a[s]}} & slice_position[s]);
-      tail_page_a = tail_page_a | ({6{slice_a[s]}} & slice_tail_page[s]);
-      valid_b = valid_b | (slice_b[s] & slice_valid[s]);
-      position_b = position_b | ({6{slice_b[s]}} & slice_position[s]);
-      tail_page_b = tail_page_b | ({6{slice_b[s]}} & slice_tail_page[s]);
-    end
-  end
-
-  // ranks in fixed port order
-  always_comb begin
-    count_a = 4'd0;
-    count_b = 4'd0;
-    for (int p = 0; p < 8; p++) begin
-      rank_a[p] = count_a[2:0];
-      rank_b[p] = count_b[2:0];
-      count_a = count_a + {3'd0, match_a[p]};
-      count_b = count_b + {3'd0, match_b[p]};
-    end
-  end
-
-  // run of slice a
-  always_comb begin
-    need_a = !valid_a || position_a == 6'd0;
-    start_a = need_a ? 6'd0 : position_a;
-    discard_a = need_a && pages_exhausted;
-    if (need_a)
-      capacity_a = prefetch_valid ? 4'd8 : 4'd0;
-    else if (prefetch_valid || start_a < 6'd56)
-      capacity_a = 4'd8 - {3'd0, start_a[0]};
-    else
-      capacity_a = 4'(7'd64 - {1'b0, start_a});
-    served_a = minimum(count_a, capacity_a);
-    end_a = {1'b0, start_a} + {3'd0, served_a};
-    new_page_a = (served_a != 4'd0) && (need_a || end_a > 7'd64);
-    new_position_a = end_a[5:0];
-    words_a = (served_a == 4'd0) ? 3'd0 : 3'(({3'd0, served_a} + {6'd0, start_a[0]} + 7'd1) >> 1);
-  end
-
-  // run of slice b on the banks that a left free
-  always_comb begin
-    need_b = !valid_b || position_b == 6'd0;
-    start_b = need_b ? 6'd0 : position_b;
-    discard_b = need_b && pages_exhausted;
-    distance_b = start_b[2:1] - start_a[2:1];
-    if (words_a == 3'd0)
-      bank_slots_b = 4'd8 - {3'd0, start_b[0]};
-    else if ({1'b0, distance_b} >= words_a)
-      bank_slots_b = {3'd4 - {1'b0, distance_b}, 1'b0} - {3'd0, start_b[0]};
-    else
-      bank_slots_b = 4'd0;
-    page_allowed_b = prefetch_valid && !new_page_a;
-    if (need_b)
-      capacity_b = page_allowed_b ? bank_slots_b : 4'd0;
-    else if (page_allowed_b || start_b < 6'd56)
-      capacity_b = bank_slots_b;
-    else
-      capacity_b = minimum(bank_slots_b, 4'(7'd64 - {1'b0, start_b}));
-    served_b = minimum(count_b, capacity_b);
-    end_b = {1'b0, start_b} + {3'd0, served_b};
-    new_page_b = (served_b != 4'd0) && (need_b || end_b > 7'd64);
-    new_position_b = end_b[5:0];
-    words_b = (served_b == 4'd0) ? 3'd0 : 3'(({3'd0, served_b} + {6'd0, start_b[0]} + 7'd1) >> 1);
-  end
-
-  // grants and slots
-  always_comb begin
-    for (int p = 0; p < 8; p++) begin
-      store_a[p] = match_a[p] && ({1'b0, rank_a[p]} < capacity_a);
-      store_b[p] = match_b[p] && ({1'b0, rank_b[p]} < capacity_b);
-      head_discard[p] = (match_a[p] && discard_a) || (match_b[p] && discard_b);
-      slot[p] = match_a[p] ? start_a[2:0] + rank_a[p] : start_b[2:0] + rank_b[p];
-    end
-    head_take = store_a | store_b | head_discard;
-    for (int position = 0; position < 8; position++)
-      for (int p = 0; p < 8; p++)
-        slot_select[position][p] = (store_a[p] || store_b[p]) && slot[p] == 3'(position);
-  end
-
-  // bank addresses and lane masks
-  always_comb begin
-    for (int bank = 0; bank < 4; bank++) begin
-      logic [1:0] offset_a;
-      logic [1:0] offset_b;
-      logic [5:0] word_a;
-      logic [5:0] word_b;
-      logic [5:0] page_a;
-      logic [5:0] page_b;
-      logic       used_a;
-      logic       used_b;
-      offset_a = 2'(bank) - start_a[2:1];
-      offset_b = 2'(bank) - start_b[2:1];
-      used_a = {1'b0, offset_a} < words_a;
-      used_b = {1'b0, offset_b} < words_b;
-      word_a = {1'b0, start_a[5:1]} + {4'd0, offset_a};
-      word_b = {1'b0, start_b[5:1]} + {4'd0, offset_b};
-      page_a = (need_a || word_a[5]) ? prefetch_page : tail_page_a;
-      page_b = (need_b || word_b[5]) ? prefetch_page : tail_page_b;
-      bank_write[bank] = used_a || used_b;
-      bank_address[bank] = used_a ? {page_a, word_a[4:2]} : {page_b, word_b[4:2]};
-      for (int lane = 0; lane < 2; lane++) begin
-        logic [2:0] relative_a;
-        logic [2:0] relative_b;
-        relative_a = 3'(2 * bank + lane) - start_a[2:0];
-        relative_b = 3'(2 * bank + lane) - start_b[2:0];
-        lane_write[bank][lane] = ({1'b0, relative_a} < served_a) || ({1'b0, relative_b} < served_b);
+      slice_touch[s] = 1'b0;
+      page_open[s] = 1'b0;
+      open_page[s] = 6'd0;
+      for (int b = 0; b < 4; b++) begin
+        p_advance[s][b] = 1'b0;
+        q_advance[s][b] = 1'b0;
+      end
+      for (int w = 0; w < 4; w++) begin
+        slice_touch[s] = slice_touch[s] | window_decoded[w][s];
+        page_open[s] = page_open[s] | (window_decoded[w][s] & in_run[w] & opened[w]);
+        open_page[s] = open_page[s] | ({6{window_decoded[w][s] & in_run[w] & opened[w]}} & queue_entry[w]);
+        for (int b = 0; b < 4; b++) begin
+          p_advance[s][b] = p_advance[s][b] | (window_decoded[w][s] & granted[w] & chosen[w][b] & !p_full[w]);
+          q_advance[s][b] = q_advance[s][b] | (window_decoded[w][s] & granted[w] & chosen[w][b] & p_full[w]);
+        end
       end
     end
   end
 
-  // slice table and page updates
-  assign update_a = slice_a & {N_SLICES{served_a != 4'd0}};
-  assign update_b = slice_b & {N_SLICES{served_b != 4'd0}};
-  assign page_taken = new_page_a || new_page_b;
-  assign link_write = (new_page_a && valid_a) || (new_page_b && valid_b);
-  assign link_page = (new_page_a && valid_a) ? tail_page_a : tail_page_b;
+  // bank requests
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      bank_write[b] = 1'b0;
+      bank_address[b] = 9'd0;
+      for (int w = 0; w < 4; w++) begin
+        bank_word[b][w] = granted[w] & chosen[w][b];
+        bank_write[b] = bank_write[b] | bank_word[b][w];
+        bank_address[b] = bank_address[b] | ({9{bank_word[b][w]}} & {page[w], row[w]});
+      end
+    end
+  end
+
+  // next window from the words behind the run and the words appended
+  assign candidate_count = {1'b0, occupancy} + (OCCUPANCY_BITS + 1)'(appended);
+
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      if (OCCUPANCY_BITS'(j) < occupancy)
+        candidate_slice[j] = (j < 4) ? window_slice[j % 4] : stored_slice[j % 4];
+      else
+        candidate_slice[j] = new_slice[3'(j - int'(occupancy))];
+      candidate_valid[j] = (OCCUPANCY_BITS + 1)'(j) < candidate_count;
+    end
+  end
 
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
-      priority_mask <= 8'hff;
-      hit_discard <= 8'd0;
+      window_valid <= 4'd0;
+      window_slice <= '0;
     end else begin
-      priority_mask <= (priority_mask == 8'h80) ? 8'hff : {priority_mask[6:0], 1'b0};
-      hit_discard <= head_discard;
+      for (int w = 0; w < 4; w++) begin
+        logic [SLICE_BITS-1:0] slice;
+        logic                  valid;
+        slice = '0;
+        valid = 1'b0;
+        for (int count = 0; count < 5; count++) begin
+          slice = slice | ({SLICE_BITS{remove[count]}} & candidate_slice[w + count]);
+          valid = valid | (remove[count] & candidate_valid[w + count]);
+        end
+        window_slice[w] <= slice;
+        window_valid[w] <= valid;
+      end
+    end
+  end
+
+  assign window_empty = !window_valid[0];
+
+  // retirement record
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      record_valid <= 4'd0;
+      record_discard <= 4'd0;
+      record_open <= 4'd0;
+    end else begin
+      record_valid <= in_run;
+      record_discard <= in_run & discard;
+      record_open <= in_run & opened;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    record_slice <= window_slice;
+    record_page <= queue_entry;
+    record_ports <= window_ports;
+  end
+
+  // hits of each port discarded, one cycle after the record
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      hit_discard_count <= 32'd0;
+    end else begin
+      for (int port = 0; port < 8; port++) begin
+        logic [3:0] count;
+        count = 4'd0;
+        for (int w = 0; w < 4; w++) begin
+          count = count + 4'(record_discard[w] && record_ports[w][2:0] == 3'(port));
+          count = count + 4'(record_discard[w] && record_ports[w][5:3] == 3'(port));
+        end
+        hit_discard_count[4 * port +: 4] <= count;
+      end
     end
   end
 

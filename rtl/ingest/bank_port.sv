@@ -3,7 +3,6 @@ module bank_port (
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        write,
-  input  logic [1:0]  lane_write,
   input  logic [8:0]  write_address,
   input  logic [63:0] write_data,
   input  logic        read,
@@ -14,7 +13,6 @@ module bank_port (
 
   logic        write_q;
   logic        read_q;
-  logic [1:0]  lane_q;
   logic [8:0]  address_q;
   logic [63:0] data_q;
 
@@ -22,7 +20,6 @@ module bank_port (
   always_ff @(posedge clk_core) begin
     address_q <= read ? read_address : write_address;
     data_q <= write_data;
-    lane_q <= lane_write;
   end
 
   always_ff @(posedge clk_core or negedge rst_n) begin
@@ -45,7 +42,7 @@ module bank_port (
     .read_enable  (read_q),
     .address      (address_q),
     .write_data   (data_q),
-    .bit_mask     ({{32{lane_q[1]}}, {32{lane_q[0]}}}),
+    .bit_mask     ({64{1'b1}}),
     .read_data    (read_data)
   );
 

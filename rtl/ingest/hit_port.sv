@@ -1,16 +1,20 @@
-module hit_port (
-  input  logic        clk_core,
-  input  logic        rst_n,
-  input  logic        scan_en,
-  input  logic        hit_valid,
-  output logic        hit_ready,
-  input  logic [39:0] hit_data,
-  input  logic        accept_enable,
-  input  logic        memory_room,
-  output logic        hit_accept,
-  output logic        out_valid,
-  output logic [39:0] out_data,
-  input  logic        out_take
+module hit_port #(
+  parameter  int N_SLICES = 16,
+  localparam int SLICE_BITS = $clog2(N_SLICES)
+) (
+  input  logic                  clk_core,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
+  input  logic                  hit_valid,
+  output logic                  hit_ready,
+  input  logic [39:0]           hit_data,
+  input  logic                  accept_enable,
+  input  logic                  memory_room,
+  output logic                  hit_accept,
+  output logic [SLICE_BITS-1:0] accept_slice,
+  output logic                  out_valid,
+  output logic [39:0]           out_data,
+  input  logic                  out_take
 );
 
   logic [1:0]       entry_clk;
@@ -58,6 +62,7 @@ module hit_port (
       occupancy <= 2'd0;
       hit_ready <= 1'b0;
       hit_accept <= 1'b0;
+      accept_slice <= '0;
     end else begin
       if (accepted)
         write_pointer <= !write_pointer;
@@ -66,6 +71,7 @@ module hit_port (
       occupancy <= occupancy_next;
       hit_ready <= accept_enable && memory_room && (occupancy_next < 2'd2);
       hit_accept <= accepted;
+      accept_slice <= hit_data[31 -: SLICE_BITS];
     end
   end
 

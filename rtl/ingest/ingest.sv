@@ -4,7 +4,9 @@
 
 module ingest #(
   parameter  int N_SLICES = `DRB_N_SLICES,
-  localparam int SLICE_BITS = $clog2(N_SLICES)
+  localparam int SLICE_BITS = $clog2(N_SLICES),
+  localparam int DEPTH = N_SLICES / 2 + 8,
+  localparam int OCCUPANCY_BITS = $clog2(DEPTH + 1)
 ) (
   input  logic         clk_core,
   input  logic         rst_n,
@@ -15,7 +17,7 @@ module ingest #(
   output logic         flush_done,
   output logic         below_reserve,
   output logic [7:0]   hit_accept,
-  output logic [7:0]   hit_discard,
+  output logic [31:0]  hit_discard_count,
   input  logic [4:0]   count_slice,
   output logic [12:0]  count_value,
   input  logic         drain_start,
@@ -35,62 +37,95 @@ module ingest #(
   output logic [7:0]   scan_out
 );
 
-  logic [9:0][15:0]           slope;
-  logic [9:0][15:0]           intercept;
-  logic [19:0]                table_write;
-  logic                       memory_room;
+  logic [9:0][15:0]                slope;
+  logic [9:0][15:0]                intercept;
+  logic [19:0]                     table_write;
+  logic                            memory_room;
 
-  logic [7:0]                 skid_valid;
-  logic [7:0][39:0]           skid_data;
-  logic [7:0]                 skid_take;
-  logic [7:0][1:0]            stage_count;
-  logic [7:0]                 compressed_valid;
-  logic [7:0][31:0]           compressed_hit;
-  logic [7:0][SLICE_BITS-1:0] compressed_slice;
-  logic [7:0]                 credit;
-  logic [7:0]                 fifo_empty;
-  logic [7:0]                 head_valid;
-  logic [7:0][31:0]           head_hit;
-  logic [7:0][SLICE_BITS-1:0] head_slice;
-  logic [7:0]                 head_take;
+  logic [7:0]                      skid_valid;
+  logic [7:0][39:0]                skid_data;
+  logic [7:0]                      skid_take;
+  logic [7:0][SLICE_BITS-1:0]      accept_slice;
+  logic [7:0][1:0]                 stage_count;
+  logic [7:0]                      compressed_valid;
+  logic [7:0][31:0]                compressed_hit;
+  logic [7:0][SLICE_BITS-1:0]      compressed_slice;
+  logic [7:0]                      credit;
+  logic [7:0]                      fifo_empty;
+  logic [7:0]                      head_valid;
+  logic [7:0][31:0]                head_hit;
+  logic [7:0][SLICE_BITS-1:0]      head_slice;
+  logic [7:0]                      head_take;
 
-  logic [N_SLICES-1:0]        slice_valid;
-  logic [N_SLICES-1:0][5:0]   slice_position;
-  logic [N_SLICES-1:0][5:0]   slice_tail_page;
-  logic [N_SLICES-1:0]        update_a;
-  logic [N_SLICES-1:0]        update_b;
-  logic [5:0]                 new_position_a;
-  logic [5:0]                 new_position_b;
-  logic                       new_page_a;
-  logic                       new_page_b;
-  logic                       page_taken;
-  logic                       link_write;
-  logic [5:0]                 link_page;
-  logic                       prefetch_valid;
-  logic [5:0]                 prefetch_page;
-  logic [6:0]                 free_pages;
-  logic                       pages_exhausted;
+  logic                            word_write;
+  logic [7:0]                      word_valid;
+  logic [7:0][63:0]                word_data;
+  logic [7:0][SLICE_BITS-1:0]      word_slice;
+  logic [7:0][5:0]                 word_ports;
+  logic [N_SLICES-1:0][2:0]        need_flags;
+  logic                            count_waiting;
+  logic                            drain_waiting;
+  logic [31:0]                     drain_waiting_hit;
+  logic                            pairing_idle;
 
-  logic [7:0][7:0]            slot_select;
-  logic [3:0]                 bank_write;
-  logic [3:0][1:0]            lane_write;
-  logic [3:0][8:0]            bank_address;
-  logic [3:0][63:0]           bank_data;
-  logic [3:0]                 write_pending;
-  logic [3:0]                 bank_read;
-  logic [8:0]                 read_address;
-  logic [3:0][63:0]           read_data;
+  logic [OCCUPANCY_BITS-1:0]       occupancy;
+  logic [3:0]                      appended;
+  logic [7:0][SLICE_BITS-1:0]      new_slice;
+  logic [3:0][SLICE_BITS-1:0]      stored_slice;
+  logic [3:0][63:0]                window_data;
+  logic [3:0][5:0]                 window_ports;
+  logic [4:0]                      remove;
+  logic                            window_empty;
 
-  logic [5:0]                 drain_head_page;
-  logic [5:0]                 drain_tail_page;
-  logic [5:0]                 drain_position;
-  logic [5:0]                 chain_page;
-  logic [5:0]                 chain_next;
-  logic                       pipeline_idle;
+  logic [N_SLICES-1:0]             p_valid;
+  logic [N_SLICES-1:0][5:0]        p_page;
+  logic [N_SLICES-1:0][3:0][7:0]   p_fill;
+  logic [N_SLICES-1:0]             q_valid;
+  logic [N_SLICES-1:0][5:0]        q_page;
+  logic [N_SLICES-1:0][3:0][7:0]   q_fill;
+  logic [N_SLICES-1:0]             slice_touch;
+  logic [N_SLICES-1:0][3:0]        p_advance;
+  logic [N_SLICES-1:0][3:0]        q_advance;
+  logic [N_SLICES-1:0]             page_open;
+  logic [N_SLICES-1:0][5:0]        open_page;
+  logic [7:0][5:0]                 queue_page;
+  logic [7:0]                      queue_valid;
+  logic                            map_empty;
+  logic [4:0]                      queue_take;
+
+  logic [3:0]                      record_valid;
+  logic [3:0]                      record_open;
+  logic [3:0][SLICE_BITS-1:0]      record_slice;
+  logic [3:0][5:0]                 record_page;
+  logic [3:0]                      link_write;
+  logic [3:0][5:0]                 link_from;
+  logic [3:0][5:0]                 link_to;
+  logic [6:0]                      free_pages;
+
+  logic [3:0]                      bank_write;
+  logic [3:0][8:0]                 bank_address;
+  logic [3:0][3:0]                 bank_word;
+  logic [3:0][63:0]                bank_data;
+  logic [3:0]                      write_pending;
+  logic [3:0]                      bank_read;
+  logic [8:0]                      read_address;
+  logic [3:0][63:0]                read_data;
+
+  logic [5:0]                      drain_head_page;
+  logic [6:0]                      drain_closed_pages;
+  logic                            drain_p_valid;
+  logic [5:0]                      drain_p_page;
+  logic [3:0][7:0]                 drain_p_fill;
+  logic                            drain_q_valid;
+  logic [5:0]                      drain_q_page;
+  logic [3:0][7:0]                 drain_q_fill;
+  logic [5:0]                      chain_page;
+  logic [5:0]                      chain_next;
+  logic                            pipeline_idle;
 
   // port lanes
   for (genvar port = 0; port < 8; port++) begin : g_port
-    hit_port u_hit_port (
+    hit_port #(.N_SLICES(N_SLICES)) u_hit_port (
       .clk_core      (clk_core),
       .rst_n         (rst_n),
       .scan_en       (scan_en),
@@ -100,6 +135,7 @@ module ingest #(
       .accept_enable (accept_enable),
       .memory_room   (memory_room),
       .hit_accept    (hit_accept[port]),
+      .accept_slice  (accept_slice[port]),
       .out_valid     (skid_valid[port]),
       .out_data      (skid_data[port]),
       .out_take      (skid_take[port])
@@ -147,78 +183,147 @@ module ingest #(
     .intercept   (intercept)
   );
 
+  // pairing and word buffer, beside the lanes
+  hit_pairing #(.N_SLICES(N_SLICES)) u_hit_pairing (
+    .clk_core          (clk_core),
+    .rst_n             (rst_n),
+    .scan_en           (scan_en),
+    .release_all       (release_pages),
+    .head_valid        (head_valid),
+    .head_hit          (head_hit),
+    .head_slice        (head_slice),
+    .head_take         (head_take),
+    .occupancy         (occupancy),
+    .word_write        (word_write),
+    .word_valid        (word_valid),
+    .word_data         (word_data),
+    .word_slice        (word_slice),
+    .word_ports        (word_ports),
+    .accept_strobe     (hit_accept),
+    .accept_slice      (accept_slice),
+    .record_valid      (record_valid),
+    .record_slice      (record_slice),
+    .need_flags        (need_flags),
+    .count_slice       (count_slice),
+    .count_waiting     (count_waiting),
+    .drain_slice       (drain_slice),
+    .drain_waiting     (drain_waiting),
+    .drain_waiting_hit (drain_waiting_hit),
+    .idle              (pairing_idle)
+  );
+
+  word_buffer #(.N_SLICES(N_SLICES)) u_word_buffer (
+    .clk_core     (clk_core),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .word_write   (word_write),
+    .word_valid   (word_valid),
+    .word_data    (word_data),
+    .word_slice   (word_slice),
+    .word_ports   (word_ports),
+    .remove       (remove),
+    .occupancy    (occupancy),
+    .appended     (appended),
+    .new_slice    (new_slice),
+    .stored_slice (stored_slice),
+    .window_data  (window_data),
+    .window_ports (window_ports)
+  );
+
   // allocation loop
   bank_allocator #(.N_SLICES(N_SLICES)) u_bank_allocator (
-    .clk_core        (clk_core),
-    .rst_n           (rst_n),
-    .head_valid      (head_valid),
-    .head_slice      (head_slice),
-    .slice_valid     (slice_valid),
-    .slice_position  (slice_position),
-    .slice_tail_page (slice_tail_page),
-    .prefetch_valid  (prefetch_valid),
-    .prefetch_page   (prefetch_page),
-    .pages_exhausted (pages_exhausted),
-    .head_take       (head_take),
-    .hit_discard     (hit_discard),
-    .slot_select     (slot_select),
-    .bank_write      (bank_write),
-    .lane_write      (lane_write),
-    .bank_address    (bank_address),
-    .update_a        (update_a),
-    .update_b        (update_b),
-    .new_position_a  (new_position_a),
-    .new_position_b  (new_position_b),
-    .new_page_a      (new_page_a),
-    .new_page_b      (new_page_b),
-    .page_taken      (page_taken),
-    .link_write      (link_write),
-    .link_page       (link_page)
+    .clk_core          (clk_core),
+    .rst_n             (rst_n),
+    .occupancy         (occupancy),
+    .appended          (appended),
+    .new_slice         (new_slice),
+    .stored_slice      (stored_slice),
+    .window_ports      (window_ports),
+    .remove            (remove),
+    .window_empty      (window_empty),
+    .p_valid           (p_valid),
+    .p_page            (p_page),
+    .p_fill            (p_fill),
+    .q_valid           (q_valid),
+    .q_page            (q_page),
+    .q_fill            (q_fill),
+    .slice_touch       (slice_touch),
+    .p_advance         (p_advance),
+    .q_advance         (q_advance),
+    .page_open         (page_open),
+    .open_page         (open_page),
+    .queue_page        (queue_page),
+    .queue_valid       (queue_valid),
+    .map_empty         (map_empty),
+    .queue_take        (queue_take),
+    .bank_write        (bank_write),
+    .bank_address      (bank_address),
+    .bank_word         (bank_word),
+    .record_valid      (record_valid),
+    .record_open       (record_open),
+    .record_slice      (record_slice),
+    .record_page       (record_page),
+    .hit_discard_count (hit_discard_count)
   );
 
   slice_table #(.N_SLICES(N_SLICES)) u_slice_table (
-    .clk_core        (clk_core),
-    .rst_n           (rst_n),
-    .scan_en         (scan_en),
-    .release_all     (release_pages),
-    .update_a        (update_a),
-    .update_b        (update_b),
-    .new_position_a  (new_position_a),
-    .new_position_b  (new_position_b),
-    .new_page_a      (new_page_a),
-    .new_page_b      (new_page_b),
-    .prefetch_page   (prefetch_page),
-    .slice_valid     (slice_valid),
-    .slice_position  (slice_position),
-    .slice_tail_page (slice_tail_page),
-    .count_slice     (count_slice),
-    .count_value     (count_value),
-    .drain_slice     (drain_slice),
-    .drain_head_page (drain_head_page),
-    .drain_tail_page (drain_tail_page),
-    .drain_position  (drain_position)
+    .clk_core           (clk_core),
+    .rst_n              (rst_n),
+    .scan_en            (scan_en),
+    .release_all        (release_pages),
+    .p_valid            (p_valid),
+    .p_page             (p_page),
+    .p_fill             (p_fill),
+    .q_valid            (q_valid),
+    .q_page             (q_page),
+    .q_fill             (q_fill),
+    .slice_touch        (slice_touch),
+    .p_advance          (p_advance),
+    .q_advance          (q_advance),
+    .page_open          (page_open),
+    .open_page          (open_page),
+    .record_open        (record_open),
+    .record_slice       (record_slice),
+    .record_page        (record_page),
+    .link_write         (link_write),
+    .link_from          (link_from),
+    .link_to            (link_to),
+    .count_slice        (count_slice),
+    .count_waiting      (count_waiting),
+    .count_value        (count_value),
+    .drain_slice        (drain_slice),
+    .drain_head_page    (drain_head_page),
+    .drain_closed_pages (drain_closed_pages),
+    .drain_p_valid      (drain_p_valid),
+    .drain_p_page       (drain_p_page),
+    .drain_p_fill       (drain_p_fill),
+    .drain_q_valid      (drain_q_valid),
+    .drain_q_page       (drain_q_page),
+    .drain_q_fill       (drain_q_fill)
   );
 
   page_allocator u_page_allocator (
-    .clk_core        (clk_core),
-    .rst_n           (rst_n),
-    .scan_en         (scan_en),
-    .release_all     (release_pages),
-    .page_taken      (page_taken),
-    .link_write      (link_write),
-    .link_page       (link_page),
-    .prefetch_valid  (prefetch_valid),
-    .prefetch_page   (prefetch_page),
-    .free_pages      (free_pages),
-    .pages_exhausted (pages_exhausted),
-    .chain_page      (chain_page),
-    .chain_next      (chain_next)
+    .clk_core     (clk_core),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .release_all  (release_pages),
+    .queue_page   (queue_page),
+    .queue_valid  (queue_valid),
+    .map_empty    (map_empty),
+    .queue_take   (queue_take),
+    .record_open  (record_open),
+    .link_write   (link_write),
+    .link_from    (link_from),
+    .link_to      (link_to),
+    .free_pages   (free_pages),
+    .chain_page   (chain_page),
+    .chain_next   (chain_next)
   );
 
   // memory
   write_crossbar u_write_crossbar (
-    .head_hit    (head_hit),
-    .slot_select (slot_select),
+    .window_data (window_data),
+    .bank_word   (bank_word),
     .bank_data   (bank_data)
   );
 
@@ -228,7 +333,6 @@ module ingest #(
       .rst_n         (rst_n),
       .scan_en       (scan_en),
       .write         (bank_write[bank]),
-      .lane_write    (lane_write[bank]),
       .write_address (bank_address[bank]),
       .write_data    (bank_data[bank]),
       .read          (bank_read[bank]),
@@ -248,8 +352,15 @@ module ingest #(
     .drain_half    (drain_half),
     .drain_last    (drain_last),
     .head_page     (drain_head_page),
-    .tail_page     (drain_tail_page),
-    .tail_position (drain_position),
+    .closed_pages  (drain_closed_pages),
+    .p_valid       (drain_p_valid),
+    .p_page        (drain_p_page),
+    .p_fill        (drain_p_fill),
+    .q_valid       (drain_q_valid),
+    .q_page        (drain_q_page),
+    .q_fill        (drain_q_fill),
+    .waiting_valid (drain_waiting),
+    .waiting_hit   (drain_waiting_hit),
     .chain_page    (chain_page),
     .chain_next    (chain_next),
     .bank_read     (bank_read),
@@ -258,7 +369,8 @@ module ingest #(
   );
 
   // status and configuration
-  assign pipeline_idle = (hit_ready == 8'd0) && (skid_valid == 8'd0) && (stage_count == '0) && (fifo_empty == 8'hff) && (write_pending == 4'd0);
+  assign pipeline_idle = (hit_ready == 8'd0) && (skid_valid == 8'd0) && (stage_count == '0) && (fifo_empty == 8'hff)
+    && pairing_idle && (occupancy == '0) && window_empty && (record_valid == 4'd0) && (write_pending == 4'd0);
 
   partition_regs #(.N_SLICES(N_SLICES)) u_partition_regs (
     .clk_core      (clk_core),
@@ -271,6 +383,7 @@ module ingest #(
     .slope         (slope),
     .intercept     (intercept),
     .free_pages    (free_pages),
+    .need_flags    (need_flags),
     .memory_room   (memory_room),
     .below_reserve (below_reserve),
     .accept_enable (accept_enable),

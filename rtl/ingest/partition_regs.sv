@@ -1,25 +1,33 @@
 module partition_regs #(
   parameter int N_SLICES = 16
 ) (
-  input  logic             clk_core,
-  input  logic             rst_n,
-  input  logic             cfg_write,
-  input  logic [4:0]       cfg_addr,
-  input  logic [15:0]      cfg_wdata,
-  output logic [15:0]      cfg_rdata,
-  output logic [19:0]      table_write,
-  input  logic [9:0][15:0] slope,
-  input  logic [9:0][15:0] intercept,
-  input  logic [6:0]       free_pages,
-  output logic             memory_room,
-  output logic             below_reserve,
-  input  logic             accept_enable,
-  input  logic             pipeline_idle,
-  output logic             flush_done
+  input  logic                     clk_core,
+  input  logic                     rst_n,
+  input  logic                     cfg_write,
+  input  logic [4:0]               cfg_addr,
+  input  logic [15:0]              cfg_wdata,
+  output logic [15:0]              cfg_rdata,
+  output logic [19:0]              table_write,
+  input  logic [9:0][15:0]         slope,
+  input  logic [9:0][15:0]         intercept,
+  input  logic [6:0]               free_pages,
+  input  logic [N_SLICES-1:0][2:0] need_flags,
+  output logic                     memory_room,
+  output logic                     below_reserve,
+  input  logic                     accept_enable,
+  input  logic                     pipeline_idle,
+  output logic                     flush_done
 );
 
-  logic [6:0]  reserve;
+  // Up to 24 hits are accepted before they reach the counters, and each
+  // slice's share of them opens at most half as many pages as hits.
+  localparam int UNCOUNTED_HITS = 24;
+  localparam int MARGIN = (N_SLICES >= UNCOUNTED_HITS) ? UNCOUNTED_HITS : N_SLICES + (UNCOUNTED_HITS - N_SLICES) / 2;
+
+  logic [7:0]  reserve;
   logic [15:0] read_value;
+  logic [6:0]  need;
+  logic [7:0]  required;
 
   always_comb begin
     for (int entry = 0; entry < 20; entry++)
@@ -35,20 +43,29 @@ module partition_regs #(
         read_value = intercept[entry];
     end
     if (cfg_addr == 5'd20)
-      read_value = {9'd0, reserve};
+      read_value = {8'd0, reserve};
   end
 
-  assign memory_room = free_pages >= reserve;
+  // reserve rule: margin in bits 6:0, pages that the hits in flight can open when bit 7 is set
+  always_comb begin
+    need = 7'd0;
+    for (int s = 0; s < N_SLICES; s++)
+      for (int level = 0; level < 3; level++)
+        need = need + 7'(need_flags[s][level]);
+  end
+
+  assign required = {1'b0, reserve[6:0]} + (reserve[7] ? {1'b0, need} : 8'd0);
+  assign memory_room = {1'b0, free_pages} >= required;
 
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
-      reserve <= 7'(N_SLICES + 2);
+      reserve <= {1'b1, 7'(MARGIN)};
       cfg_rdata <= 16'd0;
       below_reserve <= 1'b0;
       flush_done <= 1'b0;
     end else begin
       if (cfg_write && cfg_addr == 5'd20)
-        reserve <= cfg_wdata[6:0];
+        reserve <= cfg_wdata[7:0];
       cfg_rdata <= read_value;
       below_reserve <= !memory_room;
       flush_done <= !accept_enable && pipeline_idle;

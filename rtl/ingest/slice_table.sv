@@ -2,105 +2,234 @@ module slice_table #(
   parameter  int N_SLICES = 16,
   localparam int SLICE_BITS = $clog2(N_SLICES)
 ) (
-  input  logic                     clk_core,
-  input  logic                     rst_n,
-  input  logic                     scan_en,
-  input  logic                     release_all,
-  input  logic [N_SLICES-1:0]      update_a,
-  input  logic [N_SLICES-1:0]      update_b,
-  input  logic [5:0]               new_position_a,
-  input  logic [5:0]               new_position_b,
-  input  logic                     new_page_a,
-  input  logic                     new_page_b,
-  input  logic [5:0]               prefetch_page,
-  output logic [N_SLICES-1:0]      slice_valid,
-  output logic [N_SLICES-1:0][5:0] slice_position,
-  output logic [N_SLICES-1:0][5:0] slice_tail_page,
-  input  logic [4:0]               count_slice,
-  output logic [12:0]              count_value,
-  input  logic [4:0]               drain_slice,
-  output logic [5:0]               drain_head_page,
-  output logic [5:0]               drain_tail_page,
-  output logic [5:0]               drain_position
+  input  logic                           clk_core,
+  input  logic                           rst_n,
+  input  logic                           scan_en,
+  input  logic                           release_all,
+  output logic [N_SLICES-1:0]            p_valid,
+  output logic [N_SLICES-1:0][5:0]       p_page,
+  output logic [N_SLICES-1:0][3:0][7:0]  p_fill,
+  output logic [N_SLICES-1:0]            q_valid,
+  output logic [N_SLICES-1:0][5:0]       q_page,
+  output logic [N_SLICES-1:0][3:0][7:0]  q_fill,
+  input  logic [N_SLICES-1:0]            slice_touch,
+  input  logic [N_SLICES-1:0][3:0]       p_advance,
+  input  logic [N_SLICES-1:0][3:0]       q_advance,
+  input  logic [N_SLICES-1:0]            page_open,
+  input  logic [N_SLICES-1:0][5:0]       open_page,
+  input  logic [3:0]                     record_open,
+  input  logic [3:0][SLICE_BITS-1:0]     record_slice,
+  input  logic [3:0][5:0]                record_page,
+  output logic [3:0]                     link_write,
+  output logic [3:0][5:0]                link_from,
+  output logic [3:0][5:0]                link_to,
+  input  logic [4:0]                     count_slice,
+  input  logic                           count_waiting,
+  output logic [12:0]                    count_value,
+  input  logic [4:0]                     drain_slice,
+  output logic [5:0]                     drain_head_page,
+  output logic [6:0]                     drain_closed_pages,
+  output logic                           drain_p_valid,
+  output logic [5:0]                     drain_p_page,
+  output logic [3:0][7:0]                drain_p_fill,
+  output logic                           drain_q_valid,
+  output logic [5:0]                     drain_q_page,
+  output logic [3:0][7:0]                drain_q_fill
 );
 
-  logic [N_SLICES-1:0]      slice_clk;
+  logic [N_SLICES-1:0]      chained;
   logic [N_SLICES-1:0][5:0] head_page;
-  logic [N_SLICES-1:0][5:0] extra_pages;
+  logic [N_SLICES-1:0][5:0] tail_page;
+  logic [N_SLICES-1:0][6:0] closed_pages;
+  logic [N_SLICES-1:0]      closing;
+  logic [N_SLICES-1:0]      closed_last_cycle;
+
   logic                     count_in_range;
   logic [SLICE_BITS-1:0]    count_index;
+  logic [6:0]               open_words;
   logic [12:0]              count_next;
 
-  for (genvar slice = 0; slice < N_SLICES; slice++) begin : g_slice
-    logic [5:0] position_next;
-    logic       page_next;
+  // open pages and fill counts
+  for (genvar slice = 0; slice < N_SLICES; slice++) begin : g_open
+    logic            open_clk;
+    logic            valid_p;
+    logic [5:0]      page_p;
+    logic [3:0][7:0] fill_p;
+    logic            valid_q;
+    logic [5:0]      page_q;
+    logic [3:0][7:0] fill_q;
+    logic [3:0][7:0] fill_p_next;
+    logic [3:0][7:0] fill_q_next;
+    logic            open_as_p;
+    logic            open_as_q;
+    logic            valid_p_next;
+    logic [5:0]      page_p_next;
+    logic            valid_q_next;
+    logic [5:0]      page_q_next;
+    logic            close;
 
-    assign position_next = update_a[slice] ? new_position_a : new_position_b;
-    assign page_next = update_a[slice] ? new_page_a : new_page_b;
+    always_comb begin
+      for (int b = 0; b < 4; b++) begin
+        fill_p_next[b] = p_advance[slice][b] ? {fill_p[b][6:0], 1'b1} : fill_p[b];
+        fill_q_next[b] = q_advance[slice][b] ? {fill_q[b][6:0], 1'b1} : fill_q[b];
+      end
+      open_as_p = page_open[slice] && !valid_p;
+      open_as_q = page_open[slice] && valid_p;
+      valid_p_next = valid_p || open_as_p;
+      page_p_next = open_as_p ? open_page[slice] : page_p;
+      valid_q_next = valid_q || open_as_q;
+      page_q_next = open_as_q ? open_page[slice] : page_q;
+      close = valid_p_next && fill_p_next[0][7] && fill_p_next[1][7] && fill_p_next[2][7] && fill_p_next[3][7];
+    end
 
     // the gate opens during reset, so the entry is cleared even where
     // the reset was already low when the flops powered up
     clock_gate u_clock_gate (
       .clk         (clk_core),
-      .enable      (update_a[slice] || update_b[slice] || release_all || !rst_n),
+      .enable      (slice_touch[slice] || release_all || !rst_n),
       .test_enable (scan_en),
-      .gated_clk   (slice_clk[slice])
+      .gated_clk   (open_clk)
     );
 
-    logic       valid;
-    logic [5:0] position;
-    logic [5:0] tail;
-    logic [5:0] head;
-    logic [5:0] extra;
-
-    always_ff @(posedge slice_clk[slice] or negedge rst_n) begin
+    // a page full in all four banks is closed and Q, if open, moves to P
+    always_ff @(posedge open_clk or negedge rst_n) begin
       if (!rst_n) begin
-        valid <= 1'b0;
-        position <= 6'd0;
-        tail <= 6'd0;
-        head <= 6'd0;
-        extra <= 6'd0;
+        valid_p <= 1'b0;
+        page_p <= 6'd0;
+        fill_p <= '0;
+        valid_q <= 1'b0;
+        page_q <= 6'd0;
+        fill_q <= '0;
       end else if (release_all) begin
-        valid <= 1'b0;
-        position <= 6'd0;
-        extra <= 6'd0;
+        valid_p <= 1'b0;
+        fill_p <= '0;
+        valid_q <= 1'b0;
+        fill_q <= '0;
+      end else if (close) begin
+        valid_p <= valid_q_next;
+        page_p <= page_q_next;
+        fill_p <= fill_q_next;
+        valid_q <= 1'b0;
+        fill_q <= '0;
       end else begin
-        position <= position_next;
-        if (page_next) begin
-          valid <= 1'b1;
-          tail <= prefetch_page;
-          if (valid)
-            extra <= extra + 6'd1;
-          else
-            head <= prefetch_page;
-        end
+        valid_p <= valid_p_next;
+        page_p <= page_p_next;
+        fill_p <= fill_p_next;
+        valid_q <= valid_q_next;
+        page_q <= page_q_next;
+        fill_q <= fill_q_next;
       end
     end
 
-    assign slice_valid[slice] = valid;
-    assign slice_position[slice] = position;
-    assign slice_tail_page[slice] = tail;
-    assign head_page[slice] = head;
-    assign extra_pages[slice] = extra;
+    assign p_valid[slice] = valid_p;
+    assign p_page[slice] = page_p;
+    assign p_fill[slice] = fill_p;
+    assign q_valid[slice] = valid_q;
+    assign q_page[slice] = page_q;
+    assign q_fill[slice] = fill_q;
+    assign closing[slice] = close;
   end
 
-  // count query from the full pages and the tail position. Position 0 of a
-  // valid slice means that its tail page is full
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n)
+      closed_last_cycle <= '0;
+    else
+      closed_last_cycle <= closing & ~{N_SLICES{release_all}};
+  end
+
+  // chain ends, one cycle after the retirement record
+  for (genvar slice = 0; slice < N_SLICES; slice++) begin : g_chain
+    logic       chain_clk;
+    logic       opened;
+    logic [5:0] page;
+    logic       has_chain;
+    logic [5:0] head;
+    logic [5:0] tail;
+    logic [6:0] closed;
+
+    always_comb begin
+      opened = 1'b0;
+      page = 6'd0;
+      for (int w = 0; w < 4; w++)
+        if (record_open[w] && record_slice[w] == SLICE_BITS'(slice)) begin
+          opened = 1'b1;
+          page = record_page[w];
+        end
+    end
+
+    clock_gate u_clock_gate (
+      .clk         (clk_core),
+      .enable      (opened || closed_last_cycle[slice] || release_all || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (chain_clk)
+    );
+
+    always_ff @(posedge chain_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        has_chain <= 1'b0;
+        head <= 6'd0;
+        tail <= 6'd0;
+        closed <= 7'd0;
+      end else if (release_all) begin
+        has_chain <= 1'b0;
+        closed <= 7'd0;
+      end else begin
+        if (opened) begin
+          has_chain <= 1'b1;
+          tail <= page;
+          if (!has_chain)
+            head <= page;
+        end
+        if (closed_last_cycle[slice])
+          closed <= closed + 7'd1;
+      end
+    end
+
+    assign chained[slice] = has_chain;
+    assign head_page[slice] = head;
+    assign tail_page[slice] = tail;
+    assign closed_pages[slice] = closed;
+  end
+
+  // links of the pages opened, at most one for each slice
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      link_write[w] = record_open[w] && chained[record_slice[w]];
+      link_from[w] = tail_page[record_slice[w]];
+      link_to[w] = record_page[w];
+    end
+  end
+
+  // count query: full pages, the words of the open pages and the waiting hit
   assign count_in_range = {1'b0, count_slice} < 6'(N_SLICES);
   assign count_index = count_slice[SLICE_BITS-1:0];
-  assign count_next = {extra_pages[count_index], 6'd0} + {6'd0, slice_position[count_index] == 6'd0, slice_position[count_index]};
+
+  always_comb begin
+    open_words = 7'd0;
+    for (int b = 0; b < 4; b++)
+      for (int row = 0; row < 8; row++)
+        open_words = open_words + 7'(p_fill[count_index][b][row]) + 7'(q_fill[count_index][b][row]);
+  end
+
+  assign count_next = {closed_pages[count_index][6:0], 6'd0} + {5'd0, open_words, 1'b0} + 13'(count_waiting);
 
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n)
       count_value <= 13'd0;
-    else if (count_in_range && slice_valid[count_index])
+    else if (count_in_range)
       count_value <= count_next;
     else
       count_value <= 13'd0;
   end
 
+  // drain reads
   assign drain_head_page = head_page[drain_slice[SLICE_BITS-1:0]];
-  assign drain_tail_page = slice_tail_page[drain_slice[SLICE_BITS-1:0]];
-  assign drain_position = slice_position[drain_slice[SLICE_BITS-1:0]];
+  assign drain_closed_pages = closed_pages[drain_slice[SLICE_BITS-1:0]];
+  assign drain_p_valid = p_valid[drain_slice[SLICE_BITS-1:0]];
+  assign drain_p_page = p_page[drain_slice[SLICE_BITS-1:0]];
+  assign drain_p_fill = p_fill[drain_slice[SLICE_BITS-1:0]];
+  assign drain_q_valid = q_valid[drain_slice[SLICE_BITS-1:0]];
+  assign drain_q_page = q_page[drain_slice[SLICE_BITS-1:0]];
+  assign drain_q_fill = q_fill[drain_slice[SLICE_BITS-1:0]];
 
 endmodule
