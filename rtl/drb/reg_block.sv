@@ -27,11 +27,15 @@ module reg_block #(
   localparam logic [31:0] ID_VALUE = 32'h44524201;
   localparam logic [4:0] RESERVE_ENTRY = 5'd20;
 
+  // margin of 20 pages at 16 slices and 24 at 32, with the slice term on
+  localparam int RESERVE_MARGIN = (N_SLICES >= 24) ? 24 : N_SLICES + (24 - N_SLICES) / 2;
+  localparam logic [7:0] RESERVE_RESET = {1'b1, 7'(RESERVE_MARGIN)};
+
   logic       busy;
   logic [1:0] step;
   logic       spill_refused_flag;
   logic       overflow_flag;
-  logic [6:0] reserve;
+  logic [7:0] reserve;
 
   // address decode, on word addresses
   logic       select_id;
@@ -73,7 +77,7 @@ module reg_block #(
       cfg_wdata <= '0;
       counter_clear <= 1'b0;
       counter_select <= '0;
-      reserve <= 7'(N_SLICES + 2);
+      reserve <= RESERVE_RESET;
     end else begin
       cfg_write <= '0;
       counter_clear <= 1'b0;
@@ -85,14 +89,14 @@ module reg_block #(
         counter_select <= {request_address[5], request_address[2:0]};
         if (select_reserve) begin
           cfg_addr <= RESERVE_ENTRY;
-          cfg_wdata <= {9'd0, request_data[6:0]};
+          cfg_wdata <= {8'd0, request_data[7:0]};
         end else begin
           cfg_addr <= curve_entry;
           cfg_wdata <= request_data;
         end
         if (request_write) begin
           if (select_reserve) begin
-            reserve <= request_data[6:0];
+            reserve <= request_data[7:0];
             cfg_write <= 4'b1111;
           end
           if (select_curve) begin
@@ -115,7 +119,7 @@ module reg_block #(
           end else if (select_flags) begin
             response_data <= {30'd0, overflow_flag, spill_refused_flag};
           end else if (select_reserve) begin
-            response_data <= {25'd0, reserve};
+            response_data <= {24'd0, reserve};
           end else if (select_curve) begin
             response_data <= {16'd0, cfg_rdata[curve_partition]};
           end else if (select_counter) begin
