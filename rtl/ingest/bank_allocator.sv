@@ -7,8 +7,10 @@ module bank_allocator #(
   input  logic                                clk_core,
   input  logic                                rst_n,
   input  logic [OCCUPANCY_BITS-1:0]           occupancy,
-  input  logic [3:0]                          appended,
+  input  logic                                word_write,
+  input  logic [7:0]                          new_valid,
   input  logic [7:0][SLICE_BITS-1:0]          new_slice,
+  input  logic [7:0][N_SLICES-1:0]            new_select,
   input  logic [3:0][SLICE_BITS-1:0]          stored_slice,
   input  logic [3:0][5:0]                     window_ports,
   output logic [4:0]                          remove,
@@ -40,7 +42,7 @@ module bank_allocator #(
 
   logic [3:0]                 window_valid;
   logic [3:0][SLICE_BITS-1:0] window_slice;
-  logic [3:0][N_SLICES-1:0]   window_decoded;
+  logic [3:0][N_SLICES-1:0]   window_select;
 
   logic [3:0]                 word_p_valid;
   logic [3:0][5:0]            word_p_page;
@@ -75,7 +77,7 @@ module bank_allocator #(
 
   logic [7:0][SLICE_BITS-1:0] candidate_slice;
   logic [7:0]                 candidate_valid;
-  logic [OCCUPANCY_BITS:0]    candidate_count;
+  logic [7:0][N_SLICES-1:0]   candidate_select;
 
   logic [3:0]                 record_discard;
   logic [3:0][5:0]            record_ports;
@@ -89,16 +91,21 @@ module bank_allocator #(
     return count;
   endfunction
 
-  // slice state of each window word
+  // slice state of each window word, selected by the one-hot copy of its slice
   always_comb begin
     for (int w = 0; w < 4; w++) begin
-      window_decoded[w] = window_valid[w] ? (N_SLICES'(1) << window_slice[w]) : '0;
-      word_p_valid[w] = p_valid[window_slice[w]];
-      word_p_page[w] = p_page[window_slice[w]];
-      word_p_fill[w] = p_fill[window_slice[w]];
-      word_q_valid[w] = q_valid[window_slice[w]];
-      word_q_page[w] = q_page[window_slice[w]];
-      word_q_fill[w] = q_fill[window_slice[w]];
+      word_p_valid[w] = |(window_select[w] & p_valid);
+      word_q_valid[w] = |(window_select[w] & q_valid);
+      word_p_page[w] = 6'd0;
+      word_q_page[w] = 6'd0;
+      word_p_fill[w] = '0;
+      word_q_fill[w] = '0;
+      for (int s = 0; s < N_SLICES; s++) begin
+        word_p_page[w] = word_p_page[w] | ({6{window_select[w][s]}} & p_page[s]);
+        word_q_page[w] = word_q_page[w] | ({6{window_select[w][s]}} & q_page[s]);
+        word_p_fill[w] = word_p_fill[w] | ({32{window_select[w][s]}} & p_fill[s]);
+        word_q_fill[w] = word_q_fill[w] | ({32{window_select[w][s]}} & q_fill[s]);
+      end
     end
   end
 
@@ -237,12 +244,12 @@ module bank_allocator #(
         q_advance[s][b] = 1'b0;
       end
       for (int w = 0; w < 4; w++) begin
-        slice_touch[s] = slice_touch[s] | window_decoded[w][s];
-        page_open[s] = page_open[s] | (window_decoded[w][s] & in_run[w] & opened[w]);
-        open_page[s] = open_page[s] | ({6{window_decoded[w][s] & in_run[w] & opened[w]}} & queue_entry[w]);
+        slice_touch[s] = slice_touch[s] | window_select[w][s];
+        page_open[s] = page_open[s] | (window_select[w][s] & in_run[w] & opened[w]);
+        open_page[s] = open_page[s] | ({6{window_select[w][s] & in_run[w] & opened[w]}} & queue_entry[w]);
         for (int b = 0; b < 4; b++) begin
-          p_advance[s][b] = p_advance[s][b] | (window_decoded[w][s] & granted[w] & chosen[w][b] & !p_full[w]);
-          q_advance[s][b] = q_advance[s][b] | (window_decoded[w][s] & granted[w] & chosen[w][b] & p_full[w]);
+          p_advance[s][b] = p_advance[s][b] | (window_select[w][s] & granted[w] & chosen[w][b] & !p_full[w]);
+          q_advance[s][b] = q_advance[s][b] | (window_select[w][s] & granted[w] & chosen[w][b] & p_full[w]);
         end
       end
     end
@@ -262,33 +269,41 @@ module bank_allocator #(
   end
 
   // next window from the words behind the run and the words appended
-  assign candidate_count = {1'b0, occupancy} + (OCCUPANCY_BITS + 1)'(appended);
-
   always_comb begin
     for (int j = 0; j < 8; j++) begin
-      if (OCCUPANCY_BITS'(j) < occupancy)
+      if (OCCUPANCY_BITS'(j) < occupancy) begin
         candidate_slice[j] = (j < 4) ? window_slice[j % 4] : stored_slice[j % 4];
-      else
-        candidate_slice[j] = new_slice[3'(j - int'(occupancy))];
-      candidate_valid[j] = (OCCUPANCY_BITS + 1)'(j) < candidate_count;
+        candidate_select[j] = (j < 4) ? window_select[j % 4] : (N_SLICES'(1) << stored_slice[j % 4]);
+        candidate_valid[j] = 1'b1;
+      end else begin
+        candidate_slice[j] = new_slice[3'(OCCUPANCY_BITS'(j) - occupancy)];
+        candidate_select[j] = new_select[3'(OCCUPANCY_BITS'(j) - occupancy)] & {N_SLICES{word_write}};
+        candidate_valid[j] = word_write && new_valid[3'(OCCUPANCY_BITS'(j) - occupancy)];
+      end
     end
   end
 
+  // the window slices are also held one-hot, which keeps a decoder out of the loop
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       window_valid <= 4'd0;
       window_slice <= '0;
+      window_select <= '0;
     end else begin
       for (int w = 0; w < 4; w++) begin
         logic [SLICE_BITS-1:0] slice;
+        logic [N_SLICES-1:0]   select;
         logic                  valid;
         slice = '0;
+        select = '0;
         valid = 1'b0;
         for (int count = 0; count < 5; count++) begin
           slice = slice | ({SLICE_BITS{remove[count]}} & candidate_slice[w + count]);
+          select = select | ({N_SLICES{remove[count]}} & candidate_select[w + count]);
           valid = valid | (remove[count] & candidate_valid[w + count]);
         end
         window_slice[w] <= slice;
+        window_select[w] <= select;
         window_valid[w] <= valid;
       end
     end

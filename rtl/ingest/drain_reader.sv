@@ -2,6 +2,8 @@ module drain_reader (
   input  logic             clk_core,
   input  logic             rst_n,
   input  logic             drain_start,
+  input  logic [4:0]       drain_slice,
+  output logic [4:0]       read_slice,
   input  logic             drain_ready,
   output logic [63:0]      drain_data,
   output logic             drain_valid,
@@ -31,6 +33,7 @@ module drain_reader (
     WAITING
   } phase_t;
 
+  logic            start;
   logic            active;
   phase_t          phase;
   logic [5:0]      page;
@@ -105,6 +108,20 @@ module drain_reader (
     bank_read[bank] = read_issue;
   end
 
+  // The slice is taken at the start pulse and the walk begins one cycle
+  // later, so that the slice tables are read through a registered index
+  // rather than from the input port.
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      start <= 1'b0;
+      read_slice <= 5'd0;
+    end else begin
+      start <= drain_start;
+      if (drain_start)
+        read_slice <= drain_slice;
+    end
+  end
+
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       active <= 1'b0;
@@ -116,7 +133,7 @@ module drain_reader (
       issued_last_cycle <= 1'b0;
     end else begin
       issued_last_cycle <= read_issue || half_issue;
-      if (drain_start) begin
+      if (start) begin
         active <= 1'b1;
         row <= 3'd0;
         bank <= 2'd0;

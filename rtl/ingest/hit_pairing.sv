@@ -17,6 +17,7 @@ module hit_pairing #(
   output logic [7:0]                          word_valid,
   output logic [7:0][63:0]                    word_data,
   output logic [7:0][SLICE_BITS-1:0]          word_slice,
+  output logic [7:0][N_SLICES-1:0]            word_select,
   output logic [7:0][5:0]                     word_ports,
   input  logic [7:0]                          accept_strobe,
   input  logic [7:0][SLICE_BITS-1:0]          accept_slice,
@@ -35,10 +36,12 @@ module hit_pairing #(
   logic [7:0][2:0]                 rank;
   logic [7:0][7:0]                 previous;
   logic [7:0]                      last;
+  logic [7:0][N_SLICES-1:0]        head_select;
 
   logic [7:0]                      p1_valid;
   logic [7:0][31:0]                p1_hit;
   logic [7:0][SLICE_BITS-1:0]      p1_slice;
+  logic [7:0][N_SLICES-1:0]        p1_select;
   logic [7:0][2:0]                 p1_rank;
   logic [7:0][7:0]                 p1_previous;
   logic [7:0]                      p1_last;
@@ -54,6 +57,7 @@ module hit_pairing #(
   logic [7:0]                      leftover;
   logic [3:0]                      word_count;
   logic                            advance;
+  logic [OCCUPANCY_BITS-1:0]       room;
 
   logic [N_SLICES-1:0]             slice_present;
   logic [N_SLICES-1:0]             slice_leftover;
@@ -62,12 +66,13 @@ module hit_pairing #(
 
   logic [N_SLICES-1:0][7:0]        in_flight;
 
-  // P1: slice equality and rank among the heads
+  // P1: slice equality and rank among the heads, and the slices one-hot for P2
   always_comb begin
     for (int p = 0; p < 8; p++)
       for (int q = 0; q < 8; q++)
         same_slice[p][q] = (p != q) && head_valid[p] && head_valid[q] && (head_slice[p] == head_slice[q]);
     for (int p = 0; p < 8; p++) begin
+      head_select[p] = head_valid[p] ? (N_SLICES'(1) << head_slice[p]) : '0;
       rank[p] = 3'd0;
       previous[p] = 8'd0;
       last[p] = 1'b1;
@@ -93,6 +98,7 @@ module hit_pairing #(
     if (advance) begin
       p1_hit <= head_hit;
       p1_slice <= head_slice;
+      p1_select <= head_select;
       p1_rank <= rank;
       p1_previous <= previous;
       p1_last <= last;
@@ -102,7 +108,7 @@ module hit_pairing #(
   // P2: a head completes a word when its rank and the waiting flag differ in parity
   always_comb begin
     for (int p = 0; p < 8; p++) begin
-      p1_decoded[p] = p1_valid[p] ? (N_SLICES'(1) << p1_slice[p]) : '0;
+      p1_decoded[p] = p1_select[p] & {N_SLICES{p1_valid[p]}};
       head_waiting[p] = |(p1_decoded[p] & waiting_valid);
       second[p] = p1_valid[p] && (p1_rank[p][0] != head_waiting[p]);
       from_waiting[p] = second[p] && (p1_rank[p] == 3'd0);
@@ -127,6 +133,7 @@ module hit_pairing #(
       word_valid[p] = second[p];
       word_data[p] = {p1_hit[p], partner_hit};
       word_slice[p] = p1_slice[p];
+      word_select[p] = p1_select[p];
       word_ports[p] = {3'(p), partner_port};
     end
   end
@@ -138,7 +145,8 @@ module hit_pairing #(
   end
 
   // the buffer count still includes the words granted in this cycle
-  assign advance = ({1'b0, occupancy} + (OCCUPANCY_BITS + 1)'(word_count)) <= (OCCUPANCY_BITS + 1)'(DEPTH);
+  assign room = OCCUPANCY_BITS'(DEPTH) - occupancy;
+  assign advance = (room >= OCCUPANCY_BITS'(8)) || ({1'b0, room} >= (OCCUPANCY_BITS + 1)'(word_count));
   assign word_write = advance;
   assign head_take = head_valid & {8{advance}};
   assign idle = p1_valid == 8'd0;

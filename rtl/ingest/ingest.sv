@@ -61,6 +61,7 @@ module ingest #(
   logic [7:0]                      word_valid;
   logic [7:0][63:0]                word_data;
   logic [7:0][SLICE_BITS-1:0]      word_slice;
+  logic [7:0][N_SLICES-1:0]        word_select;
   logic [7:0][5:0]                 word_ports;
   logic [N_SLICES-1:0][2:0]        need_flags;
   logic                            count_waiting;
@@ -69,8 +70,9 @@ module ingest #(
   logic                            pairing_idle;
 
   logic [OCCUPANCY_BITS-1:0]       occupancy;
-  logic [3:0]                      appended;
+  logic [7:0]                      new_valid;
   logic [7:0][SLICE_BITS-1:0]      new_slice;
+  logic [7:0][N_SLICES-1:0]        new_select;
   logic [3:0][SLICE_BITS-1:0]      stored_slice;
   logic [3:0][63:0]                window_data;
   logic [3:0][5:0]                 window_ports;
@@ -111,6 +113,7 @@ module ingest #(
   logic [8:0]                      read_address;
   logic [3:0][63:0]                read_data;
 
+  logic [4:0]                      read_slice;
   logic [5:0]                      drain_head_page;
   logic [6:0]                      drain_closed_pages;
   logic                            drain_p_valid;
@@ -198,6 +201,7 @@ module ingest #(
     .word_valid        (word_valid),
     .word_data         (word_data),
     .word_slice        (word_slice),
+    .word_select       (word_select),
     .word_ports        (word_ports),
     .accept_strobe     (hit_accept),
     .accept_slice      (accept_slice),
@@ -206,7 +210,7 @@ module ingest #(
     .need_flags        (need_flags),
     .count_slice       (count_slice),
     .count_waiting     (count_waiting),
-    .drain_slice       (drain_slice),
+    .drain_slice       (read_slice),
     .drain_waiting     (drain_waiting),
     .drain_waiting_hit (drain_waiting_hit),
     .idle              (pairing_idle)
@@ -220,11 +224,13 @@ module ingest #(
     .word_valid   (word_valid),
     .word_data    (word_data),
     .word_slice   (word_slice),
+    .word_select  (word_select),
     .word_ports   (word_ports),
     .remove       (remove),
     .occupancy    (occupancy),
-    .appended     (appended),
+    .new_valid    (new_valid),
     .new_slice    (new_slice),
+    .new_select   (new_select),
     .stored_slice (stored_slice),
     .window_data  (window_data),
     .window_ports (window_ports)
@@ -235,8 +241,10 @@ module ingest #(
     .clk_core          (clk_core),
     .rst_n             (rst_n),
     .occupancy         (occupancy),
-    .appended          (appended),
+    .word_write        (word_write),
+    .new_valid         (new_valid),
     .new_slice         (new_slice),
+    .new_select        (new_select),
     .stored_slice      (stored_slice),
     .window_ports      (window_ports),
     .remove            (remove),
@@ -291,7 +299,7 @@ module ingest #(
     .count_slice        (count_slice),
     .count_waiting      (count_waiting),
     .count_value        (count_value),
-    .drain_slice        (drain_slice),
+    .drain_slice        (read_slice),
     .drain_head_page    (drain_head_page),
     .drain_closed_pages (drain_closed_pages),
     .drain_p_valid      (drain_p_valid),
@@ -346,6 +354,8 @@ module ingest #(
     .clk_core      (clk_core),
     .rst_n         (rst_n),
     .drain_start   (drain_start),
+    .drain_slice   (drain_slice),
+    .read_slice    (read_slice),
     .drain_ready   (drain_ready),
     .drain_data    (drain_data),
     .drain_valid   (drain_valid),

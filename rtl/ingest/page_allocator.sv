@@ -69,7 +69,7 @@ module page_allocator (
       if (index < 8 && queue_valid[index % 8])
         combined_page[index] = queue_page[index % 8];
       else
-        combined_page[index] = refill_page[2'(index - int'(queue_count))];
+        combined_page[index] = refill_page[2'(4'(index) - queue_count)];
       combined_valid[index] = 4'(index) < queue_count + 4'(refill_count);
     end
   end

@@ -46,7 +46,7 @@ module slice_table #(
 
   logic                     count_in_range;
   logic [SLICE_BITS-1:0]    count_index;
-  logic [6:0]               open_words;
+  logic [N_SLICES-1:0][6:0] open_words;
   logic [12:0]              count_next;
 
   // open pages and fill counts
@@ -79,19 +79,22 @@ module slice_table #(
       page_p_next = open_as_p ? open_page[slice] : page_p;
       valid_q_next = valid_q || open_as_q;
       page_q_next = open_as_q ? open_page[slice] : page_q;
-      close = valid_p_next && fill_p_next[0][7] && fill_p_next[1][7] && fill_p_next[2][7] && fill_p_next[3][7];
+      close = valid_p && fill_p[0][7] && fill_p[1][7] && fill_p[2][7] && fill_p[3][7];
     end
 
     // the gate opens during reset, so the entry is cleared even where
     // the reset was already low when the flops powered up
     clock_gate u_clock_gate (
       .clk         (clk_core),
-      .enable      (slice_touch[slice] || release_all || !rst_n),
+      .enable      (slice_touch[slice] || close || release_all || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (open_clk)
     );
 
-    // a page full in all four banks is closed and Q, if open, moves to P
+    // A page full in all four banks is closed at the next edge, and Q, if
+    // open, moves to P then. Until that edge every level of the slice is 8
+    // plus Q's count, so the choice is the same as with Q already in P, and
+    // the close stays out of the grant's path.
     always_ff @(posedge open_clk or negedge rst_n) begin
       if (!rst_n) begin
         valid_p <= 1'b0;
@@ -200,18 +203,29 @@ module slice_table #(
     end
   end
 
-  // count query: full pages, the words of the open pages and the waiting hit
-  assign count_in_range = {1'b0, count_slice} < 6'(N_SLICES);
-  assign count_index = count_slice[SLICE_BITS-1:0];
+  // count query: full pages, the words of the open pages and the waiting hit.
+  // Each slice's open words are summed ahead of the query multiplexer, so the
+  // query input meets only the multiplexer and one short add.
+  function automatic logic [3:0] fill_words(logic [7:0] fill);
+    logic [3:0] words;
+    words = 4'd0;
+    for (int index = 0; index < 8; index++)
+      if (fill[index])
+        words = 4'(index + 1);
+    return words;
+  endfunction
 
   always_comb begin
-    open_words = 7'd0;
-    for (int b = 0; b < 4; b++)
-      for (int row = 0; row < 8; row++)
-        open_words = open_words + 7'(p_fill[count_index][b][row]) + 7'(q_fill[count_index][b][row]);
+    for (int s = 0; s < N_SLICES; s++) begin
+      open_words[s] = 7'd0;
+      for (int b = 0; b < 4; b++)
+        open_words[s] = open_words[s] + 7'(fill_words(p_fill[s][b])) + 7'(fill_words(q_fill[s][b]));
+    end
   end
 
-  assign count_next = {closed_pages[count_index][6:0], 6'd0} + {5'd0, open_words, 1'b0} + 13'(count_waiting);
+  assign count_in_range = {1'b0, count_slice} < 6'(N_SLICES);
+  assign count_index = count_slice[SLICE_BITS-1:0];
+  assign count_next = {closed_pages[count_index][6:0], 6'd0} + {5'd0, open_words[count_index], 1'b0} + 13'(count_waiting);
 
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n)

@@ -13,11 +13,13 @@ module word_buffer #(
   input  logic [7:0]                          word_valid,
   input  logic [7:0][63:0]                    word_data,
   input  logic [7:0][SLICE_BITS-1:0]          word_slice,
+  input  logic [7:0][N_SLICES-1:0]            word_select,
   input  logic [7:0][5:0]                     word_ports,
   input  logic [4:0]                          remove,
   output logic [OCCUPANCY_BITS-1:0]           occupancy,
-  output logic [3:0]                          appended,
+  output logic [7:0]                          new_valid,
   output logic [7:0][SLICE_BITS-1:0]          new_slice,
+  output logic [7:0][N_SLICES-1:0]            new_select,
   output logic [3:0][SLICE_BITS-1:0]          stored_slice,
   output logic [3:0][63:0]                    window_data,
   output logic [3:0][5:0]                     window_ports
@@ -26,6 +28,7 @@ module word_buffer #(
   logic [POINTER_BITS-1:0]          read_pointer;
   logic [POINTER_BITS-1:0]          write_pointer;
   logic [7:0][2:0]                  word_rank;
+  logic [3:0]                       appended;
   logic [3:0]                       word_count;
   logic [7:0][ENTRY_BITS-1:0]       word_entry;
   logic [7:0][ENTRY_BITS-1:0]       column_entry;
@@ -57,10 +60,14 @@ module word_buffer #(
 
   always_comb begin
     for (int rank = 0; rank < 8; rank++) begin
+      new_valid[rank] = word_count > 4'(rank);
       new_slice[rank] = '0;
+      new_select[rank] = '0;
       for (int p = 0; p < 8; p++)
-        if (word_valid[p] && word_rank[p] == 3'(rank))
+        if (word_valid[p] && word_rank[p] == 3'(rank)) begin
           new_slice[rank] = new_slice[rank] | word_slice[p];
+          new_select[rank] = new_select[rank] | word_select[p];
+        end
     end
   end
 
@@ -123,8 +130,12 @@ module word_buffer #(
     read_pointer_next = '0;
     occupancy_next = '0;
     for (int count = 0; count < 5; count++) begin
+      logic [OCCUPANCY_BITS-1:0] remaining;
       read_pointer_next = read_pointer_next | ({POINTER_BITS{remove[count]}} & wrap(read_pointer, 4'(count)));
-      occupancy_next = occupancy_next | ({OCCUPANCY_BITS{remove[count]}} & (occupancy + OCCUPANCY_BITS'(appended) - OCCUPANCY_BITS'(count)));
+      remaining = occupancy - OCCUPANCY_BITS'(count);
+      if (word_write)
+        remaining = remaining + OCCUPANCY_BITS'(word_count);
+      occupancy_next = occupancy_next | ({OCCUPANCY_BITS{remove[count]}} & remaining);
     end
   end
 
