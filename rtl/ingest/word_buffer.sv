@@ -116,8 +116,14 @@ module word_buffer #(
     for (int position = 0; position < 4; position++) begin
       logic [ENTRY_BITS-1:0] front;
       logic [ENTRY_BITS-1:0] behind;
-      front = entry[wrap(read_pointer, 4'(position))];
-      behind = entry[wrap(read_pointer, 4'(position + 4))];
+      front = '0;
+      behind = '0;
+      for (int slot = 0; slot < DEPTH; slot++) begin
+        if (wrap(read_pointer, 4'(position)) == POINTER_BITS'(slot))
+          front = front | entry[slot];
+        if (wrap(read_pointer, 4'(position + 4)) == POINTER_BITS'(slot))
+          behind = behind | entry[slot];
+      end
       window_data[position] = front[63:0];
       window_ports[position] = front[ENTRY_BITS-1 -: 6];
       stored_slice[position] = behind[64 +: SLICE_BITS];
