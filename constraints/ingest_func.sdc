@@ -39,7 +39,7 @@ set_output_delay {*}$outside -min 0.0 [get_ports hit_ready]
 # the period.
 set spine_budget [expr {0.5 * $period}]
 set spine_inputs [get_ports {rst_n accept_enable count_slice drain_start drain_slice drain_ready release_pages cfg_write cfg_addr cfg_wdata}]
-set spine_outputs [get_ports {flush_done below_reserve hit_accept hit_discard count_value drain_data drain_valid drain_half drain_last cfg_rdata}]
+set spine_outputs [get_ports {flush_done below_reserve hit_accept hit_discard_count count_value drain_data drain_valid drain_half drain_last cfg_rdata}]
 set_input_delay {*}$outside -max $spine_budget $spine_inputs
 set_input_delay {*}$outside -min 0.0 $spine_inputs
 set_output_delay {*}$outside -max $spine_budget $spine_outputs

@@ -33,7 +33,7 @@ set_output_delay {*}$outside -min 0.0 [get_ports scan_out]
 # the top holds them still during shift. they take the scan ports' budget
 # so that no path through them is left open.
 set other_inputs [get_ports {rst_n hit_valid hit_data accept_enable count_slice drain_start drain_slice drain_ready release_pages cfg_write cfg_addr cfg_wdata}]
-set other_outputs [get_ports {hit_ready flush_done below_reserve hit_accept hit_discard count_value drain_data drain_valid drain_half drain_last cfg_rdata}]
+set other_outputs [get_ports {hit_ready flush_done below_reserve hit_accept hit_discard_count count_value drain_data drain_valid drain_half drain_last cfg_rdata}]
 set_input_delay {*}$outside -max $shift_budget $other_inputs
 set_input_delay {*}$outside -min 0.0 $other_inputs
 set_output_delay {*}$outside -max $shift_budget $other_outputs
