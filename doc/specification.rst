@@ -105,7 +105,7 @@ Every slice has one chain of pages, linked in the order they were opened. All pa
 * the older open page P, which is not full
 * the newer open page Q, opened when a word of the slice was given a bank in which P is full
 
-Each open page has a fill count per bank, 0 to 8, kept as an 8-bit thermometer code. Row r of bank b of an open page holds a word exactly when r is below that bank's count. When P becomes full in all four banks it is closed, and Q, if open, becomes P. The slice table also keeps the head page, the tail page (the last page opened), the number of closed pages and the valid flags of P and Q. The next-page links and the free map are flip-flops in the page allocator. A slice takes its first page with its first word, so a slice whose hits never form a word holds no page.
+Each open page has a fill count per bank, 0 to 8, kept as an 8-bit thermometer code. Row r of bank b of an open page holds a word exactly when r is below that bank's count. When P becomes full in all four banks it is closed at the next edge, and Q, if open, becomes P. Until then the slice's level in every bank is 8 plus Q's count, so the choice, the rows and the pages are as if P had closed at once. Closing one edge late keeps the close out of the loop. The slice table also keeps the head page, the tail page (the last page opened), the number of closed pages and the valid flags of P and Q. The next-page links and the free map are flip-flops in the page allocator. A slice takes its first page with its first word, so a slice whose hits never form a word holds no page.
 
 The SRAMs hold nothing but whole words written in the current spill up to the counts. Release clears the free map, the slice table and the waiting registers in one cycle, and the SRAM contents are left as they are.
 
@@ -192,7 +192,7 @@ At the end of the cycle the allocator writes a retirement record (granted and di
 Allocator loop
 ~~~~~~~~~~~~~~
 
-The grant, the advance of the fill counts, the page close and the use of prefetched pages close in one cycle, because the next grant depends on all of them. No pipeline stage can be added to this loop. The count advance is a shift of a thermometer code, the bank choice compares thermometer codes, and the page pointer is one-hot, so the loop holds no adder. Its depth is estimated below in cell levels of two-input equivalents, before synthesis.
+The grant, the advance of the fill counts and the use of prefetched pages close in one cycle, because the next grant depends on all of them. The page close follows at the next edge (section Pages, chains and open pages). No pipeline stage can be added to this loop. The count advance is a shift of a thermometer code, the bank choice compares thermometer codes, and the page pointer is one-hot, so the loop holds no adder. Its depth is estimated below in cell levels of two-input equivalents, before synthesis.
 
 .. list-table::
    :header-rows: 1
@@ -215,7 +215,7 @@ The grant, the advance of the fill counts, the page close and the use of prefetc
    * - page selection and one-hot page pointer
      - 2
      - 2
-   * - count advance, page close, Q moved to P, window and queue shift
+   * - count advance, window and queue shift
      - 5
      - 5
    * - Total
