@@ -23,6 +23,7 @@ module hit_pairing #(
   input  logic [7:0][SLICE_BITS-1:0]          accept_slice,
   input  logic [3:0]                          record_valid,
   input  logic [3:0][SLICE_BITS-1:0]          record_slice,
+  input  logic [N_SLICES-1:0][5:0]            open_rows,
   output logic [N_SLICES-1:0][2:0]            need_flags,
   input  logic [4:0]                          count_slice,
   output logic                                count_waiting,
@@ -65,6 +66,8 @@ module hit_pairing #(
   logic [N_SLICES-1:0][2:0]        leftover_port;
 
   logic [N_SLICES-1:0][7:0]        in_flight;
+  logic [7:0][N_SLICES-1:0]        accept_select;
+  logic [3:0][N_SLICES-1:0]        retire_select;
 
   // P1: slice equality and rank among the heads, and the slices one-hot for P2
   always_comb begin
@@ -198,21 +201,32 @@ module hit_pairing #(
   end
 
   // hits in flight of each slice, waiting hits included
+  always_comb begin
+    for (int p = 0; p < 8; p++)
+      accept_select[p] = accept_strobe[p] ? (N_SLICES'(1) << accept_slice[p]) : '0;
+    for (int w = 0; w < 4; w++)
+      retire_select[w] = record_valid[w] ? (N_SLICES'(1) << record_slice[w]) : '0;
+  end
+
   for (genvar slice = 0; slice < N_SLICES; slice++) begin : g_in_flight
-    logic [3:0] accepted;
-    logic [2:0] retired;
-    logic [7:0] next;
+    logic [3:0]        accepted;
+    logic [2:0]        retired;
+    logic [7:0]        next;
+    logic signed [7:0] beyond;
 
     always_comb begin
       accepted = 4'd0;
       for (int p = 0; p < 8; p++)
-        accepted = accepted + 4'(accept_strobe[p] && (accept_slice[p] == SLICE_BITS'(slice)));
+        accepted = accepted + 4'(accept_select[p][slice]);
       retired = 3'd0;
       for (int w = 0; w < 4; w++)
-        retired = retired + 3'(record_valid[w] && (record_slice[w] == SLICE_BITS'(slice)));
+        retired = retired + 3'(retire_select[w][slice]);
     end
 
     assign next = in_flight[slice] + 8'(accepted) - {4'd0, retired, 1'b0};
+
+    // words in flight beyond the rows left in the open pages
+    assign beyond = $signed({1'b0, next[7:1]}) - $signed({2'b00, open_rows[slice]});
 
     always_ff @(posedge clk_core or negedge rst_n) begin
       if (!rst_n) begin
@@ -223,7 +237,7 @@ module hit_pairing #(
         need_flags[slice] <= 3'd0;
       end else begin
         in_flight[slice] <= next;
-        need_flags[slice] <= {next >= 8'd82, next >= 8'd18, next >= 8'd2};
+        need_flags[slice] <= {beyond >= 8'sd41, beyond >= 8'sd9, beyond >= 8'sd1};
       end
     end
   end

@@ -63,6 +63,7 @@ module ingest #(
   logic [7:0][SLICE_BITS-1:0]      word_slice;
   logic [7:0][N_SLICES-1:0]        word_select;
   logic [7:0][5:0]                 word_ports;
+  logic [N_SLICES-1:0][5:0]        open_rows;
   logic [N_SLICES-1:0][2:0]        need_flags;
   logic                            count_waiting;
   logic                            drain_waiting;
@@ -103,6 +104,7 @@ module ingest #(
   logic [3:0][5:0]                 link_from;
   logic [3:0][5:0]                 link_to;
   logic [6:0]                      free_pages;
+  logic [2:0]                      pages_opened;
 
   logic [3:0]                      bank_write;
   logic [3:0][8:0]                 bank_address;
@@ -207,6 +209,7 @@ module ingest #(
     .accept_slice      (accept_slice),
     .record_valid      (record_valid),
     .record_slice      (record_slice),
+    .open_rows         (open_rows),
     .need_flags        (need_flags),
     .count_slice       (count_slice),
     .count_waiting     (count_waiting),
@@ -296,6 +299,7 @@ module ingest #(
     .link_write         (link_write),
     .link_from          (link_from),
     .link_to            (link_to),
+    .open_rows          (open_rows),
     .count_slice        (count_slice),
     .count_waiting      (count_waiting),
     .count_value        (count_value),
@@ -324,6 +328,7 @@ module ingest #(
     .link_from    (link_from),
     .link_to      (link_to),
     .free_pages   (free_pages),
+    .pages_opened (pages_opened),
     .chain_page   (chain_page),
     .chain_next   (chain_next)
   );
@@ -393,6 +398,7 @@ module ingest #(
     .slope         (slope),
     .intercept     (intercept),
     .free_pages    (free_pages),
+    .pages_opened  (pages_opened),
     .need_flags    (need_flags),
     .memory_room   (memory_room),
     .below_reserve (below_reserve),

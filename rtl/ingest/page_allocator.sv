@@ -12,6 +12,7 @@ module page_allocator (
   input  logic [3:0][5:0] link_from,
   input  logic [3:0][5:0] link_to,
   output logic [6:0]      free_pages,
+  output logic [2:0]      pages_opened,
   input  logic [5:0]      chain_page,
   output logic [5:0]      chain_next
 );
@@ -27,8 +28,8 @@ module page_allocator (
   logic [11:0][5:0]  combined_page;
   logic [11:0]       combined_valid;
   logic [63:0]       refill_taken;
-  logic [2:0]        pages_opened;
   logic [63:0][5:0]  next_page;
+  logic [3:0][63:0]  link_select;
 
   // lowest free page of each quarter of the map
   always_comb begin
@@ -128,6 +129,11 @@ module page_allocator (
   end
 
   // chain links, written when a slice opens a page behind its tail
+  always_comb begin
+    for (int w = 0; w < 4; w++)
+      link_select[w] = link_write[w] ? (64'd1 << link_from[w]) : 64'd0;
+  end
+
   for (genvar page = 0; page < 64; page++) begin : g_link
     logic       link_clk;
     logic       write;
@@ -137,11 +143,10 @@ module page_allocator (
     always_comb begin
       write = 1'b0;
       target = 6'd0;
-      for (int w = 0; w < 4; w++)
-        if (link_write[w] && link_from[w] == 6'(page)) begin
-          write = 1'b1;
-          target = link_to[w];
-        end
+      for (int w = 0; w < 4; w++) begin
+        write = write | link_select[w][page];
+        target = target | ({6{link_select[w][page]}} & link_to[w]);
+      end
     end
 
     clock_gate u_clock_gate (

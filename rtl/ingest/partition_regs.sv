@@ -11,6 +11,7 @@ module partition_regs #(
   input  logic [9:0][15:0]         slope,
   input  logic [9:0][15:0]         intercept,
   input  logic [6:0]               free_pages,
+  input  logic [2:0]               pages_opened,
   input  logic [N_SLICES-1:0][2:0] need_flags,
   output logic                     memory_room,
   output logic                     below_reserve,
@@ -19,10 +20,11 @@ module partition_regs #(
   output logic                     flush_done
 );
 
-  // Up to 24 hits are accepted before they reach the counters, and each
-  // slice's share of them opens at most half as many pages as hits.
+  // Up to 24 hits are accepted before they reach the counters. A slice's
+  // flags step 16 hits apart after the first, so each slice adds at most
+  // one page of them, and 24 hits no more than 24 pages.
   localparam int UNCOUNTED_HITS = 24;
-  localparam int MARGIN = (N_SLICES >= UNCOUNTED_HITS) ? UNCOUNTED_HITS : N_SLICES + (UNCOUNTED_HITS - N_SLICES) / 2;
+  localparam int MARGIN = (N_SLICES < UNCOUNTED_HITS) ? N_SLICES : UNCOUNTED_HITS;
 
   logic [7:0]  reserve;
   logic [15:0] read_value;
@@ -54,7 +56,10 @@ module partition_regs #(
         need = need + 7'(need_flags[s][level]);
   end
 
-  assign required = {1'b0, reserve[6:0]} + (reserve[7] ? {1'b0, need} : 8'd0);
+  // The pages opened in the record not yet applied are open in the fill
+  // counts already, so they are held out of the free count. The record's
+  // pages came from the free count, so the sum never exceeds it at RESERVE 0.
+  assign required = {1'b0, reserve[6:0]} + (reserve[7] ? {1'b0, need} : 8'd0) + 8'(pages_opened);
   assign memory_room = {1'b0, free_pages} >= required;
 
   always_ff @(posedge clk_core or negedge rst_n) begin

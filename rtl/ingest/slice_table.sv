@@ -23,6 +23,7 @@ module slice_table #(
   output logic [3:0]                     link_write,
   output logic [3:0][5:0]                link_from,
   output logic [3:0][5:0]                link_to,
+  output logic [N_SLICES-1:0][5:0]       open_rows,
   input  logic [4:0]                     count_slice,
   input  logic                           count_waiting,
   output logic [12:0]                    count_value,
@@ -44,9 +45,11 @@ module slice_table #(
   logic [N_SLICES-1:0]      closing;
   logic [N_SLICES-1:0]      closed_last_cycle;
 
+  logic [N_SLICES-1:0][5:0] p_words;
   logic                     count_in_range;
   logic [SLICE_BITS-1:0]    count_index;
-  logic [N_SLICES-1:0][6:0] open_words;
+  logic [3:0][7:0]          count_q_fill;
+  logic [6:0]               open_words;
   logic [12:0]              count_next;
 
   // open pages and fill counts
@@ -203,9 +206,6 @@ module slice_table #(
     end
   end
 
-  // count query: full pages, the words of the open pages and the waiting hit.
-  // Each slice's open words are summed ahead of the query multiplexer, so the
-  // query input meets only the multiplexer and one short add.
   function automatic logic [3:0] fill_words(logic [7:0] fill);
     logic [3:0] words;
     words = 4'd0;
@@ -215,17 +215,41 @@ module slice_table #(
     return words;
   endfunction
 
+  // Rows a slice can still write before any of its pages can need a new one.
+  // The fullest bank of a page is the OR of its bank codes.
   always_comb begin
     for (int s = 0; s < N_SLICES; s++) begin
-      open_words[s] = 7'd0;
-      for (int b = 0; b < 4; b++)
-        open_words[s] = open_words[s] + 7'(fill_words(p_fill[s][b])) + 7'(fill_words(q_fill[s][b]));
+      logic [7:0] p_top;
+      logic [7:0] q_top;
+      p_words[s] = 6'd0;
+      p_top = 8'd0;
+      q_top = 8'd0;
+      for (int b = 0; b < 4; b++) begin
+        p_words[s] = p_words[s] + 6'(fill_words(p_fill[s][b]));
+        p_top = p_top | p_fill[s][b];
+        q_top = q_top | q_fill[s][b];
+      end
+      if (!p_valid[s])
+        open_rows[s] = 6'd0;
+      else if (!q_valid[s])
+        open_rows[s] = 6'd8 - 6'(fill_words(p_top));
+      else
+        open_rows[s] = 6'd40 - p_words[s] - 6'(fill_words(q_top));
     end
   end
 
+  // count query: full pages, the words of the open pages and the waiting hit
   assign count_in_range = {1'b0, count_slice} < 6'(N_SLICES);
   assign count_index = count_slice[SLICE_BITS-1:0];
-  assign count_next = {closed_pages[count_index][6:0], 6'd0} + {5'd0, open_words[count_index], 1'b0} + 13'(count_waiting);
+  assign count_q_fill = q_fill[count_index];
+
+  always_comb begin
+    open_words = 7'(p_words[count_index]);
+    for (int b = 0; b < 4; b++)
+      open_words = open_words + 7'(fill_words(count_q_fill[b]));
+  end
+
+  assign count_next = {closed_pages[count_index][6:0], 6'd0} + {5'd0, open_words, 1'b0} + 13'(count_waiting);
 
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n)
