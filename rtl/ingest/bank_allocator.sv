@@ -10,7 +10,6 @@ module bank_allocator #(
   input  logic                                word_write,
   input  logic [7:0]                          new_valid,
   input  logic [7:0][SLICE_BITS-1:0]          new_slice,
-  input  logic [7:0][N_SLICES-1:0]            new_select,
   input  logic [3:0][SLICE_BITS-1:0]          stored_slice,
   input  logic [3:0][5:0]                     window_ports,
   output logic [4:0]                          remove,
@@ -277,7 +276,7 @@ module bank_allocator #(
         candidate_valid[j] = 1'b1;
       end else begin
         candidate_slice[j] = new_slice[3'(OCCUPANCY_BITS'(j) - occupancy)];
-        candidate_select[j] = new_select[3'(OCCUPANCY_BITS'(j) - occupancy)] & {N_SLICES{word_write}};
+        candidate_select[j] = word_write ? (N_SLICES'(1) << new_slice[3'(OCCUPANCY_BITS'(j) - occupancy)]) : '0;
         candidate_valid[j] = word_write && new_valid[3'(OCCUPANCY_BITS'(j) - occupancy)];
       end
     end

@@ -17,7 +17,6 @@ module hit_pairing #(
   output logic [7:0]                          word_valid,
   output logic [7:0][63:0]                    word_data,
   output logic [7:0][SLICE_BITS-1:0]          word_slice,
-  output logic [7:0][N_SLICES-1:0]            word_select,
   output logic [7:0][5:0]                     word_ports,
   input  logic [7:0]                          accept_strobe,
   input  logic [7:0][SLICE_BITS-1:0]          accept_slice,
@@ -136,7 +135,6 @@ module hit_pairing #(
       word_valid[p] = second[p];
       word_data[p] = {p1_hit[p], partner_hit};
       word_slice[p] = p1_slice[p];
-      word_select[p] = p1_select[p];
       word_ports[p] = {3'(p), partner_port};
     end
   end

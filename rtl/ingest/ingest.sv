@@ -61,7 +61,6 @@ module ingest #(
   logic [7:0]                      word_valid;
   logic [7:0][63:0]                word_data;
   logic [7:0][SLICE_BITS-1:0]      word_slice;
-  logic [7:0][N_SLICES-1:0]        word_select;
   logic [7:0][5:0]                 word_ports;
   logic [N_SLICES-1:0][5:0]        open_rows;
   logic [N_SLICES-1:0][2:0]        need_flags;
@@ -73,9 +72,9 @@ module ingest #(
   logic [OCCUPANCY_BITS-1:0]       occupancy;
   logic [7:0]                      new_valid;
   logic [7:0][SLICE_BITS-1:0]      new_slice;
-  logic [7:0][N_SLICES-1:0]        new_select;
   logic [3:0][SLICE_BITS-1:0]      stored_slice;
-  logic [3:0][63:0]                window_data;
+  logic [1:0]                      window_turn;
+  logic [3:0][63:0]                column_data;
   logic [3:0][5:0]                 window_ports;
   logic [4:0]                      remove;
   logic                            window_empty;
@@ -203,7 +202,6 @@ module ingest #(
     .word_valid        (word_valid),
     .word_data         (word_data),
     .word_slice        (word_slice),
-    .word_select       (word_select),
     .word_ports        (word_ports),
     .accept_strobe     (hit_accept),
     .accept_slice      (accept_slice),
@@ -227,15 +225,14 @@ module ingest #(
     .word_valid   (word_valid),
     .word_data    (word_data),
     .word_slice   (word_slice),
-    .word_select  (word_select),
     .word_ports   (word_ports),
     .remove       (remove),
     .occupancy    (occupancy),
     .new_valid    (new_valid),
     .new_slice    (new_slice),
-    .new_select   (new_select),
     .stored_slice (stored_slice),
-    .window_data  (window_data),
+    .window_turn  (window_turn),
+    .column_data  (column_data),
     .window_ports (window_ports)
   );
 
@@ -247,7 +244,6 @@ module ingest #(
     .word_write        (word_write),
     .new_valid         (new_valid),
     .new_slice         (new_slice),
-    .new_select        (new_select),
     .stored_slice      (stored_slice),
     .window_ports      (window_ports),
     .remove            (remove),
@@ -335,7 +331,8 @@ module ingest #(
 
   // memory
   write_crossbar u_write_crossbar (
-    .window_data (window_data),
+    .window_turn (window_turn),
+    .column_data (column_data),
     .bank_word   (bank_word),
     .bank_data   (bank_data)
   );

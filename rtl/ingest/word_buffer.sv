@@ -4,7 +4,8 @@ module word_buffer #(
   localparam int DEPTH = N_SLICES / 2 + 8,
   localparam int OCCUPANCY_BITS = $clog2(DEPTH + 1),
   localparam int POINTER_BITS = $clog2(DEPTH),
-  localparam int ENTRY_BITS = 64 + SLICE_BITS + 6
+  localparam int ENTRY_BITS = 64 + SLICE_BITS + 6,
+  localparam int ROWS = DEPTH / 4
 ) (
   input  logic                                clk_core,
   input  logic                                rst_n,
@@ -13,15 +14,14 @@ module word_buffer #(
   input  logic [7:0]                          word_valid,
   input  logic [7:0][63:0]                    word_data,
   input  logic [7:0][SLICE_BITS-1:0]          word_slice,
-  input  logic [7:0][N_SLICES-1:0]            word_select,
   input  logic [7:0][5:0]                     word_ports,
   input  logic [4:0]                          remove,
   output logic [OCCUPANCY_BITS-1:0]           occupancy,
   output logic [7:0]                          new_valid,
   output logic [7:0][SLICE_BITS-1:0]          new_slice,
-  output logic [7:0][N_SLICES-1:0]            new_select,
   output logic [3:0][SLICE_BITS-1:0]          stored_slice,
-  output logic [3:0][63:0]                    window_data,
+  output logic [1:0]                          window_turn,
+  output logic [3:0][63:0]                    column_data,
   output logic [3:0][5:0]                     window_ports
 );
 
@@ -36,6 +36,10 @@ module word_buffer #(
   logic [DEPTH-1:0][ENTRY_BITS-1:0] entry;
   logic [POINTER_BITS-1:0]          read_pointer_next;
   logic [OCCUPANCY_BITS-1:0]        occupancy_next;
+  logic [3:0][ROWS-1:0]             front_row;
+  logic [3:0][ROWS-1:0]             behind_row;
+  logic [3:0][5:0]                  column_ports;
+  logic [3:0][SLICE_BITS-1:0]       column_slice;
 
   // slot after a step of 0 to 8 places around the ring
   function automatic logic [POINTER_BITS-1:0] wrap(logic [POINTER_BITS-1:0] pointer, logic [3:0] step);
@@ -62,12 +66,9 @@ module word_buffer #(
     for (int rank = 0; rank < 8; rank++) begin
       new_valid[rank] = word_count > 4'(rank);
       new_slice[rank] = '0;
-      new_select[rank] = '0;
       for (int p = 0; p < 8; p++)
-        if (word_valid[p] && word_rank[p] == 3'(rank)) begin
+        if (word_valid[p] && word_rank[p] == 3'(rank))
           new_slice[rank] = new_slice[rank] | word_slice[p];
-          new_select[rank] = new_select[rank] | word_select[p];
-        end
     end
   end
 
@@ -111,22 +112,42 @@ module word_buffer #(
     assign entry[slot] = value;
   end
 
-  // window reads
+  // Window reads. Slot s lies in column s mod 4, so the four words of the
+  // window lie in four columns, each read from one of its rows, and the
+  // column of window word w is read_pointer + w mod 4.
   always_comb begin
-    for (int position = 0; position < 4; position++) begin
+    for (int column = 0; column < 4; column++) begin
+      int row;
+      row = read_pointer / 4;
+      if (column < read_pointer[1:0])
+        row = (row + 1) % ROWS;
+      front_row[column] = ROWS'(1) << row;
+      behind_row[column] = ROWS'(1) << ((row + 1) % ROWS);
+    end
+  end
+
+  always_comb begin
+    for (int column = 0; column < 4; column++) begin
       logic [ENTRY_BITS-1:0] front;
       logic [ENTRY_BITS-1:0] behind;
       front = '0;
       behind = '0;
-      for (int slot = 0; slot < DEPTH; slot++) begin
-        if (wrap(read_pointer, 4'(position)) == POINTER_BITS'(slot))
-          front = front | entry[slot];
-        if (wrap(read_pointer, 4'(position + 4)) == POINTER_BITS'(slot))
-          behind = behind | entry[slot];
+      for (int row = 0; row < ROWS; row++) begin
+        front = front | ({ENTRY_BITS{front_row[column][row]}} & entry[4 * row + column]);
+        behind = behind | ({ENTRY_BITS{behind_row[column][row]}} & entry[4 * row + column]);
       end
-      window_data[position] = front[63:0];
-      window_ports[position] = front[ENTRY_BITS-1 -: 6];
-      stored_slice[position] = behind[64 +: SLICE_BITS];
+      column_data[column] = front[63:0];
+      column_ports[column] = front[ENTRY_BITS-1 -: 6];
+      column_slice[column] = behind[64 +: SLICE_BITS];
+    end
+  end
+
+  assign window_turn = read_pointer[1:0];
+
+  always_comb begin
+    for (int position = 0; position < 4; position++) begin
+      window_ports[position] = column_ports[2'(position) + window_turn];
+      stored_slice[position] = column_slice[2'(position) + window_turn];
     end
   end
 
