@@ -61,8 +61,8 @@ module ingest #(
   logic [7:0]                      word_valid;
   logic [7:0][63:0]                word_data;
   logic [7:0][SLICE_BITS-1:0]      word_slice;
-  logic [7:0][N_SLICES-1:0]        word_select;
   logic [7:0][5:0]                 word_ports;
+  logic [N_SLICES-1:0][5:0]        open_rows;
   logic [N_SLICES-1:0][2:0]        need_flags;
   logic                            count_waiting;
   logic                            drain_waiting;
@@ -72,9 +72,9 @@ module ingest #(
   logic [OCCUPANCY_BITS-1:0]       occupancy;
   logic [7:0]                      new_valid;
   logic [7:0][SLICE_BITS-1:0]      new_slice;
-  logic [7:0][N_SLICES-1:0]        new_select;
   logic [3:0][SLICE_BITS-1:0]      stored_slice;
-  logic [3:0][63:0]                window_data;
+  logic [1:0]                      window_turn;
+  logic [3:0][63:0]                column_data;
   logic [3:0][5:0]                 window_ports;
   logic [4:0]                      remove;
   logic                            window_empty;
@@ -103,6 +103,7 @@ module ingest #(
   logic [3:0][5:0]                 link_from;
   logic [3:0][5:0]                 link_to;
   logic [6:0]                      free_pages;
+  logic [2:0]                      pages_opened;
 
   logic [3:0]                      bank_write;
   logic [3:0][8:0]                 bank_address;
@@ -201,12 +202,12 @@ module ingest #(
     .word_valid        (word_valid),
     .word_data         (word_data),
     .word_slice        (word_slice),
-    .word_select       (word_select),
     .word_ports        (word_ports),
     .accept_strobe     (hit_accept),
     .accept_slice      (accept_slice),
     .record_valid      (record_valid),
     .record_slice      (record_slice),
+    .open_rows         (open_rows),
     .need_flags        (need_flags),
     .count_slice       (count_slice),
     .count_waiting     (count_waiting),
@@ -224,15 +225,14 @@ module ingest #(
     .word_valid   (word_valid),
     .word_data    (word_data),
     .word_slice   (word_slice),
-    .word_select  (word_select),
     .word_ports   (word_ports),
     .remove       (remove),
     .occupancy    (occupancy),
     .new_valid    (new_valid),
     .new_slice    (new_slice),
-    .new_select   (new_select),
     .stored_slice (stored_slice),
-    .window_data  (window_data),
+    .window_turn  (window_turn),
+    .column_data  (column_data),
     .window_ports (window_ports)
   );
 
@@ -244,7 +244,6 @@ module ingest #(
     .word_write        (word_write),
     .new_valid         (new_valid),
     .new_slice         (new_slice),
-    .new_select        (new_select),
     .stored_slice      (stored_slice),
     .window_ports      (window_ports),
     .remove            (remove),
@@ -296,6 +295,7 @@ module ingest #(
     .link_write         (link_write),
     .link_from          (link_from),
     .link_to            (link_to),
+    .open_rows          (open_rows),
     .count_slice        (count_slice),
     .count_waiting      (count_waiting),
     .count_value        (count_value),
@@ -324,13 +324,15 @@ module ingest #(
     .link_from    (link_from),
     .link_to      (link_to),
     .free_pages   (free_pages),
+    .pages_opened (pages_opened),
     .chain_page   (chain_page),
     .chain_next   (chain_next)
   );
 
   // memory
   write_crossbar u_write_crossbar (
-    .window_data (window_data),
+    .window_turn (window_turn),
+    .column_data (column_data),
     .bank_word   (bank_word),
     .bank_data   (bank_data)
   );
@@ -393,6 +395,7 @@ module ingest #(
     .slope         (slope),
     .intercept     (intercept),
     .free_pages    (free_pages),
+    .pages_opened  (pages_opened),
     .need_flags    (need_flags),
     .memory_room   (memory_room),
     .below_reserve (below_reserve),
