@@ -92,7 +92,7 @@ define ingest_eco_stage
 	$(INGEST_ECO_ENV) $(3) $(PNR) -log $(INGEST_ECO_BUILD)/$(1).log $(2)
 endef
 
-.PHONY: ingest-eco ingest-eco-before ingest-eco-swap ingest-eco-repair ingest-eco-finish ingest-eco-views ingest-eco-clean
+.PHONY: ingest-eco ingest-eco-except ingest-eco-before ingest-eco-swap ingest-eco-repair ingest-eco-finish ingest-eco-views ingest-eco-clean
 
 ingest-eco: ingest-eco-finish ingest-eco-views $(ECO_REMOVED) eco-split-proof
 ingest-eco-swap: $(INGEST_ECO_BUILD)/eco_1_swap.odb
@@ -112,7 +112,7 @@ $(INGEST_ECO_BUILD)/eco_1_swap.odb: $(INGEST_ECO_START) flow/eco/swap.tcl $(ECO_
 $(INGEST_ECO_BUILD)/eco_1_swap.def: $(INGEST_ECO_BUILD)/eco_1_swap.odb ;
 
 # sign-off's extraction of the swapped layout at the new capacitance
-INGEST_ECO_SWAP_SIGNOFF = $(BUILD)/signoff/ingest_eco_swap
+INGEST_ECO_SWAP_SIGNOFF = $(BUILD)/signoff/$(notdir $(INGEST_ECO_BUILD))_swap
 INGEST_ECO_SWAP_SPEF = $(INGEST_ECO_SWAP_SIGNOFF)/parasitics/slow_1p08V_125C.spef
 
 $(INGEST_ECO_SWAP_SPEF): $(INGEST_ECO_BUILD)/eco_1_swap.def signoff/ingest_eco.toml $(ECO_REMOVED)
@@ -127,7 +127,7 @@ $(INGEST_ECO_BUILD)/eco_2_repair.odb: $(INGEST_ECO_BUILD)/eco_1_swap.odb $(INGES
 $(INGEST_ECO_BUILD)/eco_2_repair.def: $(INGEST_ECO_BUILD)/eco_2_repair.odb ;
 
 # sign-off's extraction of the repaired layout, and a repair on it
-INGEST_ECO_REPAIR_SIGNOFF = $(BUILD)/signoff/ingest_eco_repair
+INGEST_ECO_REPAIR_SIGNOFF = $(BUILD)/signoff/$(notdir $(INGEST_ECO_BUILD))_repair
 INGEST_ECO_REPAIR_SPEF = $(INGEST_ECO_REPAIR_SIGNOFF)/parasitics/slow_1p08V_125C.spef
 
 $(INGEST_ECO_REPAIR_SPEF): $(INGEST_ECO_BUILD)/eco_2_repair.def signoff/ingest_eco.toml $(ECO_REMOVED)
@@ -171,6 +171,13 @@ $(INGEST_ECO_BUILD)/ingest_pins.txt: $(INGEST_ECO_BUILD)/final.odb flow/common/p
 	echo 'read_db $(INGEST_ECO_BUILD)/final.odb; source flow/common/pin_order.tcl' > $(INGEST_ECO_BUILD)/pin_order_run.tcl
 	PIN_ORDER=$@ $(PNR) -log $(INGEST_ECO_BUILD)/pin_order.log $(INGEST_ECO_BUILD)/pin_order_run.tcl
 
+# the registers whose logic passes through a split cell, named as the frozen
+# logic check prints them, for the except list of signoff/ingest_eco.toml
+ingest-eco-except: $(INGEST_ECO_BUILD)/frozen_except.txt
+
+$(INGEST_ECO_BUILD)/frozen_except.txt: $(INGEST_ECO_BUILD)/final.v flow/eco/frozen_except.py
+	python3 flow/eco/frozen_except.py $< --lib $(ECO_SIGNOFF_CELL_LIB_SLOW) --out $@
+
 ingest-eco-clean:
 	rm -rf $(INGEST_ECO_BUILD)
 
@@ -202,7 +209,7 @@ define drb_eco_stage
 	$(DRB_ECO_ENV) $(3) $(PNR) -log $(DRB_ECO_BUILD)/$(1).log $(2)
 endef
 
-.PHONY: drb-eco drb-eco-before drb-eco-swap drb-eco-repair drb-eco-finish drb-eco-views drb-eco-clean
+.PHONY: drb-eco drb-eco-except drb-eco-before drb-eco-swap drb-eco-repair drb-eco-finish drb-eco-views drb-eco-clean
 
 drb-eco: drb-eco-finish drb-eco-views $(ECO_REMOVED)
 drb-eco-swap: $(DRB_ECO_BUILD)/eco_1_swap.odb
@@ -223,7 +230,7 @@ $(DRB_ECO_BUILD)/eco_1_swap.odb: $(DRB_ECO_START) $(DRB_ECO_VIEWS) flow/eco/swap
 
 $(DRB_ECO_BUILD)/eco_1_swap.def: $(DRB_ECO_BUILD)/eco_1_swap.odb ;
 
-DRB_ECO_SWAP_SIGNOFF = $(BUILD)/signoff/drb_eco_swap
+DRB_ECO_SWAP_SIGNOFF = $(BUILD)/signoff/$(notdir $(DRB_ECO_BUILD))_swap
 DRB_ECO_SWAP_SPEF = $(DRB_ECO_SWAP_SIGNOFF)/parasitics/slow_1p08V_125C.spef
 
 $(DRB_ECO_SWAP_SPEF): $(DRB_ECO_BUILD)/eco_1_swap.def $(DRB_ECO_PARTITION)/final.gds signoff/drb_eco.toml $(ECO_REMOVED)
@@ -237,7 +244,7 @@ $(DRB_ECO_BUILD)/eco_2_repair.odb: $(DRB_ECO_BUILD)/eco_1_swap.odb $(DRB_ECO_SWA
 
 $(DRB_ECO_BUILD)/eco_2_repair.def: $(DRB_ECO_BUILD)/eco_2_repair.odb ;
 
-DRB_ECO_REPAIR_SIGNOFF = $(BUILD)/signoff/drb_eco_repair
+DRB_ECO_REPAIR_SIGNOFF = $(BUILD)/signoff/$(notdir $(DRB_ECO_BUILD))_repair
 DRB_ECO_REPAIR_SPEF = $(DRB_ECO_REPAIR_SIGNOFF)/parasitics/slow_1p08V_125C.spef
 
 $(DRB_ECO_REPAIR_SPEF): $(DRB_ECO_BUILD)/eco_2_repair.def signoff/drb_eco.toml $(ECO_REMOVED)
@@ -281,6 +288,11 @@ $(DRB_ECO_BUILD)/drb_%.lib: $(DRB_ECO_BUILD)/final.odb $(DRB_BUILD)/drb_view.sdc
 $(DRB_ECO_BUILD)/drb_pins.txt: $(DRB_ECO_BUILD)/final.odb flow/common/pin_order.tcl
 	echo 'read_db $(DRB_ECO_BUILD)/final.odb; source flow/common/pin_order.tcl' > $(DRB_ECO_BUILD)/pin_order_run.tcl
 	PIN_ORDER=$@ $(PNR) -log $(DRB_ECO_BUILD)/pin_order.log $(DRB_ECO_BUILD)/pin_order_run.tcl
+
+drb-eco-except: $(DRB_ECO_BUILD)/frozen_except.txt
+
+$(DRB_ECO_BUILD)/frozen_except.txt: $(DRB_ECO_BUILD)/final.v flow/eco/frozen_except.py
+	python3 flow/eco/frozen_except.py $< --lib $(ECO_SIGNOFF_CELL_LIB_SLOW) --out $@
 
 drb-eco-clean:
 	rm -rf $(DRB_ECO_BUILD)

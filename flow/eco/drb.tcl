@@ -17,3 +17,8 @@ proc eco_detailed_route {report} {
 proc eco_adopt {block} {
   return 0
 }
+
+# nor pockets round an SRAM column
+proc eco_pocket_repeaters {block stages} {
+  return 0
+}

@@ -122,3 +122,53 @@ proc count_cells {block masters} {
   }
   return $counts
 }
+
+# the next drive strength of a cell's own family, or the one after
+proc larger_cell {cell steps} {
+  global banned_cells
+  if {![regexp {^(.*)_([0-9]+)$} $cell -> family drive]} {
+    return ""
+  }
+  set sizes {}
+  foreach lib_cell [get_lib_cells -quiet */${family}_*] {
+    set name [get_name $lib_cell]
+    if {[regexp "^${family}_(\[0-9\]+)\$" $name -> size] && $size > $drive && $name ni $banned_cells} {
+      lappend sizes $size
+    }
+  }
+  set sizes [lsort -integer -unique $sizes]
+  if {![llength $sizes]} {
+    return ""
+  }
+  return ${family}_[lindex $sizes [expr {min($steps, [llength $sizes]) - 1}]]
+}
+
+# each stage of the late paths: driver pin, its output slew, the next pin,
+# that pin's slew, the cell's delay and how many late ends it serves
+proc late_stages {paths} {
+  set stages {}
+  foreach path $paths {
+    set points [get_property $path points]
+    for {set index 1} {$index + 1 < [llength $points]} {incr index} {
+      set point [lindex $points $index]
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set name [get_full_name $pin]
+      set input [lindex $points [expr {$index - 1}]]
+      set load [lindex $points [expr {$index + 1}]]
+      set delay [expr {[get_property $point arrival] - [get_property $input arrival]}]
+      set load_pin [get_property $load pin]
+      if {[dict exists $stages $name]} {
+        dict with stages $name {
+          incr ends
+        }
+        continue
+      }
+      dict set stages $name [dict create load [get_full_name $load_pin] \
+        slew [get_property $pin slew_max] load_slew [get_property $load_pin slew_max] delay $delay ends 1]
+    }
+  }
+  return $stages
+}
