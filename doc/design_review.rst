@@ -1,7 +1,7 @@
 Design review
 =============
 
-The design was reviewed by working concrete cases through it step by step and recomputing its budgets. Each row is a fault shown by such a case. Rows 1 to 7 come from the review of the first plan, rows 8 to 10 from a second review of the drain, the throughput and the memory limit, rows 11 to 16 from a review of the specification, rows 17 and 18 from the layout of the top and the protocol models, rows 19 to 24 from a review of the revised write path and of the throughput figure, and rows 25 to 31 from a review of the revised specification by working the required traffic cases through it cycle by cycle. A fix marked open is proposed and not yet applied. Rows 9, 11 and 13 are fixed by the revised write path of the specification, whose RTL replaces the first revision's allocator.
+The design was reviewed by working concrete cases through it step by step and recomputing its budgets. Each row is a fault shown by such a case. Rows 1 to 7 come from the review of the first plan, rows 8 to 10 from a second review of the drain, the throughput and the memory limit, rows 11 to 16 from a review of the specification, rows 17 and 18 from the layout of the top and the protocol models, rows 19 to 24 from a review of the revised write path and of the throughput figure, rows 25 to 31 from a review of the revised specification by working the required traffic cases through it cycle by cycle, and row 32 from the first synthesis of the revised RTL. A fix marked open is proposed and not yet applied. Rows 9, 11 and 13 are fixed by the revised write path of the specification, whose RTL replaces the first revision's allocator.
 
 .. list-table::
    :header-rows: 1
@@ -167,6 +167,11 @@ The design was reviewed by working concrete cases through it step by step and re
      - low
      - The drain reads no SRAM for such a slice and offers the waiting hit as its first and last word.
      - mixed with slice lengths from 1 hit
+   * - 32
+     - The revised write path is far larger than planned. The plan estimated about 5,000 more cells at 16 slices. The waiting registers are written from any of eight ports and read by any of eight heads, 35 bits each, and the word buffer writes up to eight words a cycle into any entry, so the first synthesis gives 71,750 cells for the partition (65,959 without buffers and ties) against 48,000 allowed by sign-off's size check, and the outline grows from 1,242 x 1,864 um to 1,575 x 2,363 um at 52%.
+     - high
+     - Open. Proposed: pair hits per port pair ahead of the crossbar, write the buffer's words compactly into a shifting queue, and share the waiting-register reads among the heads of one slice. Any change keeps the allocator loop as it is.
+     - synthesis per-unit counts, size check of the whole sign-off
 
 Checked and found sound in the review of the specification: the falling-edge SRAM write (half a cycle of setup and about 3.3 ns of hold margin), the two-cycle read capture (about 6 ns of setup margin, with the hold multicycle), the write latency of 4.5 cycles, the link rate against the drain rate, the derivation of R = ``N_SLICES`` + 2, the pin pitch on every edge including the 169 pins in the central band, the die size and keep-out band, the IR-drop split, the 8.0 ns crossing bound against the 8.333 ns shortest period, the reset lengths, and the 36 scan chains.
 

@@ -93,6 +93,28 @@ The write path below is the second revision. It replaces the first revision's ba
 
 The word buffer specified below holds 16 words of 75 bits at 16 slices, 1,200 flip-flops before its multiplexers, so its estimate is low by about 1,000 cells.
 
+The first synthesis of the revised RTL (commit 1468014, units kept as modules, counts that cross unit borders moved by the optimizer) gives the figures below. The estimate is far too low. The waiting registers can be written from any of the eight ports and read by any of the eight heads, 35 bits each, and the word buffer takes up to eight new words a cycle into any entry, so both are wide crossbars. The partition holds 71,750 cells at 16 slices and about 109,000 at 32. The limit of sign-off's size check is 1.5 times the planned 32,000 cells, 48,000 cells without buffers and ties, against 65,959 as synthesized, so the size is an open item (design review row 32).
+
+.. list-table:: Synthesized cells of the revised write path, 16 slices
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+   * - ``hit_pairing``
+     - 11,916
+   * - ``word_buffer``
+     - 11,872
+   * - ``slice_table``
+     - 8,904
+   * - ``page_allocator``
+     - 4,037
+   * - ``bank_allocator``
+     - 1,988
+   * - partition level (read multiplexers and crossbar logic that synthesis moved out of the units)
+     - 13,742
+   * - Partition total
+     - 71,750
+
 Only the loop state (the open pages and fill counts of the slice table, the allocator's window of slices, the prefetched pages) sits in the central band. The pairing stage, the waiting registers, the hits-in-flight counters and the word data of the buffer sit beside the lanes, outside the loop.
 
 Pages, chains and open pages
@@ -264,7 +286,7 @@ The first new page can be needed by word r\ :sub:`s` + 1, the next by word r\ :s
 
   n\ :sub:`s` = [h\ :sub:`s` ≥ 2r\ :sub:`s` + 2] + [h\ :sub:`s` ≥ 2r\ :sub:`s` + 18] + [h\ :sub:`s` ≥ 2r\ :sub:`s` + 82]
 
-A fourth term would start at 146 hits, above the 137 hits that one slice can have in flight. The free rows are read from the fill counts of P and Q, which are one cycle newer than the counters, so a word granted in the cycle before is counted both in h\ :sub:`s` and as a row used, which errs on the safe side. The three flags of each slice are registered with its counter, and the minimum over the banks of a thermometer code is the bitwise AND of the codes, so r\ :sub:`s` costs no comparison across banks. The need is the sum of the flags over all slices.
+A fourth term would start at 146 hits, above the 137 hits that one slice can have in flight. The flags are formed from the counter's next value and the fill counts registered at the same edge, so both include the same grants. The three flags of each slice are registered with its counter, and the minimum over the banks of a thermometer code is the bitwise AND of the codes, so r\ :sub:`s` costs no comparison across banks. The need is the sum of the flags over all slices.
 
 Ready is registered. It is high in a cycle when ``accept_enable`` is high, the port's skid buffer has room, and
 
