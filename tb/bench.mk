@@ -41,7 +41,7 @@ $(BENCH_BUILD)/verilator/obj/bench: $(BENCH_RTL) $(BENCH_FILES) $(BENCH_MONITOR)
 $(BENCH_BUILD)/verilator32/obj/bench: $(BENCH_RTL) $(BENCH_FILES) $(BENCH_MONITOR)
 	$(call bench_verilated,$(BENCH_BUILD)/verilator32,+define+DRB_N_SLICES=32)
 
-.PHONY: bench bench-32 bench-boundary
+.PHONY: bench bench-32 bench-boundary bench-skew
 
 bench: $(BENCH_BUILD)/verilator/obj/bench
 	tests/run_bench.sh $(BENCH_BUILD)/verilator/runs $(BENCH_BUDGET_S) . -- $< +sram_writes
@@ -52,3 +52,9 @@ bench-32: $(BENCH_BUILD)/verilator32/obj/bench
 
 bench-boundary: $(BENCH_BUILD)/verilator/obj/bench
 	tests/run_bench.sh $(BENCH_BUILD)/verilator/runs 0 +test=boundary -- $< +sram_writes
+
+# Ports skewed in time order, whose rate is measured and not guaranteed, so
+# the run stays outside the sign-off list.
+bench-skew: $(BENCH_BUILD)/verilator/obj/bench $(BENCH_BUILD)/verilator32/obj/bench
+	tests/run_bench.sh $(BENCH_BUILD)/verilator/runs 0 +test=skew -- $< +sram_writes
+	tests/run_bench.sh $(BENCH_BUILD)/verilator32/runs 0 +test=skew -- $(word 2,$^) +sram_writes

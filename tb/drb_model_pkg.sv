@@ -11,14 +11,15 @@ package drb_model_pkg;
   localparam int PAGES = 64;
   localparam int HITS_PER_PAGE = 64;
   localparam int WORDS_PER_PAGE = 32;
+  localparam int PAGE_ROWS = 8;
 
   // reserve: bits 6:0 margin in pages, bit 7 the slice term switched on
-  localparam int DEFAULT_MARGIN = N_SLICES == 32 ? 24 : 20;
+  localparam int DEFAULT_MARGIN = N_SLICES < 24 ? N_SLICES : 24;
   localparam int DEFAULT_RESERVE = 8'h80 | DEFAULT_MARGIN;
 
   // In time-ordered traffic of slices of 60 hits or more, ready stays high
   // while fewer pages than this are in use.
-  localparam int ORDERED_PAGES = N_SLICES == 32 ? 35 : 39;
+  localparam int ORDERED_PAGES = N_SLICES == 32 ? 35 : 43;
 
   // Hits accepted this many edges ago or earlier are taken as granted when
   // the bench bounds the hits in flight, a waiting hit aside. The latency
@@ -158,6 +159,10 @@ package drb_model_pkg;
     bit slice_received[N_SLICES];
     bit overflow_flag;
     int unsigned earlier_hits[bit [31:0]];
+
+    // Set for traffic whose bank levels can drift apart, where the bounds
+    // below give no credit for free rows and allow one page more a slice.
+    bit level_spread;
 
     function new();
       reset_core();
@@ -367,31 +372,56 @@ package drb_model_pkg;
     // one of each other (time order, fixed or rotating slices at the ports).
     function int pages_in_use(int partition);
       int pages = 0;
-      for (int slice = 0; slice < N_SLICES; slice++)
-        pages += (partition_count[partition][slice] / 2 + WORDS_PER_PAGE - 1) / WORDS_PER_PAGE;
+      int words;
+      for (int slice = 0; slice < N_SLICES; slice++) begin
+        words = partition_count[partition][slice] / 2;
+        pages += (words + WORDS_PER_PAGE - 1) / WORDS_PER_PAGE + int'(level_spread && words > 0);
+      end
       return pages;
     endfunction
 
-    // Upper bound of the reserve rule's need: every hit accepted in the last
+    // Rows a slice can still write into its open pages before one of them
+    // can need a new page, for a slice of that many words whose bank levels
+    // are within one of each other.
+    function int rows_left(int words);
+      int filled;
+      filled = words % WORDS_PER_PAGE;
+      if (filled == 0 || level_spread)
+        return 0;
+      return PAGE_ROWS - (filled + 3) / 4;
+    endfunction
+
+    // Upper bound of the reserve rule's need. Every hit accepted in the last
     // FLIGHT_EDGES edges, and one older hit of a slice with an odd count
-    // before them, may still be in flight.
+    // before them, may still be in flight, and the older hits are written.
+    // h - 2r only falls as more of a slice's words are written, so the
+    // fewest written words give the largest need. The fill counts run one
+    // cycle ahead of the counters, which takes one row more at most, so the
+    // bound adds two hits.
     function int need_bound(int partition, int recent[N_SLICES]);
       int need = 0;
-      int flight;
+      int older;
+      int excess;
       if (!reserve[7])
         return 0;
       for (int slice = 0; slice < N_SLICES; slice++) begin
-        flight = recent[slice] + (partition_count[partition][slice] - recent[slice]) % 2;
-        need += int'(flight >= 2) + int'(flight >= 18) + int'(flight >= 82);
+        older = partition_count[partition][slice] - recent[slice];
+        excess = recent[slice] + older % 2 + 2 - 2 * rows_left(older / 2);
+        need += int'(excess >= 2) + int'(excess >= 18) + int'(excess >= 82);
       end
       return need;
     endfunction
 
     // The reserve rule keeps ready high while free >= margin + need. With
     // the pages in use and the need taken at their largest, ready that falls
-    // while this holds falls before the reserve.
+    // while this holds falls before the reserve. Free pages are never below
+    // 0, so RESERVE at 0 never lowers ready.
     function bit ready_required(int partition, int recent[N_SLICES]);
-      return PAGES - pages_in_use(partition) >= int'(reserve[6:0]) + need_bound(partition, recent);
+      int free_pages;
+      free_pages = PAGES - pages_in_use(partition);
+      if (free_pages < 0)
+        free_pages = 0;
+      return free_pages >= int'(reserve[6:0]) + need_bound(partition, recent);
     endfunction
 
     function longint unsigned overflow_sum();

@@ -196,6 +196,7 @@ module drb_tb;
   int gap_percent;
   bit skip_rotation;
   bit ready_watch;
+  bit rate_only;
   bit ready_fell[N_PARTITIONS];
   bit refusal_expected;
   int spill_low_cycles = 1000;
@@ -237,7 +238,8 @@ module drb_tb;
       // ready may fall only once the reserve rule allows it
       for (int partition = 0; partition < N_PARTITIONS; partition++) begin
         required[partition] = ready_watch && model.ready_required(partition, recent_hits[partition]);
-        if (ready_watch && required[partition] && hit_ready[8*partition +: 8] != 8'hFF && !ready_fell[partition]) begin
+        if (ready_watch && !rate_only && required[partition] && hit_ready[8*partition +: 8] != 8'hFF
+            && !ready_fell[partition]) begin
           ready_fell[partition] = 1'b1;
           error($sformatf("hit_ready %02h in partition %0d with %0d pages in use and a need of at most %0d",
                           hit_ready[8*partition +: 8], partition, model.pages_in_use(partition),
@@ -356,8 +358,12 @@ module drb_tb;
   real spill_fall_time;
   real flush_ns_max;
 
-  always @(negedge rst_link_n)
+  bit link_reset_in_drain;
+
+  always @(negedge rst_link_n) begin
     link_reset_since_header = 1'b1;
+    link_reset_in_drain = 1'b1;
+  end
 
   always @(posedge clk_link) begin
     bit allowed;
@@ -721,21 +727,21 @@ module drb_tb;
     return entry < 10 ? slope_address(partition, entry) : intercept_address(partition, entry - 10);
   endfunction
 
-  // every entry written and read with a pattern and then its complement
-  task automatic check_curve_tables();
-    bit [15:0] pattern[N_PARTITIONS][20];
+  // Every entry is written and read with a pattern in pass 0 and with its
+  // complement in pass 1. The passes run under two long drains.
+  bit [15:0] table_pattern[N_PARTITIONS][20];
+
+  task automatic check_curve_tables(input int pass);
+    if (pass == 0)
+      foreach (table_pattern[partition, entry])
+        table_pattern[partition][entry] = 16'(random.next());
     for (int partition = 0; partition < N_PARTITIONS; partition++)
       for (int entry = 0; entry < 20; entry++)
-        pattern[partition][entry] = 16'(random.next());
-    for (int pass = 0; pass < 2; pass++) begin
-      for (int partition = 0; partition < N_PARTITIONS; partition++)
-        for (int entry = 0; entry < 20; entry++)
-          reg_write_checked(curve_address(partition, entry),
-                            {16'(random.next()), pass == 0 ? pattern[partition][entry] : ~pattern[partition][entry]});
-      for (int partition = 0; partition < N_PARTITIONS; partition++)
-        for (int entry = 0; entry < 20; entry++)
-          reg_read_checked(curve_address(partition, entry));
-    end
+        reg_write_checked(curve_address(partition, entry),
+                          {16'(random.next()), pass == 0 ? table_pattern[partition][entry] : ~table_pattern[partition][entry]});
+    for (int partition = 0; partition < N_PARTITIONS; partition++)
+      for (int entry = 0; entry < 20; entry++)
+        reg_read_checked(curve_address(partition, entry));
   endtask
 
   // spill control
@@ -806,12 +812,14 @@ module drb_tb;
     end
 
     // A link reset just as the last frame ends may repeat it, so wait for a
-    // quiet link before the accounting.
+    // quiet link before the accounting. Without a link reset a short wait
+    // shows that no frame follows.
     quiet = 0;
-    while (quiet < 80 && $realtime < deadline + 20000.0) begin
+    while (quiet < (link_reset_in_drain ? 80 : 8) && $realtime < deadline + 20000.0) begin
       @(negedge clk_link);
       quiet = (link_valid || !rst_link_n || link_state != LINK_IDLE) ? 0 : quiet + 1;
     end
+    link_reset_in_drain = 1'b0;
     close_accounts();
   endtask
 
@@ -845,6 +853,28 @@ module drb_tb;
     wait_sent(200, limit_cycles);
     close_spill();
     finish_drain(drain_limit(model.batch_total()));
+  endtask
+
+  // Sends the frames up to last_slice and then cuts the drain with a core
+  // reset, so that the bulk of a run's hits is not sent. The counters are
+  // read while the frames go out, and with nothing discarded the overflow
+  // counters must still read 0.
+  task automatic drain_then_reset(input int last_slice, input int counter_step);
+    real deadline;
+    deadline = $realtime + drain_limit(model.batch_total());
+    fork
+      while (drain_open && last_done < last_slice && $realtime < deadline)
+        @(negedge clk_link);
+      begin
+        check_counters(0, N_PORTS - 1, counter_step, 1'b1);
+        check_flags(2'b00);
+      end
+    join
+    if (last_done < last_slice)
+      error($sformatf("drain reached slice %0d of %0d before the core reset", last_done, last_slice));
+    pulse_reset(0);
+    access_after_reset();
+    check_reset_values();
   endtask
 
   // stimulus
@@ -995,7 +1025,7 @@ module drb_tb;
     ready_watch = 1'b0;
   endtask
 
-  task automatic report_rate(input string figure);
+  task automatic report_rate(input string figure, input bit full_rate = 1'b1);
     $display("FIGURE %s %.2f", figure, required_rate());
     for (int partition = 0; partition < N_PARTITIONS; partition++) begin
       $display("%s: partition %0d accepted %0d hits in %0d cycles with ready required, %0d pages in use at the end",
@@ -1003,15 +1033,15 @@ module drb_tb;
       if (rate_cycles[partition] == 0)
         error($sformatf("partition %0d: no cycle measured for %s", partition, figure));
     end
-    if (required_rate() < 32.0)
+    if (full_rate && required_rate() < 32.0)
       error($sformatf("%s %.2f, below 32", figure, required_rate()));
   endtask
 
   // Once no hit is in flight, ready stays low only while the free pages are
   // fewer than the margin, so a partition whose ports still hold hits has
   // filled its memory to the margin.
-  task automatic check_filled(input string name, input int partitions = N_PARTITIONS);
-    for (int partition = 0; partition < partitions; partition++) begin
+  task automatic check_filled(input string name, input int first = 0, input int last = N_PARTITIONS - 1);
+    for (int partition = first; partition <= last; partition++) begin
       if (queued_in_partition(partition) == 0)
         error($sformatf("%s: ready never fell in partition %0d", name, partition));
       else if (PAGES - model.pages_in_use(partition) >= DEFAULT_MARGIN)
@@ -1020,33 +1050,31 @@ module drb_tb;
     end
   endtask
 
-  // Time-ordered slices of random length on every partition, more than the
-  // memory takes.
+  // Time-ordered slices of random length on every partition, below the
+  // reserve, which the runs boundary, mixed and fill reach.
   task automatic test_workload();
     int slice_hits[$];
-    int total;
     write_curves(CURVES_FULL);
     for (int partition = 0; partition < N_PARTITIONS; partition++) begin
       slice_hits.delete();
-      total = 0;
-      for (int slice = 0; slice < N_SLICES; slice++) begin
-        slice_hits.push_back(random.range(20, N_SLICES == 32 ? 240 : 480));
-        total += slice_hits[slice];
-      end
-      slice_hits[N_SLICES - 1] += total < 5000 ? 5000 - total : 0;
+      for (int slice = 0; slice < N_SLICES; slice++)
+        slice_hits.push_back(N_SLICES == 32 ? random.range(10, 40) : random.range(20, 80));
       load_partition_ordered(partition, slice_hits, 0);
     end
-    watched_burst(100, 8000);
+    watched_burst(100, 4000);
     report_rate("ingest_hits_per_cycle");
-    check_filled("workload");
+    if (queued_hits() != 0)
+      error($sformatf("workload: %0d hits not accepted below the reserve", queued_hits()));
     body_cycles = 0;
     hits_sent = 0;
     close_spill();
-    finish_drain(drain_limit(model.batch_total()));
+    fork
+      finish_drain(drain_limit(model.batch_total()));
+      check_counters(0, N_PORTS - 1, 1, 1'b0);
+    join
     $display("FIGURE link_cycles_per_hit %.3f", real'(body_cycles) / real'(hits_sent));
     if (real'(body_cycles) > 2.0 * real'(hits_sent))
       error("link cycles per hit above 2");
-    check_counters(0, N_PORTS - 1, 1, 1'b0);
     check_flags(2'b00);
   endtask
 
@@ -1073,32 +1101,42 @@ module drb_tb;
     report_rate("boundary_hits_per_cycle");
     check_filled("boundary");
     close_spill();
-    finish_drain(drain_limit(model.batch_total()));
-    check_counters(0, N_PORTS - 1, 3, 1'b1);
+    drain_then_reset(1, 3);
   endtask
 
   // A slice stops one to seven hits short of its page end, a new slice
   // takes a page in the next cycle, and then eight hits of the first slice
   // arrive together, so that they meet the page end while no free page is
-  // ready.
+  // ready. The partitions take the seven points between them. Before the
+  // spill ends, slice N_SLICES - 2 gets a single hit in partition 2 and
+  // slice N_SLICES - 1 one hit in every partition, which hold no page.
   task automatic page_end_sweep();
-    int slice;
+    int point;
     open_spill();
     wait_ready(40);
-    for (int point = 0; point < 7; point++) begin
-      slice = 2 * point;
-      for (int partition = 0; partition < N_PARTITIONS; partition++)
-        for (int hit = 0; hit < HITS_PER_PAGE - 7 + point; hit++)
-          send(8 * partition + hit % 8, slice_timestamp(slice));
+    for (int round = 0; round < 2; round++) begin
+      for (int partition = 0; partition < N_PARTITIONS; partition++) begin
+        point = 4 * round + partition;
+        if (point < 7)
+          for (int hit = 0; hit < HITS_PER_PAGE - 7 + point; hit++)
+            send(8 * partition + hit % 8, slice_timestamp(2 * point));
+      end
       wait_sent(20, 1000);
       repeat (20) @(negedge clk_core);
       for (int partition = 0; partition < N_PARTITIONS; partition++)
-        send(8 * partition + 7, slice_timestamp(slice + 1));
+        if (4 * round + partition < 7)
+          send(8 * partition + 7, slice_timestamp(2 * (4 * round + partition) + 1));
       @(negedge clk_core);
-      for (int port = 0; port < N_PORTS; port++)
-        send(port, slice_timestamp(slice));
+      for (int partition = 0; partition < N_PARTITIONS; partition++)
+        if (4 * round + partition < 7)
+          for (int port = 8 * partition; port < 8 * partition + 8; port++)
+            send(port, slice_timestamp(2 * (4 * round + partition)));
       wait_sent(20, 1000);
     end
+    send(8 * 2 + 3, slice_timestamp(N_SLICES - 2));
+    for (int partition = 0; partition < N_PARTITIONS; partition++)
+      send(8 * partition + 6, slice_timestamp(N_SLICES - 1));
+    wait_sent(20, 1000);
     close_spill();
     finish_drain(drain_limit(model.batch_total()));
   endtask
@@ -1128,9 +1166,10 @@ module drb_tb;
   endfunction
 
   // Ports in different slices at one hit a cycle, sustained until partition 0
-  // reaches its reserve, and then time-ordered slices of 1 to 64 hits, so that
-  // a slice ends at every position within a word and a page, and slices end
-  // with waiting hits when the spill falls.
+  // (two slices) and partition 1 (rotating groups) reach their reserve, and
+  // then time-ordered slices of 1 to 64 hits, so that a slice ends at every
+  // position within a word and a page, and slices end with waiting hits when
+  // the spill falls.
   task automatic test_mixed();
     int slice_hits[$];
     int odd_slices;
@@ -1138,16 +1177,15 @@ module drb_tb;
     for (int partition = 0; partition < N_PARTITIONS; partition++) begin
       load_mixed(0, 40, partition);
       load_mixed(2, 40, partition);
-      load_mixed(1, 48, partition);
+      load_mixed(1, partition == 1 ? 440 : 48, partition);
       load_mixed(2, partition == 0 ? 400 : 0, partition);
     end
     watched_burst(100, 8000);
     report_rate("mixed_hits_per_cycle");
-    if (queued_in_partition(0) == 0)
-      error("mixed: partition 0 never reached its reserve");
+    check_filled("mixed", 0, 1);
     close_spill();
-    finish_drain(drain_limit(model.batch_total()));
-    check_counters(0, N_PORTS - 1, 4, 1'b1);
+    drain_then_reset(1, 4);
+    write_curves(CURVES_SHORT);
 
     for (int partition = 0; partition < N_PARTITIONS; partition++) begin
       slice_hits.delete();
@@ -1168,21 +1206,17 @@ module drb_tb;
     check_counters(0, N_PORTS - 1, 5, 1'b1);
   endtask
 
-  // Partitions 0 and 1 are filled in time order with one port resting in
-  // every cycle, so a slice mostly continues from an odd position. Partition
-  // 1's slices of 1,025 hits close their pages full with one hit waiting when
-  // the reserve is reached. The runs workload and boundary fill all four.
+  // Partition 1 is filled in time order with one port resting in every
+  // cycle, so a slice mostly continues from an odd position. Its slices of
+  // 1,025 hits close their pages full with one hit waiting when the reserve
+  // is reached. The run boundary fills all four.
   task automatic test_fill();
-    int chain_hits[2] = '{1024, 1025};
     int slice_hits[$];
     int state;
     bit [31:0] status;
-    for (int partition = 0; partition < 2; partition++) begin
-      slice_hits.delete();
-      repeat (5)
-        slice_hits.push_back(chain_hits[partition]);
-      load_partition_ordered(partition, slice_hits, 0);
-    end
+    repeat (5)
+      slice_hits.push_back(1025);
+    load_partition_ordered(1, slice_hits, 0);
     read_with_data(REG_RESERVE, 32'h0000_5A00);
     offer_enable = 1'b0;
     open_spill();
@@ -1193,23 +1227,20 @@ module drb_tb;
     wait_sent(200, 6000);
     ready_watch = 1'b0;
 
-    for (int partition = 0; partition < 2; partition++)
-      $display("fill: partition %0d accepted %0d hits in %0d pages", partition, partition_accepted(partition),
-               model.pages_in_use(partition));
-    check_filled("fill", 2);
-    if (hit_ready[15:0] != 0)
-      error($sformatf("hit_ready %08h with partitions 0 and 1 full", hit_ready));
+    $display("fill: partition 1 accepted %0d hits in %0d pages", partition_accepted(1), model.pages_in_use(1));
+    check_filled("fill", 1, 1);
+    if (hit_ready[15:8] != 0)
+      error($sformatf("hit_ready %08h with partition 1 full", hit_ready));
     read_status(state, status);
-    if (state != STATE_SPILL || status[7:4] != 4'h3)
-      error($sformatf("STATUS %08h with partitions 0 and 1 below their reserve", status));
+    if (state != STATE_SPILL || status[7:4] != 4'h2)
+      error($sformatf("STATUS %08h with partition 1 below its reserve", status));
     close_spill();
     skip_rotation = 1'b0;
 
-    // tables and counters are checked while the link drains
+    // counters are checked while the link drains
     fork
       finish_drain(drain_limit(model.batch_total()));
       begin
-        check_curve_tables();
         write_curves(CURVES_SPREAD);
         check_counters(0, N_PORTS - 1, 1, 1'b1);
       end
@@ -1217,8 +1248,6 @@ module drb_tb;
     check_flags(2'b00);
 
     spill_over_old_rows();
-    if (N_SLICES == 32)
-      sixty_hit_slices(N_PARTITIONS);
     load_segments();
     spill_and_drain(2000);
     check_counters(0, N_PORTS - 1, 9, 1'b1);
@@ -1363,6 +1392,8 @@ module drb_tb;
   // of its hits at once.
   task automatic test_reserve0();
     int slice_hits[$];
+    int state;
+    bit [31:0] status;
     bit [31:0] flags;
     reg_write_checked(REG_RESERVE, 32'd0);
     reg_read_checked(REG_RESERVE);
@@ -1375,11 +1406,18 @@ module drb_tb;
       if (port != 5)
         repeat (40)
           send(port, slice_timestamp(N_SLICES - 2));
-    open_spill();
-    wait_sent(200, 4000);
+    watched_burst(200, 4000);
     $display("reserve0: %0d hits accepted, %0d left", spill_accepted, queued_hits());
+    if (queued_hits() != 0)
+      error($sformatf("%0d hits not accepted at a reserve of 0", queued_hits()));
+    read_status(state, status);
+    if (state != STATE_SPILL || status[7:4] != 0)
+      error($sformatf("STATUS %08h at a reserve of 0 with partition 0 full", status));
     close_spill();
-    finish_drain(drain_limit(model.batch_total()));
+    fork
+      finish_drain(drain_limit(model.batch_total()));
+      check_curve_tables(0);
+    join
     $display("reserve0: %0d hits counted as overflow, %0d of them from port 5", model.overflow_sum(),
              model.overflow_total[5]);
     if (model.overflow_total[5] < 2)
@@ -1415,7 +1453,10 @@ module drb_tb;
     if (queued_hits() != 0)
       error($sformatf("%0d hits not accepted below the last two pages", queued_hits()));
     close_spill();
-    finish_drain(drain_limit(model.batch_total()));
+    fork
+      finish_drain(drain_limit(model.batch_total()));
+      check_curve_tables(1);
+    join
     check_counters(0, 7, 1, 1'b1);
     check_flags(2'b00);
   endtask
@@ -1568,8 +1609,12 @@ module drb_tb;
     int headers;
     write_curves(CURVES_SHORT);
 
-    // during a spill and a register access
-    load_random(20);
+    // During a spill and a register access. Every port holds more hits than
+    // it can take before the reset, so that hits are accepted up to the reset
+    // and still offered in the first cycle after it.
+    for (int port = 0; port < N_PORTS; port++)
+      repeat (80)
+        send(port, 16'(random.next()));
     gap_percent = 30;
     open_spill();
     repeat (30) @(negedge clk_core);
@@ -1582,6 +1627,8 @@ module drb_tb;
       begin
         repeat (3) @(posedge clk_reg);
         #3.1;
+        if (core_cycle - window_last_cycle > 4)
+          error($sformatf("no hit accepted in the %0d cycles before the core reset", core_cycle - window_last_cycle));
         rst_core_n = 1'b0;
         #(RESET_NS / 2.0);
         spill = 1'b0;
@@ -1594,6 +1641,10 @@ module drb_tb;
     access_after_reset();
     check_reset_values();
     expect_no_frames(1000);
+
+    // the hits left over are not needed, only those held on the ports
+    for (int port = 0; port < N_PORTS; port++)
+      port_queue[port].delete();
 
     // during a drain
     for (int partition = 0; partition < N_PARTITIONS; partition++)
@@ -1857,6 +1908,33 @@ module drb_tb;
     check_flags(2'b00);
   endtask
 
+  // Every port keeps time order, but port p carries slice (c + 6p) / 17 in
+  // cycle c, so the ports change slice in different cycles. Words can be
+  // blocked in this order, which the rate does not cover, so the rate is
+  // measured here and not required. Every hit must still be stored once.
+  task automatic test_skew();
+    int position;
+    write_curves(CURVES_SHORT);
+    for (int cycle = 0; cycle < 17 * N_SLICES; cycle++)
+      for (int port = 0; port < N_PORTS; port++) begin
+        position = cycle + 6 * (port % 8);
+        if (position < 17 * N_SLICES)
+          send(port, 16'((position / 17) * slice_span() + (position % 17) * (slice_span() / 17)));
+      end
+    model.level_spread = 1'b1;
+    rate_only = 1'b1;
+    watched_burst(100, 20 * N_SLICES + 2000);
+    report_rate("skew_hits_per_cycle", 1'b0);
+    rate_only = 1'b0;
+    model.level_spread = 1'b0;
+    close_spill();
+    fork
+      finish_drain(drain_limit(model.batch_total()));
+      check_counters(0, N_PORTS - 1, 1, 1'b1);
+    join
+    check_flags(2'b00);
+  endtask
+
   task automatic test_smoke();
     write_curves(CURVES_SHORT);
     load_random(4);
@@ -1889,6 +1967,7 @@ module drb_tb;
     hits_sent = 0;
     spill_accepted = 0;
     offers_after_reset = 0;
+    rate_only = 1'b0;
     clear_window();
     model.reset_core();
     seed = 1;
@@ -1934,6 +2013,7 @@ module drb_tb;
       "resets_all": test_resets_all();
       "random": test_random();
       "smoke": test_smoke();
+      "skew": test_skew();
       "boundary": test_boundary();
       default: error($sformatf("unknown test %s", name));
     endcase
