@@ -27,8 +27,8 @@ module reg_block #(
   localparam logic [31:0] ID_VALUE = 32'h44524201;
   localparam logic [4:0] RESERVE_ENTRY = 5'd20;
 
-  // margin of 20 pages at 16 slices and 24 at 32, with the slice term on
-  localparam int RESERVE_MARGIN = (N_SLICES >= 24) ? 24 : N_SLICES + (24 - N_SLICES) / 2;
+  // margin of min(24, N_SLICES) pages, with the slice term on
+  localparam int RESERVE_MARGIN = (N_SLICES >= 24) ? 24 : N_SLICES;
   localparam logic [7:0] RESERVE_RESET = {1'b1, 7'(RESERVE_MARGIN)};
 
   logic       busy;
