@@ -30,3 +30,6 @@ run,level,stage,commit,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 029,ingest,eco,0a5b595,-0.319,-5.466,0.095,,0,706776,"kit-update ECO on the trial layout: 10746 cells sized up, 424 split by their least-slack input, 16 hold buffers; drain reader pocket nets and crossbar still miss"
 030,drb,eco,0a5b595,0.775,0.000,0.098,,,,"frozen top timed by sign-off at the new capacitance with the partition views it was built with: slack passes"
 031,drb,eco,0a5b595,0.873,0.000,0.107,,0,,"kit-update ECO on the trial layout: 3032 cells sized up, 114 split, 19 hold buffers; the partition views' minimum period misses by 0.236 ns, flat setup -0.333 ns inside the partitions"
+032,ingest,place,6ec4636,0.254,0.000,0.199,,,1197684,"revised write path, first layout: outline derived again at 52% to 1575.36 x 2362.50 um, 51.1% after global placement"
+033,ingest,route,6ec4636,0.155,0.000,0.080,16,0,1197684,"revised write path routed with no violation; allocator loop ends keep +0.50 ns after global route"
+034,ingest,repair,6ec4636,0.157,0.000,0.096,,0,1197684,"revised write path, routed repair on sign-off's parasitics: -0.070 to +0.157 ns with 13 cells added"
