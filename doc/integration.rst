@@ -147,7 +147,7 @@ A square keep-out at the southeast corner, a tenth of the die width on a side (2
 Hand-off
 --------
 
-Make builds the views from a clean checkout into build/, one folder per level (``build/ingest``, ``build/drb``). The sign-off runs write each level's final netlist and SPEF under ``build/signoff/NAME``. The views of the frozen design come from the layouts that pass their whole sign-off (run records 006 of the partition and 004 of the top). The ECO level is not built.
+Make builds the views from a clean checkout into build/, one folder per level (``build/ingest``, ``build/drb``). The sign-off runs write each level's final netlist and SPEF under ``build/signoff/NAME``. The views of the first frozen design come from the layouts that passed their whole sign-off (run records 006 of the partition and 004 of the top). The RTL has since been revised (specification, section Partition ``ingest``), and the views of the revised design are not yet built or signed off. ``make ingest-eco`` and ``make drb-eco`` build the ECO level's views in ``build/ingest_eco`` and ``build/drb_eco``, and they have been made only on the first frozen layouts, where the partition misses setup (run records 007 of the partition and 005 of the top). No view of the ECO level is for integration until it passes sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -171,7 +171,7 @@ Make builds the views from a clean checkout into build/, one folder per level (`
    * - Netlist
      - ``drb``, ``ingest``, frozen and ECO
      -
-     - frozen: ``build/ingest/final.v``, ``build/drb/final.v``; ECO not built
+     - frozen: ``build/ingest/final.v``, ``build/drb/final.v``; ECO: ``build/ingest_eco``, ``build/drb_eco``, not signed off
    * - SPEF
      - ``drb``, ``ingest``
      - slow and fast extraction
