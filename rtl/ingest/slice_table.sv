@@ -48,8 +48,7 @@ module slice_table #(
   logic [N_SLICES-1:0][5:0] p_words;
   logic                     count_in_range;
   logic [SLICE_BITS-1:0]    count_index;
-  logic [3:0][7:0]          count_q_fill;
-  logic [6:0]               open_words;
+  logic [N_SLICES-1:0][6:0] open_words;
   logic [12:0]              count_next;
 
   // open pages and fill counts
@@ -238,18 +237,20 @@ module slice_table #(
     end
   end
 
-  // count query: full pages, the words of the open pages and the waiting hit
-  assign count_in_range = {1'b0, count_slice} < 6'(N_SLICES);
-  assign count_index = count_slice[SLICE_BITS-1:0];
-  assign count_q_fill = q_fill[count_index];
-
+  // count query: full pages, the words of the open pages and the waiting hit.
+  // Each slice's open words are summed ahead of the query multiplexer, since
+  // the query input arrives late from the top.
   always_comb begin
-    open_words = 7'(p_words[count_index]);
-    for (int b = 0; b < 4; b++)
-      open_words = open_words + 7'(fill_words(count_q_fill[b]));
+    for (int s = 0; s < N_SLICES; s++) begin
+      open_words[s] = 7'(p_words[s]);
+      for (int b = 0; b < 4; b++)
+        open_words[s] = open_words[s] + 7'(fill_words(q_fill[s][b]));
+    end
   end
 
-  assign count_next = {closed_pages[count_index][6:0], 6'd0} + {5'd0, open_words, 1'b0} + 13'(count_waiting);
+  assign count_in_range = {1'b0, count_slice} < 6'(N_SLICES);
+  assign count_index = count_slice[SLICE_BITS-1:0];
+  assign count_next = {closed_pages[count_index][6:0], 6'd0} + {5'd0, open_words[count_index], 1'b0} + 13'(count_waiting);
 
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n)
