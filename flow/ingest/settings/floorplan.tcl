@@ -11,7 +11,7 @@ set core_margin_y 7.56
 set sram_master RM_IHPSG13_1P_512x64_c2_bm_bist
 set sram_bank_pattern {bank[^0-9]*([0-9]+)}
 set pin_channel 240.0
-set central_band 185.0
+set central_band 260.0
 set sram_halo 10.0
 
 # pins
