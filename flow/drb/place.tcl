@@ -151,7 +151,9 @@ foreach tie {sg13g2_tielo/L_LO sg13g2_tiehi/L_HI} {
 }
 
 # global placement
-global_placement -timing_driven -density [expr {max($place_density, $spine_density)}]
+# at the spine's own density, since a higher target packs the groups into
+# part of their regions and leaves plain stretches of the spine
+global_placement -timing_driven -density $spine_density
 write_def $build/4_1_global.def
 foreach blockage $edge_blockages {
   odb::dbBlockage_destroy $blockage

@@ -39,7 +39,6 @@ set top_strap_pitch 100.0
 
 # placement
 set signal_layers Metal2-TopMetal1
-set place_density 0.40
 set density_margin 0.02
 
 # spine groups by instance name, from north to south within each column
