@@ -102,9 +102,10 @@ setup-model:
 	apt-get update
 	apt-get install -y rumur
 
-# every level from the sources to GDS, the whole sign-off of each level and
-# the project's own checks; a failing step does not stop the later ones, and
-# the target fails at the end if any failed
+# every level from the sources to GDS, then the kit-update ECO of each, the
+# whole sign-off of all four and the project's own checks on both. a failing
+# step does not stop the later ones, and the target fails at the end if any
+# failed
 SIGNOFF_FAILED = $(SIGNOFF_OUT)/failed
 
 .PHONY: signoff
@@ -115,4 +116,8 @@ signoff:
 	$(SIGNOFF) run signoff/ingest.toml -j 8 --out $(SIGNOFF_OUT)/ingest || touch $(SIGNOFF_FAILED)
 	$(SIGNOFF) run signoff/drb.toml -j 8 --out $(SIGNOFF_OUT)/drb || touch $(SIGNOFF_FAILED)
 	$(MAKE) own-checks || touch $(SIGNOFF_FAILED)
+	$(MAKE) kit-check ingest-eco drb-eco || touch $(SIGNOFF_FAILED)
+	$(SIGNOFF) run signoff/ingest_eco.toml -j 8 --out $(SIGNOFF_OUT)/ingest_eco || touch $(SIGNOFF_FAILED)
+	$(SIGNOFF) run signoff/drb_eco.toml -j 8 --out $(SIGNOFF_OUT)/drb_eco || touch $(SIGNOFF_FAILED)
+	$(MAKE) own-checks-eco || touch $(SIGNOFF_FAILED)
 	test ! -e $(SIGNOFF_FAILED)
