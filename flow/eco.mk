@@ -22,7 +22,7 @@ ECO_REPAIR_SETTINGS = flow/eco/settings/kit.tcl flow/eco/settings/repair.tcl
 ECO_FINISH_SETTINGS = flow/eco/settings/finish.tcl
 
 # sign-off reads the same kit through its [vars]
-ECO_SIGNOFF_VARS = -D kit=$(ECO_KIT)
+ECO_SIGNOFF_VARS = -D kit=$(ECO_KIT) -D frozen_except=$(ECO_NO_EXCEPT)
 
 # the abstracts of the removed cells alone, from the installed platform.
 # sign-off reads them beside the variant's so that the frozen check can read
@@ -49,6 +49,15 @@ $(BUILD)/eco/removed_cells_%.lib: $(PLATFORM_DIR)/lib/sg13g2_stdcell_%.lib flow/
 	  --library removed_cells_$* --out $@
 
 ECO_REMOVED = $(ECO_REMOVED_LEF) $(ECO_REMOVED_LIBS)
+
+# sign-off reads the frozen check's except list from the level's build
+# folder (frozen_except.toml). runs ahead of the list read an empty one.
+ECO_NO_EXCEPT = $(BUILD)/eco/no_except.toml
+ECO_REMOVED += $(ECO_NO_EXCEPT)
+
+$(ECO_NO_EXCEPT):
+	mkdir -p $(@D)
+	printf '[frozen]\nexcept = []\n' > $@
 
 # sign-off's slow-corner parasitics carry 12 % more capacitance than the
 # same rules give (0.514 against 0.457 pF on the drain reader's longest
@@ -94,7 +103,7 @@ endef
 
 .PHONY: ingest-eco ingest-eco-except ingest-eco-before ingest-eco-swap ingest-eco-repair ingest-eco-finish ingest-eco-views ingest-eco-clean
 
-ingest-eco: ingest-eco-finish ingest-eco-views $(ECO_REMOVED) eco-split-proof
+ingest-eco: ingest-eco-finish ingest-eco-views ingest-eco-except $(ECO_REMOVED) eco-split-proof
 ingest-eco-swap: $(INGEST_ECO_BUILD)/eco_1_swap.odb
 ingest-eco-repair: $(INGEST_ECO_BUILD)/eco_2_repair.odb
 ingest-eco-finish: $(INGEST_ECO_BUILD)/final.gds $(INGEST_ECO_BUILD)/ingest_routed.png
@@ -172,10 +181,11 @@ $(INGEST_ECO_BUILD)/ingest_pins.txt: $(INGEST_ECO_BUILD)/final.odb flow/common/p
 	PIN_ORDER=$@ $(PNR) -log $(INGEST_ECO_BUILD)/pin_order.log $(INGEST_ECO_BUILD)/pin_order_run.tcl
 
 # the registers whose logic passes through a split cell, named as the frozen
-# logic check prints them, for the except list of signoff/ingest_eco.toml
-ingest-eco-except: $(INGEST_ECO_BUILD)/frozen_except.txt
+# logic check prints them, for the except list of signoff/ingest_eco.toml.
+# the list follows whatever netlist the stages built.
+ingest-eco-except: $(INGEST_ECO_BUILD)/frozen_except.toml
 
-$(INGEST_ECO_BUILD)/frozen_except.txt: $(INGEST_ECO_BUILD)/final.v flow/eco/frozen_except.py
+$(INGEST_ECO_BUILD)/frozen_except.toml: $(INGEST_ECO_BUILD)/final.v flow/eco/frozen_except.py
 	python3 flow/eco/frozen_except.py $< --lib $(ECO_SIGNOFF_CELL_LIB_SLOW) --out $@
 
 ingest-eco-clean:
@@ -211,7 +221,7 @@ endef
 
 .PHONY: drb-eco drb-eco-except drb-eco-before drb-eco-swap drb-eco-repair drb-eco-finish drb-eco-views drb-eco-clean
 
-drb-eco: drb-eco-finish drb-eco-views $(ECO_REMOVED)
+drb-eco: drb-eco-finish drb-eco-views drb-eco-except $(ECO_REMOVED)
 drb-eco-swap: $(DRB_ECO_BUILD)/eco_1_swap.odb
 drb-eco-repair: $(DRB_ECO_BUILD)/eco_2_repair.odb
 drb-eco-finish: $(DRB_ECO_BUILD)/final.gds $(DRB_ECO_BUILD)/drb_routed.png
@@ -289,9 +299,9 @@ $(DRB_ECO_BUILD)/drb_pins.txt: $(DRB_ECO_BUILD)/final.odb flow/common/pin_order.
 	echo 'read_db $(DRB_ECO_BUILD)/final.odb; source flow/common/pin_order.tcl' > $(DRB_ECO_BUILD)/pin_order_run.tcl
 	PIN_ORDER=$@ $(PNR) -log $(DRB_ECO_BUILD)/pin_order.log $(DRB_ECO_BUILD)/pin_order_run.tcl
 
-drb-eco-except: $(DRB_ECO_BUILD)/frozen_except.txt
+drb-eco-except: $(DRB_ECO_BUILD)/frozen_except.toml
 
-$(DRB_ECO_BUILD)/frozen_except.txt: $(DRB_ECO_BUILD)/final.v flow/eco/frozen_except.py
+$(DRB_ECO_BUILD)/frozen_except.toml: $(DRB_ECO_BUILD)/final.v flow/eco/frozen_except.py
 	python3 flow/eco/frozen_except.py $< --lib $(ECO_SIGNOFF_CELL_LIB_SLOW) --out $@
 
 drb-eco-clean:

@@ -1,4 +1,4 @@
-include = "signoff/drb.limits.toml"
+include = ["signoff/drb.limits.toml", "$frozen_except"]
 design = "designs/drb.json"
 patience = 6
 
@@ -6,11 +6,14 @@ patience = 6
 # copy of the partition's ECO views. frozen_start is the frozen top's routed
 # layout, layout_def the ECO's, which the ECO stage also points at its swapped
 # layout for sign-off's extraction.
+# frozen_except holds the frozen check's except list, which make
+# drb-eco-except writes from the ECO's netlist.
 [vars]
 kit = "build/kit"
 partition_views = "build/drb_eco/partition"
 frozen_start = "build/drb/final.def"
 layout_def = "build/drb_eco/final.def"
+frozen_except = "build/drb_eco/frozen_except.toml"
 
 [files]
 synth = "build/drb/synth.v"
@@ -44,7 +47,7 @@ rcx = "$kit/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules"
 [frozen]
 start = "$frozen_start"
 keep = ["logic", "pins", "pin_order", "outline"]
-reason = "the kit update removes cells and raises wire capacitance after sign-off, so the ECO may only swap, add and legalize cells and reroute their nets"
+reason = "the kit update removes cells and raises wire capacitance after sign-off, so the ECO may only swap, add and legalize cells and reroute their nets. sg13g2_a221oi_1 is removed and has no other size, so each one is split into two cells that make eco-split-proof proves equal to it. frozen_except lists exactly the registers whose logic, or whose clock gate enable, passes through a split cell (flow/eco/frozen_except.py on the final netlist)"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"

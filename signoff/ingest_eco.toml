@@ -1,14 +1,17 @@
-include = "signoff/ingest.limits.toml"
+include = ["signoff/ingest.limits.toml", "$frozen_except"]
 design = "designs/ingest.json"
 patience = 4
 
 # kit is the variant that flow/kit.mk writes. frozen_start is the frozen
 # partition's routed layout, layout_def the ECO's, which the ECO stage also
 # points at its swapped layout for sign-off's extraction.
+# frozen_except holds the frozen check's except list, which make
+# ingest-eco-except writes from the ECO's netlist.
 [vars]
 kit = "build/kit"
 frozen_start = "build/ingest/final.def"
 layout_def = "build/ingest_eco/final.def"
+frozen_except = "build/ingest_eco/frozen_except.toml"
 
 [files]
 synth = "build/ingest/synth.v"
@@ -42,7 +45,7 @@ rcx = "$kit/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules"
 [frozen]
 start = "$frozen_start"
 keep = ["logic", "pins", "pin_order", "outline"]
-reason = "the kit update removes cells and raises wire capacitance after sign-off, so the ECO may only swap, add and legalize cells and reroute their nets"
+reason = "the kit update removes cells and raises wire capacitance after sign-off, so the ECO may only swap, add and legalize cells and reroute their nets. sg13g2_a221oi_1 is removed and has no other size, so each one is split into two cells that make eco-split-proof proves equal to it. frozen_except lists exactly the registers whose logic, or whose clock gate enable, passes through a split cell (flow/eco/frozen_except.py on the final netlist)"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import re
+import textwrap
 from collections import defaultdict
 
 CELL = re.compile(r"^\s*cell\s*\(\s*\"?([\w]+)\"?\s*\)")
@@ -169,9 +170,10 @@ def main():
     reached = {end if end in ports else register_name(end) for end in ends}
 
     patterns = compress(reached, universe)
+    names = ", ".join(f'"{pattern}"' for pattern in patterns)
+    lines = textwrap.wrap(names, width=100, break_long_words=False, break_on_hyphens=False)
     with open(arguments.out, "w") as out:
-        for pattern in patterns:
-            out.write(pattern + "\n")
+        out.write("[frozen]\nexcept = [" + "\n  ".join(lines) + "]\n")
     print(f"frozen_except: {len(halves)} split halves and {len(gates)} clock gates reach {len(reached)} registers "
           f"and ports, written as {len(patterns)} names")
 
