@@ -170,7 +170,7 @@ The design was reviewed by working concrete cases through it step by step and re
    * - 32
      - The revised write path is far larger than planned. The plan estimated about 5,000 more cells at 16 slices. The waiting registers are written from any of eight ports and read by any of eight heads, 35 bits each, and the word buffer writes up to eight words a cycle into any entry, so the first synthesis gives 71,750 cells for the partition (65,959 without buffers and ties) against 48,000 allowed by sign-off's size check, and the outline grows from 1,242 x 1,864 um to 1,575 x 2,363 um at 52%.
      - high
-     - Open. Proposed: pair hits per port pair ahead of the crossbar, write the buffer's words compactly into a shifting queue, and share the waiting-register reads among the heads of one slice. Any change keeps the allocator loop as it is.
+     - Open. The RTL as first written gave 74,051 cells in all, and 75,355 with the corrected need. Two cuts since missed the limit by far: the window read by columns with the slices decoded in the allocator (to 71,750), and the pairing slices decoded after the stage register (71,091, not merged). The frozen netlist, with the count query summed ahead of its multiplexer again for timing, has 72,664 cells, 66,916 without buffers and ties. Proposed: pair hits per port pair ahead of the crossbar, write the buffer's words compactly into a shifting queue, and share the waiting-register reads among the heads of one slice. Any change keeps the allocator loop as it is.
      - synthesis per-unit counts, size check of the whole sign-off
 
 Checked and found sound in the review of the specification: the falling-edge SRAM write (half a cycle of setup and about 3.3 ns of hold margin), the two-cycle read capture (about 6 ns of setup margin, with the hold multicycle), the write latency of 4.5 cycles, the link rate against the drain rate, the derivation of R = ``N_SLICES`` + 2, the pin pitch on every edge including the 169 pins in the central band, the die size and keep-out band, the IR-drop split, the 8.0 ns crossing bound against the 8.333 ns shortest period, the reset lengths, and the 36 scan chains.

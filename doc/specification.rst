@@ -539,6 +539,30 @@ Utilization is the standard-cell and macro area over the core area, measured aft
 
 The pin channels were widened from the planned 125 um to 240 um, because global routing could reach the channels only from their west ends and overflowed there (run records 001 and 002 of the partition). The spine was widened from 190 um to 250 um, because the top's global routing overflowed at 190 um (run record 001 of the top, design review row 17).
 
+The revised write path (section Partition ``ingest``) was frozen a second time with the RTL of commit bba4448. Its outlines are derived by the same rule from that netlist, which is 2.2 times the first one's cell area.
+
+.. list-table:: Outlines at the second RTL freeze (RTL of commit bba4448, layout of commit 53d81c4 for the partition and 22f490a for the top)
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Partition cell area, flops counted at their scan size
+     - 1,171,369 um2
+   * - Partition core, (1,171,369 x 1.10 + 600,410) / 0.52, at 2:3
+     - 1,556.16 x 2,332.26 um
+   * - Partition die, with rings of 4.8 and 7.56 um
+     - 1,565.76 x 2,347.38 um (2:3)
+   * - Partition utilization after global placement
+     - 52.0% expected, 51.0% measured
+   * - SRAM column, with pin channels of 240 um and a central band of 260 um
+     - 784.48 x 1,505.36 um, against the east edge
+   * - Top die, from two partitions, a 250 um spine and 20 um margins, height 1.5 times the width
+     - 3,422.40 x 5,133.60 um (2:3)
+   * - Spine, plain channel, south band, keep-out
+     - 249.60 um, 20.16 um, 378.84 um, 342.24 um square
+
+The central band was widened from 185 um to 260 um for the revised write path, because 1,498 of the partition's 1,656 overflowing global-route edges were horizontal and lay in the band and at its west mouth. The core had about 900 um of height to spare beside the column, so the outline did not change (run record "Ingest: layout of the revised write path at the second freeze").
+
 Partition
 ~~~~~~~~~
 

@@ -33,3 +33,6 @@ run,level,stage,commit,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 032,ingest,place,6ec4636,0.254,0.000,0.199,,,1197684,"revised write path, first layout: outline derived again at 52% to 1575.36 x 2362.50 um, 51.1% after global placement"
 033,ingest,route,6ec4636,0.155,0.000,0.080,16,0,1197684,"revised write path routed with no violation; allocator loop ends keep +0.50 ns after global route"
 034,ingest,repair,6ec4636,0.157,0.000,0.096,,0,1197684,"revised write path, routed repair on sign-off's parasitics: -0.070 to +0.157 ns with 13 cells added"
+035,ingest,repair,72b428a,-3.106,-749.086,0.093,1656,,1441729,"revised write path as merged: count query summed behind its multiplexer misses after placement, central band overflows horizontally, global-route repair collapses"
+036,ingest,repair,ecbe957,-0.002,-0.002,0.087,164,0,1382312,"count query summed ahead of the multiplexer, central band 260 um: routed clean, rst_n into the curve table's gate enables misses"
+037,ingest,repair,53d81c4,0.186,0.000,0.113,140,0,1376890,"clock gate enables on a reset buffer of their own: routed clean, setup and hold met on sign-off's parasitics"
