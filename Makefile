@@ -43,6 +43,7 @@ include flow/ingest.mk
 include flow/drb.mk
 include flow/eco.mk
 include flow/kit.mk
+include flow/handoff.mk
 include tests/tests.mk
 
 .PHONY: all
