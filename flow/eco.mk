@@ -209,7 +209,7 @@ DRB_ECO_ENV = DESIGN=drb LEVEL_BUILD=$(DRB_ECO_BUILD) $(ECO_PLATFORM_ENV) \
   LIBS="$(ECO_SIGNOFF_CELL_LIB_SLOW) $(DRB_ECO_PARTITION)/ingest_slow.lib" \
   FAST_LIBS="$(ECO_SIGNOFF_CELL_LIB_FAST) $(DRB_ECO_PARTITION)/ingest_fast.lib"
 DRB_ECO_SCRIPTS = $(ECO_SCRIPTS) flow/eco/drb.tcl flow/drb/settings.tcl flow/drb/scan_timing.tcl
-DRB_ECO_VIEWS = $(addprefix $(DRB_ECO_PARTITION)/,ingest.lef ingest_slow.lib ingest_fast.lib)
+DRB_ECO_VIEWS = $(addprefix $(DRB_ECO_PARTITION)/,ingest.lef ingest_slow.lib ingest_typ.lib ingest_fast.lib)
 
 DRB_ECO_START_LIBS = LIBS="$(SIGNOFF_CELL_LIB_SLOW) $(DRB_ECO_START_PARTITION)/ingest_slow.lib" \
   FAST_LIBS="$(SIGNOFF_CELL_LIB_FAST) $(DRB_ECO_START_PARTITION)/ingest_fast.lib"
