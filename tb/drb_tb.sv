@@ -1308,9 +1308,18 @@ module drb_tb;
     int heavy[$];
     int light[$];
     int paired[$];
-    heavy.push_back(600);
-    repeat (N_SLICES == 16 ? 13 : 9)
+    // at 16 slices the long slice is slice 12, whose chain closes nine pages
+    if (N_SLICES == 16) begin
+      repeat (12)
+        heavy.push_back(100);
+      heavy.push_back(600);
       heavy.push_back(100);
+    end
+    else begin
+      heavy.push_back(600);
+      repeat (9)
+        heavy.push_back(100);
+    end
     load_partition_ordered(0, heavy, 0);
     repeat (N_SLICES == 16 ? 16 : 28)
       light.push_back(8);
@@ -1329,8 +1338,35 @@ module drb_tb;
     check_counters(0, N_PORTS - 1, 1, 1'b0);
     check_counters(24, N_PORTS - 1, 1, 1'b1);
     check_flags(2'b00);
+    skewed_levels();
     if (N_SLICES == 32)
       sixty_hit_slices(N_PARTITIONS);
+  endtask
+
+  // Partition 0 forms four words a cycle in lockstep, three of slice 4 and
+  // one of slice 5, or of slice 1 in every fourth cycle. Slice 4 leaves
+  // banks 3, 2, 1 and 0 in turn to the youngest word, so slice 5 fills
+  // banks 1 to 3 only and slice 1 bank 0 only. After ten rounds both hold
+  // Q open beside a P that is not full, and slice 4 has filled its second
+  // open page from the oldest word of the window.
+  task automatic skewed_levels();
+    for (int round = 0; round < 10; round++)
+      for (int cycle = 0; cycle < 4; cycle++)
+        for (int port = 0; port < 8; port++)
+          send(port, slice_timestamp(port < 6 ? 4 : (cycle == 3 ? 1 : 5)));
+    offer_enable = 1'b0;
+    open_spill();
+    wait_ready(40);
+    clear_window();
+    offer_enable = 1'b1;
+    wait_sent(50, 1000);
+
+    // the bank order holds only while all eight ports are taken together
+    if (partition_accepted(0) != 320 || window_last_cycle - window_first_cycle != 39)
+      error($sformatf("skewed levels: %0d of 320 hits accepted in %0d cycles, not in 40",
+                      partition_accepted(0), window_last_cycle - window_first_cycle + 1));
+    close_spill();
+    finish_drain(drain_limit(model.batch_total()));
   endtask
 
   // One hit is offered in each cycle around the spill fall, so that the
