@@ -836,3 +836,15 @@ The mutant runs of commit c36382b catch 28 of 30 mutants over all modules and 20
      - only the cost of a slice change grows, which the interface leaves unspecified, and every hit is still stored
    * - one bit of the allocator's priority pointer inverted (top)
      - one port gets the lowest priority, and neither fairness nor the rate of mixed-slice traffic is specified
+
+The runs of the revised write path (RTL of commit bba4448) catch 27 of 30 mutants over all modules and 18 of 20 in control logic at the partition. The link register's clock gate on the inverted clock survives again, for the reason given above. Two other survivors can be seen at the ports, but no run of the sign-off list reaches them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Where it shows
+   * - the free-row credit of slice 3's open pages two rows low while Q is open (partition)
+     - the need is then at most one page high, so ready falls early only where the free pages equal the margin plus the need exactly, and the testbench checks ready against a bound of the need rather than its exact value
+   * - P1's flag of a slice's last head reloaded while P2 holds (partition)
+     - P2 holds only while the word buffer is full, which takes blocked words, and no run fills the buffer (the run skew keeps 32 hits a cycle at 16 slices)
