@@ -776,8 +776,8 @@ The reference model defines the compressed amplitude bit for bit and the expecte
      - 4,200 hits into one partition, after an earlier spill has filled the memory with other hits, and with an odd hit count in a slice whose page closed full
      - ``flush_done`` rises, frame counts plus overflow equal the accepted counters, no discard at the reset reserve, no drained hit that was not accepted in that spill, the waiting hit drained as a half word
    * - split
-     - one slice of 600 hits and thirteen of 100 at 16 slices, 32 slices of 60 hits in time order into one partition at 32 slices
-     - drained hits equal offered hits, no discard
+     - one slice of 600 hits (slice 12, nine closed pages) and thirteen of 100 at 16 slices, 32 slices of 60 hits in time order into one partition at 32 slices, then a 40-cycle spill whose ports 0 to 5 carry one slice and ports 6 and 7 two others, so that the second open page of a slice fills beside a part-full first page
+     - drained hits equal offered hits, no discard, every hit of the second spill taken in exactly 40 cycles
    * - fullrange
      - timestamps over the whole range
      - drained hits equal offered hits
