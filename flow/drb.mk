@@ -104,7 +104,7 @@ drb-clean:
 # hold is repaired where it binds.
 DRB_FAST_LIBS = $(CELL_LIB_FAST) $(DRB_PARTITION_FAST_LIB)
 DRB_CLOSING = flow/drb/settings.tcl flow/drb/scan_timing.tcl flow/drb/summary.tcl \
-  flow/common/load.tcl flow/common/read_constraints.tcl flow/common/report_stage.tcl
+  flow/common/load.tcl flow/common/lef_resistance.tcl flow/common/read_constraints.tcl flow/common/report_stage.tcl
 
 define drb_closing_stage
 	mkdir -p $(DRB_REPORTS)

@@ -3,14 +3,16 @@ design = "designs/drb.json"
 patience = 6
 
 # the top's own copy of the routed partition's views, which its flow takes
-# at synthesis; CI's early run takes the timing views of the placed partition
+# at synthesis; CI's early run takes the timing views of the placed partition.
+# top_build is the top's build folder, which a trial layout can replace
 [vars]
 partition_views = "build/drb/partition"
+top_build = "build/drb"
 
 [files]
-synth = "build/drb/synth.v"
-def = "build/drb/final.def"
-gds = "build/drb/final.gds"
+synth = "$top_build/synth.v"
+def = "$top_build/final.def"
+gds = "$top_build/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"

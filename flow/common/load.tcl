@@ -17,6 +17,12 @@ if {[info exists ::env(FAST_LIBS)] && $::env(FAST_LIBS) ne ""} {
 }
 read_db $build/$stage_input.odb
 source flow/common/read_constraints.tcl
+set lef_resistance {}
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] in {ROUTING CUT}} {
+    lappend lef_resistance $layer [$layer getResistance]
+  }
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {$::env(LAYOUT_DONT_USE) ne ""} {
   set_dont_use $::env(LAYOUT_DONT_USE)

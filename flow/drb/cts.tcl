@@ -83,7 +83,7 @@ write_latency 5_1_tree
 report_clock_skew > $reports/5_1_tree_skew.rpt
 
 # repair at both corners
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement

@@ -67,14 +67,66 @@ foreach group $group_names {
   }
 }
 
+# unnamed cells by their connections
+# Synthesis restructures logic across units and leaves such cells without
+# a unit's name. Left free, some were placed millimetres away, pulled by
+# the scan pins of the south edge. An unnamed cell joins the group that all
+# its grouped neighbours share. Nets of ports and of more than 16 pins are
+# left out, so a reset or scan net does not decide.
+set member_group [dict create]
+dict for {group members} $group_cells {
+  foreach inst $members {
+    dict set member_group [$inst getName] $group
+  }
+}
+set joined 0
+for {set pass 0} {$pass < 6} {incr pass} {
+  set assigned {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $member_group $name] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set neighbour_groups {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] || [$net getITermCount] > 16} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set other_name [[$other getInst] getName]
+        if {[dict exists $member_group $other_name]} {
+          lappend neighbour_groups [dict get $member_group $other_name]
+        }
+      }
+    }
+    set neighbour_groups [lsort -unique $neighbour_groups]
+    if {[llength $neighbour_groups] == 1} {
+      lappend assigned $inst [lindex $neighbour_groups 0]
+    }
+  }
+  if {![llength $assigned]} {
+    break
+  }
+  foreach {inst group} $assigned {
+    set master [$inst getMaster]
+    dict set member_group [$inst getName] $group
+    dict lappend group_cells $group $inst
+    dict set group_area $group [expr {[dict get $group_area $group] + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    set spine_cells_area [expr {$spine_cells_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    incr joined
+  }
+}
+puts "spine groups: $joined unnamed cells joined by their connections"
+
 # region sizes
-# Every group fills its region to the same density, just above what the
-# spine needs as a whole, so that cells run along the whole spine and leave
+# Every group fills its region to the density that the spine needs as a
+# whole, so that cells run along the whole spine and leave
 # no plain stretch. The north band lies under the north pins. The centre band
 # lies between the north and south pairs, where it splits the remaining
 # height in proportion to their groups' area.
 set spine_width [expr {$inner_right - $inner_left}]
-set spine_density [expr {$spine_cells_area / ($spine_width * ($core_top - $spine_bottom)) + $density_margin}]
+set spine_density [expr {$spine_cells_area / ($spine_width * ($core_top - $spine_bottom))}]
 set north_height [expr {[dict get $group_area north] / ($spine_width * $spine_density)}]
 set centre_height [expr {[dict get $group_area centre] / ($spine_width * $spine_density)}]
 set south_share [expr {([dict get $group_area ingest1] + [dict get $group_area ingest3]) / ([dict get $group_area ingest0] + [dict get $group_area ingest1] + [dict get $group_area ingest2] + [dict get $group_area ingest3])}]
@@ -151,9 +203,9 @@ foreach tie {sg13g2_tielo/L_LO sg13g2_tiehi/L_HI} {
 }
 
 # global placement
-# at the spine's own density, since a higher target packs the groups into
-# part of their regions and leaves plain stretches of the spine
-global_placement -timing_driven -density $spine_density
+# just above the spine's own density, since a higher target packs the
+# groups into part of their regions and leaves plain stretches of the spine
+global_placement -timing_driven -density [expr {$spine_density + $density_margin}]
 write_def $build/4_1_global.def
 foreach blockage $edge_blockages {
   odb::dbBlockage_destroy $blockage

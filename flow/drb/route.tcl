@@ -2,6 +2,7 @@ source flow/drb/settings.tcl
 set stage_input 6_grt
 set ::clock_tree_built 1
 source flow/common/load.tcl
+source flow/common/lef_resistance.tcl
 source flow/drb/scan_timing.tcl
 source flow/drb/summary.tcl
 set_propagated_clock [all_clocks]

@@ -39,7 +39,7 @@ set top_strap_pitch 100.0
 
 # placement
 set signal_layers Metal2-TopMetal1
-set density_margin 0.02
+set density_margin 0.005
 
 # spine groups by instance name, from north to south within each column
 set spine_groups {
@@ -66,6 +66,9 @@ set hold_buffer_percent 50
 # sign-off's extraction reads long spine wires slower than the estimates
 set slew_margin 30
 set cap_margin 20
+# sign-off read 0.76 ns on a 2 mm spine net where the flow read 0.21, so
+# long nets are repeated as in the partition
+set max_wire_length 400
 set setup_margin 0.1
 set port_buffer_cell sg13g2_buf_4
 # cells that leave the kit at its next update stay out of every repair
