@@ -18,6 +18,40 @@ Two changes followed. Each unnamed cell joins the group that all its grouped nei
    fail setup/func/slow_1p08V_125C: -0.29769 ns, u_link_fifo/u_read_gray_sync/second_stage[4]$_DFF_PP0_/Q to u_link_fifo/g_entry[8].u_entry_gate/u_cell/GATE
    fail slew/func/slow_1p08V_125C: 2 pins over; worst rebuffer25871/A 5.427 ns (at most 2.507)
 
-On the net into ``rebuffer25871`` the inverter took 0.71 ns on the flow's extraction and 3.16 ns on sign-off's parasitics. The setup repair of the tree and global-route stages had removed 6,316 and 2,343 buffers, among them the repeaters of such wires. The platform's RC script also overwrites the layers' LEF resistance, which the routed repair's extraction reads, as the ECO flow had found; the top's route and finish stages now put it back, which changed nothing on this layout. Putting it back in every stage made the partition worse at sign-off (-1.030 against -0.067 ns before its routed repair), so the partition's stages keep the platform's figures and close on sign-off's parasitics in their routed repair. A second design repair after the setup repair, tried once, cut the long wires but left -11.6 ns after global routing and -0.307 ns after the routed repair, and was dropped. The setup repairs now keep the repeaters (``-skip_buffer_removal``).
+On the net into ``rebuffer25871`` the inverter took 0.71 ns on the flow's extraction and 3.16 ns on sign-off's parasitics. The setup repair of the tree and global-route stages had removed 6,316 and 2,343 buffers, among them the repeaters of such wires. The platform's RC script also overwrites the layers' LEF resistance, which the routed repair's extraction reads, as the ECO flow had found; the top's route and finish stages now put it back, which changed nothing on this layout. Putting it back in every stage made the partition worse at sign-off (-1.030 against -0.067 ns before its routed repair), so the partition's stages keep the platform's figures and close on sign-off's parasitics in their routed repair. Two ways of keeping those wires short were tried and dropped. A second design repair after the setup repair left -11.6 ns after global routing and -0.307 ns after the routed repair in the flow. Setup repair that keeps the repeaters (``-skip_buffer_removal``) cleared every slew limit at sign-off, but the miss moved to the link FIFO's read pointer, whose Gray coding then ran through an unnamed gate far down the spine::
 
-Not run on these trials: the whole sign-off of the last layout, which ``make signoff`` gives.
+   PASS  electrical   19 of 19 items passed
+   fail setup/func/slow_1p08V_125C: -0.99246 ns, u_link_fifo/read_binary[3]$_DFF_PP0_/Q to u_link_fifo/read_gray[3]$_DFF_PP0_/D; 30 of 8482 endpoints miss
+
+The layout with buffer removal, and its two misses of -0.298 ns and 5.427 ns of slew, is the one kept. Both stand in the pending list. The next step is a routed repair of the top on sign-off's parasitics, as the partition has.
+
+.. list-table:: Sign-off's slack, slew and spine check on each layout (slow corner)
+   :header-rows: 1
+
+   * - Layout
+     - Setup
+     - Recovery
+     - Slew over the limit
+     - Spine without cells
+   * - density 0.40
+     - not routed
+     - not routed
+     - not routed
+     - 55.02 um
+   * - spine density (commit 22f490a)
+     - -0.727 ns
+     - -0.206 ns
+     - 2 pins, worst 3.011 ns
+     - 22.68 um
+   * - groups by connection, wires cut at 400 um (commit 8301599)
+     - -0.298 ns
+     - met
+     - 2 pins, worst 5.427 ns
+     - 3.78 um
+   * - the same, repeaters kept in setup repair
+     - -0.992 ns
+     - met
+     - none
+     - 3.78 um
+
+The whole sign-off of the kept layout is given by the clean-checkout run of ``make signoff``.
