@@ -8,3 +8,4 @@ Lechlade-DRB
    interface
    integration
    design_review
+   eco_record

@@ -36,3 +36,7 @@ run,level,stage,commit,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 035,ingest,repair,72b428a,-3.106,-749.086,0.093,1656,,1441729,"revised write path as merged: count query summed behind its multiplexer misses after placement, central band overflows horizontally, global-route repair collapses"
 036,ingest,repair,ecbe957,-0.002,-0.002,0.087,164,0,1382312,"count query summed ahead of the multiplexer, central band 260 um: routed clean, rst_n into the curve table's gate enables misses"
 037,ingest,repair,53d81c4,0.186,0.000,0.113,140,0,1376890,"clock gate enables on a reset buffer of their own: routed clean, setup and hold met on sign-off's parasitics"
+038,ingest,eco,c032f4a,0.095,0.000,0.112,,,1376890,"second-freeze partition timed on the flow's extraction at the kit update's capacitance, func mode only; sign-off had read +0.022 at the old capacitance"
+039,ingest,eco,c032f4a,-0.013,-0.032,0.084,,0,1439833,"kit-update ECO at the second freeze: 25831 cells swapped in place, 2256 split, 269 resized by the routed repair, 3 hold buffers; rst_n into three curve table gate enables misses and one SRAM output is 0.13 fF over its load limit"
+040,drb,eco,c032f4a,0.341,0.000,0.111,,,452691,"second-freeze top timed on the flow's extraction at the new capacitance with the partition views it was built with; sign-off had read -0.298 and two slews over at the old capacitance"
+041,drb,eco,c032f4a,-0.248,-0.338,0.118,,0,462541,"kit-update ECO at the second freeze: 2736 cells swapped in place, 164 split, 27 resized and 400 hold buffers on sign-off's wires; slews clear, link FIFO read pointer misses on clk_link"
