@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Lechlade-DRB is a hard block of 2,775.36 x 4,163.04 um (the outline at RTL freeze) that sits between the chip's front-end receivers and its output serializer. It takes hits on 32 valid/ready ports during a spill and sends them between spills on a 16-bit link, one frame per time slice. The ports, registers, frame format and reset effects are given in the interface document. These notes list what the block needs from the chip and what it hands over.
+Lechlade-DRB is a hard block of 3,422.40 x 5,133.60 um (the outline at the second RTL freeze) that sits between the chip's front-end receivers and its output serializer. It takes hits on 32 valid/ready ports during a spill and sends them between spills on a 16-bit link, one frame per time slice. The ports, registers, frame format and reset effects are given in the interface document. These notes list what the block needs from the chip and what it hands over.
 
 Clocks
 ------
@@ -27,7 +27,7 @@ Clocks
 
 The block needs no phase relation between the clocks, and all crossings are synchronized inside it. All three clocks must run while any reset is asserted. The clock pins enter at the north edge over the spine.
 
-The insertion delays below are from the block's clock pins to the registers' clock pins, read by flat timing on the final netlists and extraction of both levels with the SDC's derates (``make clock-report``, run record 004-drb-signoff).
+The insertion delays below are from the block's clock pins to the registers' clock pins, read by flat timing on the final netlists and sign-off's extraction of both levels with the SDC's derates (``make clock-report`` in the clean-checkout run of ``make signoff`` at commit c032f4a).
 
 .. list-table:: Clock insertion delay (ns)
    :header-rows: 1
@@ -40,42 +40,42 @@ The insertion delays below are from the block's clock pins to the registers' clo
      - Most
    * - ``clk_core``
      - slow
-     - 23,349
-     - 2.324
-     - 2.615
-     - 2.927
+     - 38,882
+     - 2.321
+     - 2.631
+     - 3.132
    * - ``clk_core``
      - fast
-     - 23,349
-     - 1.015
-     - 1.170
-     - 1.351
+     - 38,882
+     - 1.079
+     - 1.253
+     - 1.550
    * - ``clk_link``
      - slow
      - 61
-     - 0.514
-     - 0.543
-     - 0.573
+     - 0.518
+     - 0.554
+     - 0.591
    * - ``clk_link``
      - fast
      - 61
      - 0.213
-     - 0.226
-     - 0.239
+     - 0.230
+     - 0.248
    * - ``clk_reg``
      - slow
      - 68
-     - 0.397
-     - 0.420
-     - 0.443
+     - 0.538
+     - 0.571
+     - 0.603
    * - ``clk_reg``
      - fast
      - 68
-     - 0.177
-     - 0.188
-     - 0.201
+     - 0.222
+     - 0.235
+     - 0.248
 
-The ``clk_core`` figures include the registers and SRAMs of the four partitions. The top's tree reaches each partition's clock pin after 0.74 to 0.85 ns at the slow corner, and the partition's own tree adds 1.60 to 2.13 ns. The SRAMs' clock pins are reached after 2.47 to 2.83 ns.
+The ``clk_core`` figures include the registers and SRAMs of the four partitions. At the slow corner the top's tree reaches the partitions' clock pins after 0.84 to 1.06 ns, and each partition's own tree adds 1.44 to 2.12 ns. The SRAMs' clock pins are reached after 2.36 to 2.90 ns. The skew over all ``clk_core`` registers is 0.81 ns at the slow corner and 0.47 ns at the fast corner.
 
 The hit ports are timed against ``clk_core`` at the block's pin with a minimum input delay of 0 ns. The block's clock tree runs from the north edge to the partitions, so the hit input registers are clocked well after the pin (design review, row 14). A sender clocked from the chip's own ``clk_core`` tree with a similar insertion delay eases hold on these ports, but the block does not rely on it.
 
@@ -97,7 +97,7 @@ Spill timing
 
 A slice of n hits takes 2n + 3 ``clk_link`` cycles, and at least one idle cycle separates frames. The drain of a spill therefore takes at most the sum of 2n + 4 cycles over the slices, plus the flush, which is a few ``clk_core`` cycles. With the reserve at 0 the four partitions can store 16,384 hits, and at 16 slices the drain then takes 2 x 16,384 + 4 x 16 = 32,832 link cycles, 410 us. The link has no back-pressure, and the receiver must take a word on every cycle in which ``link_valid`` is high.
 
-Each partition accepts at least 2,000 hits in a spill with the reserve at its reset value. Hits in time order are accepted at one a port a cycle within a slice. The loss at slice changes and the rate for traffic whose slices are mixed are open items of the design review (rows 9 and 13), and a 32-slice build stops accepting once 31 slices of a partition have opened a page at the default reserve (row 11).
+Hits are accepted at one a port a cycle on all 32 ports until the memory reserve is reached, across slice changes at any position and with ports in different slices, at 16 and at 32 slices. The rate is not guaranteed where each port keeps time order but the ports change slice in different cycles, so that they carry three or four slices at once. Such an order can block words and lower ready before the reserve (interface document, section Throughput, and design review row 26), so the chip should keep its ports' slices close together.
 
 Port budgets
 ------------
@@ -132,65 +132,64 @@ The inputs are assumed driven by ``sg13g2_buf_4`` and the outputs loaded with 20
 Scan
 ----
 
-Scan is full, with 36 chains of one clock domain each (interface document, section Scan). In ``shift`` every clock runs at 25 MHz and ``scan_en`` is high. The outputs of the reset synchronizers are then held inactive and the SRAMs disabled. The synchronizer flops themselves are on chains 32 to 35 and are cleared by the reset ports, so the chip's test controller must hold ``rst_core_n``, ``rst_link_n`` and ``rst_reg_n`` high during shift. After stitching the partition chains hold 626 or 627 flops, chains 32 and 33 hold 1,648 and 1,649, chain 34 holds 61 and chain 35 holds 68 (scan shift simulation on the placed netlists of commit 338334d).
+Scan is full, with 36 chains of one clock domain each (interface document, section Scan). In ``shift`` every clock runs at 25 MHz and ``scan_en`` is high. The outputs of the reset synchronizers are then held inactive and the SRAMs disabled. The synchronizer flops themselves are on chains 32 to 35 and are cleared by the reset ports, so the chip's test controller must hold ``rst_core_n``, ``rst_link_n`` and ``rst_reg_n`` high during shift. After stitching each partition chain holds 1,112 flops, chains 32 and 33 hold 1,649 each, chain 34 holds 61 and chain 35 holds 68 (scan shift simulation in the clean-checkout run at commit c032f4a).
 
 Power
 -----
 
-The block's supply pins are on TopMetal2. Its signals use Metal1 to TopMetal1 and its grid TopMetal1 and TopMetal2, so the chip routes nothing over the block and connects its supply at those pins. The static IR-drop limit of 3% per rail is split between the block's levels (2.0% in a partition, 1.0% in the top) and is measured from the block's TopMetal2 pins. The chip's own drop up to those pins is outside that budget and must be budgeted by the chip.
+The block's supply pins are on TopMetal2. Its signals use Metal1 to TopMetal1 and its grid TopMetal1 and TopMetal2, so the chip routes nothing over the block and connects its supply at those pins. The static IR-drop limit of 3% per rail is split between the block's levels (2.0% in a partition, 1.0% in the top) and is measured from the block's TopMetal2 pins. The chip's own drop up to those pins is outside that budget and must be budgeted by the chip. Sign-off measured 0.099% in the partition and 0.061% in the top on the workload's activity, 0.160% in all, and 111.5 mW for the block at the typical corner (clean-checkout run at commit c032f4a).
 
 Keep-out
 --------
 
-A square keep-out at the southeast corner, a tenth of the die width on a side (262 x 262 um as an estimate), holds no cell of the block. It is left for the chip's process monitor and temperature sensor. The block's south band, 290 um high, clears it.
+A square keep-out at the southeast corner, a tenth of the die width on a side (342.24 x 342.24 um), holds no cell of the block. It is left for the chip's process monitor and temperature sensor. The block's south band, 378.84 um high, clears it.
 
 Hand-off
 --------
 
-Make builds the views from a clean checkout into build/, one folder per level (``build/ingest``, ``build/drb``). The sign-off runs write each level's final netlist and SPEF under ``build/signoff/NAME``. The views of the first frozen design come from the layouts that passed their whole sign-off (run records 006 of the partition and 004 of the top). The RTL has since been revised (specification, section Partition ``ingest``), and the views of the revised design are not yet built or signed off. ``make ingest-eco`` and ``make drb-eco`` build the ECO level's views in ``build/ingest_eco`` and ``build/drb_eco``, and they have been made only on the first frozen layouts, where the partition misses setup (run records 007 of the partition and 005 of the top). No view of the ECO level is for integration until it passes sign-off.
+``make handoff`` gathers the views of the frozen and the ECO level of each design into ``build/handoff``, one folder a level (``ingest``, ``drb``, ``ingest_eco``, ``drb_eco``), with a checksum list. The frozen level is the second RTL freeze as laid out, and the ECO level is that layout after the kit update. Neither is signed off (see the README for what is open), so the views are for integration trials and not yet for tape-out.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Levels
-     - Corners or modes
-     - Status
+     - File in each level's folder
+     - Use
    * - GDS
-     - ``drb`` (with the partitions merged), ``ingest``
-     -
-     - ``build/ingest/final.gds``, ``build/drb/final.gds``
+     - ``NAME.gds`` (the top with its partitions merged)
+     - the block's layout for the chip's GDS merge
    * - LEF abstract
-     - ``drb``, ``ingest``
-     -
-     - ``build/ingest/ingest.lef``, ``build/drb/drb.lef``
+     - ``NAME.lef``
+     - placement and routing of the chip around the block
    * - Liberty
-     - ``drb``, ``ingest``
-     - slow (1.08 V, 125 C), fast (1.32 V, −40 C)
-     - ``build/ingest/ingest_{slow,typ,fast}.lib``, ``build/drb/drb_{slow,typ,fast}.lib``, each written with one corner loaded
+     - ``NAME_slow.lib``, ``NAME_typ.lib``, ``NAME_fast.lib``, each written with one corner loaded
+     - the chip's timing with the block as a cell
    * - Netlist
-     - ``drb``, ``ingest``, frozen and ECO
-     -
-     - frozen: ``build/ingest/final.v``, ``build/drb/final.v``; ECO: ``build/ingest_eco``, ``build/drb_eco``, not signed off
+     - ``NAME.v``, the final netlist with fill and scan
+     - chip-level LVS, simulation and equivalence
    * - SPEF
-     - ``drb``, ``ingest``
-     - slow and fast extraction
-     - written by sign-off under ``build/signoff/NAME/parasitics``
+     - ``NAME_slow_1p08V_125C.spef``, ``NAME_typ_1p20V_25C.spef``, ``NAME_fast_1p32V_m40C.spef``, from sign-off's extraction
+     - flat timing of the chip across the block
    * - SDC
-     - ``drb``, ``ingest``
-     - ``func``, ``shift``
-     - the committed ``constraints/NAME_func.sdc`` and ``NAME_shift.sdc``
-   * - Pin orders
-     - ``drb``, ``ingest``
-     -
-     - ``build/ingest/ingest_pins.txt``, ``build/drb/drb_pins.txt``
+     - ``NAME_func.sdc``, ``NAME_shift.sdc``, written from the constraints with every value expanded
+     - the block's own clocks, budgets and exceptions for each mode
+   * - Pin order
+     - ``NAME_pins.txt``
+     - the chip's connections to the block's ports
    * - ECO record
-     - ``drb``, ``ingest``
-     -
-     - not built
+     - the document ECO record
+     - the instances swapped and added at each level
 
 The partition abstract is the LEF and Liberty of ``ingest`` as placed in the top. Its hit pins are on its west edge and its pins toward the top in the middle of its east edge. The east instances are mirrored about the y axis, which keeps the port order from north to south. The ECO record counts the instances swapped and added at each level for the kit update described in the specification, section Technology change and ECO. The frozen and ECO levels are delivered side by side, and the ECO level is the one for integration once it passes sign-off.
 
-The timing views are written with the installed kit's cell Liberty (revision 0.1.4), and the top's view leaves out path exceptions that are set with ``-through`` or ``-to``, which can only make it tighter. Sign-off times both levels with revision 0.1.3 of the same Liberty, as the layout flow's platform holds it. Revision 0.1.4 reads slower on the partitions' allocator paths: with it, flat timing misses setup by 0.202 ns at 424 endpoints at the slow corner, where revision 0.1.3 gives +0.082 ns (run record 004). Chip-level timing on revision 0.1.4 will show that miss until the ECO for the kit update closes it.
+Risks
+-----
+
+The design is not signed off, and the README lists what is open. The risks that stay with the views are these:
+
+* The partition is 66,916 cells against the 48,000 of its size limit (design review row 32), so its outline and power are larger than planned.
+* Flat timing of both levels on sign-off's parasitics misses setup by 0.299 ns on ``clk_core`` (the top's spine nets), 0.205 ns on ``clk_link`` and 3.921 ns on four paths into the partitions in ``shift`` (clean-checkout run at commit c032f4a).
+* The timing views are written with the installed kit's cell Liberty (revision 0.1.4), while sign-off times both levels with revision 0.1.3, as the layout flow's platform holds it. Flat timing with revision 0.1.4 misses setup by 0.497 ns at 186 ``clk_core`` ends and by 0.463 ns on ``clk_link`` at the slow corner, and hold by 0.006 ns at 3 ends into the partitions at the fast corner (the same netlists and parasitics). Chip-level timing on revision 0.1.4 will show these misses.
+* The ECO level misses setup by 0.013 ns in the partition and 0.248 ns in the top at the new capacitance (ECO record).
 
 The tool that runs each step and its version are listed in tools/README.rst.
