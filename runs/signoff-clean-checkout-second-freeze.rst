@@ -1,0 +1,57 @@
+Sign-off from a clean checkout at the second freeze
+====================================================
+
+``make signoff`` was run in a fresh clone of commit c032f4a, with its own empty build folder and an empty home folder, at the default of four threads for the layout tools. It rebuilt both levels from the RTL to GDS, ran the whole sign-off of the partition and of the top with eight jobs each and the project's own checks, and then went on to the kit-update ECO of both levels and their sign-off. CI's test command passed on the same commit in another fresh clone (5 steps passed, 24 minutes).
+
+::
+
+   SIGNOFF FAIL ingest (not signed off): 26 passed; failed: record; open: size; not applicable: lock, frozen, rebuilt, levels, goals, faults
+   SIGNOFF FAIL drb (not signed off): 26 passed; failed: levels, record; open: slack, electrical; not applicable: lock, frozen, rebuilt, faults
+   scan-shift: pass
+   x-check: pass
+   flat-timing: FAIL
+   targets-check: pass
+   clock-report: pass
+   kit-check: pass
+
+The record check failed at both levels because ``runs/signoff.csv`` still held the first frozen design's figures (27,417 synthesized cells in the partition, for example). The figures were renewed afterwards on the same layouts in the project's checkout, by sign-off runs limited to the checks that give them, with ``--record``. The top's level check fails only because the partition's report says FAIL for that record. Everything else that failed stands in the pending list: the partition's size, the top's setup and slew on long spine nets, and flat timing.
+
+.. list-table:: Figures of the whole runs
+   :header-rows: 1
+
+   * - Figure
+     - ``ingest``
+     - ``drb``
+   * - Setup slack, slow corner
+     - +0.022 ns
+     - -0.298 ns
+   * - Hold slack, fast corner
+     - +0.081 ns
+     - +0.065 ns
+   * - Cells without buffers and ties
+     - 66,916
+     - 14,193
+   * - Mutants caught
+     - 90.0%
+     - 86.7%
+   * - Static IR drop
+     - 0.099%
+     - 0.061%
+   * - Power on the workload run, typical corner
+     - 25.65 mW
+     - 111.50 mW (the partitions included)
+   * - DRC violations
+     - 0
+     - 0
+
+Flat timing read both levels' final netlists and sign-off's parasitics, one mode and corner a session::
+
+   func  slow setup clk_core                        -0.299 ns       6 failing  MISS
+   func  slow setup clk_link                        -0.205 ns       1 failing  MISS
+   func  slow setup out of partitions               -0.147 ns       2 failing  MISS
+   shift slow setup into partitions                 -3.921 ns       4 failing  MISS
+   func  slow unannotated drivers, ties and unloaded aside                   18 drivers  MISS
+
+The 18 drivers without parasitics are the top's unread register-port inputs, which are left unbuffered. Run again with the kit's cell Liberty of revision 0.1.4 on the same netlists and parasitics, flat timing misses setup by 0.497 ns at 186 ``clk_core`` ends and by 0.463 ns on ``clk_link`` at the slow corner, and hold by 0.006 ns at 3 ends at the fast corner.
+
+Not run: ``signoff run --release``, since every open item fails it.
