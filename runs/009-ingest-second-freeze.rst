@@ -61,4 +61,30 @@ Run B gives those 34 loads a buffer of their own on the port's net before global
 
 Run B's die is 1,565.76 x 2,347.38 um, with 51.0% utilization after global placement, 54.5% after the routed repair, and 1,376,890 um2 in 98,330 cells with the clock tree, repeaters and ties. Detailed routing and the routed repair left no DRC or antenna violation.
 
+The allocator loop was timed on run B's routed layout with sign-off's slow parasitics, from and to its registers alone (the slice table's open pages, fill counts and valid bits, and the bank allocator's window). Its worst path runs from ``u_bank_allocator/window_select[53]`` to ``u_slice_table/g_open[10].fill_p[23]``, 620 um apart, through 17 logic gates and 9 buffers and inverters, with +0.118 ns of setup on the platform's cell Liberty that sign-off reads and -0.070 ns on the kit's newer revision. The synthesized loop has 30 logic levels at 16 slices and at 32 slices, against the specification's estimate of 30 and 31, and meets the clock before layout with 2.31 and 2.06 ns to spare (ideal clocks, no wires). At 32 slices the partition synthesizes to 110,781 cells. Routing repair rebuilt the loop's logic into fewer, larger gates.
+
+.. list-table:: Allocator loop, slow corner
+   :header-rows: 1
+
+   * - Netlist
+     - Slack
+     - Logic gates
+     - Buffers and inverters
+   * - routed, 16 slices, sign-off's parasitics, platform Liberty
+     - +0.118 ns
+     - 17
+     - 9
+   * - routed, 16 slices, the same with the kit's Liberty revision 0.1.4
+     - -0.070 ns
+     - 17
+     - 9
+   * - synthesized, 16 slices
+     - +2.314 ns
+     - 30
+     - 10
+   * - synthesized, 32 slices
+     - +2.061 ns
+     - 30
+     - 8
+
 Sign-off's whole run on this layout is recorded in runs/runs.csv. The size check stays open, at 66,916 cells against 48,000 (design review row 32).
