@@ -1,37 +1,75 @@
 name,figure,value
-drb,bench_cycles,9738
+drb,bench_boundary_hits_per_cycle,32
+drb,bench_cycles,13398
 drb,bench_ingest_hits_per_cycle,32
 drb,bench_link_cycles_per_hit,2
-drb,bench_mixed_hits_per_cycle,8.26
+drb,bench_mixed_hits_per_cycle,32
 drb,bench_reg_access_cycles_max,7
-drb,cell_area_um2,396198
-drb,core_area_um2,1.14687e+07
-drb,die_area_um2,1.15539e+07
+drb,cell_area_um2,452691
+drb,core_area_um2,1.74671e+07
+drb,die_area_um2,1.75692e+07
 drb,excepted_endpoints,516
 drb,exceptions,25
-drb,hold_slack_ns,0.099891
+drb,hold_slack_ns,0.065316
 drb,max_delays_ns,8
 drb,period_ns,8.333
-drb,power_mw,77.5216
-drb,setup_slack_ns,0.796244
-drb,synth_cells,14863
+drb,power_mw,111.5
+drb,setup_slack_ns,-0.297686
+drb,synth_cells,15255
 drb,timed_endpoints,26532
-drb,wire_length_um,2.46134e+06
-ingest,bench_cycles,9738
+drb,wire_length_um,3.56176e+06
+drb_eco,bench_boundary_hits_per_cycle,32
+drb_eco,bench_cycles,13398
+drb_eco,bench_ingest_hits_per_cycle,32
+drb_eco,bench_link_cycles_per_hit,2
+drb_eco,bench_mixed_hits_per_cycle,32
+drb_eco,bench_reg_access_cycles_max,7
+drb_eco,cell_area_um2,462541
+drb_eco,core_area_um2,1.74671e+07
+drb_eco,die_area_um2,1.75692e+07
+drb_eco,excepted_endpoints,516
+drb_eco,exceptions,25
+drb_eco,hold_slack_ns,0.118174
+drb_eco,max_delays_ns,8
+drb_eco,period_ns,8.333
+drb_eco,power_mw,9.0836
+drb_eco,setup_slack_ns,-0.247889
+drb_eco,synth_cells,15255
+drb_eco,wire_length_um,3.57021e+06
+ingest,bench_boundary_hits_per_cycle,32
+ingest,bench_cycles,13398
 ingest,bench_ingest_hits_per_cycle,32
 ingest,bench_link_cycles_per_hit,2
-ingest,bench_mixed_hits_per_cycle,8.26
+ingest,bench_mixed_hits_per_cycle,32
 ingest,bench_reg_access_cycles_max,7
-ingest,cell_area_um2,683521
-ingest,core_area_um2,2.27844e+06
-ingest,die_area_um2,2.31496e+06
+ingest,cell_area_um2,1.37689e+06
+ingest,core_area_um2,3.62937e+06
+ingest,die_area_um2,3.67543e+06
 ingest,excepted_endpoints,256
 ingest,exceptions,4
-ingest,hold_slack_ns,0.103401
+ingest,hold_slack_ns,0.081423
 ingest,multicycles,3
 ingest,period_ns,8.333
-ingest,power_mw,17.4204
-ingest,setup_slack_ns,0.083764
-ingest,synth_cells,27417
+ingest,power_mw,25.6487
+ingest,setup_slack_ns,0.021998
+ingest,synth_cells,72660
 ingest,timed_endpoints,23202
-ingest,wire_length_um,3.62573e+06
+ingest,wire_length_um,6.81363e+06
+ingest_eco,bench_boundary_hits_per_cycle,32
+ingest_eco,bench_cycles,13398
+ingest_eco,bench_ingest_hits_per_cycle,32
+ingest_eco,bench_link_cycles_per_hit,2
+ingest_eco,bench_mixed_hits_per_cycle,32
+ingest_eco,bench_reg_access_cycles_max,7
+ingest_eco,cell_area_um2,1.43983e+06
+ingest_eco,core_area_um2,3.62937e+06
+ingest_eco,die_area_um2,3.67543e+06
+ingest_eco,excepted_endpoints,256
+ingest_eco,exceptions,4
+ingest_eco,hold_slack_ns,0.08359
+ingest_eco,multicycles,3
+ingest_eco,period_ns,8.333
+ingest_eco,power_mw,25.9637
+ingest_eco,setup_slack_ns,-0.013256
+ingest_eco,synth_cells,72660
+ingest_eco,wire_length_um,6.85228e+06
