@@ -54,4 +54,12 @@ Flat timing read both levels' final netlists and sign-off's parasitics, one mode
 
 The 18 drivers without parasitics are the top's unread register-port inputs, which are left unbuffered. Run again with the kit's cell Liberty of revision 0.1.4 on the same netlists and parasitics, flat timing misses setup by 0.497 ns at 186 ``clk_core`` ends and by 0.463 ns on ``clk_link`` at the slow corner, and hold by 0.006 ns at 3 ends at the fast corner.
 
+The ECO stages then rebuilt both levels on the variant kit, and the partition's ECO level was signed off as a whole::
+
+   SIGNOFF FAIL ingest_eco (not signed off): 25 passed; failed: slack, electrical, record; open: size; not applicable: lock, rebuilt, levels, goals, faults
+   fail capacitance/func/slow_1p08V_125C: 1 pins over; worst g_bank[2].u_bank_port/u_sram/u_memory/A_DOUT[23] 64.13 fF (at most 64)
+   fail setup/func/slow_1p08V_125C: -0.013256 ns (at least 0), rst_n to u_curve_table/g_entry[8].u_clock_gate/u_cell/GATE; 3 of 18292 endpoints miss
+
+Its frozen check passed, with the logic, pins, pin order and outline kept and no macro moved, and so did DRC, LVS, IR drop, the mutants and the bench. The slack and load misses were listed in the pending list after this run, and its figures recorded, so at the next run they stand as open. The top's ECO level was still being signed off when these notes were written.
+
 Not run: ``signoff run --release``, since every open item fails it.
