@@ -60,6 +60,11 @@ The ECO stages then rebuilt both levels on the variant kit, and the partition's 
    fail capacitance/func/slow_1p08V_125C: 1 pins over; worst g_bank[2].u_bank_port/u_sram/u_memory/A_DOUT[23] 64.13 fF (at most 64)
    fail setup/func/slow_1p08V_125C: -0.013256 ns (at least 0), rst_n to u_curve_table/g_entry[8].u_clock_gate/u_cell/GATE; 3 of 18292 endpoints miss
 
-Its frozen check passed, with the logic, pins, pin order and outline kept and no macro moved, and so did DRC, LVS, IR drop, the mutants and the bench. The slack and load misses were listed in the pending list after this run, and its figures recorded, so at the next run they stand as open. The top's ECO level was still being signed off when these notes were written.
+Its frozen check passed, with the logic, pins, pin order and outline kept and no macro moved, and so did DRC, LVS, IR drop, the mutants and the bench. The slack and load misses were listed in the pending list after this run, and its figures recorded, so at the next run they stand as open. The top's ECO level followed::
+
+   SIGNOFF FAIL drb_eco (not signed off): 28 passed; failed: slack, levels, record; not applicable: lock, rebuilt, faults
+   fail setup/func/slow_1p08V_125C: -0.24789 ns (at least 0), u_link_fifo/read_binary[2]$_DFF_PP0_/Q to u_link_fifo/read_gray[1]$_DFF_PP0_/D; 2 of 8482 endpoints miss
+
+Its frozen check, DRC, LVS, IR drop and every electrical limit passed. The setup miss was listed before this run's end in the project's checkout, and the level check fails because the partition's ECO report says FAIL.
 
 Not run: ``signoff run --release``, since every open item fails it.
