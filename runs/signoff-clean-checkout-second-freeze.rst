@@ -67,4 +67,13 @@ Its frozen check passed, with the logic, pins, pin order and outline kept and no
 
 Its frozen check, DRC, LVS, IR drop and every electrical limit passed. The setup miss was listed before this run's end in the project's checkout, and the level check fails because the partition's ECO report says FAIL.
 
+The ECO level's own checks ended the run after 190 minutes, and ``make signoff`` exited with an error::
+
+   scan-shift-eco: pass
+   x-check-eco: pass
+   flat-timing-eco: FAIL
+   targets-check-eco: pass
+
+Flat timing of the ECO levels misses setup by 0.597 ns on 6 ``clk_core`` ends out of the partitions and 0.248 ns on ``clk_link`` in ``func``, and by 5.201 ns on 4 ends into the partitions in ``shift``. The targets check found no banned cell at either ECO level.
+
 Not run: ``signoff run --release``, since every open item fails it.
