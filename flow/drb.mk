@@ -104,18 +104,20 @@ drb-clean:
 # hold is repaired where it binds.
 DRB_FAST_LIBS = $(CELL_LIB_FAST) $(DRB_PARTITION_FAST_LIB)
 DRB_CLOSING = flow/drb/settings.tcl flow/drb/scan_timing.tcl flow/drb/summary.tcl \
-  flow/common/load.tcl flow/common/lef_resistance.tcl flow/common/read_constraints.tcl flow/common/report_stage.tcl
+  flow/common/load.tcl flow/common/read_constraints.tcl flow/common/report_stage.tcl
+DRB_ROUTED = $(DRB_CLOSING) flow/common/lef_resistance.tcl
 
 define drb_closing_stage
 	mkdir -p $(DRB_REPORTS)
 	$(DRB_ENV) FAST_LIBS="$(DRB_FAST_LIBS)" $(PNR) -log $(DRB_BUILD)/$(1).log $(2)
 endef
 
-.PHONY: drb-cts drb-grt drb-route drb-final drb-gds drb-routed-picture
+.PHONY: drb-cts drb-grt drb-route drb-finish drb-final drb-gds drb-routed-picture
 
 drb-cts: $(DRB_BUILD)/5_cts.odb
 drb-grt: $(DRB_BUILD)/6_grt.odb
 drb-route: $(DRB_BUILD)/7_route.odb
+drb-finish: $(DRB_BUILD)/8_finish.def
 drb-final: $(DRB_BUILD)/final.def
 drb-gds: $(DRB_BUILD)/final.gds $(DRB_PARTITION_TYP_LIB)
 drb-routed-picture: $(DRB_BUILD)/drb_routed.png
@@ -126,11 +128,27 @@ $(DRB_BUILD)/5_cts.odb: $(DRB_BUILD)/4_place.odb flow/drb/cts.tcl $(DRB_CLOSING)
 $(DRB_BUILD)/6_grt.odb: $(DRB_BUILD)/5_cts.odb flow/drb/global_route.tcl $(DRB_CLOSING)
 	$(call drb_closing_stage,6_grt,flow/drb/global_route.tcl)
 
-$(DRB_BUILD)/7_route.odb: $(DRB_BUILD)/6_grt.odb flow/drb/route.tcl $(DRB_CLOSING) $(ROUTED_REPAIR)
+$(DRB_BUILD)/7_route.odb: $(DRB_BUILD)/6_grt.odb flow/drb/route.tcl $(DRB_ROUTED) $(ROUTED_REPAIR)
 	$(call drb_closing_stage,7_route,flow/drb/route.tcl)
 
-$(DRB_BUILD)/final.def: $(DRB_BUILD)/7_route.odb flow/drb/final.tcl $(DRB_CLOSING) tools/def_order.py
-	$(call drb_closing_stage,final,flow/drb/final.tcl)
+$(DRB_BUILD)/8_finish.def: $(DRB_BUILD)/7_route.odb flow/drb/finish.tcl $(DRB_ROUTED) tools/def_order.py
+	$(call drb_closing_stage,8_finish,flow/drb/finish.tcl)
+	$(DEF_ORDER) $@
+
+# sign-off's own extraction of the filled layout, for the routed repair,
+# which times the cells with sign-off's Liberty as the partition's does
+DRB_ROUTED_SIGNOFF = $(BUILD)/signoff/drb_routed
+DRB_ROUTED_SPEF = $(DRB_ROUTED_SIGNOFF)/parasitics/slow_1p08V_125C.spef
+DRB_REPAIR_ENV = LIBS="$(SIGNOFF_CELL_LIB_SLOW) $(DRB_PARTITION_LIB)" \
+  FAST_LIBS="$(SIGNOFF_CELL_LIB_FAST) $(DRB_PARTITION_FAST_LIB)" SIGNOFF_PARASITICS=$(DRB_ROUTED_SIGNOFF)/parasitics
+
+$(DRB_ROUTED_SPEF): $(DRB_BUILD)/8_finish.def signoff/drb.toml
+	$(SIGNOFF) run signoff/drb.toml --only parasitics -D layout=8_finish -j $(THREADS) --out $(DRB_ROUTED_SIGNOFF)
+
+$(DRB_BUILD)/final.def: $(DRB_BUILD)/8_finish.def $(DRB_ROUTED_SPEF) flow/drb/repair.tcl $(DRB_ROUTED) \
+  flow/common/fences.tcl tools/def_order.py
+	mkdir -p $(DRB_REPORTS)
+	$(DRB_ENV) $(DRB_REPAIR_ENV) $(PNR) -log $(DRB_BUILD)/9_repair.log flow/drb/repair.tcl
 	$(DEF_ORDER) $@
 
 # GDS from the final DEF, the kit's cells and the partition's own layout

@@ -4,14 +4,17 @@ patience = 6
 
 # the top's own copy of the routed partition's views, which its flow takes
 # at synthesis; CI's early run takes the timing views of the placed partition.
-# top_build is the top's build folder, which a trial layout can replace
+# top_build is the top's build folder, which a trial layout can replace. the
+# routed repair takes its parasitics from a run on the filled layout before
+# it (-D layout=8_finish)
 [vars]
 partition_views = "build/drb/partition"
 top_build = "build/drb"
+layout = "final"
 
 [files]
 synth = "$top_build/synth.v"
-def = "$top_build/final.def"
+def = "$top_build/$layout.def"
 gds = "$top_build/final.gds"
 
 [[macro]]

@@ -12,20 +12,16 @@ set_propagated_clock [all_clocks]
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
-drt::check_drc -output_file $build/reports/final_drc.rpt
-puts "router check markers after fill: [regexp -all {violation type:} [read [open $build/reports/final_drc.rpt]]]"
-set antenna_nets [check_antennas -report_file $build/reports/final_antenna.rpt]
+drt::check_drc -output_file $build/reports/8_finish_drc.rpt
+puts "router check markers after fill: [regexp -all {violation type:} [read [open $build/reports/8_finish_drc.rpt]]]"
+set antenna_nets [check_antennas -report_file $build/reports/8_finish_antenna.rpt]
 puts "antenna nets after fill: $antenna_nets"
 
-write_db $build/final.odb
-write_def $build/final.def
-write_verilog $build/final.v
+write_db $build/8_finish.odb
+write_def $build/8_finish.def
 
 # timing on extracted wires
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
-set stage final
+set stage 8_finish
 source flow/common/report_stage.tcl
-write_summary final
-write_latency final
-report_clock_skew > $reports/final_skew.rpt
-report_checks -path_delay min -corner fast -group_path_count 20 -sort_by_slack -digits 3 > $reports/final_hold.rpt
+write_summary 8_finish
