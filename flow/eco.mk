@@ -16,7 +16,7 @@ ECO_SIGNOFF_CELL_LIB_FAST ?= $(ECO_PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m
 ECO_KIT_FILES = $(ECO_KIT)/variant.json
 
 ECO_PLATFORM_ENV = PLATFORM_DIR=$(ECO_PLATFORM_DIR) TECH_LEF=$(ECO_TECH_LEF) CELL_LEF=$(ECO_CELL_LEF)
-ECO_SCRIPTS = flow/eco/load.tcl flow/eco/edits.tcl flow/common/read_constraints.tcl
+ECO_SCRIPTS = flow/eco/load.tcl flow/eco/edits.tcl flow/common/read_constraints.tcl flow/common/lef_resistance.tcl
 ECO_SWAP_SETTINGS = flow/eco/settings/kit.tcl
 ECO_REPAIR_SETTINGS = flow/eco/settings/kit.tcl flow/eco/settings/repair.tcl
 ECO_FINISH_SETTINGS = flow/eco/settings/finish.tcl
@@ -171,7 +171,7 @@ INGEST_ECO_LIBS_slow = $(ECO_CELL_LIB_SLOW) $(SRAM_LIB_SLOW)
 INGEST_ECO_LIBS_fast = $(ECO_CELL_LIB_FAST) $(SRAM_LIB_FAST)
 INGEST_ECO_LIBS_typ = $(ECO_CELL_LIB_TYP) $(SRAM_LIB_TYP)
 
-$(INGEST_ECO_BUILD)/ingest_%.lib: $(INGEST_ECO_BUILD)/final.odb $(INGEST_BUILD)/ingest_view.sdc flow/common/timing_view.tcl
+$(INGEST_ECO_BUILD)/ingest_%.lib: $(INGEST_ECO_BUILD)/final.odb $(INGEST_BUILD)/ingest_view.sdc flow/common/timing_view.tcl flow/common/lef_resistance.tcl
 	$(INGEST_ECO_ENV) CORNER=$* VIEW_SDC=$(INGEST_BUILD)/ingest_view.sdc VIEW_STAGE=final VIEW_WIRES=extracted \
 	  VIEW_DIR=$(INGEST_ECO_BUILD) LIBS="$(INGEST_ECO_LIBS_$*)" \
 	  $(PNR) -log $(INGEST_ECO_BUILD)/view_$*.log flow/common/timing_view.tcl
@@ -290,7 +290,7 @@ DRB_ECO_VIEW_LIBS_fast = $(ECO_CELL_LIB_FAST) $(DRB_ECO_PARTITION)/ingest_fast.l
 $(DRB_ECO_BUILD)/drb.lef: $(DRB_ECO_BUILD)/final.odb flow/common/abstract.tcl
 	$(DRB_ECO_ENV) VIEW_STAGE=final $(PNR) -log $(DRB_ECO_BUILD)/abstract.log flow/common/abstract.tcl
 
-$(DRB_ECO_BUILD)/drb_%.lib: $(DRB_ECO_BUILD)/final.odb $(DRB_BUILD)/drb_view.sdc $(DRB_ECO_PARTITION)/ingest_%.lib flow/common/timing_view.tcl
+$(DRB_ECO_BUILD)/drb_%.lib: $(DRB_ECO_BUILD)/final.odb $(DRB_BUILD)/drb_view.sdc $(DRB_ECO_PARTITION)/ingest_%.lib flow/common/timing_view.tcl flow/common/lef_resistance.tcl
 	$(DRB_ECO_ENV) CORNER=$* VIEW_SDC=$(DRB_BUILD)/drb_view.sdc VIEW_STAGE=final VIEW_WIRES=extracted \
 	  VIEW_DIR=$(DRB_ECO_BUILD) LIBS="$(DRB_ECO_VIEW_LIBS_$*)" \
 	  $(PNR) -log $(DRB_ECO_BUILD)/view_$*.log flow/common/timing_view.tcl

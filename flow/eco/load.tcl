@@ -16,18 +16,5 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 source flow/common/read_constraints.tcl
 set_propagated_clock [all_clocks]
-# the platform's RC script writes its own figures over the resistance of
-# every routing and cut layer in the database. estimates do not read them,
-# but extraction does, and gave long wires half the resistance that
-# sign-off's extraction gives them (1,670 against 3,319 ohms on the drain
-# reader's longest pocket net), so the LEF's values go back.
-set lef_resistance {}
-foreach layer [[ord::get_db_tech] getLayers] {
-  if {[$layer getType] in {ROUTING CUT}} {
-    dict set lef_resistance $layer [$layer getResistance]
-  }
-}
 source $::env(PLATFORM_DIR)/setRC.tcl
-dict for {layer resistance} $lef_resistance {
-  $layer setResistance $resistance
-}
+source flow/common/lef_resistance.tcl
