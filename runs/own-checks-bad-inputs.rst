@@ -18,6 +18,9 @@ Each of the project's own checks was run once on an input with a planted fault, 
    * - flat timing
      - the installed kit's cell Liberty (revision 0.1.4) in place of the one sign-off reads, ``FLAT_LIBS_slow``
      - ``func slow setup clk_core -0.202 ns 424 failing MISS``, ``FAIL 1 misses``
+   * - flat timing, unannotated drivers
+     - the top's slow-corner parasitics from the sign-off run of its routed repair (commit 23ebced) with the net of the read input ``reg_wdata[0]`` deleted, as ``FLAT_TOP_RUN``; the check now passes over input ports that drive no load, such as ``reg_wdata[16]``, and this run shows that a loaded one still counts
+     - ``func slow unannotated drivers, ties and unloaded aside 1 drivers MISS``, ``unannotated: reg_wdata[0]``, ``FAIL 3 misses``
    * - flat timing and clock report
      - an empty folder as the partition's sign-off run, ``FLAT_PARTITION_RUN``
      - ``could not time: missing .../layout/final.v``, ``ERROR``; the session and ``make clock-report`` exit 2

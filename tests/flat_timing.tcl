@@ -117,11 +117,13 @@ set status [catch {
       continue
     }
 
-    # a driver with no load has no wire to annotate
-    if {[llength $pin]} {
-      set net [get_nets -quiet -of_objects $pin]
+    # a driver with no load has no wire to annotate. the driver can be a
+    # cell's pin or an input port, such as the unread register-port bits.
+    set driver [expr {[llength $pin] ? $pin : [get_ports -quiet $line]}]
+    if {[llength $driver]} {
+      set net [get_nets -quiet -of_objects $driver]
       if {[llength $net] && ![llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
-          && ![llength [get_ports -quiet -of_objects $net]]} {
+          && ![llength [get_ports -quiet -of_objects $net -filter "direction == output"]]} {
         continue
       }
     }
