@@ -181,7 +181,7 @@ $(DRB_BUILD)/drb_view.sdc: $(DRB_SDC_FUNC)
 $(DRB_BUILD)/drb.lef: $(DRB_BUILD)/final.def flow/common/abstract.tcl
 	$(DRB_ENV) VIEW_STAGE=final $(PNR) -log $(DRB_BUILD)/abstract.log flow/common/abstract.tcl
 
-$(DRB_BUILD)/drb_%.lib: $(DRB_BUILD)/final.def $(DRB_BUILD)/drb_view.sdc $(DRB_PARTITION)/ingest_%.lib flow/common/timing_view.tcl
+$(DRB_BUILD)/drb_%.lib: $(DRB_BUILD)/final.def $(DRB_BUILD)/drb_view.sdc $(DRB_PARTITION)/ingest_%.lib flow/common/timing_view.tcl flow/common/lef_resistance.tcl
 	$(DRB_ENV) CORNER=$* VIEW_SDC=$(DRB_BUILD)/drb_view.sdc VIEW_STAGE=final VIEW_WIRES=extracted \
 	  VIEW_DIR=$(DRB_BUILD) LIBS="$(DRB_VIEW_LIBS_$*)" \
 	  $(PNR) -log $(DRB_BUILD)/view_$*.log flow/common/timing_view.tcl

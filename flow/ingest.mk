@@ -95,11 +95,12 @@ $(INGEST_BUILD)/8_finish.odb: $(INGEST_BUILD)/7_route.odb flow/ingest/8_finish.t
 $(INGEST_BUILD)/8_finish.def: $(INGEST_BUILD)/8_finish.odb ;
 
 # sign-off's own extraction of the filled layout, for the routed repair
-INGEST_ROUTED_SIGNOFF = $(BUILD)/signoff/ingest_routed
+INGEST_ROUTED_SIGNOFF = $(BUILD)/signoff/$(notdir $(INGEST_BUILD))_routed
 INGEST_ROUTED_SPEF = $(INGEST_ROUTED_SIGNOFF)/parasitics/slow_1p08V_125C.spef
 
 $(INGEST_ROUTED_SPEF): $(INGEST_BUILD)/8_finish.def signoff/ingest.toml
-	$(SIGNOFF) run signoff/ingest.toml --only parasitics -D layout=8_finish -j $(THREADS) --out $(INGEST_ROUTED_SIGNOFF)
+	$(SIGNOFF) run signoff/ingest.toml --only parasitics -D layout=8_finish -D partition_build=$(INGEST_BUILD) \
+	  -j $(THREADS) --out $(INGEST_ROUTED_SIGNOFF)
 
 # sign-off times the cells with the platform's Liberty, one revision older
 # than the kit's. the kit's reads up to 0.3 ns slower on the bank paths, and
@@ -162,7 +163,8 @@ $(INGEST_BUILD)/ingest_view.sdc: $(INGEST_SDC_FUNC)
 $(INGEST_BUILD)/ingest.lef: $(INGEST_BUILD)/9_repair.odb flow/common/abstract.tcl
 	$(call ingest_layout_stage,abstract,flow/common/abstract.tcl,VIEW_STAGE=9_repair)
 
-$(INGEST_BUILD)/ingest_%.lib: $(INGEST_BUILD)/9_repair.odb $(INGEST_BUILD)/ingest_view.sdc flow/common/timing_view.tcl
+$(INGEST_BUILD)/ingest_%.lib: $(INGEST_BUILD)/9_repair.odb $(INGEST_BUILD)/ingest_view.sdc flow/common/timing_view.tcl \
+  flow/common/lef_resistance.tcl
 	$(INGEST_ENV) CORNER=$* VIEW_SDC=$(INGEST_BUILD)/ingest_view.sdc VIEW_STAGE=9_repair VIEW_WIRES=extracted \
 	  VIEW_DIR=$(INGEST_BUILD) LIBS="$(INGEST_LIBS_$*)" \
 	  $(PNR) -log $(INGEST_BUILD)/view_$*.log flow/common/timing_view.tcl

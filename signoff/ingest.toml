@@ -3,14 +3,16 @@ design = "designs/ingest.json"
 patience = 4
 
 # the routed repair takes its parasitics from a run on the routed layout before
-# it (-D layout=8_finish)
+# it (-D layout=8_finish). partition_build is the partition's build folder,
+# which a trial layout can replace
 [vars]
 layout = "final"
+partition_build = "build/ingest"
 
 [files]
-synth = "build/ingest/synth.v"
-def = "build/ingest/$layout.def"
-gds = "build/ingest/final.gds"
+synth = "$partition_build/synth.v"
+def = "$partition_build/$layout.def"
+gds = "$partition_build/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"

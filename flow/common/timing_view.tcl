@@ -15,6 +15,7 @@ if {$::env(VIEW_WIRES) eq "extracted"} {
   set ::clock_tree_built 1
   read_sdc $::env(VIEW_SDC)
   set_propagated_clock [all_clocks]
+  source flow/common/lef_resistance.tcl
   extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 } elseif {$::env(VIEW_WIRES) eq "placement"} {
   read_sdc $::env(VIEW_SDC)
