@@ -137,13 +137,14 @@ $(DRB_BUILD)/8_finish.def: $(DRB_BUILD)/7_route.odb flow/drb/finish.tcl $(DRB_RO
 
 # sign-off's own extraction of the filled layout, for the routed repair,
 # which times the cells with sign-off's Liberty as the partition's does
-DRB_ROUTED_SIGNOFF = $(BUILD)/signoff/drb_routed
+DRB_ROUTED_SIGNOFF = $(BUILD)/signoff/$(notdir $(DRB_BUILD))_routed
 DRB_ROUTED_SPEF = $(DRB_ROUTED_SIGNOFF)/parasitics/slow_1p08V_125C.spef
 DRB_REPAIR_ENV = LIBS="$(SIGNOFF_CELL_LIB_SLOW) $(DRB_PARTITION_LIB)" \
   FAST_LIBS="$(SIGNOFF_CELL_LIB_FAST) $(DRB_PARTITION_FAST_LIB)" SIGNOFF_PARASITICS=$(DRB_ROUTED_SIGNOFF)/parasitics
 
 $(DRB_ROUTED_SPEF): $(DRB_BUILD)/8_finish.def signoff/drb.toml
-	$(SIGNOFF) run signoff/drb.toml --only parasitics -D layout=8_finish -j $(THREADS) --out $(DRB_ROUTED_SIGNOFF)
+	$(SIGNOFF) run signoff/drb.toml --only parasitics -D layout=8_finish -D top_build=$(DRB_BUILD) \
+	  -j $(THREADS) --out $(DRB_ROUTED_SIGNOFF)
 
 $(DRB_BUILD)/final.def: $(DRB_BUILD)/8_finish.def $(DRB_ROUTED_SPEF) flow/drb/repair.tcl $(DRB_ROUTED) \
   flow/common/fences.tcl tools/def_order.py
