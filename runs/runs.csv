@@ -40,3 +40,9 @@ run,level,stage,commit,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 039,ingest,eco,c032f4a,-0.013,-0.032,0.084,,0,1439833,"kit-update ECO at the second freeze: 25831 cells swapped in place, 2256 split, 269 resized by the routed repair, 3 hold buffers; rst_n into three curve table gate enables misses and one SRAM output is 0.13 fF over its load limit"
 040,drb,eco,c032f4a,0.341,0.000,0.111,,,452691,"second-freeze top timed on the flow's extraction at the new capacitance with the partition views it was built with; sign-off had read -0.298 and two slews over at the old capacitance"
 041,drb,eco,c032f4a,-0.248,-0.338,0.118,,0,462541,"kit-update ECO at the second freeze: 2736 cells swapped in place, 164 split, 27 resized and 400 hold buffers on sign-off's wires; slews clear, link FIFO read pointer misses on clk_link"
+042,drb,repair,23ebced,0.188,0.000,0.104,,0,,"route stage extracted with the LEF's via resistance, routed repair on sign-off's parasitics: sign-off slack and electrical pass (were -0.298 ns and two slews)"
+043,ingest,eco,7a9e0a1,0.027,0.000,0.076,,0,,"kit-update ECO extracted with the LEF's resistance: sign-off slack and electrical pass (were -0.013 ns and one SRAM output over its load)"
+044,drb,eco,7a9e0a1,0.122,0.000,0.103,,0,,"kit-update ECO of the repaired top with the LEF's resistance: sign-off slack and electrical pass (was -0.248 ns)"
+045,ingest,repair,51a0ac1,-0.279,-4.599,0.080,,0,,"trial, not kept: scan_en tree rebuilt by location at the clock tree, sized down by the repairs; flat shift -8.27 ns, cfg_addr read-back misses"
+046,drb,repair,1bbaab2,-0.781,-10.2,,,,,"partition views at the LEF's resistance: the reset AND gate placed in the south band, register-port reset recovery misses on sign-off's parasitics"
+047,drb,repair,b6e1195,0.509,0.000,0.127,,0,,"handshake reset in the north group: sign-off slack and electrical pass, flat timing passes in func"
