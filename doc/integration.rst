@@ -27,7 +27,7 @@ Clocks
 
 The block needs no phase relation between the clocks, and all crossings are synchronized inside it. All three clocks must run while any reset is asserted. The clock pins enter at the north edge over the spine.
 
-The insertion delays below are from the block's clock pins to the registers' clock pins, read by flat timing on the final netlists and sign-off's extraction of both levels with the SDC's derates (``make clock-report`` in the clean-checkout run of ``make signoff`` at commit c032f4a).
+The insertion delays below are from the block's clock pins to the registers' clock pins, read by flat timing on the final netlists and sign-off's extraction of both levels with the SDC's derates (``make clock-report`` on the whole sign-off runs at commit b6e1195).
 
 .. list-table:: Clock insertion delay (ns)
    :header-rows: 1
@@ -41,41 +41,41 @@ The insertion delays below are from the block's clock pins to the registers' clo
    * - ``clk_core``
      - slow
      - 38,882
-     - 2.321
-     - 2.631
-     - 3.132
+     - 2.299
+     - 2.540
+     - 2.974
    * - ``clk_core``
      - fast
      - 38,882
-     - 1.079
-     - 1.253
-     - 1.550
+     - 1.058
+     - 1.185
+     - 1.447
    * - ``clk_link``
      - slow
      - 61
-     - 0.518
-     - 0.554
-     - 0.591
+     - 0.510
+     - 0.550
+     - 0.588
    * - ``clk_link``
      - fast
      - 61
-     - 0.213
-     - 0.230
-     - 0.248
+     - 0.218
+     - 0.236
+     - 0.253
    * - ``clk_reg``
      - slow
      - 68
-     - 0.538
-     - 0.571
-     - 0.603
+     - 0.427
+     - 0.452
+     - 0.479
    * - ``clk_reg``
      - fast
      - 68
-     - 0.222
-     - 0.235
-     - 0.248
+     - 0.185
+     - 0.196
+     - 0.207
 
-The ``clk_core`` figures include the registers and SRAMs of the four partitions. At the slow corner the top's tree reaches the partitions' clock pins after 0.84 to 1.06 ns, and each partition's own tree adds 1.44 to 2.12 ns. The SRAMs' clock pins are reached after 2.36 to 2.90 ns. The skew over all ``clk_core`` registers is 0.81 ns at the slow corner and 0.47 ns at the fast corner.
+The ``clk_core`` figures include the registers and SRAMs of the four partitions. At the slow corner the top's tree reaches the partitions' clock pins after 0.81 to 0.91 ns, and each partition's own tree adds 1.44 to 2.11 ns. The SRAMs' clock pins are reached after 2.33 to 2.74 ns. The skew over all ``clk_core`` registers is 0.68 ns at the slow corner and 0.39 ns at the fast corner.
 
 The hit ports are timed against ``clk_core`` at the block's pin with a minimum input delay of 0 ns. The block's clock tree runs from the north edge to the partitions, so the hit input registers are clocked well after the pin (design review, row 14). A sender clocked from the chip's own ``clk_core`` tree with a similar insertion delay eases hold on these ports, but the block does not rely on it.
 
@@ -132,12 +132,12 @@ The inputs are assumed driven by ``sg13g2_buf_4`` and the outputs loaded with 20
 Scan
 ----
 
-Scan is full, with 36 chains of one clock domain each (interface document, section Scan). In ``shift`` every clock runs at 25 MHz and ``scan_en`` is high. The outputs of the reset synchronizers are then held inactive and the SRAMs disabled. The synchronizer flops themselves are on chains 32 to 35 and are cleared by the reset ports, so the chip's test controller must hold ``rst_core_n``, ``rst_link_n`` and ``rst_reg_n`` high during shift. After stitching each partition chain holds 1,112 flops, chains 32 and 33 hold 1,649 each, chain 34 holds 61 and chain 35 holds 68 (scan shift simulation in the clean-checkout run at commit c032f4a).
+Scan is full, with 36 chains of one clock domain each (interface document, section Scan). In ``shift`` every clock runs at 25 MHz and ``scan_en`` is high. The outputs of the reset synchronizers are then held inactive and the SRAMs disabled. The synchronizer flops themselves are on chains 32 to 35 and are cleared by the reset ports, so the chip's test controller must hold ``rst_core_n``, ``rst_link_n`` and ``rst_reg_n`` high during shift. After stitching each partition chain holds 1,112 flops, chains 32 and 33 hold 1,649 each, chain 34 holds 61 and chain 35 holds 68 (scan shift simulation on the final netlists at commit b6e1195).
 
 Power
 -----
 
-The block's supply pins are on TopMetal2. Its signals use Metal1 to TopMetal1 and its grid TopMetal1 and TopMetal2, so the chip routes nothing over the block and connects its supply at those pins. The static IR-drop limit of 3% per rail is split between the block's levels (2.0% in a partition, 1.0% in the top) and is measured from the block's TopMetal2 pins. The chip's own drop up to those pins is outside that budget and must be budgeted by the chip. Sign-off measured 0.099% in the partition and 0.061% in the top on the workload's activity, 0.160% in all, and 111.5 mW for the block at the typical corner (clean-checkout run at commit c032f4a).
+The block's supply pins are on TopMetal2. Its signals use Metal1 to TopMetal1 and its grid TopMetal1 and TopMetal2, so the chip routes nothing over the block and connects its supply at those pins. The static IR-drop limit of 3% per rail is split between the block's levels (2.0% in a partition, 1.0% in the top) and is measured from the block's TopMetal2 pins. The chip's own drop up to those pins is outside that budget and must be budgeted by the chip. Sign-off measured 0.099% in the partition and 0.052% in the top on the workload's activity, 0.151% in all, and 111.3 mW for the block at the typical corner (whole sign-off runs at commit b6e1195).
 
 Keep-out
 --------
@@ -188,8 +188,7 @@ Risks
 The design is not signed off, and the README lists what is open. The risks that stay with the views are these:
 
 * The partition is 66,916 cells against the 48,000 of its size limit (design review row 32), so its outline and power are larger than planned.
-* Flat timing of both levels on sign-off's parasitics misses setup by 0.299 ns on ``clk_core`` (the top's spine nets), 0.205 ns on ``clk_link`` and 3.921 ns on four paths into the partitions in ``shift`` (clean-checkout run at commit c032f4a).
-* The timing views are written with the installed kit's cell Liberty (revision 0.1.4), while sign-off times both levels with revision 0.1.3, as the layout flow's platform holds it. Flat timing with revision 0.1.4 misses setup by 0.497 ns at 186 ``clk_core`` ends and by 0.463 ns on ``clk_link`` at the slow corner, and hold by 0.006 ns at 3 ends into the partitions at the fast corner (the same netlists and parasitics). Chip-level timing on revision 0.1.4 will show these misses.
-* The ECO level misses setup by 0.013 ns in the partition and 0.248 ns in the top at the new capacitance (ECO record).
+* Flat timing of both levels on sign-off's parasitics misses setup in ``shift`` by 2.908 ns on four paths from ``scan_en`` to SRAM enables inside the partitions, which are captured on the falling edge (whole sign-off runs at commit b6e1195, partition run record 011). The path takes about 17 ns from the block's pin, so by that figure a test controller that settles ``scan_en`` a whole shift cycle before the next falling edge of ``clk_core`` is not affected. Function mode passes.
+* The timing views are written with the installed kit's cell Liberty (revision 0.1.4), while sign-off times both levels with revision 0.1.3, as the layout flow's platform holds it. Flat timing of the frozen level with revision 0.1.4 misses setup by 0.136 ns at 176 ``clk_core`` ends at the slow corner, and meets hold at the fast corner and every ``clk_link`` and ``clk_reg`` path (sign-off's netlists and parasitics of the whole runs at commit b6e1195). Chip-level timing on revision 0.1.4 will show these misses.
 
 The tool that runs each step and its version are listed in tools/README.rst.

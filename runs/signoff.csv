@@ -5,19 +5,19 @@ drb,bench_ingest_hits_per_cycle,32
 drb,bench_link_cycles_per_hit,2
 drb,bench_mixed_hits_per_cycle,32
 drb,bench_reg_access_cycles_max,7
-drb,cell_area_um2,452691
+drb,cell_area_um2,449120
 drb,core_area_um2,1.74671e+07
 drb,die_area_um2,1.75692e+07
 drb,excepted_endpoints,516
 drb,exceptions,25
-drb,hold_slack_ns,0.065316
+drb,hold_slack_ns,0.127398
 drb,max_delays_ns,8
 drb,period_ns,8.333
-drb,power_mw,111.5
-drb,setup_slack_ns,-0.297686
-drb,synth_cells,15255
-drb,timed_endpoints,26532
-drb,wire_length_um,3.56176e+06
+drb,power_mw,111.267
+drb,setup_slack_ns,0.508653
+drb,synth_cells,15280
+drb,timed_endpoints,26539
+drb,wire_length_um,3.29229e+06
 drb_eco,bench_boundary_hits_per_cycle,32
 drb_eco,bench_cycles,13398
 drb_eco,bench_ingest_hits_per_cycle,32
@@ -53,7 +53,7 @@ ingest,period_ns,8.333
 ingest,power_mw,25.6487
 ingest,setup_slack_ns,0.021998
 ingest,synth_cells,72660
-ingest,timed_endpoints,23202
+ingest,timed_endpoints,41836
 ingest,wire_length_um,6.81363e+06
 ingest_eco,bench_boundary_hits_per_cycle,32
 ingest_eco,bench_cycles,13398
