@@ -27,7 +27,7 @@ The stages are the swap with incremental rerouting, the routed repair, the repai
 Partition
 ---------
 
-The figures are from run record "Ingest: ECO for the kit update at the second freeze".
+The figures are from the ECO build of commit b6e1195 and sign-off's runs on it. The partition's frozen layout is that of run record 009.
 
 .. list-table:: Instances changed in the partition
    :header-rows: 1
@@ -54,18 +54,18 @@ The figures are from run record "Ingest: ECO for the kit update at the second fr
      - 2,256
    * - ``sg13g2_a21o_1``, ``sg13g2_a21oi_1``
      -
-     - 1,212 each
+     - 1,220 each
      -
    * - ``sg13g2_a22oi_1``, ``sg13g2_nor2b_1``
      -
-     - 1,044 each
+     - 1,036 each
      -
-   * - cells of the repairs
-     - 271 resized
-     - 8 (3 of them hold buffers)
+   * - cells of the routed repair
+     - 320 resized
+     - 37 buffers and inverters
      -
 
-The router rerouted 43,377 nets after the swap, 577 and 515 in the two kept rounds of the routed repair, and 12 after the repair on sign-off's parasitics. Every stage ended with no routing violation and no antenna fault.
+The router rerouted 43,377 nets after the swap. The routed repair ended at +0.044 ns of setup and +0.061 ns of hold on its own extraction, and the repair on sign-off's parasitics found nothing to change (6 ends within its 0.1 ns margin, none below it). Every stage ended with no routing violation and no antenna fault.
 
 .. list-table:: Partition slack in ns, sign-off's parasitics (slow corner with maximum wires, fast with minimum)
    :header-rows: 1
@@ -76,35 +76,31 @@ The router rerouted 43,377 nets after the swap, 577 and 515 in the two kept roun
      - After the ECO
    * - setup, func, slow
      - +0.022
-     - -0.394
-     - -0.013
+     - -0.337
+     - +0.027
    * - setup, shift, slow
      - +8.017
-     - +7.842
-     - +7.884
+     - +7.686
+     - +7.692
    * - setup, func, fast
      - +2.204
-     - +2.179
-     - +2.189
+     - +2.211
+     - +2.219
    * - hold, both modes, slow
      - +0.351
-     - +0.284
+     - +0.314
      - +0.328
    * - hold, both modes, fast
      - +0.081
-     - +0.049
-     - +0.084
-   * - worst bank port ``data_q`` / ``address_q``
-     - +0.110 / +0.102
-     - -0.181 / -0.394
-     - +0.074 / +0.019
+     - +0.074
+     - +0.076
 
-The three hold buffers end at the scan inputs of ``g_bank[2].u_bank_port/address_q[8]`` and ``u_slice_table/g_open[0].fill_q[11]`` and at the data input of ``g_port[7].u_hit_port/g_entry[1].data[29]``. The partition misses setup by 0.013 ns on three clock gate enables of the curve table, fed from ``rst_n``, and one SRAM output (``g_bank[2]``, ``A_DOUT[23]``) drives 64.13 fF against its 64 fF limit.
+Before the layers' resistance was read from the technology LEF (commit 7a9e0a1), the routed repair read its wires at a tenth of the vias' resistance, left -0.013 ns of setup on three clock gate enables of the curve table fed from ``rst_n``, and one SRAM output 0.13 fF over its 64 fF load limit. Both are met now.
 
 Top
 ---
 
-The figures are from run record "Top: ECO for the kit update at the second freeze". The frozen top held no delay cell.
+The figures are from the same build. The frozen top is that of run record 009 of the top. Its route stage's repair, which sets no don't-use list, left 68 delay cells and more ``sg13g2_buf_1`` than the earlier layouts held, and the swap replaced them.
 
 .. list-table:: Instances changed in the top
    :header-rows: 1
@@ -114,31 +110,35 @@ The figures are from run record "Top: ECO for the kit update at the second freez
      - Added
      - Removed
    * - ``sg13g2_buf_1`` to ``sg13g2_buf_2``
-     - 2,106
+     - 2,671
      -
      -
    * - ``sg13g2_inv_1`` to ``sg13g2_inv_2``
-     - 630
+     - 579
+     -
+     -
+   * - delay cells to ``sg13g2_buf_2``
+     - 68
      -
      -
    * - ``sg13g2_a221oi_1``
      -
      -
-     - 164
+     - 141
    * - ``sg13g2_a21o_1``, ``sg13g2_a21oi_1``
      -
-     - 78 each
+     - 82 each
      -
    * - ``sg13g2_a22oi_1``, ``sg13g2_nor2b_1``
      -
-     - 86 each
+     - 59 each
      -
-   * - cells of the repair on sign-off's parasitics
-     - 27 resized
-     - 406 (400 of them hold buffers)
+   * - hold buffers of the repair on sign-off's parasitics
+     -
+     - 378 ``sg13g2_buf_2``
      -
 
-The router rerouted 5,746 nets after the swap and 762 after the repair on sign-off's parasitics. The routed repair changed nothing.
+The router rerouted 6,362 nets after the swap and 703 after the repair on sign-off's parasitics. The routed repair changed nothing. Of the 378 hold buffers, 317 end at the hit data inputs of the partitions (84 at ``u_ingest2``, 79 each at ``u_ingest0`` and ``u_ingest3``, 75 at ``u_ingest1``), and the rest at their hit valid inputs and the scan inputs of the hit counters, or drive other new hold buffers.
 
 .. list-table:: Top slack in ns, sign-off's parasitics (slow corner with maximum wires, fast with minimum)
    :header-rows: 1
@@ -148,33 +148,29 @@ The router rerouted 5,746 nets after the swap and 762 after the repair on sign-o
      - Swapped, new capacitance
      - After the ECO
    * - setup, func, slow
-     - -0.298
-     - -1.111
-     - -0.248
+     - +0.509
+     - +0.346
+     - +0.372
    * - setup, shift, slow
-     - +1.032
-     - +0.624
-     - +0.610
+     - +1.785
+     - not read
+     - +1.527
    * - setup, func, fast
-     - +2.797
-     - +2.861
-     - +2.861
+     - +2.879
+     - +2.950
+     - +2.939
    * - hold, both modes, slow
-     - +0.286
-     - +0.285
-     - +0.348
+     - +0.386
+     - +0.381
+     - +0.381
    * - hold, both modes, fast
-     - +0.065
-     - +0.046
-     - +0.118
-   * - pins over their slew limit
-     - 2 (worst 5.427 ns)
-     - 3 (worst 5.98 ns, the router's reading)
-     - 0
+     - +0.127
+     - +0.025
+     - +0.116
 
-Of the 400 hold buffers, 349 end at the hit inputs of the partitions (175 at ``u_ingest3``, 170 at ``u_ingest1``), 50 at the scan inputs of the hit counters and one at the scan input of ``u_reg_port``. The top misses setup by 0.248 ns on two ends in ``clk_link``, from ``u_link_fifo/read_binary[2]`` to ``read_gray[1]``.
+The swapped column is the repair stage's reading on sign-off's parasitics of the swapped layout, in ``func`` alone. The hold of the hit inputs fell with the new capacitance of the crossbar wires into the partitions, which the hold buffers restore.
 
 Checks not covered
 ------------------
 
-The frozen check's except lists, written from each level's final netlist by ``make ingest-eco-except`` and ``make drb-eco-except``, name 257 registers, buses and ports for 4,927 registers and ports at the partition and 164 at the top. The frozen check was not run on either ECO level. Sign-off was run on the ECO levels by groups only (parasitics, slack and electrical). Their whole sign-off, with DRC, LVS, IR drop, power, gate-level simulation and equivalence, comes from ``make signoff``.
+The frozen check's except lists, written from each level's final netlist by ``make ingest-eco-except`` and ``make drb-eco-except``, name the registers and ports that split cells reach. Whole sign-off of both ECO levels, with the frozen check, DRC, LVS, IR drop, power, gate-level simulation and equivalence, was run at commit b6e1195 (README). ``make signoff`` was not run from a clean checkout on this build.

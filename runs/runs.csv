@@ -46,3 +46,7 @@ run,level,stage,commit,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 045,ingest,repair,51a0ac1,-0.279,-4.599,0.080,,0,,"trial, not kept: scan_en tree rebuilt by location at the clock tree, sized down by the repairs; flat shift -8.27 ns, cfg_addr read-back misses"
 046,drb,repair,1bbaab2,-0.781,-10.2,,,,,"partition views at the LEF's resistance: the reset AND gate placed in the south band, register-port reset recovery misses on sign-off's parasitics"
 047,drb,repair,b6e1195,0.509,0.000,0.127,,0,,"handshake reset in the north group: sign-off slack and electrical pass, flat timing passes in func"
+048,ingest,signoff,b6e1195,0.022,0.000,0.081,,0,1376890,"whole sign-off with --record: OPEN on size alone, 27 passed"
+049,drb,signoff,b6e1195,0.509,0.000,0.127,,0,449120,"whole sign-off with --record: OPEN on the level check alone, 29 passed; own checks pass but flat timing in shift (-2.908 ns)"
+050,ingest,eco,b6e1195,0.027,0.000,0.076,,0,,"whole ECO sign-off with --record: OPEN on size alone, 28 passed, frozen check passes"
+051,drb,eco,b6e1195,0.372,0.000,0.116,,0,,"whole ECO sign-off with --record: OPEN on the level check alone, 30 passed; own checks pass but flat timing in shift (-2.991 ns)"
