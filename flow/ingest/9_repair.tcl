@@ -153,6 +153,59 @@ if {[sta::worst_slack -min] < $repair_hold_margin} {
   repair_timing -hold -hold_margin $repair_hold_margin
 }
 
+# scan_en into the sram enables
+# The srams take their enable on the falling edge, so in shift the path from
+# scan_en to A_MEN has half the shift period, and every other scan_en load a
+# whole one. Deep in the scan_en tree that path missed flat timing by 2.9 ns,
+# so the gates that hold the enables off get a buffer of their own at the
+# root of the tree. It is added after the timing repair, which leaves the
+# rest of the repaired partition as it was, and only the branch's slew and
+# load are repaired.
+set scan_root [[$block findBTerm scan_en] getNet]
+set port_loads [$scan_root getITerms]
+if {[llength $port_loads] == 1 && [string match sg13g2_buf_* [[[[lindex $port_loads 0] getInst] getMaster] getName]]} {
+  set scan_root [[[[lindex $port_loads 0] getInst] findITerm X] getNet]
+}
+set enable_iterms {}
+set enable_ends {}
+foreach memory [$block getInsts] {
+  if {[[$memory getMaster] getName] ne "RM_IHPSG13_1P_512x64_c2_bm_bist"} {
+    continue
+  }
+  lappend enable_ends [get_pins [$memory getName]/A_MEN]
+  set gate [[[[$memory findITerm A_MEN] getNet] getFirstOutput] getInst]
+  while {[string match sg13g2_buf_* [[$gate getMaster] getName]]} {
+    set gate [[[[$gate findITerm A] getNet] getFirstOutput] getInst]
+  }
+  foreach iterm [$gate getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set pin [get_pins [$gate getName]/[[$iterm getMTerm] getName]]
+    set starts [lmap start [get_fanin -to $pin -startpoints_only -flat] { get_full_name $start }]
+    if {"scan_en" in $starts} {
+      lappend enable_iterms $iterm
+    }
+  }
+}
+if {[llength $enable_iterms] != 4} {
+  error "[llength $enable_iterms] sram enable gates found behind scan_en, not 4"
+}
+set enable_net [odb::dbNet_create $block scan_enable_memory]
+set enable_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] scan_enable_memory_buffer]
+lassign [[[$scan_root getFirstOutput] getInst] getLocation] root_x root_y
+$enable_buffer setLocation $root_x $root_y
+$enable_buffer setPlacementStatus PLACED
+foreach iterm $enable_iterms {
+  $iterm disconnect
+  $iterm connect $enable_net
+}
+[$enable_buffer findITerm A] connect $scan_root
+[$enable_buffer findITerm X] connect $enable_net
+global_connect
+repair_design -slew_margin $repair_slew_margin
+puts "scan_en: [llength $enable_iterms] sram enable gates on their own buffer"
+
 # legalize the new, resized and moved cells around the others
 adopt_into_fences $block
 set locked {}
@@ -222,3 +275,6 @@ set stage 9_repair
 source flow/common/report_stage.tcl
 report_clock_skew > $reports/9_repair_skew.rpt
 report_checks -path_delay min -group_path_count 20 -sort_by_slack -digits 3 > $reports/9_repair_hold.rpt
+unset_path_exceptions -setup -from [get_ports scan_en]
+report_checks -from [get_ports scan_en] -to $enable_ends -group_path_count 4 -digits 3 \
+  > $reports/9_repair_scan_enable.rpt
