@@ -167,13 +167,27 @@ $(INGEST_ECO_BUILD)/ingest_routed.png: $(INGEST_ECO_BUILD)/final.def flow/common
 $(INGEST_ECO_BUILD)/ingest.lef: $(INGEST_ECO_BUILD)/final.odb flow/common/abstract.tcl
 	$(call ingest_eco_stage,abstract,flow/common/abstract.tcl,VIEW_STAGE=final)
 
-INGEST_ECO_LIBS_slow = $(ECO_CELL_LIB_SLOW) $(SRAM_LIB_SLOW)
-INGEST_ECO_LIBS_fast = $(ECO_CELL_LIB_FAST) $(SRAM_LIB_FAST)
-INGEST_ECO_LIBS_typ = $(ECO_CELL_LIB_TYP) $(SRAM_LIB_TYP)
+# as at the frozen level, the timing views are written on sign-off's
+# extraction of the final layout, with the Liberty that sign-off reads
+ECO_SIGNOFF_CELL_LIB_TYP ?= $(ECO_PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+INGEST_ECO_LIBS_slow = $(ECO_SIGNOFF_CELL_LIB_SLOW) $(SRAM_LIB_SLOW)
+INGEST_ECO_LIBS_fast = $(ECO_SIGNOFF_CELL_LIB_FAST) $(SRAM_LIB_FAST)
+INGEST_ECO_LIBS_typ = $(ECO_SIGNOFF_CELL_LIB_TYP) $(SRAM_LIB_TYP)
+INGEST_ECO_FINAL_SIGNOFF = $(BUILD)/signoff/$(notdir $(INGEST_ECO_BUILD))_final
+INGEST_ECO_FINAL_SPEF_slow = $(INGEST_ECO_FINAL_SIGNOFF)/parasitics/slow_1p08V_125C.spef
+INGEST_ECO_FINAL_SPEF_typ = $(INGEST_ECO_FINAL_SIGNOFF)/parasitics/typ_1p20V_25C.spef
+INGEST_ECO_FINAL_SPEF_fast = $(INGEST_ECO_FINAL_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
 
-$(INGEST_ECO_BUILD)/ingest_%.lib: $(INGEST_ECO_BUILD)/final.odb $(INGEST_BUILD)/ingest_view.sdc flow/common/timing_view.tcl flow/common/lef_resistance.tcl
-	$(INGEST_ECO_ENV) CORNER=$* VIEW_SDC=$(INGEST_BUILD)/ingest_view.sdc VIEW_STAGE=final VIEW_WIRES=extracted \
-	  VIEW_DIR=$(INGEST_ECO_BUILD) LIBS="$(INGEST_ECO_LIBS_$*)" \
+$(INGEST_ECO_FINAL_SPEF_slow): $(INGEST_ECO_BUILD)/final.def signoff/ingest_eco.toml $(ECO_REMOVED)
+	$(SIGNOFF) run signoff/ingest_eco.toml --only parasitics $(ECO_SIGNOFF_VARS) \
+	  -D layout_def=$(INGEST_ECO_BUILD)/final.def -j $(THREADS) --out $(INGEST_ECO_FINAL_SIGNOFF)
+
+$(INGEST_ECO_FINAL_SPEF_typ) $(INGEST_ECO_FINAL_SPEF_fast): $(INGEST_ECO_FINAL_SPEF_slow) ;
+
+$(INGEST_ECO_BUILD)/ingest_%.lib: $(INGEST_ECO_BUILD)/final.odb $(INGEST_BUILD)/ingest_view.sdc flow/common/timing_view.tcl \
+  $(INGEST_ECO_FINAL_SPEF_slow)
+	$(INGEST_ECO_ENV) CORNER=$* VIEW_SDC=$(INGEST_BUILD)/ingest_view.sdc VIEW_STAGE=final VIEW_WIRES=signoff \
+	  VIEW_SPEF=$(INGEST_ECO_FINAL_SPEF_$*) VIEW_DIR=$(INGEST_ECO_BUILD) LIBS="$(INGEST_ECO_LIBS_$*)" \
 	  $(PNR) -log $(INGEST_ECO_BUILD)/view_$*.log flow/common/timing_view.tcl
 
 $(INGEST_ECO_BUILD)/ingest_pins.txt: $(INGEST_ECO_BUILD)/final.odb flow/common/pin_order.tcl

@@ -163,10 +163,29 @@ $(INGEST_BUILD)/ingest_view.sdc: $(INGEST_SDC_FUNC)
 $(INGEST_BUILD)/ingest.lef: $(INGEST_BUILD)/9_repair.odb flow/common/abstract.tcl
 	$(call ingest_layout_stage,abstract,flow/common/abstract.tcl,VIEW_STAGE=9_repair)
 
+# The timing views are written on sign-off's extraction of the final layout,
+# with the cells' Liberty that sign-off times both levels with. On the flow's
+# own extraction the clock-to-output of a long scan_out net read 0.45 ns
+# faster than flat timing did.
+INGEST_FINAL_SIGNOFF = $(BUILD)/signoff/$(notdir $(INGEST_BUILD))_final
+INGEST_FINAL_SPEF_slow = $(INGEST_FINAL_SIGNOFF)/parasitics/slow_1p08V_125C.spef
+INGEST_FINAL_SPEF_typ = $(INGEST_FINAL_SIGNOFF)/parasitics/typ_1p20V_25C.spef
+INGEST_FINAL_SPEF_fast = $(INGEST_FINAL_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
+SIGNOFF_CELL_LIB_TYP ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+INGEST_VIEW_LIBS_slow = $(SIGNOFF_CELL_LIB_SLOW) $(SRAM_LIB_SLOW)
+INGEST_VIEW_LIBS_typ = $(SIGNOFF_CELL_LIB_TYP) $(SRAM_LIB_TYP)
+INGEST_VIEW_LIBS_fast = $(SIGNOFF_CELL_LIB_FAST) $(SRAM_LIB_FAST)
+
+$(INGEST_FINAL_SPEF_slow): $(INGEST_BUILD)/final.def signoff/ingest.toml
+	$(SIGNOFF) run signoff/ingest.toml --only parasitics -D partition_build=$(INGEST_BUILD) \
+	  -j $(THREADS) --out $(INGEST_FINAL_SIGNOFF)
+
+$(INGEST_FINAL_SPEF_typ) $(INGEST_FINAL_SPEF_fast): $(INGEST_FINAL_SPEF_slow) ;
+
 $(INGEST_BUILD)/ingest_%.lib: $(INGEST_BUILD)/9_repair.odb $(INGEST_BUILD)/ingest_view.sdc flow/common/timing_view.tcl \
-  flow/common/lef_resistance.tcl
-	$(INGEST_ENV) CORNER=$* VIEW_SDC=$(INGEST_BUILD)/ingest_view.sdc VIEW_STAGE=9_repair VIEW_WIRES=extracted \
-	  VIEW_DIR=$(INGEST_BUILD) LIBS="$(INGEST_LIBS_$*)" \
+  $(INGEST_FINAL_SPEF_slow)
+	$(INGEST_ENV) CORNER=$* VIEW_SDC=$(INGEST_BUILD)/ingest_view.sdc VIEW_STAGE=9_repair VIEW_WIRES=signoff \
+	  VIEW_SPEF=$(INGEST_FINAL_SPEF_$*) VIEW_DIR=$(INGEST_BUILD) LIBS="$(INGEST_VIEW_LIBS_$*)" \
 	  $(PNR) -log $(INGEST_BUILD)/view_$*.log flow/common/timing_view.tcl
 
 # early views of the placed partition, which let the top's constraints be

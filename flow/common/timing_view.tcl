@@ -9,9 +9,15 @@ foreach library $::env(LIBS) {
 }
 read_db $build/$::env(VIEW_STAGE).odb
 
-# a routed stage is timed on extracted wires with its tree; a placed stage
-# gives early views with ideal clocks and wires estimated from placement
-if {$::env(VIEW_WIRES) eq "extracted"} {
+# a routed stage is timed with its tree, on sign-off's own parasitics where
+# they are given, else on the flow's extraction; a placed stage gives early
+# views with ideal clocks and wires estimated from placement
+if {$::env(VIEW_WIRES) eq "signoff"} {
+  set ::clock_tree_built 1
+  read_sdc $::env(VIEW_SDC)
+  set_propagated_clock [all_clocks]
+  read_spef $::env(VIEW_SPEF)
+} elseif {$::env(VIEW_WIRES) eq "extracted"} {
   set ::clock_tree_built 1
   read_sdc $::env(VIEW_SDC)
   set_propagated_clock [all_clocks]
@@ -22,7 +28,7 @@ if {$::env(VIEW_WIRES) eq "extracted"} {
   source $::env(PLATFORM_DIR)/setRC.tcl
   estimate_parasitics -placement
 } else {
-  error "VIEW_WIRES must be extracted or placement"
+  error "VIEW_WIRES must be signoff, extracted or placement"
 }
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $::env(VIEW_DIR)/${design}_$corner.lib
