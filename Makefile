@@ -109,16 +109,20 @@ setup-model:
 # failed
 SIGNOFF_FAILED = $(SIGNOFF_OUT)/failed
 
+# --release adds the release bars to every run, so that a clean-checkout run
+# also gives the release verdict of each configuration
+SIGNOFF_RUN_FLAGS ?=
+
 .PHONY: signoff
 signoff:
 	mkdir -p $(SIGNOFF_OUT)
 	rm -f $(SIGNOFF_FAILED)
 	$(MAKE) ingest drb drb-final drb-gds drb-views || touch $(SIGNOFF_FAILED)
-	$(SIGNOFF) run signoff/ingest.toml -j 8 --out $(SIGNOFF_OUT)/ingest || touch $(SIGNOFF_FAILED)
-	$(SIGNOFF) run signoff/drb.toml -j 8 --out $(SIGNOFF_OUT)/drb || touch $(SIGNOFF_FAILED)
+	$(SIGNOFF) run signoff/ingest.toml $(SIGNOFF_RUN_FLAGS) -j 8 --out $(SIGNOFF_OUT)/ingest || touch $(SIGNOFF_FAILED)
+	$(SIGNOFF) run signoff/drb.toml $(SIGNOFF_RUN_FLAGS) -j 8 --out $(SIGNOFF_OUT)/drb || touch $(SIGNOFF_FAILED)
 	$(MAKE) own-checks || touch $(SIGNOFF_FAILED)
 	$(MAKE) kit-check ingest-eco drb-eco || touch $(SIGNOFF_FAILED)
-	$(SIGNOFF) run signoff/ingest_eco.toml -j 8 --out $(SIGNOFF_OUT)/ingest_eco || touch $(SIGNOFF_FAILED)
-	$(SIGNOFF) run signoff/drb_eco.toml -j 8 --out $(SIGNOFF_OUT)/drb_eco || touch $(SIGNOFF_FAILED)
+	$(SIGNOFF) run signoff/ingest_eco.toml $(SIGNOFF_RUN_FLAGS) -j 8 --out $(SIGNOFF_OUT)/ingest_eco || touch $(SIGNOFF_FAILED)
+	$(SIGNOFF) run signoff/drb_eco.toml $(SIGNOFF_RUN_FLAGS) -j 8 --out $(SIGNOFF_OUT)/drb_eco || touch $(SIGNOFF_FAILED)
 	$(MAKE) own-checks-eco || touch $(SIGNOFF_FAILED)
 	test ! -e $(SIGNOFF_FAILED)
