@@ -50,3 +50,8 @@ run,level,stage,commit,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 049,drb,signoff,b6e1195,0.509,0.000,0.127,,0,449120,"whole sign-off with --record: OPEN on the level check alone, 29 passed; own checks pass but flat timing in shift (-2.908 ns)"
 050,ingest,eco,b6e1195,0.027,0.000,0.076,,0,,"whole ECO sign-off with --record: OPEN on size alone, 28 passed, frozen check passes"
 051,drb,eco,b6e1195,0.372,0.000,0.116,,0,,"whole ECO sign-off with --record: OPEN on the level check alone, 30 passed; own checks pass but flat timing in shift (-2.991 ns)"
+052,ingest,repair,8ff289a,-0.966,-6.323,-0.014,,0,,"trial, not kept: scan_en branch for the SRAM enables made at placement and the partition placed again; rst_n recovery misses 0.97 ns after the routed repair (flow's figures)"
+053,ingest,repair,8ff289a,0.054,0.000,0.090,,0,,"trial, not kept: branch made ahead of the routed timing repair with the enables timed; 571 buffers and 1527 resizes, sign-off finds a buf_1 at 355 fF and the branch net unextracted"
+054,ingest,repair,da45719,0.022,0.000,0.082,,0,,"SRAM enable gates on their own scan_en branch, added after the routed timing repair: 2 cells added, 90 nets rerouted; sign-off slack and electrical pass"
+055,drb,repair,da45719,0.159,0.000,0.118,,0,,"top built again on the new partition views: sign-off slack passes, flat timing misses 0.315 ns in func to scan_out[1] (view 0.45 ns early); shift passes +3.602 ns"
+056,drb,repair,c28e753,0.213,0.000,0.097,,0,,"partition views on sign-off's extraction: top sign-off slack and electrical pass, flat timing passes in func and shift (+4.531 ns into the partitions)"
