@@ -188,7 +188,7 @@ Risks
 The design is not signed off, and the README lists what is open. The risks that stay with the views are these:
 
 * The partition is 66,916 cells against the 48,000 of its size limit (design review row 32), so its outline and power are larger than planned.
-* Flat timing of both levels on sign-off's parasitics misses setup in ``shift`` by 2.908 ns on four paths from ``scan_en`` to SRAM enables inside the partitions, which are captured on the falling edge (whole sign-off runs at commit b6e1195, partition run record 011). The path takes about 17 ns from the block's pin, so by that figure a test controller that settles ``scan_en`` a whole shift cycle before the next falling edge of ``clk_core`` is not affected. Function mode passes.
-* The timing views are written with the installed kit's cell Liberty (revision 0.1.4), while sign-off times both levels with revision 0.1.3, as the layout flow's platform holds it. Flat timing of the frozen level with revision 0.1.4 misses setup by 0.136 ns at 176 ``clk_core`` ends at the slow corner, and meets hold at the fast corner and every ``clk_link`` and ``clk_reg`` path (sign-off's netlists and parasitics of the whole runs at commit b6e1195). Chip-level timing on revision 0.1.4 will show these misses.
+* The partition's timing views are written on sign-off's extraction of its final layout with the cell Liberty that sign-off reads, revision 0.1.3 as the layout flow's platform holds it, while the installed kit's cell Liberty is revision 0.1.4. Flat timing of the frozen level with revision 0.1.4 misses setup by 0.148 ns at 188 ``clk_core`` ends at the slow corner, and meets hold at the fast corner and every path in ``shift`` (sign-off's netlists and parasitics of the layouts at commit c28e753). Chip-level timing on revision 0.1.4 will show these misses.
+* The top's own timing views (``drb_*.lib``) are still written on the layout flow's extraction, which read one partition output 0.45 ns early before the partition's views were moved to sign-off's extraction (partition run record 013). Chip-level timing should use the SPEF of each level where it can.
 
 The tool that runs each step and its version are listed in tools/README.rst.

@@ -167,10 +167,21 @@ doc/images/drb_routed.png: $(DRB_BUILD)/drb_routed.png
 	$(shrink_picture)
 
 # hand-off views of the top, from its final database as for the partition:
-# the abstract, one timing view a corner and session, and the pin order
-DRB_VIEW_LIBS_slow = $(CELL_LIB_SLOW) $(DRB_PARTITION_LIB)
-DRB_VIEW_LIBS_typ = $(CELL_LIB_TYP) $(DRB_PARTITION_TYP_LIB)
-DRB_VIEW_LIBS_fast = $(CELL_LIB_FAST) $(DRB_PARTITION_FAST_LIB)
+# the abstract, one timing view a corner and session on sign-off's extraction
+# and Liberty, and the pin order
+DRB_VIEW_LIBS_slow = $(SIGNOFF_CELL_LIB_SLOW) $(DRB_PARTITION_LIB)
+DRB_VIEW_LIBS_typ = $(SIGNOFF_CELL_LIB_TYP) $(DRB_PARTITION_TYP_LIB)
+DRB_VIEW_LIBS_fast = $(SIGNOFF_CELL_LIB_FAST) $(DRB_PARTITION_FAST_LIB)
+DRB_FINAL_SIGNOFF = $(BUILD)/signoff/$(notdir $(DRB_BUILD))_final
+DRB_FINAL_SPEF_slow = $(DRB_FINAL_SIGNOFF)/parasitics/slow_1p08V_125C.spef
+DRB_FINAL_SPEF_typ = $(DRB_FINAL_SIGNOFF)/parasitics/typ_1p20V_25C.spef
+DRB_FINAL_SPEF_fast = $(DRB_FINAL_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
+
+$(DRB_FINAL_SPEF_slow): $(DRB_BUILD)/final.def $(DRB_PARTITION_GDS) signoff/drb.toml
+	$(SIGNOFF) run signoff/drb.toml --only parasitics -D top_build=$(DRB_BUILD) -D partition_views=$(DRB_PARTITION) \
+	  -j $(THREADS) --out $(DRB_FINAL_SIGNOFF)
+
+$(DRB_FINAL_SPEF_typ) $(DRB_FINAL_SPEF_fast): $(DRB_FINAL_SPEF_slow) ;
 
 .PHONY: drb-views
 drb-views: $(DRB_BUILD)/drb.lef $(foreach corner,slow typ fast,$(DRB_BUILD)/drb_$(corner).lib) $(DRB_BUILD)/drb_pins.txt
@@ -182,9 +193,10 @@ $(DRB_BUILD)/drb_view.sdc: $(DRB_SDC_FUNC)
 $(DRB_BUILD)/drb.lef: $(DRB_BUILD)/final.def flow/common/abstract.tcl
 	$(DRB_ENV) VIEW_STAGE=final $(PNR) -log $(DRB_BUILD)/abstract.log flow/common/abstract.tcl
 
-$(DRB_BUILD)/drb_%.lib: $(DRB_BUILD)/final.def $(DRB_BUILD)/drb_view.sdc $(DRB_PARTITION)/ingest_%.lib flow/common/timing_view.tcl flow/common/lef_resistance.tcl
-	$(DRB_ENV) CORNER=$* VIEW_SDC=$(DRB_BUILD)/drb_view.sdc VIEW_STAGE=final VIEW_WIRES=extracted \
-	  VIEW_DIR=$(DRB_BUILD) LIBS="$(DRB_VIEW_LIBS_$*)" \
+$(DRB_BUILD)/drb_%.lib: $(DRB_BUILD)/final.def $(DRB_BUILD)/drb_view.sdc $(DRB_PARTITION)/ingest_%.lib flow/common/timing_view.tcl \
+  $(DRB_FINAL_SPEF_slow)
+	$(DRB_ENV) CORNER=$* VIEW_SDC=$(DRB_BUILD)/drb_view.sdc VIEW_STAGE=final VIEW_WIRES=signoff \
+	  VIEW_SPEF=$(DRB_FINAL_SPEF_$*) VIEW_DIR=$(DRB_BUILD) LIBS="$(DRB_VIEW_LIBS_$*)" \
 	  $(PNR) -log $(DRB_BUILD)/view_$*.log flow/common/timing_view.tcl
 
 $(DRB_BUILD)/drb_pins.txt: $(DRB_BUILD)/final.def flow/common/pin_order.tcl

@@ -11,6 +11,7 @@ ECO_CELL_LIB_TYP ?= $(ECO_KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_2
 # the repair times the cells as sign-off does, with the platform's revision
 ECO_SIGNOFF_CELL_LIB_SLOW ?= $(ECO_PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 ECO_SIGNOFF_CELL_LIB_FAST ?= $(ECO_PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+ECO_SIGNOFF_CELL_LIB_TYP ?= $(ECO_PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 # the variant's record stands for its views, whose own rule has no recipe
 # and would remake every stage at each call
 ECO_KIT_FILES = $(ECO_KIT)/variant.json
@@ -169,7 +170,6 @@ $(INGEST_ECO_BUILD)/ingest.lef: $(INGEST_ECO_BUILD)/final.odb flow/common/abstra
 
 # as at the frozen level, the timing views are written on sign-off's
 # extraction of the final layout, with the Liberty that sign-off reads
-ECO_SIGNOFF_CELL_LIB_TYP ?= $(ECO_PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 INGEST_ECO_LIBS_slow = $(ECO_SIGNOFF_CELL_LIB_SLOW) $(SRAM_LIB_SLOW)
 INGEST_ECO_LIBS_fast = $(ECO_SIGNOFF_CELL_LIB_FAST) $(SRAM_LIB_FAST)
 INGEST_ECO_LIBS_typ = $(ECO_SIGNOFF_CELL_LIB_TYP) $(SRAM_LIB_TYP)
@@ -297,16 +297,27 @@ $(DRB_ECO_BUILD)/drb_routed.png: $(DRB_ECO_BUILD)/final.def flow/common/picture.
 	$(DRB_ECO_ENV) PICTURE_DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	  $(VIEWER) flow/common/picture.tcl
 
-DRB_ECO_VIEW_LIBS_slow = $(ECO_CELL_LIB_SLOW) $(DRB_ECO_PARTITION)/ingest_slow.lib
-DRB_ECO_VIEW_LIBS_typ = $(ECO_CELL_LIB_TYP) $(DRB_ECO_PARTITION)/ingest_typ.lib
-DRB_ECO_VIEW_LIBS_fast = $(ECO_CELL_LIB_FAST) $(DRB_ECO_PARTITION)/ingest_fast.lib
+DRB_ECO_VIEW_LIBS_slow = $(ECO_SIGNOFF_CELL_LIB_SLOW) $(DRB_ECO_PARTITION)/ingest_slow.lib
+DRB_ECO_VIEW_LIBS_typ = $(ECO_SIGNOFF_CELL_LIB_TYP) $(DRB_ECO_PARTITION)/ingest_typ.lib
+DRB_ECO_VIEW_LIBS_fast = $(ECO_SIGNOFF_CELL_LIB_FAST) $(DRB_ECO_PARTITION)/ingest_fast.lib
+DRB_ECO_FINAL_SIGNOFF = $(BUILD)/signoff/$(notdir $(DRB_ECO_BUILD))_final
+DRB_ECO_FINAL_SPEF_slow = $(DRB_ECO_FINAL_SIGNOFF)/parasitics/slow_1p08V_125C.spef
+DRB_ECO_FINAL_SPEF_typ = $(DRB_ECO_FINAL_SIGNOFF)/parasitics/typ_1p20V_25C.spef
+DRB_ECO_FINAL_SPEF_fast = $(DRB_ECO_FINAL_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
+
+$(DRB_ECO_FINAL_SPEF_slow): $(DRB_ECO_BUILD)/final.def $(DRB_ECO_PARTITION)/final.gds signoff/drb_eco.toml $(ECO_REMOVED)
+	$(SIGNOFF) run signoff/drb_eco.toml --only parasitics $(ECO_SIGNOFF_VARS) \
+	  -D layout_def=$(DRB_ECO_BUILD)/final.def -j $(THREADS) --out $(DRB_ECO_FINAL_SIGNOFF)
+
+$(DRB_ECO_FINAL_SPEF_typ) $(DRB_ECO_FINAL_SPEF_fast): $(DRB_ECO_FINAL_SPEF_slow) ;
 
 $(DRB_ECO_BUILD)/drb.lef: $(DRB_ECO_BUILD)/final.odb flow/common/abstract.tcl
 	$(DRB_ECO_ENV) VIEW_STAGE=final $(PNR) -log $(DRB_ECO_BUILD)/abstract.log flow/common/abstract.tcl
 
-$(DRB_ECO_BUILD)/drb_%.lib: $(DRB_ECO_BUILD)/final.odb $(DRB_BUILD)/drb_view.sdc $(DRB_ECO_PARTITION)/ingest_%.lib flow/common/timing_view.tcl flow/common/lef_resistance.tcl
-	$(DRB_ECO_ENV) CORNER=$* VIEW_SDC=$(DRB_BUILD)/drb_view.sdc VIEW_STAGE=final VIEW_WIRES=extracted \
-	  VIEW_DIR=$(DRB_ECO_BUILD) LIBS="$(DRB_ECO_VIEW_LIBS_$*)" \
+$(DRB_ECO_BUILD)/drb_%.lib: $(DRB_ECO_BUILD)/final.odb $(DRB_BUILD)/drb_view.sdc $(DRB_ECO_PARTITION)/ingest_%.lib flow/common/timing_view.tcl \
+  $(DRB_ECO_FINAL_SPEF_slow)
+	$(DRB_ECO_ENV) CORNER=$* VIEW_SDC=$(DRB_BUILD)/drb_view.sdc VIEW_STAGE=final VIEW_WIRES=signoff \
+	  VIEW_SPEF=$(DRB_ECO_FINAL_SPEF_$*) VIEW_DIR=$(DRB_ECO_BUILD) LIBS="$(DRB_ECO_VIEW_LIBS_$*)" \
 	  $(PNR) -log $(DRB_ECO_BUILD)/view_$*.log flow/common/timing_view.tcl
 
 $(DRB_ECO_BUILD)/drb_pins.txt: $(DRB_ECO_BUILD)/final.odb flow/common/pin_order.tcl
