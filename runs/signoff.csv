@@ -5,38 +5,38 @@ drb,bench_ingest_hits_per_cycle,32
 drb,bench_link_cycles_per_hit,2
 drb,bench_mixed_hits_per_cycle,32
 drb,bench_reg_access_cycles_max,7
-drb,cell_area_um2,449120
+drb,cell_area_um2,443358
 drb,core_area_um2,1.74671e+07
 drb,die_area_um2,1.75692e+07
 drb,excepted_endpoints,516
 drb,exceptions,25
-drb,hold_slack_ns,0.127398
+drb,hold_slack_ns,0.097425
 drb,max_delays_ns,8
 drb,period_ns,8.333
 drb,power_mw,111.267
-drb,setup_slack_ns,0.508653
+drb,setup_slack_ns,0.212762
 drb,synth_cells,15280
 drb,timed_endpoints,26539
-drb,wire_length_um,3.29229e+06
+drb,wire_length_um,3.11458e+06
 drb_eco,bench_boundary_hits_per_cycle,32
 drb_eco,bench_cycles,13398
 drb_eco,bench_ingest_hits_per_cycle,32
 drb_eco,bench_link_cycles_per_hit,2
 drb_eco,bench_mixed_hits_per_cycle,32
 drb_eco,bench_reg_access_cycles_max,7
-drb_eco,cell_area_um2,458989
+drb_eco,cell_area_um2,449833
 drb_eco,core_area_um2,1.74671e+07
 drb_eco,die_area_um2,1.75692e+07
 drb_eco,excepted_endpoints,516
 drb_eco,exceptions,25
-drb_eco,hold_slack_ns,0.116362
+drb_eco,hold_slack_ns,0.117568
 drb_eco,max_delays_ns,8
 drb_eco,period_ns,8.333
 drb_eco,power_mw,112.703
-drb_eco,setup_slack_ns,0.372239
+drb_eco,setup_slack_ns,0.321613
 drb_eco,synth_cells,15280
 drb_eco,timed_endpoints,26539
-drb_eco,wire_length_um,3.30027e+06
+drb_eco,wire_length_um,3.12142e+06
 ingest,bench_boundary_hits_per_cycle,32
 ingest,bench_cycles,13398
 ingest,bench_ingest_hits_per_cycle,32
