@@ -740,7 +740,7 @@ Setup is checked at the slow corner (1.08 V, 125 C) and hold at the slow and fas
 
 The partition's budgets are derived from the top. The hit ports get 4.0 ns outside the partition, the top's 3.75 ns plus up to 0.25 ns for the top's port buffer and the 20 um of wire from the die edge. The ports toward the top face registers in the spine. Every partition output is registered, so the top is given 55% of the period (4.58 ns) outside the partition on these ports for its spine wiring. Flat timing across the hierarchy checks both splits.
 
-In ``shift``, ``scan_en`` has 10 ns outside the top and reaches every scan flop, clock gate and reset bypass with a whole shift period, but the SRAM enables with half of it, since the SRAMs capture on the falling edge of ``clk_core``. That leaves about 10 ns from the top's pin to an SRAM's ``A_MEN``, of which the top's spine takes about 4.5 ns. The partition therefore drives the four gates that hold the SRAM enables off from a buffer of their own at the root of its ``scan_en`` tree. The layout flow adds that branch after its last timing repair and reports it at the functional period, half a cycle from the launching edge, which is stricter than ``shift``. The layout flow checks the rest of the tree for hold only, and flat timing checks every ``scan_en`` path in ``shift``.
+In ``shift``, ``scan_en`` has 10 ns outside the top and reaches every scan flop, clock gate and reset bypass with a whole shift period, but the SRAM enables with half of it, since the SRAMs capture on the falling edge of ``clk_core``. That leaves about 10 ns from the top's pin to an SRAM's ``A_MEN``, of which the top's spine takes about 4.5 ns. The partition therefore drives the four gates that hold the SRAM enables off from a branch of their own at the root of its ``scan_en`` tree, a buffer, or an inverter for a gate that sits on an inverted net of the tree. The layout flow adds that branch after its last timing repair and reports it at the functional period, half a cycle from the launching edge, which is stricter than ``shift``. The layout flow checks the rest of the tree for hold only, and flat timing checks every ``scan_en`` path in ``shift``.
 
 Technology change and ECO
 -------------------------

@@ -157,7 +157,7 @@ if {[sta::worst_slack -min] < $repair_hold_margin} {
 # The srams take their enable on the falling edge, so in shift the path from
 # scan_en to A_MEN has half the shift period, and every other scan_en load a
 # whole one. Deep in the scan_en tree that path missed flat timing by 2.9 ns,
-# so the gates that hold the enables off get a buffer of their own at the
+# so the gates that hold the enables off get a branch of their own at the
 # root of the tree. It is added after the timing repair, which leaves the
 # rest of the repaired partition as it was, and only the branch's slew and
 # load are repaired.
@@ -166,6 +166,39 @@ set port_loads [$scan_root getITerms]
 if {[llength $port_loads] == 1 && [string match sg13g2_buf_* [[[[lindex $port_loads 0] getInst] getMaster] getName]]} {
   set scan_root [[[[lindex $port_loads 0] getInst] findITerm X] getNet]
 }
+
+# the tree's nets, each with the number of inversions from the root, since
+# the repairs built parts of it from inverter pairs
+set tree_parity [dict create [$scan_root getName] 0]
+set tree_nets [list $scan_root]
+for {set index 0} {$index < [llength $tree_nets]} {incr index} {
+  set net [lindex $tree_nets $index]
+  set parity [dict get $tree_parity [$net getName]]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_buf_* $master]} {
+      set next [[$inst findITerm X] getNet]
+      set flip 0
+    } elseif {[string match sg13g2_inv_* $master]} {
+      set next [[$inst findITerm Y] getNet]
+      set flip 1
+    } else {
+      continue
+    }
+    if {$next eq "NULL" || [dict exists $tree_parity [$next getName]]} {
+      continue
+    }
+    dict set tree_parity [$next getName] [expr {$parity ^ $flip}]
+    lappend tree_nets $next
+  }
+}
+
+# from each A_MEN back through buffers and inverters to the gate where the
+# tree joins the enable, and that gate's input on the tree
 set enable_iterms {}
 set enable_ends {}
 foreach memory [$block getInsts] {
@@ -174,37 +207,45 @@ foreach memory [$block getInsts] {
   }
   lappend enable_ends [get_pins [$memory getName]/A_MEN]
   set gate [[[[$memory findITerm A_MEN] getNet] getFirstOutput] getInst]
-  while {[string match sg13g2_buf_* [[$gate getMaster] getName]]} {
+  while {[regexp {^sg13g2_(buf|inv)_} [[$gate getMaster] getName]]} {
     set gate [[[[$gate findITerm A] getNet] getFirstOutput] getInst]
   }
   foreach iterm [$gate getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set pin [get_pins [$gate getName]/[[$iterm getMTerm] getName]]
-    set starts [lmap start [get_fanin -to $pin -startpoints_only -flat] { get_full_name $start }]
-    if {"scan_en" in $starts} {
-      lappend enable_iterms $iterm
+    if {[$iterm isInputSignal] && [dict exists $tree_parity [[$iterm getNet] getName]]} {
+      lappend enable_iterms [list $iterm [dict get $tree_parity [[$iterm getNet] getName]]]
     }
   }
 }
 if {[llength $enable_iterms] != 4} {
-  error "[llength $enable_iterms] sram enable gates found behind scan_en, not 4"
+  error "[llength $enable_iterms] sram enable gates found on the scan_en tree, not 4"
 }
-set enable_net [odb::dbNet_create $block scan_enable_memory]
-set enable_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] scan_enable_memory_buffer]
+
+# one branch a polarity, driven from the root
 lassign [[[$scan_root getFirstOutput] getInst] getLocation] root_x root_y
-$enable_buffer setLocation $root_x $root_y
-$enable_buffer setPlacementStatus PLACED
-foreach iterm $enable_iterms {
+set branches [dict create]
+foreach item $enable_iterms {
+  lassign $item iterm parity
+  if {![dict exists $branches $parity]} {
+    if {$parity} {
+      set net [odb::dbNet_create $block scan_enable_memory_inverted]
+      set driver [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_inv_16] scan_enable_memory_inverter]
+      [$driver findITerm Y] connect $net
+    } else {
+      set net [odb::dbNet_create $block scan_enable_memory]
+      set driver [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] scan_enable_memory_buffer]
+      [$driver findITerm X] connect $net
+    }
+    [$driver findITerm A] connect $scan_root
+    $driver setLocation $root_x $root_y
+    $driver setPlacementStatus PLACED
+    dict set branches $parity $net
+  }
   $iterm disconnect
-  $iterm connect $enable_net
+  $iterm connect [dict get $branches $parity]
 }
-[$enable_buffer findITerm A] connect $scan_root
-[$enable_buffer findITerm X] connect $enable_net
 global_connect
 repair_design -slew_margin $repair_slew_margin
-puts "scan_en: [llength $enable_iterms] sram enable gates on their own buffer"
+puts "scan_en: [llength $enable_iterms] sram enable gates on [dict size $branches] branches of their own"
 
 # legalize the new, resized and moved cells around the others
 adopt_into_fences $block
