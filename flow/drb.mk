@@ -142,9 +142,10 @@ DRB_ROUTED_SPEF = $(DRB_ROUTED_SIGNOFF)/parasitics/slow_1p08V_125C.spef
 DRB_REPAIR_ENV = LIBS="$(SIGNOFF_CELL_LIB_SLOW) $(DRB_PARTITION_LIB)" \
   FAST_LIBS="$(SIGNOFF_CELL_LIB_FAST) $(DRB_PARTITION_FAST_LIB)" SIGNOFF_PARASITICS=$(DRB_ROUTED_SIGNOFF)/parasitics
 
-$(DRB_ROUTED_SPEF): $(DRB_BUILD)/8_finish.def signoff/drb.toml
+# sign-off reads the partition's view of every corner
+$(DRB_ROUTED_SPEF): $(DRB_BUILD)/8_finish.def signoff/drb.toml $(DRB_PARTITION_LIB) $(DRB_PARTITION_TYP_LIB) $(DRB_PARTITION_FAST_LIB)
 	$(SIGNOFF) run signoff/drb.toml --only parasitics -D layout=8_finish -D top_build=$(DRB_BUILD) \
-	  -j $(THREADS) --out $(DRB_ROUTED_SIGNOFF)
+	  -D partition_views=$(DRB_PARTITION) -j $(THREADS) --out $(DRB_ROUTED_SIGNOFF)
 
 $(DRB_BUILD)/final.def: $(DRB_BUILD)/8_finish.def $(DRB_ROUTED_SPEF) flow/drb/repair.tcl $(DRB_ROUTED) \
   flow/common/fences.tcl tools/def_order.py
@@ -177,7 +178,7 @@ DRB_FINAL_SPEF_slow = $(DRB_FINAL_SIGNOFF)/parasitics/slow_1p08V_125C.spef
 DRB_FINAL_SPEF_typ = $(DRB_FINAL_SIGNOFF)/parasitics/typ_1p20V_25C.spef
 DRB_FINAL_SPEF_fast = $(DRB_FINAL_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
 
-$(DRB_FINAL_SPEF_slow): $(DRB_BUILD)/final.def $(DRB_PARTITION_GDS) signoff/drb.toml
+$(DRB_FINAL_SPEF_slow): $(DRB_BUILD)/final.def signoff/drb.toml $(DRB_PARTITION_LIB) $(DRB_PARTITION_TYP_LIB) $(DRB_PARTITION_FAST_LIB)
 	$(SIGNOFF) run signoff/drb.toml --only parasitics -D top_build=$(DRB_BUILD) -D partition_views=$(DRB_PARTITION) \
 	  -j $(THREADS) --out $(DRB_FINAL_SIGNOFF)
 
