@@ -5,6 +5,12 @@ Flat timing in ``shift`` missed setup by 2.908 ns on four paths from ``scan_en``
 
 The four gates that hold the SRAM enables off now hang on a buffer of their own at the root of the tree. The routed repair adds it after its timing repair, finds the gates by tracing back from each ``A_MEN`` to the input whose fan-in starts at ``scan_en``, and repairs only slew and load after the edit. The rest of the partition stays as it was: 2 cells were added, 41 resized (as before) and 90 nets rerouted. At the functional period, half a cycle from the launching edge, which is stricter than ``shift``, the flow reports the four paths with slack of +0.291 to +0.465 ns.
 
+The first form of the edit walked back from ``A_MEN`` through buffers only, and took any gate input whose fan-in included ``scan_en``. At banks 2 and 3 an inverter stands between the gate and ``A_MEN``, so the edit moved that inverter's input onto the branch, and those enables followed ``scan_en`` alone. Timing and flat timing could not see it. Sign-off's equivalence and RTL checks in the clean-checkout run of commit a1bad28 did::
+
+   fail macros: 2 of 1136 macro inputs differ from the synthesised netlist: g_bank[3].u_bank_port.u_sram.u_memory/A_MEN, g_bank[2].u_bank_port.u_sram.u_memory/A_MEN
+
+The edit now walks back through buffers and inverters to the gate where the tree joins the enable, and counts the inversions of every tree net from the root, since the repairs built parts of the tree from inverter pairs. Each polarity that a gate needs gets a branch of its own (all four gates sit on non-inverted nets, so one branch was made). The same clean-checkout run showed that the top's routed repair did not list the partition's typical and fast views among its prerequisites, so sign-off's extraction stopped where they had not been copied yet. Both are fixed, and that run was stopped.
+
 Two other ways were tried first and dropped:
 
 .. list-table::

@@ -55,3 +55,6 @@ run,level,stage,commit,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 054,ingest,repair,da45719,0.022,0.000,0.082,,0,,"SRAM enable gates on their own scan_en branch, added after the routed timing repair: 2 cells added, 90 nets rerouted; sign-off slack and electrical pass"
 055,drb,repair,da45719,0.159,0.000,0.118,,0,,"top built again on the new partition views: sign-off slack passes, flat timing misses 0.315 ns in func to scan_out[1] (view 0.45 ns early); shift passes +3.602 ns"
 056,drb,repair,c28e753,0.213,0.000,0.097,,0,,"partition views on sign-off's extraction: top sign-off slack and electrical pass, flat timing passes in func and shift (+4.531 ns into the partitions)"
+057,ingest,signoff,a1bad28,0.022,0.000,0.082,,0,,"clean-checkout make signoff with --release, stopped after the partition: equiv and rtl fail on A_MEN of banks 2 and 3 (branch moved an inverter's input), and the top's routed repair lacked the partition's typical view"
+058,ingest,repair,64d92bf,0.022,0.000,0.082,,0,,"branch found through inverters with each tree net's polarity: sign-off equiv, rtl, structure, slack and electrical pass"
+059,drb,repair,a463742,0.156,0.000,0.128,,0,466660,"top built again on the corrected partition: sign-off slack, electrical and routing pass; flat timing passes in both modes (shift into partitions +4.829 ns)"
