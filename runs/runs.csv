@@ -58,3 +58,5 @@ run,level,stage,commit,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 057,ingest,signoff,a1bad28,0.022,0.000,0.082,,0,,"clean-checkout make signoff with --release, stopped after the partition: equiv and rtl fail on A_MEN of banks 2 and 3 (branch moved an inverter's input), and the top's routed repair lacked the partition's typical view"
 058,ingest,repair,64d92bf,0.022,0.000,0.082,,0,,"branch found through inverters with each tree net's polarity: sign-off equiv, rtl, structure, slack and electrical pass"
 059,drb,repair,a463742,0.156,0.000,0.128,,0,466660,"top built again on the corrected partition: sign-off slack, electrical and routing pass; flat timing passes in both modes (shift into partitions +4.829 ns)"
+060,ingest,eco,a463742,0.020,0.000,0.092,,0,1440300,"kit-update ECO of the corrected partition: sign-off slack, electrical, placement and routing pass; flat timing of the ECO levels passes in both modes (shift into partitions +4.685 ns)"
+061,drb,eco,a463742,0.163,0.000,0.126,,0,472800,"kit-update ECO of the rebuilt top: 27 hold buffers on sign-off's parasitics; sign-off slack, electrical, placement and routing pass"

@@ -24,19 +24,19 @@ drb_eco,bench_ingest_hits_per_cycle,32
 drb_eco,bench_link_cycles_per_hit,2
 drb_eco,bench_mixed_hits_per_cycle,32
 drb_eco,bench_reg_access_cycles_max,7
-drb_eco,cell_area_um2,449833
+drb_eco,cell_area_um2,472798
 drb_eco,core_area_um2,1.74671e+07
 drb_eco,die_area_um2,1.75692e+07
 drb_eco,excepted_endpoints,516
 drb_eco,exceptions,25
-drb_eco,hold_slack_ns,0.117568
+drb_eco,hold_slack_ns,0.125773
 drb_eco,max_delays_ns,8
 drb_eco,period_ns,8.333
 drb_eco,power_mw,112.703
-drb_eco,setup_slack_ns,0.321613
+drb_eco,setup_slack_ns,0.162799
 drb_eco,synth_cells,15280
 drb_eco,timed_endpoints,26539
-drb_eco,wire_length_um,3.12142e+06
+drb_eco,wire_length_um,3.06731e+06
 ingest,bench_boundary_hits_per_cycle,32
 ingest,bench_cycles,13398
 ingest,bench_ingest_hits_per_cycle,32
@@ -62,16 +62,16 @@ ingest_eco,bench_ingest_hits_per_cycle,32
 ingest_eco,bench_link_cycles_per_hit,2
 ingest_eco,bench_mixed_hits_per_cycle,32
 ingest_eco,bench_reg_access_cycles_max,7
-ingest_eco,cell_area_um2,1.44054e+06
+ingest_eco,cell_area_um2,1.44033e+06
 ingest_eco,core_area_um2,3.62937e+06
 ingest_eco,die_area_um2,3.67543e+06
 ingest_eco,excepted_endpoints,256
 ingest_eco,exceptions,4
-ingest_eco,hold_slack_ns,0.076277
+ingest_eco,hold_slack_ns,0.091572
 ingest_eco,multicycles,3
 ingest_eco,period_ns,8.333
 ingest_eco,power_mw,25.9663
-ingest_eco,setup_slack_ns,0.0272
+ingest_eco,setup_slack_ns,0.020496
 ingest_eco,synth_cells,72660
 ingest_eco,timed_endpoints,41836
-ingest_eco,wire_length_um,6.85035e+06
+ingest_eco,wire_length_um,6.85739e+06
