@@ -27,7 +27,7 @@ The stages are the swap with incremental rerouting, the routed repair, the repai
 Partition
 ---------
 
-The figures are from the ECO build of commit b6e1195 and sign-off's runs on it. The partition's frozen layout is that of run record 009.
+The figures are from the ECO build of commit a463742 and sign-off's runs on it. The partition's frozen layout is that of the run record "Ingest: layout of the revised write path at the second freeze", with the SRAM enables' ``scan_en`` branch of the run record "Ingest: a scan enable branch for the SRAM enables".
 
 .. list-table:: Instances changed in the partition
    :header-rows: 1
@@ -54,53 +54,45 @@ The figures are from the ECO build of commit b6e1195 and sign-off's runs on it. 
      - 2,256
    * - ``sg13g2_a21o_1``, ``sg13g2_a21oi_1``
      -
-     - 1,220 each
+     - 1,221 each
      -
    * - ``sg13g2_a22oi_1``, ``sg13g2_nor2b_1``
      -
-     - 1,036 each
+     - 1,035 each
      -
    * - cells of the routed repair
-     - 320 resized
-     - 37 buffers and inverters
+     - 342 resized
+     - 20 buffers and inverters, 8 of them for hold
      -
 
-The router rerouted 43,377 nets after the swap. The routed repair ended at +0.044 ns of setup and +0.061 ns of hold on its own extraction, and the repair on sign-off's parasitics found nothing to change (6 ends within its 0.1 ns margin, none below it). Every stage ended with no routing violation and no antenna fault.
+The router rerouted 43,377 nets after the swap. The swapped layout read -0.285 ns of setup at the slow corner and +0.052 ns of hold at the fast corner in the routed repair, on sign-off's parasitics at the new capacitance. The repair on sign-off's parasitics then found nothing to change (6 ends within its 0.1 ns margin, none below it). Every stage ended with no routing violation and no antenna fault.
 
 .. list-table:: Partition slack in ns, sign-off's parasitics (slow corner with maximum wires, fast with minimum)
    :header-rows: 1
 
    * - Check
      - Frozen, old capacitance
-     - Swapped, new capacitance
-     - After the ECO
+     - After the ECO, new capacitance
    * - setup, func, slow
      - +0.022
-     - -0.337
-     - +0.027
+     - +0.020
    * - setup, shift, slow
-     - +8.017
-     - +7.686
-     - +7.692
+     - +7.985
+     - +7.803
    * - setup, func, fast
      - +2.204
-     - +2.211
-     - +2.219
+     - +2.218
    * - hold, both modes, slow
      - +0.351
-     - +0.314
-     - +0.328
+     - +0.342
    * - hold, both modes, fast
-     - +0.081
-     - +0.074
-     - +0.076
-
-Before the layers' resistance was read from the technology LEF (commit 7a9e0a1), the routed repair read its wires at a tenth of the vias' resistance, left -0.013 ns of setup on three clock gate enables of the curve table fed from ``rst_n``, and one SRAM output 0.13 fF over its 64 fF load limit. Both are met now.
+     - +0.082
+     - +0.092
 
 Top
 ---
 
-The figures are from the same build. The frozen top is that of run record 009 of the top. Its route stage's repair, which sets no don't-use list, left 68 delay cells and more ``sg13g2_buf_1`` than the earlier layouts held, and the swap replaced them.
+The figures are from the same build. The frozen top is the one that commit a463742 builds (run 059 in the table of runs). Its route stage's repair sets no don't-use list, so it left delay cells and ``sg13g2_buf_1``, which the swap replaced.
 
 .. list-table:: Instances changed in the top
    :header-rows: 1
@@ -110,67 +102,61 @@ The figures are from the same build. The frozen top is that of run record 009 of
      - Added
      - Removed
    * - ``sg13g2_buf_1`` to ``sg13g2_buf_2``
-     - 2,671
+     - 2,223
      -
      -
    * - ``sg13g2_inv_1`` to ``sg13g2_inv_2``
-     - 579
+     - 622
      -
      -
    * - delay cells to ``sg13g2_buf_2``
-     - 68
+     - 44
      -
      -
    * - ``sg13g2_a221oi_1``
      -
      -
-     - 141
+     - 140
    * - ``sg13g2_a21o_1``, ``sg13g2_a21oi_1``
      -
-     - 82 each
+     - 96 each
      -
    * - ``sg13g2_a22oi_1``, ``sg13g2_nor2b_1``
      -
-     - 59 each
+     - 44 each
      -
    * - hold buffers of the repair on sign-off's parasitics
-     -
-     - 378 ``sg13g2_buf_2``
+     - 4 resized
+     - 27
      -
 
-The router rerouted 6,362 nets after the swap and 703 after the repair on sign-off's parasitics. The routed repair changed nothing. Of the 378 hold buffers, 317 end at the hit data inputs of the partitions (84 at ``u_ingest2``, 79 each at ``u_ingest0`` and ``u_ingest3``, 75 at ``u_ingest1``), and the rest at their hit valid inputs and the scan inputs of the hit counters, or drive other new hold buffers.
+The router rerouted 5,755 nets after the swap and 60 after the repair on sign-off's parasitics. The routed repair changed nothing. Of the 27 hold buffers, 8 drive ``hit_ready`` output ports, 9 the scan data inputs of flops in the hit counters, 2 those of the drain arbiter, 4 the hit data inputs of the partitions (2 each at ``u_ingest0`` and ``u_ingest2``), 2 the inputs of two output port buffers, and 2 drive other new hold buffers. The hold of the hit data inputs into the partitions fell with the new capacitance of the crossbar wires, and the buffers restore it.
 
 .. list-table:: Top slack in ns, sign-off's parasitics (slow corner with maximum wires, fast with minimum)
    :header-rows: 1
 
    * - Check
      - Frozen, old capacitance
-     - Swapped, new capacitance
-     - After the ECO
+     - After the ECO, new capacitance
    * - setup, func, slow
-     - +0.509
-     - +0.346
-     - +0.372
+     - +0.156
+     - +0.163
    * - setup, shift, slow
-     - +1.785
-     - not read
-     - +1.527
+     - +1.244
+     - +1.017
    * - setup, func, fast
-     - +2.879
-     - +2.950
-     - +2.939
+     - +2.875
+     - +2.896
    * - hold, both modes, slow
-     - +0.386
-     - +0.381
-     - +0.381
+     - +0.391
+     - +0.393
    * - hold, both modes, fast
-     - +0.127
-     - +0.025
-     - +0.116
+     - +0.128
+     - +0.126
 
-The swapped column is the repair stage's reading on sign-off's parasitics of the swapped layout, in ``func`` alone. The hold of the hit inputs fell with the new capacitance of the crossbar wires into the partitions, which the hold buffers restore.
+Flat timing of both ECO levels on these parasitics passes in both modes at both corners: ``shift`` into the partitions +4.685 ns, ``func`` out of the partitions +0.167 ns, and hold at the fast corner +0.092 ns at worst.
 
 Checks not covered
 ------------------
 
-The frozen check's except lists, written from each level's final netlist by ``make ingest-eco-except`` and ``make drb-eco-except``, name the registers and ports that split cells reach. Whole sign-off of both ECO levels, with the frozen check, DRC, LVS, IR drop, power, gate-level simulation and equivalence, was run at commit b6e1195 (README). ``make signoff`` was not run from a clean checkout on this build.
+The frozen check's except lists, written from each level's final netlist by ``make ingest-eco-except`` and ``make drb-eco-except``, name the registers and ports that split cells reach. At commit a463742 sign-off ran on the ECO levels with ``--only parasitics,slack,electrical,placement,routing``, and flat timing ran as one of the project's own checks. The whole ECO sign-off runs, with the frozen check, DRC, LVS, IR drop, power, gate-level simulation and equivalence, were last run at commit b6e1195, before the scan enable branch and the rebuilt top; at this commit the partition's ECO level was run whole with the release bars (README). ``make signoff`` was not run from a clean checkout on this build.

@@ -27,7 +27,7 @@ Clocks
 
 The block needs no phase relation between the clocks, and all crossings are synchronized inside it. All three clocks must run while any reset is asserted. The clock pins enter at the north edge over the spine.
 
-The insertion delays below are from the block's clock pins to the registers' clock pins, read by flat timing on the final netlists and sign-off's extraction of both levels with the SDC's derates (``make clock-report`` on the whole sign-off runs at commit b6e1195).
+The insertion delays below are from the block's clock pins to the registers' clock pins, read by flat timing on the final netlists and sign-off's extraction of both levels with the SDC's derates (``make clock-report`` on the sign-off parasitics of the layouts that commit a463742 builds).
 
 .. list-table:: Clock insertion delay (ns)
    :header-rows: 1
@@ -41,41 +41,41 @@ The insertion delays below are from the block's clock pins to the registers' clo
    * - ``clk_core``
      - slow
      - 38,882
-     - 2.299
-     - 2.540
-     - 2.974
+     - 2.486
+     - 2.761
+     - 3.306
    * - ``clk_core``
      - fast
      - 38,882
-     - 1.058
-     - 1.185
-     - 1.447
+     - 1.129
+     - 1.245
+     - 1.493
    * - ``clk_link``
      - slow
      - 61
-     - 0.510
-     - 0.550
-     - 0.588
+     - 0.490
+     - 0.533
+     - 0.574
    * - ``clk_link``
      - fast
      - 61
+     - 0.200
+     - 0.216
+     - 0.231
+   * - ``clk_reg``
+     - slow
+     - 68
+     - 0.502
+     - 0.530
+     - 0.558
+   * - ``clk_reg``
+     - fast
+     - 68
+     - 0.206
      - 0.218
-     - 0.236
-     - 0.253
-   * - ``clk_reg``
-     - slow
-     - 68
-     - 0.427
-     - 0.452
-     - 0.479
-   * - ``clk_reg``
-     - fast
-     - 68
-     - 0.185
-     - 0.196
-     - 0.207
+     - 0.230
 
-The ``clk_core`` figures include the registers and SRAMs of the four partitions. At the slow corner the top's tree reaches the partitions' clock pins after 0.81 to 0.91 ns, and each partition's own tree adds 1.44 to 2.11 ns. The SRAMs' clock pins are reached after 2.33 to 2.74 ns. The skew over all ``clk_core`` registers is 0.68 ns at the slow corner and 0.39 ns at the fast corner.
+The ``clk_core`` figures include the registers and SRAMs of the four partitions. At the slow corner the top's tree reaches the partitions' clock pins after 1.01 to 1.13 ns, and each partition's own tree adds 1.43 to 2.12 ns. The SRAMs' clock pins are reached after 2.53 to 2.97 ns, and the top's own registers after 2.83 to 3.31 ns. The skew over all ``clk_core`` registers is 0.82 ns at the slow corner and 0.36 ns at the fast corner.
 
 The hit ports are timed against ``clk_core`` at the block's pin with a minimum input delay of 0 ns. The block's clock tree runs from the north edge to the partitions, so the hit input registers are clocked well after the pin (design review, row 14). A sender clocked from the chip's own ``clk_core`` tree with a similar insertion delay eases hold on these ports, but the block does not rely on it.
 
@@ -132,7 +132,7 @@ The inputs are assumed driven by ``sg13g2_buf_4`` and the outputs loaded with 20
 Scan
 ----
 
-Scan is full, with 36 chains of one clock domain each (interface document, section Scan). In ``shift`` every clock runs at 25 MHz and ``scan_en`` is high. The outputs of the reset synchronizers are then held inactive and the SRAMs disabled. The synchronizer flops themselves are on chains 32 to 35 and are cleared by the reset ports, so the chip's test controller must hold ``rst_core_n``, ``rst_link_n`` and ``rst_reg_n`` high during shift. After stitching each partition chain holds 1,112 flops, chains 32 and 33 hold 1,649 each, chain 34 holds 61 and chain 35 holds 68 (scan shift simulation on the final netlists at commit b6e1195).
+Scan is full, with 36 chains of one clock domain each (interface document, section Scan). In ``shift`` every clock runs at 25 MHz and ``scan_en`` is high. The outputs of the reset synchronizers are then held inactive and the SRAMs disabled. The synchronizer flops themselves are on chains 32 to 35 and are cleared by the reset ports, so the chip's test controller must hold ``rst_core_n``, ``rst_link_n`` and ``rst_reg_n`` high during shift. After stitching each partition chain holds 1,112 flops, chains 32 and 33 hold 1,649 each, chain 34 holds 61 and chain 35 holds 68 (scan shift simulation on the final netlists that commit a463742 builds).
 
 Power
 -----
@@ -187,8 +187,7 @@ Risks
 
 The design is not signed off, and the README lists what is open. The risks that stay with the views are these:
 
-* The partition is 66,916 cells against the 48,000 of its size limit (design review row 32), so its outline and power are larger than planned.
-* The partition's timing views are written on sign-off's extraction of its final layout with the cell Liberty that sign-off reads, revision 0.1.3 as the layout flow's platform holds it, while the installed kit's cell Liberty is revision 0.1.4. Flat timing of the frozen level with revision 0.1.4 misses setup by 0.148 ns at 188 ``clk_core`` ends at the slow corner, and meets hold at the fast corner and every path in ``shift`` (sign-off's netlists and parasitics of the layouts at commit c28e753). Chip-level timing on revision 0.1.4 will show these misses.
-* The top's own timing views (``drb_*.lib``) are still written on the layout flow's extraction, which read one partition output 0.45 ns early before the partition's views were moved to sign-off's extraction (partition run record 013). Chip-level timing should use the SPEF of each level where it can.
+* The partition is 66,916 cells against the 48,000 of its size limit, and three cuts of its write path missed that limit (design review row 32), so its outline and power are larger than planned.
+* The timing views of both levels are written on sign-off's extraction of their final layouts with the cell Liberty that sign-off reads, revision 0.1.3 as the layout flow's platform holds it, while the installed kit's cell Liberty is revision 0.1.4. Flat timing of the frozen level with revision 0.1.4 misses setup by 0.175 ns at 344 ``clk_core`` ends at the slow corner, and meets hold at the fast corner (+0.068 ns) and every path in ``shift`` (sign-off's netlists and parasitics of the layouts that commit a463742 builds). Chip-level timing on revision 0.1.4 will show these misses.
 
 The tool that runs each step and its version are listed in tools/README.rst.
