@@ -159,4 +159,4 @@ Flat timing of both ECO levels on these parasitics passes in both modes at both 
 Checks not covered
 ------------------
 
-The frozen check's except lists, written from each level's final netlist by ``make ingest-eco-except`` and ``make drb-eco-except``, name the registers and ports that split cells reach. At commit a463742 sign-off ran on the ECO levels with ``--only parasitics,slack,electrical,placement,routing``, and flat timing ran as one of the project's own checks. The whole ECO sign-off runs, with the frozen check, DRC, LVS, IR drop, power, gate-level simulation and equivalence, were last run at commit b6e1195, before the scan enable branch and the rebuilt top; at this commit the partition's ECO level was run whole with the release bars (README). ``make signoff`` was not run from a clean checkout on this build.
+The frozen check's except lists, written from each level's final netlist by ``make ingest-eco-except`` and ``make drb-eco-except``, name the registers and ports that split cells reach. At commit a463742 sign-off ran on the ECO levels with ``--only parasitics,slack,electrical,placement,routing``, and flat timing ran as one of the project's own checks. The whole ECO sign-off runs, with the frozen check, DRC, LVS, IR drop, power, gate-level simulation and equivalence, were last run at commit b6e1195, before the scan enable branch and the rebuilt top. At this commit the partition's ECO level was run whole with the release bars and failed on its size alone, with its frozen check passing, and the top's ECO level was not run whole (README). ``make signoff`` was not run from a clean checkout on this build.

@@ -137,7 +137,7 @@ Scan is full, with 36 chains of one clock domain each (interface document, secti
 Power
 -----
 
-The block's supply pins are on TopMetal2. Its signals use Metal1 to TopMetal1 and its grid TopMetal1 and TopMetal2, so the chip routes nothing over the block and connects its supply at those pins. The static IR-drop limit of 3% per rail is split between the block's levels (2.0% in a partition, 1.0% in the top) and is measured from the block's TopMetal2 pins. The chip's own drop up to those pins is outside that budget and must be budgeted by the chip. Sign-off measured 0.099% in the partition and 0.052% in the top on the workload's activity, 0.151% in all, and 111.3 mW for the block at the typical corner (whole sign-off runs at commit b6e1195).
+The block's supply pins are on TopMetal2. Its signals use Metal1 to TopMetal1 and its grid TopMetal1 and TopMetal2, so the chip routes nothing over the block and connects its supply at those pins. The static IR-drop limit of 3% per rail is split between the block's levels (2.0% in a partition, 1.0% in the top) and is measured from the block's TopMetal2 pins. The chip's own drop up to those pins is outside that budget and must be budgeted by the chip. Sign-off measured 0.099% in the partition and 0.056% in the top on the workload's activity, 0.155% in all, and 112.0 mW for the block at the typical corner, 25.7 mW of it in each partition (sign-off runs with the release bars on the layouts that commit a463742 builds).
 
 Keep-out
 --------

@@ -60,3 +60,6 @@ run,level,stage,commit,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 059,drb,repair,a463742,0.156,0.000,0.128,,0,466660,"top built again on the corrected partition: sign-off slack, electrical and routing pass; flat timing passes in both modes (shift into partitions +4.829 ns)"
 060,ingest,eco,a463742,0.020,0.000,0.092,,0,1440300,"kit-update ECO of the corrected partition: sign-off slack, electrical, placement and routing pass; flat timing of the ECO levels passes in both modes (shift into partitions +4.685 ns)"
 061,drb,eco,a463742,0.163,0.000,0.126,,0,472800,"kit-update ECO of the rebuilt top: 27 hold buffers on sign-off's parasitics; sign-off slack, electrical, placement and routing pass"
+062,ingest,signoff,a463742,0.022,0.000,0.082,,0,1376935,"whole sign-off with the release bars: FAIL on size alone, 28 passed; own checks pass"
+063,drb,signoff,a463742,0.156,0.000,0.128,,0,466662,"whole sign-off with the release bars: FAIL on the level check alone, 30 passed, record passes; own checks pass, flat timing in both modes"
+064,ingest,eco,a463742,0.020,0.000,0.092,,0,,"whole ECO sign-off with the release bars: FAIL on size alone, 29 passed, frozen check passes; own ECO checks pass but the targets check, which lacks the top's IR figure"
