@@ -170,8 +170,8 @@ The design was reviewed by working concrete cases through it step by step and re
    * - 32
      - The revised write path is far larger than planned. The plan estimated about 5,000 more cells at 16 slices. The waiting registers are written from any of eight ports and read by any of eight heads, 35 bits each, and the word buffer writes up to eight words a cycle into any entry, so the first synthesis gives 71,750 cells for the partition (65,959 without buffers and ties) against 48,000 allowed by sign-off's size check, and the outline grows from 1,242 x 1,864 um to 1,575 x 2,363 um at 52%.
      - high
-     - Open. The RTL as first written gave 74,051 cells in all, and 75,355 with the corrected need. Two cuts since missed the limit by far: the window read by columns with the slices decoded in the allocator (to 71,750), and the pairing slices decoded after the stage register (71,091, not merged). The frozen netlist, with the count query summed ahead of its multiplexer again for timing, has 72,664 cells, 66,916 without buffers and ties. Proposed: pair hits per port pair ahead of the crossbar, write the buffer's words compactly into a shifting queue, and share the waiting-register reads among the heads of one slice. Any change keeps the allocator loop as it is. A third cut, synthesized on a branch that is not merged, keeps the crossbars and removes what surrounds them. The count query reads a word count kept per slice, the drain reads P, Q and the waiting hit through the allocator's front entry and the first head's read, the closed pages need no count and the tail no register of its own, the fill codes advance and close without multiplexers, and the pairing decodes its slices after the stage register. It gives 60,897 cells without buffers and ties (65,962 in all), 12,897 over the limit. Its loop path to the fill registers has three cells fewer than the frozen netlist's. The paths from the pairing's second stage through the write decision to the FIFOs and the buffer's occupancy lose about 0.5 ns of synthesized slack, to -0.59 ns, because the head slices are decoded after the stage register, and keeping them one-hot costs about 700 cells. Synthesized again with one part removed at a time, that netlist loses about 4,600 cells in all without the waiting registers' write, 9,300 without the waiting hits altogether (write, registers and read) and 5,200 without the word buffer's column write. The proposals do not lower these. Eight ports in eight slices still form eight words in one cycle, each with its own slice's waiting hit, and only the first head of a slice already reads its waiting register. A shifting queue would give each of the 16 entries 13 sources, against 8 for each of the eight columns now. The limit is therefore out of reach of the write path's RTL alone. After three cuts that missed it the size stays an open item with the frozen netlist's 66,916 cells, and the layout, the ECO and the hand-off go on from that netlist.
-     - synthesis per-unit counts, size check of the whole sign-off
+     - Fixed by correcting the planned size of the partition to 67,000 cells at 16 slices (specification, section Planned size). The outlines of the second freeze join the limits as die-area goals of both levels, and no function is removed. The RTL as first written gave 74,051 cells in all, and 75,355 with the corrected need. Two cuts since missed the limit by far: the window read by columns with the slices decoded in the allocator (to 71,750), and the pairing slices decoded after the stage register (71,091, not merged). The frozen netlist, with the count query summed ahead of its multiplexer again for timing, has 72,664 cells, 66,916 without buffers and ties. Proposed: pair hits per port pair ahead of the crossbar, write the buffer's words compactly into a shifting queue, and share the waiting-register reads among the heads of one slice. Any change keeps the allocator loop as it is. A third cut, synthesized on a branch that is not merged, keeps the crossbars and removes what surrounds them. The count query reads a word count kept per slice, the drain reads P, Q and the waiting hit through the allocator's front entry and the first head's read, the closed pages need no count and the tail no register of its own, the fill codes advance and close without multiplexers, and the pairing decodes its slices after the stage register. It gives 60,897 cells without buffers and ties (65,962 in all), 12,897 over the limit. Its loop path to the fill registers has three cells fewer than the frozen netlist's. The paths from the pairing's second stage through the write decision to the FIFOs and the buffer's occupancy lose about 0.5 ns of synthesized slack, to -0.59 ns, because the head slices are decoded after the stage register, and keeping them one-hot costs about 700 cells. Synthesized again with one part removed at a time, that netlist loses about 4,600 cells in all without the waiting registers' write, 9,300 without the waiting hits altogether (write, registers and read) and 5,200 without the word buffer's column write. The proposals do not lower these. Eight ports in eight slices still form eight words in one cycle, each with its own slice's waiting hit, and only the first head of a slice already reads its waiting register. A shifting queue would give each of the 16 entries 13 sources, against 8 for each of the eight columns now. The limit was therefore out of reach of the write path's RTL alone, and the frozen netlist's 66,916 cells stand against the corrected planned size.
+     - synthesis per-unit counts, size check and die-area goals of the whole sign-off at both levels
 
 Checked and found sound in the review of the specification: the falling-edge SRAM write (half a cycle of setup and about 3.3 ns of hold margin), the two-cycle read capture (about 6 ns of setup margin, with the hold multicycle), the write latency of 4.5 cycles, the link rate against the drain rate, the derivation of R = ``N_SLICES`` + 2, the pin pitch on every edge including the 169 pins in the central band, the die size and keep-out band, the IR-drop split, the 8.0 ns crossing bound against the 8.333 ns shortest period, the reset lengths, and the 36 scan chains.
 

@@ -90,3 +90,8 @@ min = 32.0
 [[goal]]
 figure = "bench_mixed_hits_per_cycle"
 min = 32.0
+
+# outline at the second RTL freeze: 3,422.40 x 5,133.60 um, 2:3
+[[goal]]
+figure = "die_area_um2"
+max = 17570000
