@@ -103,10 +103,10 @@ setup-model:
 	apt-get update
 	apt-get install -y rumur
 
-# every level from the sources to GDS, then the kit-update ECO of each, the
-# whole sign-off of all four and the project's own checks on both. a failing
-# step does not stop the later ones, and the target fails at the end if any
-# failed
+# every level from the sources to GDS and its hand-off views, then the
+# kit-update ECO of each, the whole sign-off of all four and the project's
+# own checks on both. a failing step does not stop the later ones, and the
+# target fails at the end if any failed
 SIGNOFF_FAILED = $(SIGNOFF_OUT)/failed
 
 # --release adds the release bars to every run, so that a clean-checkout run
@@ -117,11 +117,11 @@ SIGNOFF_RUN_FLAGS ?=
 signoff:
 	mkdir -p $(SIGNOFF_OUT)
 	rm -f $(SIGNOFF_FAILED)
-	$(MAKE) ingest drb drb-final drb-gds drb-views || touch $(SIGNOFF_FAILED)
+	$(MAKE) ingest drb drb-final drb-gds drb-views handoff-ingest handoff-drb || touch $(SIGNOFF_FAILED)
 	$(SIGNOFF) run signoff/ingest.toml $(SIGNOFF_RUN_FLAGS) -j 8 --out $(SIGNOFF_OUT)/ingest || touch $(SIGNOFF_FAILED)
 	$(SIGNOFF) run signoff/drb.toml $(SIGNOFF_RUN_FLAGS) -j 8 --out $(SIGNOFF_OUT)/drb || touch $(SIGNOFF_FAILED)
 	$(MAKE) own-checks || touch $(SIGNOFF_FAILED)
-	$(MAKE) kit-check ingest-eco drb-eco || touch $(SIGNOFF_FAILED)
+	$(MAKE) kit-check ingest-eco drb-eco handoff-ingest_eco handoff-drb_eco || touch $(SIGNOFF_FAILED)
 	$(SIGNOFF) run signoff/ingest_eco.toml $(SIGNOFF_RUN_FLAGS) -j 8 --out $(SIGNOFF_OUT)/ingest_eco || touch $(SIGNOFF_FAILED)
 	$(SIGNOFF) run signoff/drb_eco.toml $(SIGNOFF_RUN_FLAGS) -j 8 --out $(SIGNOFF_OUT)/drb_eco || touch $(SIGNOFF_FAILED)
 	$(MAKE) own-checks-eco || touch $(SIGNOFF_FAILED)
