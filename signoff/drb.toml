@@ -125,3 +125,24 @@ reason = "link FIFO words, read on clk_link only behind the synchronized Gray wr
 # 10,000 cells, and the run prints that they are
 [decks]
 extra_rules = false
+
+# hand-off views kept in the repository, the netlist as its checksum
+[[rebuilt]]
+committed = "handoff/drb/drb.lef"
+built = "build/handoff/drb/drb.lef"
+
+[[rebuilt]]
+committed = "handoff/drb/drb_*.lib"
+built = "build/handoff/drb/drb_*.lib"
+
+[[rebuilt]]
+committed = "handoff/drb/drb_pins.txt"
+built = "build/handoff/drb/drb_pins.txt"
+
+[[rebuilt]]
+committed = "handoff/drb/drb_*.sdc"
+built = "build/handoff/drb/drb_*.sdc"
+
+[[rebuilt]]
+committed = "handoff/drb/drb.v.sha256"
+built = "build/handoff/drb/drb.v.sha256"

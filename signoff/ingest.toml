@@ -74,3 +74,24 @@ load_ff = 20
 # kit's extra rules, which run on one core over the whole 2.3 mm2 die
 [decks]
 extra_rules = false
+
+# hand-off views kept in the repository, the netlist as its checksum
+[[rebuilt]]
+committed = "handoff/ingest/ingest.lef"
+built = "build/handoff/ingest/ingest.lef"
+
+[[rebuilt]]
+committed = "handoff/ingest/ingest_*.lib"
+built = "build/handoff/ingest/ingest_*.lib"
+
+[[rebuilt]]
+committed = "handoff/ingest/ingest_pins.txt"
+built = "build/handoff/ingest/ingest_pins.txt"
+
+[[rebuilt]]
+committed = "handoff/ingest/ingest_*.sdc"
+built = "build/handoff/ingest/ingest_*.sdc"
+
+[[rebuilt]]
+committed = "handoff/ingest/ingest.v.sha256"
+built = "build/handoff/ingest/ingest.v.sha256"

@@ -105,3 +105,24 @@ load_ff = 20
 
 [decks]
 extra_rules = false
+
+# hand-off views kept in the repository, the netlist as its checksum
+[[rebuilt]]
+committed = "handoff/ingest_eco/ingest.lef"
+built = "build/handoff/ingest_eco/ingest.lef"
+
+[[rebuilt]]
+committed = "handoff/ingest_eco/ingest_*.lib"
+built = "build/handoff/ingest_eco/ingest_*.lib"
+
+[[rebuilt]]
+committed = "handoff/ingest_eco/ingest_pins.txt"
+built = "build/handoff/ingest_eco/ingest_pins.txt"
+
+[[rebuilt]]
+committed = "handoff/ingest_eco/ingest_*.sdc"
+built = "build/handoff/ingest_eco/ingest_*.sdc"
+
+[[rebuilt]]
+committed = "handoff/ingest_eco/ingest.v.sha256"
+built = "build/handoff/ingest_eco/ingest.v.sha256"
