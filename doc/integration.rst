@@ -147,38 +147,86 @@ A square keep-out at the southeast corner, a tenth of the die width on a side (3
 Hand-off
 --------
 
-``make handoff`` gathers the views of the frozen and the ECO level of each design into ``build/handoff``, one folder a level (``ingest``, ``drb``, ``ingest_eco``, ``drb_eco``), with a checksum list. The frozen level is the second RTL freeze as laid out, and the ECO level is that layout after the kit update. Neither is signed off (see the README for what is open), so the views are for integration trials and not yet for tape-out.
+``make handoff`` gathers the views of the frozen and the ECO level of each design into ``build/handoff``, one folder a level (``ingest``, ``drb``, ``ingest_eco``, ``drb_eco``), with a checksum list (``views.sha256``). The frozen level is the second RTL freeze as laid out, and the ECO level is that layout after the kit update.
+
+The views that integration reads stand in the repository's ``handoff/`` folder, one folder a level: the abstract, the timing views, the SDC of each mode, the pin order and the netlist's checksum. ``make handoff-keep`` copies them there from a new build, and sign-off's rebuilt check compares them with the views just built in every whole run, so a committed view is always the one that the committed sources build. The netlist, the GDS and the SPEF stay products of ``make handoff``. Each view's first line says that ``make handoff`` wrote it.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - File in each level's folder
+     - Kept in ``handoff/``
      - Use
    * - GDS
      - ``NAME.gds`` (the top with its partitions merged)
+     - no
      - the block's layout for the chip's GDS merge
    * - LEF abstract
      - ``NAME.lef``
+     - yes
      - placement and routing of the chip around the block
    * - Liberty
      - ``NAME_slow.lib``, ``NAME_typ.lib``, ``NAME_fast.lib``, each written with one corner loaded
+     - yes
      - the chip's timing with the block as a cell
    * - Netlist
-     - ``NAME.v``, the final netlist with fill and scan
+     - ``NAME.v``, the final netlist with fill and scan, and its checksum ``NAME.v.sha256``
+     - the checksum
      - chip-level LVS, simulation and equivalence
    * - SPEF
-     - ``NAME_slow_1p08V_125C.spef``, ``NAME_typ_1p20V_25C.spef``, ``NAME_fast_1p32V_m40C.spef``, from sign-off's extraction
+     - ``NAME_slow_1p08V_125C.spef``, ``NAME_typ_1p20V_25C.spef``, ``NAME_fast_1p32V_m40C.spef``, from sign-off's extraction of the final layout
+     - no
      - flat timing of the chip across the block
    * - SDC
      - ``NAME_func.sdc``, ``NAME_shift.sdc``, written from the constraints with every value expanded
+     - yes
      - the block's own clocks, budgets and exceptions for each mode
    * - Pin order
      - ``NAME_pins.txt``
+     - yes
      - the chip's connections to the block's ports
    * - ECO record
      - the document ECO record
+     - in ``doc/``
      - the instances swapped and added at each level
+
+.. list-table:: Kit and Liberty behind each level's views
+   :header-rows: 1
+
+   * - Level
+     - Layout and extraction
+     - Cell Liberty of the timing views
+   * - ``ingest``, ``drb``
+     - installed IHP SG13G2 kit
+     - revision 0.1.3 as the layout flow's platform holds it, the Liberty that sign-off reads
+   * - ``ingest_eco``, ``drb_eco``
+     - the updated kit of ``make kit`` (banned cells removed, wire capacitance on Metal1 to Metal5 raised by 10%)
+     - the same revision with the banned cells removed
+   * - every level
+     - SRAM views of the installed kit
+     - the kit's ``RM_IHPSG13_1P_512x64_c2_bm_bist`` Liberty of each corner
+
+The ECO record counts the instances swapped and added at each level:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - ``ingest``
+     - ``drb``
+   * - ``sg13g2_buf_1`` and ``sg13g2_inv_1`` swapped for their two-drive twins
+     - 15,662 and 10,166
+     - 2,223 and 622
+   * - delay cells swapped for ``sg13g2_buf_2``
+     - 3
+     - 44
+   * - ``sg13g2_a221oi_1`` split into two cells
+     - 2,256
+     - 140
+   * - added by the repairs
+     - 20 buffers and inverters (8 for hold), 342 cells resized
+     - 27 hold buffers, 4 cells resized
 
 The partition abstract is the LEF and Liberty of ``ingest`` as placed in the top. Its hit pins are on its west edge and its pins toward the top in the middle of its east edge. The east instances are mirrored about the y axis, which keeps the port order from north to south. The ECO record counts the instances swapped and added at each level for the kit update described in the specification, section Technology change and ECO. The frozen and ECO levels are delivered side by side, and the ECO level is the one for integration once it passes sign-off.
 
@@ -187,7 +235,8 @@ Risks
 
 The design is not signed off, and the README lists what is open. The risks that stay with the views are these:
 
-* The partition is 66,916 cells against the 48,000 of its size limit, and three cuts of its write path missed that limit (design review row 32), so its outline and power are larger than planned.
+* The partition holds 66,916 cells without buffers and ties, four times the statement of work's estimate, and the whole block about 305,900 synthesized cells against 74,000 (specification, section Planned size). Its outline and power follow that size.
+* The partition's reset recovery rests on one placement draw. The placer's repair buffers ``rst_n`` as a chain 26 buffers deep, and the kept layout meets recovery by 0.123 ns at the slow corner (removal +0.696 ns at the fast corner), while another draw missed it by 0.97 ns. A tree built from the placed loads was rebuilt to the same depth by the later repairs (partition run record "Ingest: a reset tree built from the placed loads"). A change that places the partition again must check recovery before anything else.
 * The timing views of both levels are written on sign-off's extraction of their final layouts with the cell Liberty that sign-off reads, revision 0.1.3 as the layout flow's platform holds it, while the installed kit's cell Liberty is revision 0.1.4. Flat timing of the frozen level with revision 0.1.4 misses setup by 0.175 ns at 344 ``clk_core`` ends at the slow corner, and meets hold at the fast corner (+0.068 ns) and every path in ``shift`` (sign-off's netlists and parasitics of the layouts that commit a463742 builds). Chip-level timing on revision 0.1.4 will show these misses.
 
 The tool that runs each step and its version are listed in tools/README.rst.
