@@ -22,9 +22,13 @@ BENCH_DEFINES = +define+FUNCTIONAL
 # the sign-off bench runs under 40 s together
 BENCH_BUDGET_S = 40
 
+# The simulator's C++ is compiled at -O2 in place of its default -Os. The
+# design's evaluation takes nearly all of a run, and -O2 takes about a
+# quarter off it for a minute more of build.
 VERILATOR ?= verilator
 BENCH_VERILATOR_FLAGS = --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
-  --timescale 1ns/1ps --top-module drb_tb -j $(THREADS)
+  --timescale 1ns/1ps --top-module drb_tb -j $(THREADS) \
+  -MAKEFLAGS "OPT_FAST=-O2 OPT_GLOBAL=-O2"
 
 # $(call bench_verilated,folder,extra defines)
 define bench_verilated
@@ -35,10 +39,10 @@ define bench_verilated
 	  $(filter-out %_pkg.sv,$(BENCH_FILES)) > $(1)/build.log 2>&1 || { tail -n 30 $(1)/build.log; exit 1; }
 endef
 
-$(BENCH_BUILD)/verilator/obj/bench: $(BENCH_RTL) $(BENCH_FILES) $(BENCH_MONITOR)
+$(BENCH_BUILD)/verilator/obj/bench: $(BENCH_RTL) $(BENCH_FILES) $(BENCH_MONITOR) tb/bench.mk
 	$(call bench_verilated,$(BENCH_BUILD)/verilator)
 
-$(BENCH_BUILD)/verilator32/obj/bench: $(BENCH_RTL) $(BENCH_FILES) $(BENCH_MONITOR)
+$(BENCH_BUILD)/verilator32/obj/bench: $(BENCH_RTL) $(BENCH_FILES) $(BENCH_MONITOR) tb/bench.mk
 	$(call bench_verilated,$(BENCH_BUILD)/verilator32,+define+DRB_N_SLICES=32)
 
 .PHONY: bench bench-32 bench-boundary bench-skew
