@@ -52,4 +52,27 @@ Recovery and removal were read with the layout program's timer on the final data
 
 The trial gained 0.05 ns of recovery and lost the partition's setup closure, on a path that has nothing to do with the reset. Removing the enable logic's buffer ahead of global placement changed the placement draw, and the new draw's bank data paths came out 0.064 ns worse at sign-off. The statement of this change allows the kept flow to stay where the tree costs closure, so the flow is unchanged, and the dependence on the placement draw stands as a risk in the integration notes.
 
-A tree that survives routing would need its nets left out of the wire-length repair of the global-route stage and the routed repair, or held again after global routing, and the setup miss of this draw closed. Neither was tried. No second placement draw was run on the kept flow in this record, so its recovery margin under another draw is known only from trial 052.
+A second trial (commit 9044b11 on the same branch) kept the buffer of the enable logic ahead of global placement, so that placement drew as in the kept flow, and held the trees' nets through the global-route stage's repair as well. The trees then kept their depth up to global routing, and the router's repairs on extracted wires took them apart instead:
+
+.. list-table:: Second trial, depth of the ``rst_n`` network and the flow's own slack
+   :header-rows: 1
+
+   * - Stage
+     - Depth
+     - Flow's setup slack, slow corner
+   * - after placement
+     - 5 (388 buffers)
+     -
+   * - after global routing and its repair
+     - 6 (389 buffers)
+     -
+   * - filled layout, after the route stage's repair on extracted wires
+     - 24 (421 buffers)
+     - +0.128 ns
+   * - routed repair on sign-off's parasitics
+     - 34 (461 buffers)
+     - -0.623 ns, recovery from ``rst_n`` to ``g_bank[3].u_bank_port/read_q``
+
+Both repairs on extracted wires buffer the trees' long upper nets for slew, with ``sg13g2_buf_16`` repeaters about 0.11 ns each, and the routed repair's chain to the bank register in the pin channel missed recovery by 0.623 ns. Sign-off was not run on the second trial.
+
+A tree that survives routing would need its nets held through every repair after routing as well, with its upper nets driven and routed so that their slew meets the repairs' margin on extracted wires. That was not tried. No second placement draw was run on the kept flow in this record, so its recovery margin under another draw is known only from trial 052.
