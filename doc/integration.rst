@@ -207,6 +207,29 @@ The views that integration reads stand in the repository's ``handoff/`` folder, 
      - SRAM views of the installed kit
      - the kit's ``RM_IHPSG13_1P_512x64_c2_bm_bist`` Liberty of each corner
 
+The GDS and the netlist are the same in every build of the same commit. Their SHA-256 checksums, from the clean-checkout run of commit 32456eb (run record "Sign-off record from a clean checkout of commit 32456eb"), are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - GDS
+     - Netlist
+   * - ``ingest``
+     - ``7786d5f50917bbbc5c32edc260d2c85b9e77af193620a73affdabc5c2f009f73``
+     - ``c75b6324d136898bed8fbcd407311dd74b7285ace467de400fab0364ccc0dae6``
+   * - ``drb``
+     - ``7e5bb6839565ed5e1034762b7c734a9b1c6e449f5337b84f2c096ae9c9583d1b``
+     - ``d05ee0e34dccb9a10314fd0cea452b21bf6b77a423d9962721f93f25df117a83``
+   * - ``ingest_eco``
+     - ``866d80eb6935811478e3e86150ba755ecca9a3fdd7286bdb8d297e344e961153``
+     - ``d1fb25969526a357b0c96883c4c2b809738580fc01660625b0f947ce5c4e8f3c``
+   * - ``drb_eco``
+     - ``7ab5f5edd2780e6bdb336d70b057a6b8c8c352864b90600f4eae91c5b5594313``
+     - ``24f53aec59cb26bc700e9dc01fa1dbb2750f1f654989149a830b61ef4e415575``
+
+The SPEF files carry the date of their extraction in their header, so their checksums change from run to run. The slow-corner SPEF of both frozen levels from that run and from the project's build differ in that line alone. ``views.sha256`` in each level's folder lists the checksums of that build.
+
 The ECO record counts the instances swapped and added at each level:
 
 .. list-table::

@@ -182,7 +182,7 @@ The statement of work estimates about 16,000 cells a partition and 74,000 placed
 
 The table comes from ``make ingest-synth`` (``synth_units.txt`` of the partition's build), in which synthesis keeps the units as modules. The flat netlist that the layout takes holds 72,660 cells. The area includes the four SRAMs (600,410 um2).
 
-The whole block therefore holds four partitions of 72,660 synthesized cells and a top of 15,280, about 305,900 cells with its 16 SRAMs, four times the statement's estimate. The routed layouts hold more, since the tree, the repairs, the ties and the tap cells add to the netlist. No function is removed to close the gap, and the planned size of the top stays at 10,000 cells.
+The whole block therefore holds four partitions of 72,660 synthesized cells and a top of 15,245, about 305,900 cells with its 16 SRAMs, four times the statement's estimate. The routed layouts hold more, since the tree, the repairs, the ties and the tap cells add to the netlist. No function is removed to close the gap, and the planned size of the top stays at 10,000 cells.
 
 Only the loop state (the open pages and fill counts of the slice table, the allocator's window of slices, the prefetched pages) sits in the central band. The pairing stage, the waiting registers, the hits-in-flight counters and the word data of the buffer sit beside the lanes, outside the loop.
 
@@ -485,7 +485,7 @@ Units
      - 8,700
      - 15,076 (14,865 in the flow)
 
-The statement of work plans about 10,000 cells for the top, and the synthesized top has 14,865 of its own (15,280 at the second freeze), two thirds of them in the hit counters, whose 2,048 flip-flops and incrementers the estimate did not hold. The planned size stays at 10,000 cells, and the top's limits allow 20,000 cells, which sign-off's size check takes 1.5 times.
+The statement of work plans about 10,000 cells for the top, and the synthesized top has 14,865 of its own (15,245 in the present netlist), two thirds of them in the hit counters, whose 2,048 flip-flops and incrementers the estimate did not hold. The planned size stays at 10,000 cells, and the top's limits allow 20,000 cells, which sign-off's size check takes 1.5 times.
 
 Spill states
 ~~~~~~~~~~~~
