@@ -256,7 +256,7 @@ The partition abstract is the LEF and Liberty of ``ingest`` as placed in the top
 Risks
 -----
 
-The design is not signed off, and the README lists what is open. The risks that stay with the views are these:
+All four levels passed their whole sign-off in the clean-checkout run of commit 32456eb, and release 1.0 waits for the same run with the release bars (see the README for what is open). The risks that stay with the views are these:
 
 * The partition holds 66,916 cells without buffers and ties, four times the statement of work's estimate, and the whole block about 305,900 synthesized cells against 74,000 (specification, section Planned size). Its outline and power follow that size.
 * The partition's reset recovery rests on one placement draw. The placer's repair buffers ``rst_n`` as a chain 26 buffers deep, and the kept layout meets recovery by 0.123 ns at the slow corner (removal +0.696 ns at the fast corner), while another draw missed it by 0.97 ns. A tree built from the placed loads was rebuilt to the same depth by the later repairs (partition run record "Ingest: a reset tree built from the placed loads"). A change that places the partition again must check recovery before anything else.

@@ -65,3 +65,7 @@ run,level,stage,commit,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 064,ingest,eco,a463742,0.020,0.000,0.092,,0,,"whole ECO sign-off with the release bars: FAIL on size alone, 29 passed, frozen check passes; own ECO checks pass but the targets check, which lacks the top's IR figure"
 065,ingest,repair,ae6b666,-0.042,-0.045,0.082,,0,1384500,"trial, not kept: rst_n rebuilt as a tree from the placed loads (depth 5 after placement), rebuilt again to depth 27 by the global-route repair; recovery +0.172 ns against +0.123; the new placement draw misses setup at 3 ends (sign-off)"
 066,ingest,repair,9044b11,-0.623,-2.035,0.121,,,,"trial, not kept: placement draw of the kept flow, reset trees held through the global-route repair; the repairs on extracted wires rebuild them to depth 34 and recovery misses 0.623 ns (flow's figures)"
+067,ingest,signoff,32456eb,0.022,0.000,0.082,,0,1376935,"whole sign-off with --record from a clean checkout: SIGNOFF PASS, 29 passed; own checks pass"
+068,drb,signoff,32456eb,0.156,0.000,0.128,,0,466662,"whole sign-off with --record from a clean checkout: SIGNOFF PASS, 30 passed"
+069,ingest,eco,32456eb,0.020,0.000,0.092,,0,1440332,"whole ECO sign-off with --record from a clean checkout: SIGNOFF PASS, 30 passed, frozen check passes"
+070,drb,eco,32456eb,0.163,0.000,0.126,,0,472798,"whole ECO sign-off with --record from a clean checkout: SIGNOFF PASS, 31 passed; own ECO checks pass, targets check with the top's IR figure"

@@ -13,9 +13,9 @@ drb,exceptions,25
 drb,hold_slack_ns,0.127895
 drb,max_delays_ns,8
 drb,period_ns,8.333
-drb,power_mw,111.267
+drb,power_mw,111.951
 drb,setup_slack_ns,0.155792
-drb,synth_cells,15280
+drb,synth_cells,15245
 drb,timed_endpoints,26539
 drb,wire_length_um,3.06017e+06
 drb_eco,bench_boundary_hits_per_cycle,32
@@ -32,9 +32,9 @@ drb_eco,exceptions,25
 drb_eco,hold_slack_ns,0.125773
 drb_eco,max_delays_ns,8
 drb_eco,period_ns,8.333
-drb_eco,power_mw,112.703
+drb_eco,power_mw,113.377
 drb_eco,setup_slack_ns,0.162799
-drb_eco,synth_cells,15280
+drb_eco,synth_cells,15245
 drb_eco,timed_endpoints,26539
 drb_eco,wire_length_um,3.06731e+06
 ingest,bench_boundary_hits_per_cycle,32
@@ -43,19 +43,19 @@ ingest,bench_ingest_hits_per_cycle,32
 ingest,bench_link_cycles_per_hit,2
 ingest,bench_mixed_hits_per_cycle,32
 ingest,bench_reg_access_cycles_max,7
-ingest,cell_area_um2,1.37689e+06
+ingest,cell_area_um2,1.37694e+06
 ingest,core_area_um2,3.62937e+06
 ingest,die_area_um2,3.67543e+06
 ingest,excepted_endpoints,256
 ingest,exceptions,4
-ingest,hold_slack_ns,0.081423
+ingest,hold_slack_ns,0.081801
 ingest,multicycles,3
 ingest,period_ns,8.333
-ingest,power_mw,25.6487
-ingest,setup_slack_ns,0.021998
+ingest,power_mw,25.654
+ingest,setup_slack_ns,0.022144
 ingest,synth_cells,72660
 ingest,timed_endpoints,41836
-ingest,wire_length_um,6.81363e+06
+ingest,wire_length_um,6.81295e+06
 ingest_eco,bench_boundary_hits_per_cycle,32
 ingest_eco,bench_cycles,13398
 ingest_eco,bench_ingest_hits_per_cycle,32
@@ -70,7 +70,7 @@ ingest_eco,exceptions,4
 ingest_eco,hold_slack_ns,0.091572
 ingest_eco,multicycles,3
 ingest_eco,period_ns,8.333
-ingest_eco,power_mw,25.9663
+ingest_eco,power_mw,25.9711
 ingest_eco,setup_slack_ns,0.020496
 ingest_eco,synth_cells,72660
 ingest_eco,timed_endpoints,41836
