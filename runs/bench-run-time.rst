@@ -49,7 +49,7 @@ The testbench's clock-edge block costs 0.3 to 0.4 % of a run and the reference m
 Change
 ------
 
-The simulator's C++ is compiled at -O2 in place of its default -Os (commit 7d4f712). Every line that the twelve runs and the six 32-slice runs print, the frame times of ``+verbose`` included, is the same as before. The two builds were run back to back three times at a load average of 3.0 to 4.8. The table gives the median wall time of each run.
+The simulator's C++ is compiled at -O2 in place of its default -Os (commit c5e36bb). Every line that the twelve runs and the six 32-slice runs print, the frame times of ``+verbose`` included, is the same as before. The two builds were run back to back three times at a load average of 3.0 to 4.8. The table gives the median wall time of each run.
 
 .. list-table:: Run times, seconds
    :header-rows: 1
