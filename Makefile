@@ -89,7 +89,9 @@ IMAGE_CONVERT ?= convert
 shrink_picture = mkdir -p $(@D) && $(IMAGE_CONVERT) $< -resize 500x -colors 32 PNG8:$@
 
 .PHONY: doc-images
-doc-images: doc/images/ingest_placed.png doc/images/drb_placed.png
+doc-images: doc/images/ingest_placed.png doc/images/drb_placed.png \
+  doc/images/ingest_routed.png doc/images/drb_routed.png \
+  doc/images/ingest_eco_routed.png doc/images/drb_eco_routed.png
 
 doc/images/ingest_placed.png: $(INGEST_BUILD)/ingest_place.png
 	$(shrink_picture)

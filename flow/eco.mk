@@ -164,6 +164,9 @@ $(INGEST_ECO_BUILD)/ingest_routed.png: $(INGEST_ECO_BUILD)/final.def flow/common
 	$(INGEST_ECO_ENV) PICTURE_DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	  $(VIEWER) flow/common/picture.tcl
 
+doc/images/ingest_eco_routed.png: $(INGEST_ECO_BUILD)/ingest_routed.png
+	$(shrink_picture)
+
 # views, each timing view in a session of its own
 $(INGEST_ECO_BUILD)/ingest.lef: $(INGEST_ECO_BUILD)/final.odb flow/common/abstract.tcl
 	$(call ingest_eco_stage,abstract,flow/common/abstract.tcl,VIEW_STAGE=final)
@@ -296,6 +299,9 @@ $(DRB_ECO_BUILD)/final.gds: $(DRB_ECO_BUILD)/final.def flow/common/merge_gds.py 
 $(DRB_ECO_BUILD)/drb_routed.png: $(DRB_ECO_BUILD)/final.def flow/common/picture.tcl
 	$(DRB_ECO_ENV) PICTURE_DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	  $(VIEWER) flow/common/picture.tcl
+
+doc/images/drb_eco_routed.png: $(DRB_ECO_BUILD)/drb_routed.png
+	$(shrink_picture)
 
 DRB_ECO_VIEW_LIBS_slow = $(ECO_SIGNOFF_CELL_LIB_SLOW) $(DRB_ECO_PARTITION)/ingest_slow.lib
 DRB_ECO_VIEW_LIBS_typ = $(ECO_SIGNOFF_CELL_LIB_TYP) $(DRB_ECO_PARTITION)/ingest_typ.lib
