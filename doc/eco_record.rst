@@ -27,7 +27,7 @@ The stages are the swap with incremental rerouting, the routed repair, the repai
 Partition
 ---------
 
-The figures are from the ECO build of commit a463742 and sign-off's runs on it. The partition's frozen layout is that of the run record "Ingest: layout of the revised write path at the second freeze", with the SRAM enables' ``scan_en`` branch of the run record "Ingest: a scan enable branch for the SRAM enables".
+The figures are from the release run, ``make signoff`` with the release bars from a clean checkout of commit 185592f (run record "Release 1.0: sign-off with the release bars from a clean checkout of commit 185592f"). The ECO builds of the earlier commits back to a463742 gave the same layouts and counts. The partition's frozen layout is that of the run record "Ingest: layout of the revised write path at the second freeze", with the SRAM enables' ``scan_en`` branch of the run record "Ingest: a scan enable branch for the SRAM enables".
 
 .. list-table:: Instances changed in the partition
    :header-rows: 1
@@ -92,7 +92,7 @@ The router rerouted 43,377 nets after the swap. The swapped layout read -0.285 n
 Top
 ---
 
-The figures are from the same build. The frozen top is the one that commit a463742 builds (run 059 in the table of runs). Its route stage's repair sets no don't-use list, so it left delay cells and ``sg13g2_buf_1``, which the swap replaced.
+The figures are from the same run. The frozen top is the one that commit a463742 first built (run 059 in the table of runs), unchanged since. Its route stage's repair sets no don't-use list, so it left delay cells and ``sg13g2_buf_1``, which the swap replaced.
 
 .. list-table:: Instances changed in the top
    :header-rows: 1
@@ -156,7 +156,20 @@ The router rerouted 5,755 nets after the swap and 60 after the repair on sign-of
 
 Flat timing of both ECO levels on these parasitics passes in both modes at both corners: ``shift`` into the partitions +4.685 ns, ``func`` out of the partitions +0.167 ns, and hold at the fast corner +0.092 ns at worst.
 
-Checks not covered
-------------------
+Pictures
+--------
 
-The frozen check's except lists, written from each level's final netlist by ``make ingest-eco-except`` and ``make drb-eco-except``, name the registers and ports that split cells reach. At commit a463742 sign-off ran on the ECO levels with ``--only parasitics,slack,electrical,placement,routing``, and flat timing ran as one of the project's own checks. The whole ECO sign-off runs, with the frozen check, DRC, LVS, IR drop, power, gate-level simulation and equivalence, were last run at commit b6e1195, before the scan enable branch and the rebuilt top. At this commit the partition's ECO level was run whole with the release bars and failed on its size alone, with its frozen check passing, and the top's ECO level was not run whole (README). ``make signoff`` was not run from a clean checkout on this build.
+.. image:: images/ingest_eco_routed.png
+   :width: 250
+   :alt: routed partition after the ECO
+
+.. image:: images/drb_eco_routed.png
+   :width: 250
+   :alt: routed top after the ECO
+
+The routed partition and top after the ECO, from the release run's build (``make doc-images``). They differ from the frozen layouts only in the swapped and added cells and the rerouted nets.
+
+Sign-off
+--------
+
+Both ECO levels passed their whole sign-off with the release bars in the release run, with the same limits as the frozen levels and the frozen check passing at both: ``ingest_eco`` with 32 checks passed and ``drb_eco`` with 33. The project's own checks of the ECO level (scan shift simulation, X check, flat timing and the targets that sign-off does not measure, banned cells among them) passed in the same run. The frozen check's except lists, written from each level's final netlist by ``make ingest-eco-except`` and ``make drb-eco-except``, name the registers and ports that split cells reach.

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Lechlade-DRB is a hard block of 3,422.40 x 5,133.60 um (the outline at the second RTL freeze) that sits between the chip's front-end receivers and its output serializer. It takes hits on 32 valid/ready ports during a spill and sends them between spills on a 16-bit link, one frame per time slice. The ports, registers, frame format and reset effects are given in the interface document. These notes list what the block needs from the chip and what it hands over.
+Lechlade-DRB is a hard block of 3,422.40 x 5,133.60 um (the outline at the second RTL freeze) that sits between the chip's front-end receivers and its output serializer. It takes hits on 32 valid/ready ports during a spill and sends them between spills on a 16-bit link, one frame per time slice. The ports, registers, frame format and reset effects are given in the interface document. These notes list what the block needs from the chip and what it hands over. They describe release 1.0, commit 185592f, which passed sign-off at all four levels with the release bars in one ``make signoff`` from a clean checkout (run record "Release 1.0: sign-off with the release bars from a clean checkout of commit 185592f"). Its layouts are those that commit a463742 first built, so figures from that commit's build still hold.
 
 Clocks
 ------
@@ -27,7 +27,7 @@ Clocks
 
 The block needs no phase relation between the clocks, and all crossings are synchronized inside it. All three clocks must run while any reset is asserted. The clock pins enter at the north edge over the spine.
 
-The insertion delays below are from the block's clock pins to the registers' clock pins, read by flat timing on the final netlists and sign-off's extraction of both levels with the SDC's derates (``make clock-report`` on the sign-off parasitics of the layouts that commit a463742 builds).
+The insertion delays below are from the block's clock pins to the registers' clock pins, read by flat timing on the final netlists and sign-off's extraction of both levels with the SDC's derates (``make clock-report`` on the sign-off parasitics in the release run, the same as in the build of commit a463742).
 
 .. list-table:: Clock insertion delay (ns)
    :header-rows: 1
@@ -137,7 +137,7 @@ Scan is full, with 36 chains of one clock domain each (interface document, secti
 Power
 -----
 
-The block's supply pins are on TopMetal2. Its signals use Metal1 to TopMetal1 and its grid TopMetal1 and TopMetal2, so the chip routes nothing over the block and connects its supply at those pins. The static IR-drop limit of 3% per rail is split between the block's levels (2.0% in a partition, 1.0% in the top) and is measured from the block's TopMetal2 pins. The chip's own drop up to those pins is outside that budget and must be budgeted by the chip. Sign-off measured 0.099% in the partition and 0.056% in the top on the workload's activity, 0.155% in all, and 112.0 mW for the block at the typical corner, 25.7 mW of it in each partition (sign-off runs with the release bars on the layouts that commit a463742 builds).
+The block's supply pins are on TopMetal2. Its signals use Metal1 to TopMetal1 and its grid TopMetal1 and TopMetal2, so the chip routes nothing over the block and connects its supply at those pins. The static IR-drop limit of 3% per rail is split between the block's levels (2.0% in a partition, 1.0% in the top) and is measured from the block's TopMetal2 pins. The chip's own drop up to those pins is outside that budget and must be budgeted by the chip. Sign-off measured 0.099% in the partition and 0.056% in the top on the workload's activity, 0.155% in all, and 112.0 mW for the block at the typical corner, 25.7 mW of it in each partition (release run).
 
 Keep-out
 --------
@@ -207,7 +207,7 @@ The views that integration reads stand in the repository's ``handoff/`` folder, 
      - SRAM views of the installed kit
      - the kit's ``RM_IHPSG13_1P_512x64_c2_bm_bist`` Liberty of each corner
 
-The GDS and the netlist are the same in every build of the same commit. Their SHA-256 checksums, from the clean-checkout run of commit 32456eb (run record "Sign-off record from a clean checkout of commit 32456eb"), are:
+The GDS and the netlist are the same in every build of the same commit. Their SHA-256 checksums from the release run equal those of the recording run of commit 32456eb and of the project's build:
 
 .. list-table::
    :header-rows: 1
@@ -228,7 +228,28 @@ The GDS and the netlist are the same in every build of the same commit. Their SH
      - ``7ab5f5edd2780e6bdb336d70b057a6b8c8c352864b90600f4eae91c5b5594313``
      - ``24f53aec59cb26bc700e9dc01fa1dbb2750f1f654989149a830b61ef4e415575``
 
-The SPEF files carry the date of their extraction in their header, so their checksums change from run to run. The slow-corner SPEF of both frozen levels from that run and from the project's build differ in that line alone. ``views.sha256`` in each level's folder lists the checksums of that build.
+The SPEF files carry the date of their extraction in their header, so their checksums change from run to run. The twelve SPEF files of the release run and those of the project's build differ in that line alone. The checksums of the release run's SPEF files are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Corner
+     - SPEF
+   * - ``ingest``
+     - slow, typical, fast
+     - ``809c269d44c4879a621ed523f25a0ec44e6e6667977da87c0661f91375db02e4``, ``66bbb515acc80e98879b4c2363659feef6d83dbea6b4f85faec60aef40d494cc``, ``691c8e97b95aa29d8ba200d572c70ad3f1eac6ab3c410eb14fe555f524a4e2ed``
+   * - ``drb``
+     - slow, typical, fast
+     - ``02295ceac92861d47b029af6b8c530d1ba0b3a81497937949c5465287a40c0b9``, ``2835897916f8b8e38459d313d33dbff4ae1fc5f48dadad16348558edb6d75fbe``, ``0486202022f1cdc828f5ae524cf3e0207660e6fc3fb6a46bb8822c60807bda7e``
+   * - ``ingest_eco``
+     - slow, typical, fast
+     - ``183934062e86c622a8b61b8bad7f08500d2902059b5c4b3f7a3be0d1318abbd1``, ``b6f0fa0cb9f19072b7973ffc733349c2c73814a6004604bf848023e6f3667092``, ``4247bce695a8e769efcc7ecb3d2b411b3fe37259b5569911885d43d86ef54b22``
+   * - ``drb_eco``
+     - slow, typical, fast
+     - ``7de50aebfe0c0be19c7b3b72a118b4948ff2c24bc5a7cdef4de438e624337ec6``, ``6b0eadf9a6ccc032313aad0ad349560f5c31e951fdefd0a1442cd7055e217485``, ``3795f45819ee6931585928bf70c0c9dd469487e7137b82e87c16c6c5155fc883``
+
+``views.sha256`` in each level's folder of ``build/handoff`` lists the checksums of the build that wrote it.
 
 The ECO record counts the instances swapped and added at each level:
 
@@ -256,7 +277,7 @@ The partition abstract is the LEF and Liberty of ``ingest`` as placed in the top
 Risks
 -----
 
-All four levels passed their whole sign-off in the clean-checkout run of commit 32456eb, and release 1.0 waits for the same run with the release bars (see the README for what is open). The risks that stay with the views are these:
+All four levels passed their whole sign-off with the release bars in the release run. The risks that stay with the views are these:
 
 * The partition holds 66,916 cells without buffers and ties, four times the statement of work's estimate, and the whole block about 305,900 synthesized cells against 74,000 (specification, section Planned size). Its outline and power follow that size.
 * The partition's reset recovery rests on one placement draw. The placer's repair buffers ``rst_n`` as a chain 26 buffers deep, and the kept layout meets recovery by 0.123 ns at the slow corner (removal +0.696 ns at the fast corner), while another draw missed it by 0.97 ns. A tree built from the placed loads was rebuilt to the same depth by the later repairs (partition run record "Ingest: a reset tree built from the placed loads"). A change that places the partition again must check recovery before anything else.

@@ -69,3 +69,7 @@ run,level,stage,commit,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 068,drb,signoff,32456eb,0.156,0.000,0.128,,0,466662,"whole sign-off with --record from a clean checkout: SIGNOFF PASS, 30 passed"
 069,ingest,eco,32456eb,0.020,0.000,0.092,,0,1440332,"whole ECO sign-off with --record from a clean checkout: SIGNOFF PASS, 30 passed, frozen check passes"
 070,drb,eco,32456eb,0.163,0.000,0.126,,0,472798,"whole ECO sign-off with --record from a clean checkout: SIGNOFF PASS, 31 passed; own ECO checks pass, targets check with the top's IR figure"
+071,ingest,signoff,185592f,0.022,0.000,0.082,,0,1376935,"whole sign-off with --release from a clean checkout (release 1.0): SIGNOFF PASS, 31 passed, lock and record pass; own checks pass"
+072,drb,signoff,185592f,0.156,0.000,0.128,,0,466662,"whole sign-off with --release from a clean checkout (release 1.0): SIGNOFF PASS, 32 passed, levels passes"
+073,ingest,eco,185592f,0.020,0.000,0.092,,0,1440332,"whole ECO sign-off with --release from a clean checkout (release 1.0): SIGNOFF PASS, 32 passed, frozen check passes"
+074,drb,eco,185592f,0.163,0.000,0.126,,0,472798,"whole ECO sign-off with --release from a clean checkout (release 1.0): SIGNOFF PASS, 33 passed; own ECO checks pass"
