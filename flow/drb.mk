@@ -135,12 +135,10 @@ $(DRB_BUILD)/8_finish.def: $(DRB_BUILD)/7_route.odb flow/drb/finish.tcl $(DRB_RO
 	$(call drb_closing_stage,8_finish,flow/drb/finish.tcl)
 	$(DEF_ORDER) $@
 
-# sign-off's own extraction of the filled layout, for the routed repair,
-# which times the cells with sign-off's Liberty as the partition's does
+# sign-off's own extraction of the filled layout, for the routed repair
 DRB_ROUTED_SIGNOFF = $(BUILD)/signoff/$(notdir $(DRB_BUILD))_routed
 DRB_ROUTED_SPEF = $(DRB_ROUTED_SIGNOFF)/parasitics/slow_1p08V_125C.spef
-DRB_REPAIR_ENV = LIBS="$(SIGNOFF_CELL_LIB_SLOW) $(DRB_PARTITION_LIB)" \
-  FAST_LIBS="$(SIGNOFF_CELL_LIB_FAST) $(DRB_PARTITION_FAST_LIB)" SIGNOFF_PARASITICS=$(DRB_ROUTED_SIGNOFF)/parasitics
+DRB_REPAIR_ENV = LIBS="$(DRB_LIBS)" FAST_LIBS="$(DRB_FAST_LIBS)" SIGNOFF_PARASITICS=$(DRB_ROUTED_SIGNOFF)/parasitics
 
 # sign-off reads the partition's view of every corner
 $(DRB_ROUTED_SPEF): $(DRB_BUILD)/8_finish.def signoff/drb.toml $(DRB_PARTITION_LIB) $(DRB_PARTITION_TYP_LIB) $(DRB_PARTITION_FAST_LIB)
@@ -168,11 +166,11 @@ doc/images/drb_routed.png: $(DRB_BUILD)/drb_routed.png
 	$(shrink_picture)
 
 # hand-off views of the top, from its final database as for the partition:
-# the abstract, one timing view a corner and session on sign-off's extraction
-# and Liberty, and the pin order
-DRB_VIEW_LIBS_slow = $(SIGNOFF_CELL_LIB_SLOW) $(DRB_PARTITION_LIB)
-DRB_VIEW_LIBS_typ = $(SIGNOFF_CELL_LIB_TYP) $(DRB_PARTITION_TYP_LIB)
-DRB_VIEW_LIBS_fast = $(SIGNOFF_CELL_LIB_FAST) $(DRB_PARTITION_FAST_LIB)
+# the abstract, one timing view a corner and session on sign-off's
+# extraction, and the pin order
+DRB_VIEW_LIBS_slow = $(DRB_LIBS)
+DRB_VIEW_LIBS_typ = $(CELL_LIB_TYP) $(DRB_PARTITION_TYP_LIB)
+DRB_VIEW_LIBS_fast = $(DRB_FAST_LIBS)
 DRB_FINAL_SIGNOFF = $(BUILD)/signoff/$(notdir $(DRB_BUILD))_final
 DRB_FINAL_SPEF_slow = $(DRB_FINAL_SIGNOFF)/parasitics/slow_1p08V_125C.spef
 DRB_FINAL_SPEF_typ = $(DRB_FINAL_SIGNOFF)/parasitics/typ_1p20V_25C.spef

@@ -8,10 +8,6 @@ ECO_CELL_LEF ?= $(ECO_KIT_DIR)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 ECO_CELL_LIB_SLOW ?= $(ECO_KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 ECO_CELL_LIB_FAST ?= $(ECO_KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 ECO_CELL_LIB_TYP ?= $(ECO_KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-# the repair times the cells as sign-off does, with the platform's revision
-ECO_SIGNOFF_CELL_LIB_SLOW ?= $(ECO_PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-ECO_SIGNOFF_CELL_LIB_FAST ?= $(ECO_PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-ECO_SIGNOFF_CELL_LIB_TYP ?= $(ECO_PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 # the variant's record stands for its views, whose own rule has no recipe
 # and would remake every stage at each call
 ECO_KIT_FILES = $(ECO_KIT)/variant.json
@@ -40,11 +36,12 @@ $(ECO_REMOVED_LEF): $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 	  END { print "END LIBRARY" }' $< > $@
 	test $$(grep -c '^MACRO' $@) -eq 6
 
-# and their Liberty, by which sign-off's frozen check reads the start's
-# logic. the variant's own Liberty still times the ECO's layout.
+# and their Liberty, cut from the installed kit's, by which sign-off's frozen
+# check reads the start's logic. the variant's own Liberty still times the
+# ECO's layout.
 ECO_REMOVED_LIBS = $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(BUILD)/eco/removed_cells_$(corner).lib)
 
-$(BUILD)/eco/removed_cells_%.lib: $(PLATFORM_DIR)/lib/sg13g2_stdcell_%.lib flow/eco/removed_cells.py
+$(BUILD)/eco/removed_cells_%.lib: $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_%.lib flow/eco/removed_cells.py
 	mkdir -p $(@D)
 	python3 flow/eco/removed_cells.py $< --cells '$(ECO_REMOVED_CELLS)' \
 	  --library removed_cells_$* --out $@
@@ -90,12 +87,12 @@ INGEST_ECO_SIGNOFF = $(BUILD)/signoff/ingest_eco
 
 INGEST_ECO_ENV = DESIGN=ingest LEVEL_BUILD=$(INGEST_ECO_BUILD) $(ECO_PLATFORM_ENV) \
   MACRO_LEFS="$(SRAM_LEF)" SDC_FUNC=$(INGEST_SDC_FUNC) \
-  LIBS="$(ECO_SIGNOFF_CELL_LIB_SLOW) $(SRAM_LIB_SLOW)" FAST_LIBS="$(ECO_SIGNOFF_CELL_LIB_FAST) $(SRAM_LIB_FAST)"
+  LIBS="$(ECO_CELL_LIB_SLOW) $(SRAM_LIB_SLOW)" FAST_LIBS="$(ECO_CELL_LIB_FAST) $(SRAM_LIB_FAST)"
 INGEST_ECO_SCRIPTS = $(ECO_SCRIPTS) flow/eco/ingest.tcl flow/common/fences.tcl $(INGEST_SETTINGS)/groute.tcl
 
 # the swap times the frozen layout, whose removed cells only the installed
-# platform's Liberty describes
-INGEST_ECO_START_LIBS = LIBS="$(SIGNOFF_CELL_LIB_SLOW) $(SRAM_LIB_SLOW)" FAST_LIBS="$(SIGNOFF_CELL_LIB_FAST) $(SRAM_LIB_FAST)"
+# kit's Liberty describes
+INGEST_ECO_START_LIBS = LIBS="$(CELL_LIB_SLOW) $(SRAM_LIB_SLOW)" FAST_LIBS="$(CELL_LIB_FAST) $(SRAM_LIB_FAST)"
 
 define ingest_eco_stage
 	mkdir -p $(INGEST_ECO_REPORTS)
@@ -172,10 +169,10 @@ $(INGEST_ECO_BUILD)/ingest.lef: $(INGEST_ECO_BUILD)/final.odb flow/common/abstra
 	$(call ingest_eco_stage,abstract,flow/common/abstract.tcl,VIEW_STAGE=final)
 
 # as at the frozen level, the timing views are written on sign-off's
-# extraction of the final layout, with the Liberty that sign-off reads
-INGEST_ECO_LIBS_slow = $(ECO_SIGNOFF_CELL_LIB_SLOW) $(SRAM_LIB_SLOW)
-INGEST_ECO_LIBS_fast = $(ECO_SIGNOFF_CELL_LIB_FAST) $(SRAM_LIB_FAST)
-INGEST_ECO_LIBS_typ = $(ECO_SIGNOFF_CELL_LIB_TYP) $(SRAM_LIB_TYP)
+# extraction of the final layout
+INGEST_ECO_LIBS_slow = $(ECO_CELL_LIB_SLOW) $(SRAM_LIB_SLOW)
+INGEST_ECO_LIBS_fast = $(ECO_CELL_LIB_FAST) $(SRAM_LIB_FAST)
+INGEST_ECO_LIBS_typ = $(ECO_CELL_LIB_TYP) $(SRAM_LIB_TYP)
 INGEST_ECO_FINAL_SIGNOFF = $(BUILD)/signoff/$(notdir $(INGEST_ECO_BUILD))_final
 INGEST_ECO_FINAL_SPEF_slow = $(INGEST_ECO_FINAL_SIGNOFF)/parasitics/slow_1p08V_125C.spef
 INGEST_ECO_FINAL_SPEF_typ = $(INGEST_ECO_FINAL_SIGNOFF)/parasitics/typ_1p20V_25C.spef
@@ -203,7 +200,7 @@ $(INGEST_ECO_BUILD)/ingest_pins.txt: $(INGEST_ECO_BUILD)/final.odb flow/common/p
 ingest-eco-except: $(INGEST_ECO_BUILD)/frozen_except.toml
 
 $(INGEST_ECO_BUILD)/frozen_except.toml: $(INGEST_ECO_BUILD)/final.v flow/eco/frozen_except.py
-	python3 flow/eco/frozen_except.py $< --lib $(ECO_SIGNOFF_CELL_LIB_SLOW) --out $@
+	python3 flow/eco/frozen_except.py $< --lib $(ECO_CELL_LIB_SLOW) --out $@
 
 ingest-eco-clean:
 	rm -rf $(INGEST_ECO_BUILD)
@@ -223,13 +220,13 @@ $(DRB_ECO_PARTITION)/%: $(INGEST_ECO_BUILD)/%
 
 DRB_ECO_ENV = DESIGN=drb LEVEL_BUILD=$(DRB_ECO_BUILD) $(ECO_PLATFORM_ENV) \
   MACRO_LEFS="$(DRB_ECO_PARTITION)/ingest.lef" SDC_FUNC=$(DRB_SDC_FUNC) \
-  LIBS="$(ECO_SIGNOFF_CELL_LIB_SLOW) $(DRB_ECO_PARTITION)/ingest_slow.lib" \
-  FAST_LIBS="$(ECO_SIGNOFF_CELL_LIB_FAST) $(DRB_ECO_PARTITION)/ingest_fast.lib"
+  LIBS="$(ECO_CELL_LIB_SLOW) $(DRB_ECO_PARTITION)/ingest_slow.lib" \
+  FAST_LIBS="$(ECO_CELL_LIB_FAST) $(DRB_ECO_PARTITION)/ingest_fast.lib"
 DRB_ECO_SCRIPTS = $(ECO_SCRIPTS) flow/eco/drb.tcl flow/drb/settings.tcl flow/drb/scan_timing.tcl
 DRB_ECO_VIEWS = $(addprefix $(DRB_ECO_PARTITION)/,ingest.lef ingest_slow.lib ingest_typ.lib ingest_fast.lib)
 
-DRB_ECO_START_LIBS = LIBS="$(SIGNOFF_CELL_LIB_SLOW) $(DRB_ECO_START_PARTITION)/ingest_slow.lib" \
-  FAST_LIBS="$(SIGNOFF_CELL_LIB_FAST) $(DRB_ECO_START_PARTITION)/ingest_fast.lib"
+DRB_ECO_START_LIBS = LIBS="$(CELL_LIB_SLOW) $(DRB_ECO_START_PARTITION)/ingest_slow.lib" \
+  FAST_LIBS="$(CELL_LIB_FAST) $(DRB_ECO_START_PARTITION)/ingest_fast.lib"
 
 define drb_eco_stage
 	mkdir -p $(DRB_ECO_REPORTS)
@@ -303,9 +300,9 @@ $(DRB_ECO_BUILD)/drb_routed.png: $(DRB_ECO_BUILD)/final.def flow/common/picture.
 doc/images/drb_eco_routed.png: $(DRB_ECO_BUILD)/drb_routed.png
 	$(shrink_picture)
 
-DRB_ECO_VIEW_LIBS_slow = $(ECO_SIGNOFF_CELL_LIB_SLOW) $(DRB_ECO_PARTITION)/ingest_slow.lib
-DRB_ECO_VIEW_LIBS_typ = $(ECO_SIGNOFF_CELL_LIB_TYP) $(DRB_ECO_PARTITION)/ingest_typ.lib
-DRB_ECO_VIEW_LIBS_fast = $(ECO_SIGNOFF_CELL_LIB_FAST) $(DRB_ECO_PARTITION)/ingest_fast.lib
+DRB_ECO_VIEW_LIBS_slow = $(ECO_CELL_LIB_SLOW) $(DRB_ECO_PARTITION)/ingest_slow.lib
+DRB_ECO_VIEW_LIBS_typ = $(ECO_CELL_LIB_TYP) $(DRB_ECO_PARTITION)/ingest_typ.lib
+DRB_ECO_VIEW_LIBS_fast = $(ECO_CELL_LIB_FAST) $(DRB_ECO_PARTITION)/ingest_fast.lib
 DRB_ECO_FINAL_SIGNOFF = $(BUILD)/signoff/$(notdir $(DRB_ECO_BUILD))_final
 DRB_ECO_FINAL_SPEF_slow = $(DRB_ECO_FINAL_SIGNOFF)/parasitics/slow_1p08V_125C.spef
 DRB_ECO_FINAL_SPEF_typ = $(DRB_ECO_FINAL_SIGNOFF)/parasitics/typ_1p20V_25C.spef
@@ -333,7 +330,7 @@ $(DRB_ECO_BUILD)/drb_pins.txt: $(DRB_ECO_BUILD)/final.odb flow/common/pin_order.
 drb-eco-except: $(DRB_ECO_BUILD)/frozen_except.toml
 
 $(DRB_ECO_BUILD)/frozen_except.toml: $(DRB_ECO_BUILD)/final.v flow/eco/frozen_except.py
-	python3 flow/eco/frozen_except.py $< --lib $(ECO_SIGNOFF_CELL_LIB_SLOW) --out $@
+	python3 flow/eco/frozen_except.py $< --lib $(ECO_CELL_LIB_SLOW) --out $@
 
 drb-eco-clean:
 	rm -rf $(DRB_ECO_BUILD)

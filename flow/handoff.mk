@@ -51,8 +51,8 @@ endef
 
 $(eval $(call handoff_level,ingest,ingest,$(INGEST_BUILD),$(INGEST_BUILD)/9_repair.odb,$(INGEST_LIBS_slow),$(INGEST_FINAL_SIGNOFF)/parasitics))
 $(eval $(call handoff_level,drb,drb,$(DRB_BUILD),$(DRB_BUILD)/final.odb,$(DRB_LIBS),$(DRB_FINAL_SIGNOFF)/parasitics))
-$(eval $(call handoff_level,ingest_eco,ingest,$(INGEST_ECO_BUILD),$(INGEST_ECO_BUILD)/final.odb,$(ECO_SIGNOFF_CELL_LIB_SLOW) $(SRAM_LIB_SLOW),$(INGEST_ECO_FINAL_SIGNOFF)/parasitics))
-$(eval $(call handoff_level,drb_eco,drb,$(DRB_ECO_BUILD),$(DRB_ECO_BUILD)/final.odb,$(ECO_SIGNOFF_CELL_LIB_SLOW) $(DRB_ECO_PARTITION)/ingest_slow.lib,$(DRB_ECO_FINAL_SIGNOFF)/parasitics))
+$(eval $(call handoff_level,ingest_eco,ingest,$(INGEST_ECO_BUILD),$(INGEST_ECO_BUILD)/final.odb,$(ECO_CELL_LIB_SLOW) $(SRAM_LIB_SLOW),$(INGEST_ECO_FINAL_SIGNOFF)/parasitics))
+$(eval $(call handoff_level,drb_eco,drb,$(DRB_ECO_BUILD),$(DRB_ECO_BUILD)/final.odb,$(ECO_CELL_LIB_SLOW) $(DRB_ECO_PARTITION)/ingest_slow.lib,$(DRB_ECO_FINAL_SIGNOFF)/parasitics))
 
 .PHONY: handoff handoff-keep
 handoff: handoff-ingest handoff-drb handoff-ingest_eco handoff-drb_eco

@@ -102,13 +102,7 @@ $(INGEST_ROUTED_SPEF): $(INGEST_BUILD)/8_finish.def signoff/ingest.toml
 	$(SIGNOFF) run signoff/ingest.toml --only parasitics -D layout=8_finish -D partition_build=$(INGEST_BUILD) \
 	  -j $(THREADS) --out $(INGEST_ROUTED_SIGNOFF)
 
-# sign-off times the cells with the platform's Liberty, one revision older
-# than the kit's. the kit's reads up to 0.3 ns slower on the bank paths, and
-# the routed repair works against what sign-off reads.
-SIGNOFF_CELL_LIB_SLOW ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-SIGNOFF_CELL_LIB_FAST ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-SIGNOFF_CELL_LIB_TYP ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-INGEST_REPAIR_ENV = LIBS="$(SIGNOFF_CELL_LIB_SLOW) $(SRAM_LIB_SLOW)" FAST_LIBS="$(SIGNOFF_CELL_LIB_FAST) $(SRAM_LIB_FAST)" \
+INGEST_REPAIR_ENV = LIBS="$(INGEST_LIBS_slow)" FAST_LIBS="$(INGEST_LIBS_fast)" \
   SIGNOFF_PARASITICS=$(INGEST_ROUTED_SIGNOFF)/parasitics
 
 $(INGEST_BUILD)/9_repair.odb: $(INGEST_BUILD)/8_finish.odb $(INGEST_ROUTED_SPEF) flow/ingest/9_repair.tcl $(INGEST_COMMON) \
@@ -164,17 +158,13 @@ $(INGEST_BUILD)/ingest_view.sdc: $(INGEST_SDC_FUNC)
 $(INGEST_BUILD)/ingest.lef: $(INGEST_BUILD)/9_repair.odb flow/common/abstract.tcl
 	$(call ingest_layout_stage,abstract,flow/common/abstract.tcl,VIEW_STAGE=9_repair)
 
-# The timing views are written on sign-off's extraction of the final layout,
-# with the cells' Liberty that sign-off times both levels with. On the flow's
-# own extraction the clock-to-output of a long scan_out net read 0.45 ns
-# faster than flat timing did.
+# The timing views are written on sign-off's extraction of the final layout.
+# On the flow's own extraction the clock-to-output of a long scan_out net
+# read 0.45 ns faster than flat timing did.
 INGEST_FINAL_SIGNOFF = $(BUILD)/signoff/$(notdir $(INGEST_BUILD))_final
 INGEST_FINAL_SPEF_slow = $(INGEST_FINAL_SIGNOFF)/parasitics/slow_1p08V_125C.spef
 INGEST_FINAL_SPEF_typ = $(INGEST_FINAL_SIGNOFF)/parasitics/typ_1p20V_25C.spef
 INGEST_FINAL_SPEF_fast = $(INGEST_FINAL_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
-INGEST_VIEW_LIBS_slow = $(SIGNOFF_CELL_LIB_SLOW) $(SRAM_LIB_SLOW)
-INGEST_VIEW_LIBS_typ = $(SIGNOFF_CELL_LIB_TYP) $(SRAM_LIB_TYP)
-INGEST_VIEW_LIBS_fast = $(SIGNOFF_CELL_LIB_FAST) $(SRAM_LIB_FAST)
 
 $(INGEST_FINAL_SPEF_slow): $(INGEST_BUILD)/final.def signoff/ingest.toml
 	$(SIGNOFF) run signoff/ingest.toml --only parasitics -D partition_build=$(INGEST_BUILD) \
@@ -185,7 +175,7 @@ $(INGEST_FINAL_SPEF_typ) $(INGEST_FINAL_SPEF_fast): $(INGEST_FINAL_SPEF_slow) ;
 $(INGEST_BUILD)/ingest_%.lib: $(INGEST_BUILD)/9_repair.odb $(INGEST_BUILD)/ingest_view.sdc flow/common/timing_view.tcl \
   $(INGEST_FINAL_SPEF_slow)
 	$(INGEST_ENV) CORNER=$* VIEW_SDC=$(INGEST_BUILD)/ingest_view.sdc VIEW_STAGE=9_repair VIEW_WIRES=signoff \
-	  VIEW_SPEF=$(INGEST_FINAL_SPEF_$*) VIEW_DIR=$(INGEST_BUILD) LIBS="$(INGEST_VIEW_LIBS_$*)" \
+	  VIEW_SPEF=$(INGEST_FINAL_SPEF_$*) VIEW_DIR=$(INGEST_BUILD) LIBS="$(INGEST_LIBS_$*)" \
 	  $(PNR) -log $(INGEST_BUILD)/view_$*.log flow/common/timing_view.tcl
 
 # early views of the placed partition, which let the top's constraints be

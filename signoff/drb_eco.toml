@@ -28,19 +28,19 @@ lef = ["$kit/platform/lef/sg13g2_tech.lef", "$kit/libs.ref/sg13g2_stdcell/lef/sg
 
 [[corner]]
 name = "slow_1p08V_125C"
-lib = "$kit/platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+lib = "$kit/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
 extra_lib = "build/eco/removed_cells_slow_1p08V_125C.lib"
 rcx = "$kit/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules"
 
 [[corner]]
 name = "typ_1p20V_25C"
-lib = "$kit/platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+lib = "$kit/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
 extra_lib = "build/eco/removed_cells_typ_1p20V_25C.lib"
 rcx = "$kit/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules"
 
 [[corner]]
 name = "fast_1p32V_m40C"
-lib = "$kit/platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
+lib = "$kit/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
 extra_lib = "build/eco/removed_cells_fast_1p32V_m40C.lib"
 rcx = "$kit/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules"
 

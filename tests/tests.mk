@@ -73,9 +73,12 @@ FLAT_TOP_RUN ?= $(SIGNOFF_OUT)/drb
 FLAT_PARTITION_RUN ?= $(SIGNOFF_OUT)/ingest
 FLAT_BUILD = $(TESTS_BUILD)/flat_timing
 FLAT_TIMEOUT ?= 1800
-# the cells' Liberty revision that sign-off times both levels with
-FLAT_LIBS_slow = $(SIGNOFF_CELL_LIB_SLOW) $(SRAM_LIB_SLOW)
-FLAT_LIBS_fast = $(SIGNOFF_CELL_LIB_FAST) $(SRAM_LIB_FAST)
+# the cells' Liberty that both levels are timed with, the variant's at the
+# ECO level
+FLAT_CELL_LIB_SLOW ?= $(CELL_LIB_SLOW)
+FLAT_CELL_LIB_FAST ?= $(CELL_LIB_FAST)
+FLAT_LIBS_slow = $(FLAT_CELL_LIB_SLOW) $(SRAM_LIB_SLOW)
+FLAT_LIBS_fast = $(FLAT_CELL_LIB_FAST) $(SRAM_LIB_FAST)
 FLAT_SESSIONS = func_slow func_fast shift_slow shift_fast
 
 flat_mode = $(word 1,$(subst _, ,$(1)))
@@ -135,7 +138,7 @@ ECO_PARTITION_RUN ?= $(SIGNOFF_OUT)/ingest_eco
 ECO_TESTS_VARS = TESTS_BUILD=$(ECO_TESTS_BUILD) \
   SCAN_NETLIST_INGEST=$(INGEST_ECO_BUILD)/final.v SCAN_NETLIST_DRB=$(DRB_ECO_BUILD)/final.v \
   FLAT_TOP_RUN=$(ECO_TOP_RUN) FLAT_PARTITION_RUN=$(ECO_PARTITION_RUN) \
-  SIGNOFF_CELL_LIB_SLOW=$(ECO_SIGNOFF_CELL_LIB_SLOW) SIGNOFF_CELL_LIB_FAST=$(ECO_SIGNOFF_CELL_LIB_FAST)
+  FLAT_CELL_LIB_SLOW=$(ECO_CELL_LIB_SLOW) FLAT_CELL_LIB_FAST=$(ECO_CELL_LIB_FAST)
 OWN_CHECKS_ECO = scan-shift-eco x-check-eco flat-timing-eco targets-check-eco
 
 .PHONY: own-checks-eco scan-shift-eco x-check-eco flat-timing-eco targets-check-eco
