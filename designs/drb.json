@@ -3,6 +3,7 @@
   "files": [
     "rtl/drb/drb_pkg.sv",
     "rtl/common/clock_gate.sv",
+    "rtl/common/reset_local.sv",
     "rtl/common/reset_sync.sv",
     "rtl/common/sram_512x64.sv",
     "rtl/common/sync_2ff.sv",

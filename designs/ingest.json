@@ -2,6 +2,7 @@
   "top": "ingest",
   "files": [
     "rtl/common/clock_gate.sv",
+    "rtl/common/reset_local.sv",
     "rtl/common/reset_sync.sv",
     "rtl/common/sram_512x64.sv",
     "rtl/common/sync_2ff.sv",

@@ -52,7 +52,7 @@ Every reset is held low for at least 200 ns, with all three clocks running. This
      - The register port and both sides of the register handshake. An access in progress is lost.
      - All registers of the register block, all core and link state.
 
-While a reset is asserted and until its synchronized copies have been released, no port behind it accepts a transfer: ``hit_ready`` is low during a core reset, ``reg_ack`` stays low during a register or core reset, and ``link_valid`` is low during a link or core reset. After reset, ``hit_ready`` rises only in a spill. The first register access may start in the first ``clk_reg`` cycle after ``rst_reg_n`` (and ``rst_core_n``) rises; it is acknowledged once the synchronizers have released, within 400 ns.
+While a reset is asserted and until its synchronized copies have been released, no port behind it accepts a transfer: ``hit_ready`` is low during a core reset, ``reg_ack`` stays low during a register or core reset, and ``link_valid`` is low during a link or core reset. The partitions leave a core reset one ``clk_core`` cycle after the top's core synchronizer, so ``hit_ready`` stays low for that cycle as well (see Partition ``ingest``). The added cycle follows the release and does not change the minimum length of 200 ns. After reset, ``hit_ready`` rises only in a spill. The first register access may start in the first ``clk_reg`` cycle after ``rst_reg_n`` (and ``rst_core_n``) rises; it is acknowledged once the synchronizers have released, within 400 ns.
 
 Hit ports
 ---------
@@ -360,7 +360,7 @@ Scan
      - 36
      - Chain outputs
 
-Chains 0 to 31 are the partitions' (partition p has chains 8p to 8p + 7, all on ``clk_core``). Chains 32 and 33 are the top's ``clk_core`` flops, chain 34 its ``clk_link`` flops and chain 35 its ``clk_reg`` flops. In shift mode every clock runs at 25 MHz. While ``scan_en`` is high, the reset synchronizers' outputs are held inactive and the SRAMs are disabled. The resets must be held high during shift, because the synchronizer flops are on the top's chains. The chains are stitched by the layout flow, so the RTL ties ``scan_out`` low.
+Chains 0 to 31 are the partitions' (partition p has chains 8p to 8p + 7, all on ``clk_core``). Chains 32 and 33 are the top's ``clk_core`` flops, chain 34 its ``clk_link`` flops and chain 35 its ``clk_reg`` flops. In shift mode every clock runs at 25 MHz. While ``scan_en`` is high, the outputs of the reset synchronizers and of the partitions' local reset registers are held inactive and the SRAMs are disabled. The resets must be held high during shift, because the synchronizer flops are on the top's chains. The chains are stitched by the layout flow, so the RTL ties ``scan_out`` low.
 
 Partition ``ingest``
 --------------------
@@ -381,7 +381,7 @@ The partition runs on ``clk_core`` alone. All its outputs are registered.
    * - ``rst_n``
      - in
      - 1
-     - Reset, low active, from the top's synchronized core reset
+     - Reset, low active, from the top's synchronized core reset, released inside the partition one cycle later (see below)
    * - ``hit_valid``, ``hit_ready``, ``hit_data``
      - in, out, in
      - 8, 8, 320
@@ -466,5 +466,7 @@ The partition runs on ``clk_core`` alone. All its outputs are registered.
      - in, in, out
      - 1, 8, 8
      - Scan
+
+The partition asserts its reset asynchronously with ``rst_n`` and releases it one ``clk_core`` cycle after ``rst_n`` rises, through local reset registers. ``hit_ready`` stays low until the first edge after that release. ``cfg_write``, ``drain_start``, ``release_pages`` and ``count_slice`` are ignored in the added cycle, because the registers they act on are still held in reset. The top issues none of them in that cycle, since its register block and drain arbiter act only on a register request or a spill, each of which reaches them through a two-flop synchronizer that the same core reset clears.
 
 Hits of port p of partition q are hits of top port 8q + p. The partition's reserve entry after reset is 0x90 at 16 slices and 0x98 at 32. The top's overflow counter of port 8q + p adds bits 4p + 3 to 4p of ``hit_discard_count`` in every cycle, and any non-zero count sets the flag ``overflow``.

@@ -568,7 +568,102 @@ The minimum length is set so that the reset's copy in the slowest domain it reac
      - ``clk_reg``
      - 4 x 50 ns = 200 ns
 
-A single minimum length of 200 ns is specified for all three, with all clocks running. While ``scan_en`` is high the reset synchronizers' outputs are held inactive.
+A single minimum length of 200 ns is specified for all three, with all clocks running. While ``scan_en`` is high the outputs of the reset synchronizers and of the partitions' local reset registers are held inactive.
+
+Partition reset network
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's ``rst_n`` comes from the top's core reset synchronizer and is already synchronous to ``clk_core``, so one more stage is enough to re-time it. It drives only the partition's local reset registers (``reset_local``), and each of them drives the reset pins and clock-gate enables of one group of units. A local reset register is a single flip-flop that ``rst_n`` clears asynchronously and that loads 1 at every ``clk_core`` edge while ``rst_n`` is high. Assertion therefore stays asynchronous, and every group is released at the same edge, one ``clk_core`` cycle after ``rst_n`` rises. While ``scan_en`` is high the register's output is held inactive, as a synchronizer's is. The effect at the partition's ports is given in the interface document, section Partition ``ingest``.
+
+As a single net to all 2,625 reset pins and the clock-gate enables, ``rst_n`` was buffered by the placer into a chain 26 deep, with marginal recovery timing. The groups are therefore formed by load count rather than by place, with at most about 400 reset pins each. The counts below are flip-flop bits with an asynchronous reset in the RTL, and a clock-gate enable counts as one load.
+
+.. list-table:: Local reset registers
+   :header-rows: 1
+
+   * - Register
+     - Resets
+     - Reset pins, 16 slices
+     - Clock-gate enables
+     - Reset pins, 32 slices
+   * - ``u_reset_lanes01``
+     - ``hit_port``, ``compressor`` and ``port_fifo`` of ports 0 and 1
+     - 32
+     - 0
+     - 32
+   * - ``u_reset_lanes23``
+     - the same units of ports 2 and 3
+     - 32
+     - 0
+     - 32
+   * - ``u_reset_lanes45``
+     - the same units of ports 4 and 5
+     - 32
+     - 0
+     - 32
+   * - ``u_reset_lanes67``
+     - the same units of ports 6 and 7
+     - 32
+     - 0
+     - 32
+   * - ``u_reset_pairing``
+     - ``hit_pairing``
+     - 200
+     - 0
+     - 392
+   * - ``u_reset_allocator``
+     - ``word_buffer``, ``bank_allocator``, ``page_allocator``, ``drain_reader`` and the four ``bank_port`` units
+     - 258
+     - 0
+     - 324
+   * - ``u_reset_curve``
+     - ``curve_table`` and ``partition_regs``
+     - 346
+     - 20
+     - 346
+   * - ``g_reset_slices[0].u_reset``
+     - slices 0 to 3 of ``slice_table`` and its ``count_value`` register
+     - 313
+     - 8
+     - 313
+   * - ``g_reset_slices[k].u_reset``, k from 1 to 3 (to 7 at 32 slices)
+     - slices 4k to 4k + 3 of ``slice_table``
+     - 300 each
+     - 8 each
+     - 300 each
+   * - Total
+     - 11 registers at 16 slices, 15 at 32
+     - 2,145
+     - 52 (84 at 32 slices)
+     - 3,603
+
+Each slice's reset pins are its open-page flags and fill counts (66), its ``has_chain`` flag and closed-page count (8) and its bit of ``closed_last_cycle``. ``rst_n`` itself has one load in each local register, 11 at 16 slices and 15 at 32. The floorplan check on the placed partition holds each register's net, through the buffers that placement adds, to the sum of its reset pins and clock-gate enables at 16 slices, and ``rst_n`` to the local registers alone.
+
+Registers whose reset value is never observed have no reset. Each is read only behind a valid bit or after a write that always comes first, and none of them reaches a partition output or a control decision before that. They are listed in the table below. Data registers that never had a reset are not listed.
+
+.. list-table:: Registers without reset
+   :header-rows: 1
+
+   * - Register
+     - Bits, 16 slices (32 slices)
+     - Reason
+   * - ``slice_table``, P and Q page numbers of each slice
+     - 192 (384)
+     - The bank allocator and the drain reader read a page number only while its valid bit is set. A page number moves from Q to P together with Q's valid bit, and a release already leaves both page numbers as they are.
+   * - ``slice_table``, tail page of each slice
+     - 96 (192)
+     - The tail is read only to write a link, which needs ``has_chain``. The edge that sets ``has_chain`` also writes the tail.
+   * - ``slice_table``, head page of each slice
+     - 96 (192)
+     - The drain reader reads the head only for a slice with closed pages. The head is written with ``has_chain``, and a page closes at least eight cycles after it was opened.
+   * - ``page_allocator``, ``queue_page``
+     - 48 (48)
+     - The refill takes only the valid entries, and the bank allocator uses an entry only for a page that it opens, which needs ``queue_valid`` at its pointer.
+   * - ``bank_allocator``, ``window_slice``
+     - 16 (20)
+     - Read only for window words whose ``window_valid`` bit is set, and copied into the retirement record, which is read only with ``record_valid`` or ``record_open``. The one-hot copy ``window_select`` keeps its reset, because it drives the slice table's clock-gate enables.
+   * - ``hit_port``, ``accept_slice`` of each port
+     - 32 (40)
+     - Read only with the port's ``hit_accept`` strobe.
 
 SRAM timing
 -----------
@@ -767,7 +862,7 @@ Clock gates are ``sg13g2_slgcp_1`` cells instantiated in a wrapper, with ``scan_
 Test
 ----
 
-Scan is full, with rising-edge flops only and 36 chains, one clock domain each. Each partition has eight chains on ``clk_core``. The top has two chains on ``clk_core``, one on ``clk_link`` and one on ``clk_reg``. No chain ends on the first stage of a synchronizer. While ``scan_en`` is high the reset synchronizers' outputs are held inactive and the SRAM enable is held off. The chains are stitched by the layout flow after a first global placement, by location, and the chain numbering is given in the interface document, section Scan.
+Scan is full, with rising-edge flops only and 36 chains, one clock domain each. Each partition has eight chains on ``clk_core``. The top has two chains on ``clk_core``, one on ``clk_link`` and one on ``clk_reg``. No chain ends on the first stage of a synchronizer. While ``scan_en`` is high the outputs of the reset synchronizers and of the partitions' local reset registers are held inactive and the SRAM enable is held off. The chains are stitched by the layout flow after a first global placement, by location, and the chain numbering is given in the interface document, section Scan.
 
 Power
 -----

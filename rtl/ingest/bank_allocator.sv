@@ -77,6 +77,9 @@ module bank_allocator #(
   logic [7:0][SLICE_BITS-1:0] candidate_slice;
   logic [7:0]                 candidate_valid;
   logic [7:0][N_SLICES-1:0]   candidate_select;
+  logic [3:0]                 window_valid_next;
+  logic [3:0][SLICE_BITS-1:0] window_slice_next;
+  logic [3:0][N_SLICES-1:0]   window_select_next;
 
   logic [3:0]                 record_discard;
   logic [3:0][5:0]            record_ports;
@@ -282,30 +285,35 @@ module bank_allocator #(
     end
   end
 
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      window_slice_next[w] = '0;
+      window_select_next[w] = '0;
+      window_valid_next[w] = 1'b0;
+      for (int count = 0; count < 5; count++) begin
+        window_slice_next[w] = window_slice_next[w] | ({SLICE_BITS{remove[count]}} & candidate_slice[w + count]);
+        window_select_next[w] = window_select_next[w] | ({N_SLICES{remove[count]}} & candidate_select[w + count]);
+        window_valid_next[w] = window_valid_next[w] | (remove[count] & candidate_valid[w + count]);
+      end
+    end
+  end
+
   // the window slices are also held one-hot, which keeps a decoder out of the loop
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       window_valid <= 4'd0;
-      window_slice <= '0;
       window_select <= '0;
     end else begin
-      for (int w = 0; w < 4; w++) begin
-        logic [SLICE_BITS-1:0] slice;
-        logic [N_SLICES-1:0]   select;
-        logic                  valid;
-        slice = '0;
-        select = '0;
-        valid = 1'b0;
-        for (int count = 0; count < 5; count++) begin
-          slice = slice | ({SLICE_BITS{remove[count]}} & candidate_slice[w + count]);
-          select = select | ({N_SLICES{remove[count]}} & candidate_select[w + count]);
-          valid = valid | (remove[count] & candidate_valid[w + count]);
-        end
-        window_slice[w] <= slice;
-        window_select[w] <= select;
-        window_valid[w] <= valid;
-      end
+      window_valid <= window_valid_next;
+      window_select <= window_select_next;
     end
+  end
+
+  // The slice numbers are not reset, since each is read only with its
+  // window_valid bit. The one-hot copy is reset, because it opens the slice
+  // table's clock gates.
+  always_ff @(posedge clk_core) begin
+    window_slice <= window_slice_next;
   end
 
   assign window_empty = !window_valid[0];

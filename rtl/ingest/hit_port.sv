@@ -62,7 +62,6 @@ module hit_port #(
       occupancy <= 2'd0;
       hit_ready <= 1'b0;
       hit_accept <= 1'b0;
-      accept_slice <= '0;
     end else begin
       if (accepted)
         write_pointer <= !write_pointer;
@@ -71,8 +70,12 @@ module hit_port #(
       occupancy <= occupancy_next;
       hit_ready <= accept_enable && memory_room && (occupancy_next < 2'd2);
       hit_accept <= accepted;
-      accept_slice <= hit_data[31 -: SLICE_BITS];
     end
+  end
+
+  // read only with hit_accept, so not reset
+  always_ff @(posedge clk_core) begin
+    accept_slice <= hit_data[31 -: SLICE_BITS];
   end
 
 endmodule

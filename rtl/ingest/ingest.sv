@@ -6,7 +6,8 @@ module ingest #(
   parameter  int N_SLICES = `DRB_N_SLICES,
   localparam int SLICE_BITS = $clog2(N_SLICES),
   localparam int DEPTH = N_SLICES / 2 + 8,
-  localparam int OCCUPANCY_BITS = $clog2(DEPTH + 1)
+  localparam int OCCUPANCY_BITS = $clog2(DEPTH + 1),
+  localparam int SLICE_GROUPS = N_SLICES / 4
 ) (
   input  logic         clk_core,
   input  logic         rst_n,
@@ -36,6 +37,12 @@ module ingest #(
   input  logic [7:0]   scan_in,
   output logic [7:0]   scan_out
 );
+
+  logic [3:0]                      lane_rst_n;
+  logic                            pairing_rst_n;
+  logic                            allocator_rst_n;
+  logic                            curve_rst_n;
+  logic [SLICE_GROUPS-1:0]         slice_rst_n;
 
   logic [9:0][15:0]                slope;
   logic [9:0][15:0]                intercept;
@@ -127,11 +134,71 @@ module ingest #(
   logic [5:0]                      chain_next;
   logic                            pipeline_idle;
 
+  // Local reset registers. Only these take rst_n, and their groups are
+  // sized by reset load count rather than by place.
+  reset_local u_reset_lanes01 (
+    .clk         (clk_core),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .rst_local_n (lane_rst_n[0])
+  );
+
+  reset_local u_reset_lanes23 (
+    .clk         (clk_core),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .rst_local_n (lane_rst_n[1])
+  );
+
+  reset_local u_reset_lanes45 (
+    .clk         (clk_core),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .rst_local_n (lane_rst_n[2])
+  );
+
+  reset_local u_reset_lanes67 (
+    .clk         (clk_core),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .rst_local_n (lane_rst_n[3])
+  );
+
+  reset_local u_reset_pairing (
+    .clk         (clk_core),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .rst_local_n (pairing_rst_n)
+  );
+
+  reset_local u_reset_allocator (
+    .clk         (clk_core),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .rst_local_n (allocator_rst_n)
+  );
+
+  reset_local u_reset_curve (
+    .clk         (clk_core),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .rst_local_n (curve_rst_n)
+  );
+
+  for (genvar group = 0; group < SLICE_GROUPS; group++) begin : g_reset_slices
+    reset_local u_reset (
+      .clk         (clk_core),
+      .rst_n       (rst_n),
+      .scan_en     (scan_en),
+      .rst_local_n (slice_rst_n[group])
+    );
+  end
+
   // port lanes
   for (genvar port = 0; port < 8; port++) begin : g_port
     hit_port #(.N_SLICES(N_SLICES)) u_hit_port (
       .clk_core      (clk_core),
-      .rst_n         (rst_n),
+      .rst_n         (lane_rst_n[port / 2]),
       .scan_en       (scan_en),
       .hit_valid     (hit_valid[port]),
       .hit_ready     (hit_ready[port]),
@@ -149,7 +216,7 @@ module ingest #(
 
     compressor #(.N_SLICES(N_SLICES)) u_compressor (
       .clk_core    (clk_core),
-      .rst_n       (rst_n),
+      .rst_n       (lane_rst_n[port / 2]),
       .in_valid    (skid_take[port]),
       .in_data     (skid_data[port]),
       .slope       (slope),
@@ -162,7 +229,7 @@ module ingest #(
 
     port_fifo #(.N_SLICES(N_SLICES)) u_port_fifo (
       .clk_core       (clk_core),
-      .rst_n          (rst_n),
+      .rst_n          (lane_rst_n[port / 2]),
       .scan_en        (scan_en),
       .in_valid       (compressed_valid[port]),
       .in_hit         (compressed_hit[port]),
@@ -179,7 +246,7 @@ module ingest #(
 
   curve_table u_curve_table (
     .clk_core    (clk_core),
-    .rst_n       (rst_n),
+    .rst_n       (curve_rst_n),
     .scan_en     (scan_en),
     .entry_write (table_write),
     .write_data  (cfg_wdata),
@@ -190,7 +257,7 @@ module ingest #(
   // pairing and word buffer, beside the lanes
   hit_pairing #(.N_SLICES(N_SLICES)) u_hit_pairing (
     .clk_core          (clk_core),
-    .rst_n             (rst_n),
+    .rst_n             (pairing_rst_n),
     .scan_en           (scan_en),
     .release_all       (release_pages),
     .head_valid        (head_valid),
@@ -219,7 +286,7 @@ module ingest #(
 
   word_buffer #(.N_SLICES(N_SLICES)) u_word_buffer (
     .clk_core     (clk_core),
-    .rst_n        (rst_n),
+    .rst_n        (allocator_rst_n),
     .scan_en      (scan_en),
     .word_write   (word_write),
     .word_valid   (word_valid),
@@ -239,7 +306,7 @@ module ingest #(
   // allocation loop
   bank_allocator #(.N_SLICES(N_SLICES)) u_bank_allocator (
     .clk_core          (clk_core),
-    .rst_n             (rst_n),
+    .rst_n             (allocator_rst_n),
     .occupancy         (occupancy),
     .word_write        (word_write),
     .new_valid         (new_valid),
@@ -275,7 +342,7 @@ module ingest #(
 
   slice_table #(.N_SLICES(N_SLICES)) u_slice_table (
     .clk_core           (clk_core),
-    .rst_n              (rst_n),
+    .rst_n              (slice_rst_n),
     .scan_en            (scan_en),
     .release_all        (release_pages),
     .p_valid            (p_valid),
@@ -312,7 +379,7 @@ module ingest #(
 
   page_allocator u_page_allocator (
     .clk_core     (clk_core),
-    .rst_n        (rst_n),
+    .rst_n        (allocator_rst_n),
     .scan_en      (scan_en),
     .release_all  (release_pages),
     .queue_page   (queue_page),
@@ -340,7 +407,7 @@ module ingest #(
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
     bank_port u_bank_port (
       .clk_core      (clk_core),
-      .rst_n         (rst_n),
+      .rst_n         (allocator_rst_n),
       .scan_en       (scan_en),
       .write         (bank_write[bank]),
       .write_address (bank_address[bank]),
@@ -354,7 +421,7 @@ module ingest #(
 
   drain_reader u_drain_reader (
     .clk_core      (clk_core),
-    .rst_n         (rst_n),
+    .rst_n         (allocator_rst_n),
     .drain_start   (drain_start),
     .drain_slice   (drain_slice),
     .read_slice    (read_slice),
@@ -386,7 +453,7 @@ module ingest #(
 
   partition_regs #(.N_SLICES(N_SLICES)) u_partition_regs (
     .clk_core      (clk_core),
-    .rst_n         (rst_n),
+    .rst_n         (curve_rst_n),
     .cfg_write     (cfg_write),
     .cfg_addr      (cfg_addr),
     .cfg_wdata     (cfg_wdata),

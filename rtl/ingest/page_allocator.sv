@@ -78,21 +78,29 @@ module page_allocator (
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       queue_valid <= 8'd0;
-      queue_page <= '0;
     end else if (release_all) begin
       queue_valid <= 8'd0;
     end else begin
       for (int index = 0; index < 8; index++) begin
-        logic [5:0] page;
-        logic       valid;
-        page = 6'd0;
+        logic valid;
         valid = 1'b0;
-        for (int taken = 0; taken < 5; taken++) begin
-          page = page | ({6{queue_take[taken]}} & combined_page[index + taken]);
+        for (int taken = 0; taken < 5; taken++)
           valid = valid | (queue_take[taken] & combined_valid[index + taken]);
-        end
-        queue_page[index] <= page;
         queue_valid[index] <= valid;
+      end
+    end
+  end
+
+  // Queued pages are not reset. The allocator takes an entry only where
+  // queue_valid is set, and the refill reads valid entries alone.
+  always_ff @(posedge clk_core) begin
+    if (!release_all) begin
+      for (int index = 0; index < 8; index++) begin
+        logic [5:0] page;
+        page = 6'd0;
+        for (int taken = 0; taken < 5; taken++)
+          page = page | ({6{queue_take[taken]}} & combined_page[index + taken]);
+        queue_page[index] <= page;
       end
     end
   end

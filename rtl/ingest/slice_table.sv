@@ -1,9 +1,10 @@
 module slice_table #(
   parameter  int N_SLICES = 16,
-  localparam int SLICE_BITS = $clog2(N_SLICES)
+  localparam int SLICE_BITS = $clog2(N_SLICES),
+  localparam int RESET_GROUPS = N_SLICES / 4
 ) (
   input  logic                           clk_core,
-  input  logic                           rst_n,
+  input  logic [RESET_GROUPS-1:0]        rst_n,
   input  logic                           scan_en,
   input  logic                           release_all,
   output logic [N_SLICES-1:0]            p_valid,
@@ -42,7 +43,6 @@ module slice_table #(
   logic [N_SLICES-1:0][5:0] head_page;
   logic [N_SLICES-1:0][5:0] tail_page;
   logic [N_SLICES-1:0][6:0] closed_pages;
-  logic [N_SLICES-1:0]      closing;
   logic [N_SLICES-1:0]      closed_last_cycle;
 
   logic [N_SLICES-1:0][5:0] p_words;
@@ -53,7 +53,9 @@ module slice_table #(
 
   // open pages and fill counts
   for (genvar slice = 0; slice < N_SLICES; slice++) begin : g_open
+    logic            slice_rst_n;
     logic            open_clk;
+    logic            closed_before;
     logic            valid_p;
     logic [5:0]      page_p;
     logic [3:0][7:0] fill_p;
@@ -84,11 +86,13 @@ module slice_table #(
       close = valid_p && fill_p[0][7] && fill_p[1][7] && fill_p[2][7] && fill_p[3][7];
     end
 
+    assign slice_rst_n = rst_n[slice / 4];
+
     // the gate opens during reset, so the entry is cleared even where
     // the reset was already low when the flops powered up
     clock_gate u_clock_gate (
       .clk         (clk_core),
-      .enable      (slice_touch[slice] || close || release_all || !rst_n),
+      .enable      (slice_touch[slice] || close || release_all || !slice_rst_n),
       .test_enable (scan_en),
       .gated_clk   (open_clk)
     );
@@ -97,13 +101,11 @@ module slice_table #(
     // open, moves to P then. Until that edge every level of the slice is 8
     // plus Q's count, so the choice is the same as with Q already in P, and
     // the close stays out of the grant's path.
-    always_ff @(posedge open_clk or negedge rst_n) begin
-      if (!rst_n) begin
+    always_ff @(posedge open_clk or negedge slice_rst_n) begin
+      if (!slice_rst_n) begin
         valid_p <= 1'b0;
-        page_p <= 6'd0;
         fill_p <= '0;
         valid_q <= 1'b0;
-        page_q <= 6'd0;
         fill_q <= '0;
       end else if (release_all) begin
         valid_p <= 1'b0;
@@ -112,18 +114,34 @@ module slice_table #(
         fill_q <= '0;
       end else if (close) begin
         valid_p <= valid_q_next;
-        page_p <= page_q_next;
         fill_p <= fill_q_next;
         valid_q <= 1'b0;
         fill_q <= '0;
       end else begin
         valid_p <= valid_p_next;
-        page_p <= page_p_next;
         fill_p <= fill_p_next;
         valid_q <= valid_q_next;
-        page_q <= page_q_next;
         fill_q <= fill_q_next;
       end
+    end
+
+    // page numbers are not reset, since each is read only while its valid bit is set
+    always_ff @(posedge open_clk) begin
+      if (!release_all) begin
+        if (close) begin
+          page_p <= page_q_next;
+        end else begin
+          page_p <= page_p_next;
+          page_q <= page_q_next;
+        end
+      end
+    end
+
+    always_ff @(posedge clk_core or negedge slice_rst_n) begin
+      if (!slice_rst_n)
+        closed_before <= 1'b0;
+      else
+        closed_before <= close && !release_all;
     end
 
     assign p_valid[slice] = valid_p;
@@ -132,18 +150,12 @@ module slice_table #(
     assign q_valid[slice] = valid_q;
     assign q_page[slice] = page_q;
     assign q_fill[slice] = fill_q;
-    assign closing[slice] = close;
-  end
-
-  always_ff @(posedge clk_core or negedge rst_n) begin
-    if (!rst_n)
-      closed_last_cycle <= '0;
-    else
-      closed_last_cycle <= closing & ~{N_SLICES{release_all}};
+    assign closed_last_cycle[slice] = closed_before;
   end
 
   // chain ends, one cycle after the retirement record
   for (genvar slice = 0; slice < N_SLICES; slice++) begin : g_chain
+    logic       slice_rst_n;
     logic       chain_clk;
     logic       opened;
     logic [5:0] page;
@@ -162,31 +174,38 @@ module slice_table #(
         end
     end
 
+    assign slice_rst_n = rst_n[slice / 4];
+
     clock_gate u_clock_gate (
       .clk         (clk_core),
-      .enable      (opened || closed_last_cycle[slice] || release_all || !rst_n),
+      .enable      (opened || closed_last_cycle[slice] || release_all || !slice_rst_n),
       .test_enable (scan_en),
       .gated_clk   (chain_clk)
     );
 
-    always_ff @(posedge chain_clk or negedge rst_n) begin
-      if (!rst_n) begin
+    always_ff @(posedge chain_clk or negedge slice_rst_n) begin
+      if (!slice_rst_n) begin
         has_chain <= 1'b0;
-        head <= 6'd0;
-        tail <= 6'd0;
         closed <= 7'd0;
       end else if (release_all) begin
         has_chain <= 1'b0;
         closed <= 7'd0;
       end else begin
-        if (opened) begin
+        if (opened)
           has_chain <= 1'b1;
-          tail <= page;
-          if (!has_chain)
-            head <= page;
-        end
         if (closed_last_cycle[slice])
           closed <= closed + 7'd1;
+      end
+    end
+
+    // Head and tail are not reset. The tail is read only for a link, which
+    // needs has_chain, and the head only once a page has closed, which is
+    // well after has_chain was set.
+    always_ff @(posedge chain_clk) begin
+      if (!release_all && opened) begin
+        tail <= page;
+        if (!has_chain)
+          head <= page;
       end
     end
 
@@ -252,8 +271,8 @@ module slice_table #(
   assign count_index = count_slice[SLICE_BITS-1:0];
   assign count_next = {closed_pages[count_index][6:0], 6'd0} + {5'd0, open_words[count_index], 1'b0} + 13'(count_waiting);
 
-  always_ff @(posedge clk_core or negedge rst_n) begin
-    if (!rst_n)
+  always_ff @(posedge clk_core or negedge rst_n[0]) begin
+    if (!rst_n[0])
       count_value <= 13'd0;
     else if (count_in_range)
       count_value <= count_next;
