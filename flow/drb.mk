@@ -77,10 +77,11 @@ $(DRB_BUILD)/4_place.odb: $(DRB_BUILD)/3_pdn.odb flow/drb/place.tcl \
 # its global placement exists
 DRB_PARTITION_DEF ?= $(INGEST_BUILD)/4_1_global.def
 
-$(DRB_REPORTS)/floorplan_check.rpt: $(DRB_BUILD)/4_place.odb $(INGEST_BUILD)/4_place.odb tests/floorplan_check.tcl flow/drb/settings.tcl
+$(DRB_REPORTS)/floorplan_check.rpt: $(DRB_BUILD)/4_place.odb $(INGEST_BUILD)/4_place.odb tests/floorplan_check.tcl flow/drb/settings.tcl \
+  $(INGEST_RESET_LOADS)
 	$(DRB_ENV) CHECK_LEVEL=drb CHECK_DEF=$(DRB_BUILD)/4_place.def CHECK_REPORT=$@.drb \
 	  $(PNR) -log $(DRB_BUILD)/floorplan_check.log tests/floorplan_check.tcl
-	$(INGEST_ENV) CHECK_LEVEL=ingest CHECK_DEF=$(DRB_PARTITION_DEF) CHECK_REPORT=$@.ingest \
+	$(INGEST_ENV) CHECK_LEVEL=ingest CHECK_DEF=$(DRB_PARTITION_DEF) CHECK_REPORT=$@.ingest CHECK_RESET_LOADS=$(INGEST_RESET_LOADS) \
 	  $(PNR) -log $(DRB_BUILD)/floorplan_check_ingest.log tests/floorplan_check.tcl
 	cat $@.drb $@.ingest > $@
 

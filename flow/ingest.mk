@@ -196,7 +196,18 @@ ingest-clean:
 # floorplan and scan targets of the placed partition
 ingest-floorplan-check: $(INGEST_REPORTS)/floorplan_check.rpt
 
+# the load count that the specification states for each local reset register
+INGEST_RESET_LOADS ?= tests/cases/local_reset_loads.tcl
+
 $(INGEST_REPORTS)/floorplan_check.rpt: $(INGEST_BUILD)/4_place.odb tests/floorplan_check.tcl \
-  $(INGEST_SETTINGS)/floorplan.tcl $(INGEST_SETTINGS)/place.tcl
-	$(INGEST_ENV) CHECK_LEVEL=ingest CHECK_DEF=$(INGEST_BUILD)/4_1_global.def CHECK_REPORT=$@ \
+  $(INGEST_SETTINGS)/floorplan.tcl $(INGEST_SETTINGS)/place.tcl $(INGEST_RESET_LOADS)
+	$(INGEST_ENV) CHECK_LEVEL=ingest CHECK_DEF=$(INGEST_BUILD)/4_1_global.def CHECK_REPORT=$@ CHECK_RESET_LOADS=$(INGEST_RESET_LOADS) \
 	  $(PNR) -log $(INGEST_BUILD)/floorplan_check.log tests/floorplan_check.tcl
+
+# another placement draw of the same flow, through the routed repair, in a
+# build folder of its own
+INGEST_DRAW_SEED ?= 2
+
+.PHONY: ingest-draw
+ingest-draw:
+	PLACE_SEED=$(INGEST_DRAW_SEED) $(MAKE) INGEST_BUILD=$(BUILD)/ingest_draw$(INGEST_DRAW_SEED) ingest-repair

@@ -64,6 +64,80 @@ proc driver_of {net} {
   return ""
 }
 
+# the nets that a port reaches through buffers and inverters
+proc port_tree {block port} {
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    return {}
+  }
+  set nets [list [$bterm getNet]]
+  set tree [dict create [[$bterm getNet] getName] 1]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        set net [$output getNet]
+        if {[$output isOutputSignal] && $net ne "NULL" && ![dict exists $tree [$net getName]]} {
+          dict set tree [$net getName] 1
+          lappend nets $net
+        }
+      }
+    }
+  }
+  return $tree
+}
+
+# the leaf loads of a net, through buffers, inverters and the logic gates
+# that join it with a net of the given tree, and the most buffers on the way
+proc leaf_loads {net joined} {
+  set loads {}
+  set depth 0
+  set front [list [list $net 0]]
+  set seen {}
+  while {[llength $front]} {
+    set next {}
+    foreach entry $front {
+      lassign $entry net level
+      if {[dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      set depth [expr {max($depth, $level)}]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SCD"} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set join 0
+        if {[$inst findITerm CLK] ne "NULL"} {
+          lappend loads $iterm
+          continue
+        }
+        foreach other [$inst getITerms] {
+          if {$other ne $iterm && [$other isInputSignal] && [$other getNet] ne "NULL" && [dict exists $joined [[$other getNet] getName]]} {
+            set join 1
+          }
+        }
+        if {$join || [regexp {^sg13g2_(buf|inv)_} $master]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [list [$output getNet] [expr {$join ? $level : $level + 1}]]
+            }
+          }
+        } else {
+          lappend loads $iterm
+        }
+      }
+    }
+    set front $next
+  }
+  list $loads $depth
+}
+
 # count scan chains that run from scan_in[k] to scan_out[k]
 proc chain_ends {block count scan_masters} {
   set chains 0
@@ -296,6 +370,56 @@ proc check_partition {} {
   }
   judge "partition pin sides" [expr {![llength $wrong]}] "[llength $wrong] wrong [lrange $wrong 0 5]"
   judge "partition signal layers" [expr {![llength $high]}] "pins above Metal5: [llength $high]"
+
+  # local reset registers, each held to the load count that the
+  # specification states for it, and rst_n reaching nothing else. each
+  # register's output passes the gate that holds it inactive in shift.
+  source $::env(CHECK_RESET_LOADS)
+  set scan_enable [port_tree $block scan_en]
+  set registers {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^(.*u_reset[^/]*)/released(\$[^/]*)?$} [$inst getName] -> prefix] && [$inst findITerm RESET_B] ne "NULL"} {
+      dict set registers $prefix $inst
+    }
+  }
+  set index 0
+  foreach prefix [lsort [dict keys $registers]] {
+    set flop [dict get $registers $prefix]
+    set output [$flop findITerm Q]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      judge "local reset $index" 0 "$prefix has no output net"
+      incr index
+      continue
+    }
+    lassign [leaf_loads [$output getNet] $scan_enable] loads depth
+    if {[dict exists $local_reset_loads $prefix]} {
+      set limit [dict get $local_reset_loads $prefix]
+      judge "local reset $index" [expr {[llength $loads] <= $limit}] "$prefix [llength $loads] loads, at most $limit, $depth buffers deep"
+    } else {
+      judge "local reset $index" 0 "$prefix [llength $loads] loads, not in the stated list"
+    }
+    incr index
+  }
+  foreach prefix [dict keys $local_reset_loads] {
+    if {![dict exists $registers $prefix]} {
+      judge "local reset $index" 0 "$prefix stated but not found"
+      incr index
+    }
+  }
+  set port [$block findBTerm rst_n]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    judge "rst_n loads" 0 "no rst_n net"
+  } else {
+    lassign [leaf_loads [$port getNet] [dict create]] loads depth
+    set others 0
+    foreach iterm $loads {
+      if {![regexp {u_reset[^/]*/released(\$[^/]*)?$} [[$iterm getInst] getName]] || [[$iterm getMTerm] getName] ne "RESET_B"} {
+        incr others
+      }
+    }
+    judge "rst_n loads" [expr {!$others && [llength $loads] == [dict size $registers]}] \
+      "[llength $loads] loads, $others besides the local registers' resets, $depth buffers deep"
+  }
 
   lassign [chain_ends $block $scan_chain_count [dict values $scan_twin]] chains bad_end
   judge "partition scan chains" [expr {$chains == $scan_chain_count && ![llength $bad_end]}] "$chains of $scan_chain_count"

@@ -124,6 +124,7 @@ targets-check:
 	$(DRB_ENV) CHECK_LEVEL=drb CHECK_DEF=$(TARGETS_TOP_DEF) CHECK_REPORT=$(TARGETS_BUILD)/floorplan_drb.rpt \
 	  timeout $(TARGETS_TIMEOUT) $(PNR) -log $(TARGETS_BUILD)/floorplan_drb.log tests/floorplan_check.tcl || true
 	$(INGEST_ENV) CHECK_LEVEL=ingest CHECK_DEF=$(TARGETS_PARTITION_DEF) CHECK_REPORT=$(TARGETS_BUILD)/floorplan_ingest.rpt \
+	  CHECK_RESET_LOADS=$(INGEST_RESET_LOADS) \
 	  timeout $(TARGETS_TIMEOUT) $(PNR) -log $(TARGETS_BUILD)/floorplan_ingest.log tests/floorplan_check.tcl || true
 	python3 tests/targets.py $(TARGETS_SIGNOFF) $(TARGETS_NETLISTS) \
 	  --floorplan ingest=$(TARGETS_BUILD)/floorplan_ingest.rpt --floorplan drb=$(TARGETS_BUILD)/floorplan_drb.rpt \

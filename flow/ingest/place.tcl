@@ -35,43 +35,8 @@ foreach region [$block getRegions] {
 source flow/common/fences.tcl
 adopt_into_fences $block
 
-# reset into the clock gates' enables
-# The gates open during reset, so rst_n also feeds logic ahead of their
-# enable pins, with a budget of half the period. Deep in the asynchronous
-# reset tree that logic missed it by 0.6 ns after global routing, so it gets
-# a buffer of its own on the port's net.
-set reset_net [$block findNet rst_n]
-set reset_nets [list $reset_net]
-set enable_loads {}
-for {set index 0} {$index < [llength $reset_nets]} {incr index} {
-  foreach iterm [[lindex $reset_nets $index] getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-      lappend reset_nets [[$inst findITerm X] getNet]
-    } elseif {[[$iterm getMTerm] getName] ne "RESET_B"} {
-      lappend enable_loads $iterm
-    }
-  }
-}
-if {![llength $enable_loads]} {
-  error "no load of rst_n besides reset pins"
-}
-set enable_net [odb::dbNet_create $block reset_enable]
-set enable_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] reset_enable_buffer]
-[$enable_buffer findITerm A] connect $reset_net
-[$enable_buffer findITerm X] connect $enable_net
-foreach iterm $enable_loads {
-  $iterm disconnect
-  $iterm connect $enable_net
-}
-global_connect
-puts "reset: [llength $enable_loads] enable loads on their own buffer"
-
 # global placement
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -density $place_density -random_seed $place_seed
 
 # the central band stays free of logic in global placement alone, so that
 # repair can still place repeaters on the east pins' wires across it
