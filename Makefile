@@ -79,9 +79,15 @@ ci-early-drb: ingest-placed-views
 	$(MAKE) $(CI_DRB_BUILD)/synth.v DRB_BUILD=$(CI_DRB_BUILD) DRB_PARTITION_LIB=$(INGEST_PLACED_VIEWS)/ingest_slow.lib
 	$(SIGNOFF) run signoff/drb.toml --early $(CI_DRB_BUILD)/synth.v -D partition_views=$(INGEST_PLACED_VIEWS) --out $(SIGNOFF_OUT)/drb_early
 
-.PHONY: ci-steps
+.PHONY: ci-steps ci-background-steps
 ci-steps:
 	@echo $(CI_STEPS)
+
+# steps that need only the sources, which CI runs beside the others
+CI_BACKGROUND_STEPS = ci-function-drb
+
+ci-background-steps:
+	@echo $(CI_BACKGROUND_STEPS)
 
 # small copies of the layout pictures for the documents, written by
 # these rules from the flow's pictures

@@ -31,7 +31,9 @@ for name in files:
     else:
         seen[name] = [digest, status.st_mtime_ns]
 
+# a make of its own may run beside this one, so each writes its own copy
 os.makedirs(os.path.dirname(cache_path), exist_ok=True)
-with open(cache_path + ".new", "w") as cache:
+scratch = f"{cache_path}.{os.getpid()}"
+with open(scratch, "w") as cache:
     json.dump(seen, cache)
-os.replace(cache_path + ".new", cache_path)
+os.replace(scratch, cache_path)
