@@ -220,8 +220,15 @@ if {[llength $enable_iterms] != 4} {
   error "[llength $enable_iterms] sram enable gates found on the scan_en tree, not 4"
 }
 
-# one branch a polarity, driven from the root
-lassign [[[$scan_root getFirstOutput] getInst] getLocation] root_x root_y
+# one branch a polarity, driven from the root and placed at the port's
+# buffer, or at the first cell on the port's net where repair split it
+set root_driver [$scan_root getFirstOutput]
+if {$root_driver ne "NULL"} {
+  set root_inst [$root_driver getInst]
+} else {
+  set root_inst [[lindex [$scan_root getITerms] 0] getInst]
+}
+lassign [$root_inst getLocation] root_x root_y
 set branches [dict create]
 foreach item $enable_iterms {
   lassign $item iterm parity
