@@ -38,12 +38,21 @@ set_output_delay {*}$outside -min 0.0 [get_ports hit_ready]
 # corner, and every partition output is registered, so each side keeps half
 # the period.
 set spine_budget [expr {0.5 * $period}]
-set spine_inputs [get_ports {rst_n accept_enable count_slice drain_start drain_slice drain_ready release_pages cfg_write cfg_addr cfg_wdata}]
+set spine_inputs [get_ports {accept_enable count_slice drain_start drain_slice drain_ready release_pages cfg_write cfg_addr cfg_wdata}]
 set spine_outputs [get_ports {flush_done below_reserve hit_accept hit_discard_count count_value drain_data drain_valid drain_half drain_last cfg_rdata}]
 set_input_delay {*}$outside -max $spine_budget $spine_inputs
 set_input_delay {*}$outside -min 0.0 $spine_inputs
 set_output_delay {*}$outside -max $spine_budget $spine_outputs
 set_output_delay {*}$outside -min 0.0 $spine_outputs
+
+# core reset
+# rst_n leaves the top's core reset synchronizer at the centre of the spine,
+# at most about 1.7 mm from this pin, and here reaches only the local reset
+# registers, which stand with their loads across the partition. The top
+# keeps 2.5 ns for that wire and the partition the rest of the period.
+set reset_budget 2.5
+set_input_delay {*}$outside -max $reset_budget [get_ports rst_n]
+set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
 
 # scan ports
 # they only move in shift mode, where they have 10 ns of 40 ns. the layout

@@ -636,7 +636,7 @@ As a single net to all 2,625 reset pins and the clock-gate enables, ``rst_n`` wa
      - 52 (84 at 32 slices)
      - 3,603
 
-Each slice's reset pins are its open-page flags and fill counts (66), its ``has_chain`` flag and closed-page count (8) and its bit of ``closed_last_cycle``. ``rst_n`` itself has one load in each local register, 11 at 16 slices and 15 at 32. The floorplan check on the placed partition holds each register's net, through the buffers that placement adds, to the sum of its reset pins and clock-gate enables at 16 slices, and ``rst_n`` to the local registers alone.
+Each slice's reset pins are its open-page flags and fill counts (66), its ``has_chain`` flag and closed-page count (8) and its bit of ``closed_last_cycle``. ``rst_n`` itself has one load in each local register, 11 at 16 slices and 15 at 32. The local registers are placed among their loads, so that their own nets stay inside their groups, and ``rst_n`` carries the distance from the pin. ``rst_n`` leaves the top's core reset synchronizer at the centre of the spine, at most about 1.7 mm from a partition's pin, so its budget gives the top 2.5 ns and the partition the rest of the period. The floorplan check on the placed partition holds each register's net, through the buffers that placement adds, to the sum of its reset pins and clock-gate enables at 16 slices, and ``rst_n`` to the local registers alone.
 
 Registers whose reset value is never observed have no reset. Each is read only behind a valid bit or after a write that always comes first, and none of them reaches a partition output or a control decision before that. They are listed in the table below. Data registers that never had a reset are not listed.
 

@@ -206,7 +206,7 @@ $(INGEST_REPORTS)/floorplan_check.rpt: $(INGEST_BUILD)/4_place.odb tests/floorpl
 
 # another placement draw of the same flow, through the routed repair, in a
 # build folder of its own
-INGEST_DRAW_SEED ?= 2
+INGEST_DRAW_SEED ?= 1
 
 .PHONY: ingest-draw
 ingest-draw:

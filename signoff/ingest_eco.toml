@@ -70,7 +70,9 @@ names = ["drain_slice[4]"]
 reason = "the interface carries five slice bits, but the partition holds 16 slices and is drained only for a slice with a nonzero count, so the top bit is always low here"
 
 # port budgets derived from the top: hit pins take the top's 3.75 ns plus
-# its port buffer and edge wire, spine pins half the period each side
+# its port buffer and edge wire, rst_n the wire from the top's core reset
+# synchronizer at the spine's centre, other spine pins half the period each
+# side
 [[timing.port]]
 name = "hit_*"
 modes = ["func"]
@@ -84,6 +86,13 @@ name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 2.083]
 output_ns = [0.0, 2.083]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 2.5]
 driver = "sg13g2_buf_4"
 load_ff = 20
 

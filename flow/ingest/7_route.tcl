@@ -11,6 +11,14 @@ set reports $build/reports
 detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
   -output_drc $reports/7_route_drc.rpt -verbose 1
 
+# ties and their nets stay as placed
+# The repair on extracted wires added tie cells and legalized one 430 um
+# from the SRAM mask pin that it holds, whose wire then broke the slew
+# limit at sign-off, though a tie never switches.
+set ties [get_cells -hierarchical -filter "ref_name =~ sg13g2_tie*"]
+set_dont_touch $ties
+set_dont_touch [get_nets -of_objects [get_pins -of_objects $ties -filter "direction == output"]]
+
 # timing repair on extracted wires, where the router offers one
 if {[info exists ::env(ROUTED_REPAIR)] && $::env(ROUTED_REPAIR) ne ""} {
   source $::env(ROUTED_REPAIR)
