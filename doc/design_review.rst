@@ -1,7 +1,7 @@
 Design review
 =============
 
-The design was reviewed by working concrete cases through it step by step and recomputing its budgets. Each row is a fault shown by such a case. Rows 1 to 7 come from the review of the first plan, rows 8 to 10 from a second review of the drain, the throughput and the memory limit, rows 11 to 16 from a review of the specification, rows 17 and 18 from the layout of the top and the protocol models, rows 19 to 24 from a review of the revised write path and of the throughput figure, rows 25 to 31 from a review of the revised specification by working the required traffic cases through it cycle by cycle, and row 32 from the first synthesis of the revised RTL. A fix marked open is proposed and not yet applied. Rows 9, 11 and 13 are fixed by the revised write path of the specification, whose RTL replaces the first revision's allocator.
+The design was reviewed by working concrete cases through it step by step and recomputing its budgets. Each row is a fault shown by such a case. Rows 1 to 7 come from the review of the first plan, rows 8 to 10 from a second review of the drain, the throughput and the memory limit, rows 11 to 16 from a review of the specification, rows 17 and 18 from the layout of the top and the protocol models, rows 19 to 24 from a review of the revised write path and of the throughput figure, rows 25 to 31 from a review of the revised specification by working the required traffic cases through it cycle by cycle, row 32 from the first synthesis of the revised RTL, and rows 33 to 38 from a review of the plan for the second release, which times every level with the kit's cell Liberty revision 0.1.4 and rebuilds the partition's reset network. A fix marked open is proposed and not yet applied. Rows 9, 11 and 13 are fixed by the revised write path of the specification, whose RTL replaces the first revision's allocator.
 
 .. list-table::
    :header-rows: 1
@@ -172,7 +172,39 @@ The design was reviewed by working concrete cases through it step by step and re
      - high
      - Fixed by correcting the planned size of the partition to 67,000 cells at 16 slices (specification, section Planned size). The outlines of the second freeze join the limits as die-area goals of both levels, and no function is removed. The RTL as first written gave 74,051 cells in all, and 75,355 with the corrected need. Two cuts since missed the limit by far: the window read by columns with the slices decoded in the allocator (to 71,750), and the pairing slices decoded after the stage register (71,091, not merged). The frozen netlist, with the count query summed ahead of its multiplexer again for timing, has 72,664 cells, 66,916 without buffers and ties. Proposed: pair hits per port pair ahead of the crossbar, write the buffer's words compactly into a shifting queue, and share the waiting-register reads among the heads of one slice. Any change keeps the allocator loop as it is. A third cut, synthesized on a branch that is not merged, keeps the crossbars and removes what surrounds them. The count query reads a word count kept per slice, the drain reads P, Q and the waiting hit through the allocator's front entry and the first head's read, the closed pages need no count and the tail no register of its own, the fill codes advance and close without multiplexers, and the pairing decodes its slices after the stage register. It gives 60,897 cells without buffers and ties (65,962 in all), 12,897 over the limit. Its loop path to the fill registers has three cells fewer than the frozen netlist's. The paths from the pairing's second stage through the write decision to the FIFOs and the buffer's occupancy lose about 0.5 ns of synthesized slack, to -0.59 ns, because the head slices are decoded after the stage register, and keeping them one-hot costs about 700 cells. Synthesized again with one part removed at a time, that netlist loses about 4,600 cells in all without the waiting registers' write, 9,300 without the waiting hits altogether (write, registers and read) and 5,200 without the word buffer's column write. The proposals do not lower these. Eight ports in eight slices still form eight words in one cycle, each with its own slice's waiting hit, and only the first head of a slice already reads its waiting register. A shifting queue would give each of the 16 entries 13 sources, against 8 for each of the eight columns now. The limit was therefore out of reach of the write path's RTL alone, and the frozen netlist's 66,916 cells stand against the corrected planned size.
      - synthesis per-unit counts, size check and die-area goals of the whole sign-off at both levels
+   * - 33
+     - Local reset registers assigned by floorplan region leave one large net. The slice table holds about 1,600 reset flip-flops and the page and bank allocators about 260, all placed together around the allocator loop, so a register for the central band would drive about 1,850 loads and placement would chain them again. Removing the resets of data registers frees far fewer pins than that.
+     - high
+     - The local reset registers are assigned by load count, one for each four slices of the slice table among them, and no net has more than 366 loads at 16 slices. The specification lists each register with its load count.
+     - floorplan check of each local reset net's load count on the placed partition, recovery and removal at both corners on two placement draws (partition run record "Ingest: local reset registers on the installed kit's Liberty")
+   * - 34
+     - A local reset register built from the reset synchronizer wrapper adds two cycles, not one, because that wrapper has two flip-flops, so the specification would state the wrong release.
+     - medium
+     - The local reset register is a single flip-flop behind a wrapper of its own (``reset_local``), since ``rst_n`` is already synchronous to ``clk_core``. The specification states the one added cycle.
+     - reset runs of the bench with an access in the first cycle after the reset, and a simulation of the partition alone in which ``hit_ready`` first rises at the second edge after ``rst_n`` rises
+   * - 35
+     - Inputs without a handshake are lost in the added cycle. A ``cfg_write`` at the first edge after ``rst_n`` rises is dropped, because the curve table is still held in reset.
+     - medium
+     - The interface document states that ``cfg_write``, ``drain_start``, ``release_pages`` and ``count_slice`` are ignored in that cycle. The top never drives them then, because its register requests and the spill reach the core domain through synchronizers that the same reset clears.
+     - reset runs of the bench
+   * - 36
+     - The allocator loop met +0.118 ns on revision 0.1.3 of the cell Liberty and missed by 0.070 ns on 0.1.4, mainly from larger input capacitance at setup. The loop cannot take a stage and the outline is fixed.
+     - medium
+     - The loop and the bank and SRAM read paths are judged on 0.1.4 first, at placement and after the routed repair, on two placement draws, and every repair stage reads 0.1.4.
+     - placed and routed timing at the slow corner on two draws (partition run record "Ingest: local reset registers on the installed kit's Liberty")
+   * - 37
+     - Hold margin shrinks on 0.1.4, where smaller input capacitance at hold gave +0.068 ns in flat timing of the first release against +0.082 ns, and the kit-update ECO then removes every delay cell.
+     - medium
+     - Hold is repaired with buffers at both levels, since the flow bars the delay cells from hold repair, and the ECO repairs hold on the variant kit with buffers alone.
+     - hold at the fast corner in the whole sign-off runs of all four levels and in flat timing
+   * - 38
+     - The Liberty of the removed cells, by which sign-off reads the ECO's start, was cut from the platform's revision 0.1.3.
+     - low
+     - It is cut from the kit's 0.1.4 files, as every other Liberty that the flow and sign-off read.
+     - sign-off's timing scripts of the ECO levels, which name only 0.1.4 cell Liberty files
 
 Checked and found sound in the review of the specification: the falling-edge SRAM write (half a cycle of setup and about 3.3 ns of hold margin), the two-cycle read capture (about 6 ns of setup margin, with the hold multicycle), the write latency of 4.5 cycles, the link rate against the drain rate, the derivation of R = ``N_SLICES`` + 2, the pin pitch on every edge including the 169 pins in the central band, the die size and keep-out band, the IR-drop split, the 8.0 ns crossing bound against the 8.333 ns shortest period, the reset lengths, and the 36 scan chains.
 
 Checked and found sound in the review of the revised write path: the bound on the excess words, no lost write slot at slice changes and with ports split between two slices, at most one new page per slice a cycle, two open pages per slice, the drain by per-bank counts, and a write latency of 6.5 to 7.5 cycles. The review of the revised specification also found sound the word buffer's depth (12 and 20 words at most, reaching D exactly with the rotating groups at 32 slices), time-ordered traffic with slice lengths from 1 to 2,047 hits at every start offset within a word and a page, ports split between two slices at every split, fixed and rotating slices, 32 slices of 60 hits stored whole, the prefetch queue's four pages a cycle, the drain count and order, and discard counts of 0 to 8 in four bits.
+
+Checked and found sound in the review of the second release: the added cycle is not seen at the top's ports, recovery from the top's synchronizer to the farthest local reset register leaves about 3.3 ns, shift mode holds the local registers' outputs inactive, the clock gates that open during reset still clear their flip-flops from a random start, and the minimum reset length of 200 ns still holds.
