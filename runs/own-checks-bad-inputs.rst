@@ -34,6 +34,8 @@ Each of the project's own checks was run once on an input with a planted fault, 
      - an empty folder as the sign-off output, ``SIGNOFF_OUT``
      - ``MISS ingest IR drop cannot read: ... report.json``, the same for the top and the IR sum, ``FAIL 3 misses``, exit 2
 
+The floorplan check's local reset items were run on the partition's global placement of commit ac73bcd, once with the stated load count of ``u_reset_curve`` lowered from 366 to 300 in a copy of ``tests/cases/local_reset_loads.tcl`` given as ``CHECK_RESET_LOADS``, and once with that variable naming a file that does not exist. The first run printed ``MISS local reset 5 u_reset_curve 366 loads, at most 300, 11 buffers deep`` and ``FAIL 1 misses``, the second ``MISS could not check: couldn't read file ...`` and ``FAIL 1 misses``, and both exited 1. The rule that ``rst_n`` reaches only the local registers was not run on a planted fault.
+
 The floorplan check that CI runs on the placed partition is the script behind the targets check, so the die and keep-out cases above cover those two rules. Its other rules (pin sides, channels, utilization, chains and layers) were not run on a planted fault.
 
 Kit update

@@ -73,3 +73,9 @@ run,level,stage,commit,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 072,drb,signoff,185592f,0.156,0.000,0.128,,0,466662,"whole sign-off with --release from a clean checkout (release 1.0): SIGNOFF PASS, 32 passed, levels passes"
 073,ingest,eco,185592f,0.020,0.000,0.092,,0,1440332,"whole ECO sign-off with --release from a clean checkout (release 1.0): SIGNOFF PASS, 32 passed, frozen check passes"
 074,drb,eco,185592f,0.163,0.000,0.126,,0,472798,"whole ECO sign-off with --release from a clean checkout (release 1.0): SIGNOFF PASS, 33 passed; own ECO checks pass"
+075,ingest,repair,3027538,-0.283,-4.013,0.074,,,,"local reset registers placed among their loads, rst_n with half the period, placer seed 1: sign-off misses setup at 23 ends (cfg_addr to cfg_rdata) and slew on SRAM mask tie nets"
+076,ingest,repair,3027538,-0.257,-3.405,0.055,,,,"the same, placer seed 2: sign-off misses setup at 61 ends (SRAM read to drain_data); recovery from rst_n to the local registers +0.410 ns"
+077,ingest,repair,3027538,-0.136,-0.543,0.066,,,,"trial, not kept: local reset registers held beside the rst_n pin, seed 1: their nets 46 buffers deep, recovery -0.017 ns"
+078,ingest,repair,3027538,-0.131,-0.674,0.067,,,,"trial, not kept: the same, seed 2: recovery +1.156 ns, setup misses at 15 ends (count_slice to count_value)"
+079,ingest,repair,667459c,-0.052,-0.298,0.064,,,,"rst_n budgeted 2.5 ns from the top, ties held in the route repair, seed 1 (second draw): recovery +1.268 ns, setup misses at 11 ends (read_slice to bank address)"
+080,ingest,repair,667459c,0.082,0.000,0.099,,,,"the same, seed 2, kept: sign-off slack and electrical pass, recovery +1.312 ns slow, removal +0.258 ns fast"
