@@ -942,8 +942,8 @@ The reference model defines the compressed amplitude bit for bit and the expecte
      - 4,200 hits into one partition, after an earlier spill has filled the memory with other hits, and with an odd hit count in a slice whose page closed full
      - ``flush_done`` rises, frame counts plus overflow equal the accepted counters, no discard at the reset reserve, no drained hit that was not accepted in that spill, the waiting hit drained as a half word
    * - split
-     - one slice of 600 hits (slice 12, nine closed pages) and thirteen of 100 at 16 slices, 32 slices of 60 hits in time order into one partition at 32 slices, then a 40-cycle spill whose ports 0 to 5 carry one slice and ports 6 and 7 two others, so that the second open page of a slice fills beside a part-full first page
-     - drained hits equal offered hits, no discard, every hit of the second spill taken in exactly 40 cycles
+     - one slice of 600 hits (slice 12, nine closed pages) and thirteen of 100 at 16 slices, 32 slices of 60 hits in time order into one partition at 32 slices, then a 40-cycle spill whose ports 0 to 5 carry one slice and ports 6 and 7 two others, so that the second open page of a slice fills beside a part-full first page, then a spill in which a slice fills both open pages in two banks and its next word is blocked, in partition 0 in the middle of the window with a new slice's first word behind it and in partition 1 as the youngest word
+     - drained hits equal offered hits, no discard, every hit of the second and third spills taken in exactly 40 and 65 cycles, frames of the third spill against the model
    * - fullrange
      - timestamps over the whole range
      - drained hits equal offered hits
@@ -954,8 +954,8 @@ The reference model defines the compressed amplitude bit for bit and the expecte
      - all registers, reset values, write-1-to-clear, ``CLEAR`` against a counting port, unused addresses
      - read-back against the interface document
    * - reset_core
-     - core reset alone, in mid-traffic, mid-drain and at each cycle of a crossing transfer
-     - effect as specified, access in the first cycle after the reset
+     - core reset alone, in mid-traffic, mid-drain and at each cycle of a crossing transfer, and in a spill after which every slice of every partition holds a chain and half of them both open pages, followed by a spill of 80 to 120 hits in every slice of every partition
+     - effect as specified, access in the first cycle after the reset, frames of the spill after the reset against the model
    * - reset_link
      - link reset alone during a drain, at each cycle of a Gray pointer update and of an acknowledge
      - all slices sent completely, link stream against the model

@@ -1339,6 +1339,7 @@ module drb_tb;
     check_counters(24, N_PORTS - 1, 1, 1'b1);
     check_flags(2'b00);
     skewed_levels();
+    blocked_word();
     if (N_SLICES == 32)
       sixty_hit_slices(N_PARTITIONS);
   endtask
@@ -1365,6 +1366,67 @@ module drb_tb;
     if (partition_accepted(0) != 320 || window_last_cycle - window_first_cycle != 39)
       error($sformatf("skewed levels: %0d of 320 hits accepted in %0d cycles, not in 40",
                       partition_accepted(0), window_last_cycle - window_first_cycle + 1));
+    close_spill();
+    finish_drain(drain_limit(model.batch_total()));
+  endtask
+
+  // Offers the queued hits from the first cycle in which every port is
+  // ready, and checks that the ports of the loaded partitions took one hit in
+  // every cycle, on which the bank order of the stimulus rests.
+  task automatic lockstep_spill(input string name, input int cycles, input int partitions);
+    offer_enable = 1'b0;
+    open_spill();
+    wait_ready(40);
+    clear_window();
+    offer_enable = 1'b1;
+    wait_sent(50, 1000);
+    for (int partition = 0; partition < partitions; partition++)
+      if (partition_accepted(partition) != 8 * cycles)
+        error($sformatf("%s: partition %0d accepted %0d of %0d hits", name, partition,
+                        partition_accepted(partition), 8 * cycles));
+    if (window_last_cycle - window_first_cycle != cycles - 1)
+      error($sformatf("%s: hits taken in %0d cycles, not in %0d", name,
+                      window_last_cycle - window_first_cycle + 1, cycles));
+  endtask
+
+  // Slice 9 fills P and Q in two banks, and its next word is blocked. In
+  // partition 0 slice 8 takes two words a cycle on ports 0 to 3, and its even
+  // levels leave banks 2 and 3 to ports 4 to 7 in even cycles. Slice 9 takes
+  // one of them in every even cycle, so that its 33rd word is blocked in the
+  // middle of the window, with the first word of slice 0 behind it. In
+  // partition 1 slice 8 takes three words a cycle on ports 0 to 5 and leaves
+  // bank 3 in every fourth cycle, where slice 9 comes last in the window and
+  // is blocked at its 17th word. The other words rotate over thirteen slices
+  // and stay below a full bank.
+  task automatic blocked_word();
+    int others[$];
+    int next_other;
+    int cycles;
+    int slice;
+    bit middle;
+    for (int other = 1; other < 16; other++)
+      if (other != 8 && other != 9)
+        others.push_back(other);
+    next_other = 0;
+    cycles = 2 * 4 * PAGE_ROWS + 1;
+    for (int cycle = 0; cycle < cycles; cycle++)
+      for (int partition = 0; partition < 2; partition++)
+        for (int pair = 0; pair < 4; pair++) begin
+          middle = partition == 0;
+          if (pair < (middle ? 2 : 3))
+            slice = 8;
+          else if (middle ? (pair == 2 && cycle % 2 == 0) : cycle % 4 == 0)
+            slice = 9;
+          else if (middle && pair == 3 && cycle == cycles - 1)
+            slice = 0;
+          else begin
+            slice = others[next_other % others.size()];
+            next_other++;
+          end
+          send(8 * partition + 2 * pair, slice_timestamp(slice));
+          send(8 * partition + 2 * pair + 1, slice_timestamp(slice));
+        end
+    lockstep_spill("blocked word", cycles, 2);
     close_spill();
     finish_drain(drain_limit(model.batch_total()));
   endtask
@@ -1639,6 +1701,83 @@ module drb_tb;
     finish_drain(drain_limit(model.batch_total()));
   endtask
 
+  // At 32 slices only half of the slices fit two pages each below the
+  // reserve, so the open-page spills use the lower sixteen.
+  localparam int REOPENED_SLICES = 16;
+  localparam int LONE_CYCLES = 4;
+  localparam int PAIRED_CYCLES = 2 * (2 * PAGE_ROWS + 1);
+
+  // Each slice is one of the paired slices in two of the four partitions.
+  // The slice that leads the pairs is the lowest of the others, and the
+  // rest take a few words each.
+  function automatic void open_page_roles(int partition, output int leader, output int paired[$], output int lone[$]);
+    bit is_paired;
+    leader = -1;
+    paired.delete();
+    lone.delete();
+    for (int slice = 0; slice < REOPENED_SLICES; slice++) begin
+      is_paired = slice[partition / 2] == (partition % 2 == 0);
+      if (is_paired)
+        paired.push_back(slice);
+      else if (leader < 0)
+        leader = slice;
+      else
+        lone.push_back(slice);
+    end
+  endfunction
+
+  // Ports 0 to 3 carry the leading slice, whose levels stay even, so that its
+  // two words take banks 0 and 1 in one cycle and banks 2 and 3 in the next.
+  // Ports 4 to 7 carry two paired slices in even cycles and two others in odd
+  // ones, and each pair shares the two banks left. After 17 words a paired
+  // slice has filled P in those two banks, left it empty in the others and
+  // opened Q beside it. The core reset comes with every slice holding a chain
+  // and half of them both open pages, and the spill after it puts two pages
+  // into every slice, so that a chain or page left open would show in its
+  // frames.
+  task automatic reset_with_open_pages();
+    int leader;
+    int paired[$];
+    int lone[$];
+    int slice_hits[$];
+
+    gap_percent = 0;
+    for (int partition = 0; partition < N_PARTITIONS; partition++) begin
+      open_page_roles(partition, leader, paired, lone);
+      for (int cycle = 0; cycle < LONE_CYCLES; cycle++)
+        for (int port = 0; port < 8; port++)
+          send(8 * partition + port, slice_timestamp(lone[(4 * cycle + port / 2) % lone.size()]));
+      for (int group = 0; group < paired.size() / 4; group++)
+        for (int cycle = 0; cycle < PAIRED_CYCLES; cycle++)
+          for (int port = 0; port < 8; port++)
+            send(8 * partition + port,
+                 slice_timestamp(port < 4 ? leader : paired[4 * group + 2 * (cycle % 2) + (port - 4) / 2]));
+    end
+    lockstep_spill("open pages", LONE_CYCLES + (REOPENED_SLICES / 2 / 4) * PAIRED_CYCLES, N_PARTITIONS);
+
+    repeat (20) @(negedge clk_core);
+    rst_core_n = 1'b0;
+    #(RESET_NS / 2.0);
+    spill = 1'b0;
+    #(RESET_NS / 2.0);
+    rst_core_n = 1'b1;
+    access_after_reset();
+
+    // two pages in every slice, in time order
+    for (int partition = 0; partition < N_PARTITIONS; partition++) begin
+      slice_hits.delete();
+      for (int slice = 0; slice < REOPENED_SLICES; slice++)
+        slice_hits.push_back(random.range(HITS_PER_PAGE + 16, 2 * HITS_PER_PAGE - 8));
+      load_partition_ordered(partition, slice_hits, 0);
+    end
+    open_spill();
+    wait_sent(200, 4000);
+    if (queued_hits() != 0)
+      error($sformatf("open pages: %0d hits not accepted after the core reset", queued_hits()));
+    close_spill();
+    finish_drain(drain_limit(model.batch_total()));
+  endtask
+
   task automatic test_reset_core();
     bit [31:0] value;
     bit lost;
@@ -1711,6 +1850,8 @@ module drb_tb;
     spill_and_drain(4000);
     check_counters(0, N_PORTS - 1, 4, 1'b0);
     check_flags(2'b00);
+
+    reset_with_open_pages();
   endtask
 
   task automatic sweep_link_resets(input int first_offset, input int last_offset);
