@@ -725,6 +725,8 @@ The revised write path (section Partition ``ingest``) was frozen a second time w
    * - Spine, plain channel, south band, keep-out
      - 249.60 um, 20.16 um, 378.84 um, 342.24 um square
 
+The partition's die width is held at 1,565.76 um from then on, since the die-area goal of each level holds the outlines of this freeze. The flow still derives the width from each netlist's area and reports it. The netlist of the reset network (section Partition reset network) gives 1,567.36 um, three sites more, and 52.1% expected utilization in the frozen outline.
+
 The central band was widened from 185 um to 260 um for the revised write path, because 1,498 of the partition's 1,656 overflowing global-route edges were horizontal and lay in the band and at its west mouth. The core had about 900 um of height to spare beside the column, so the outline did not change (run record "Ingest: layout of the revised write path at the second freeze").
 
 Partition

@@ -3,7 +3,7 @@ Ingest: local reset registers on the installed kit's Liberty
 
 The partition's core reset was rebuilt in the RTL as eleven local reset registers, each a single flip-flop that ``rst_n`` clears and the next ``clk_core`` edge releases, and each driving at most 366 loads (specification, section Partition reset network). At the same time every stage of the flow and sign-off went over to the installed kit's cell Liberty, revision 0.1.4. On the release 1.0 layout, sign-off with 0.1.4 misses setup by 0.173 ns at 99 ends (``u_bank_allocator/window_select[23]`` to ``g_bank[3].u_bank_port/data_q[59]``), and recovery from ``rst_n`` through its 26-deep chain is +0.053 ns.
 
-The new RTL was taken through the partition flow on two placement draws (the placer's seed 1 and 2), each to the routed repair, and timed by ``signoff run signoff/ingest.toml --only parasitics,slack,electrical``. Three layouts of each draw were built before the flow below was kept.
+The new RTL was taken through the partition flow on two placement draws (the placer's seed 1 and 2), each to the routed repair, and timed by ``signoff run signoff/ingest.toml --only parasitics,slack,electrical``. Three layouts of each draw were built before the flow of run 3 was kept, and run 4 took it into the outline of the second freeze.
 
 Run 1: registers where placement puts them
 ------------------------------------------
@@ -99,5 +99,37 @@ The depth of each local reset net of seed 2, in buffers from its register throug
      - 24
 
 ``rst_n`` gains its buffers from hold repair, since its input has no minimum delay and the removal check at the local registers wants it later than their clock.
+
+Run 4: the outline of the second freeze
+---------------------------------------
+
+The whole sign-off of run 3's seed 2 passed every check but one goal: the die area was 3,678,800 um2 against at most 3,676,000. The flow had derived the die width from the new netlist's area (1,567.20 um, three sites wider than the frozen 1,565.76 um), and the top grew with it to 3,425.28 x 5,137.92 um, over its own goal. The partition's die width is now held at the frozen value, and the flow reports the width that the area alone would give (1,567.36 um, 52.1% expected utilization in the frozen outline). Both draws were built again.
+
+.. list-table:: Sign-off on the two draws of run 4, ``--only parasitics,slack,electrical``
+   :header-rows: 1
+
+   * - Figure
+     - Seed 2, kept
+     - Seed 1, second draw
+   * - setup, slow corner
+     - +0.076 ns
+     - -0.190 ns at 13 ends (``cfg_addr[3]`` to ``u_partition_regs/cfg_rdata[0]``)
+   * - hold, fast corner
+     - +0.097 ns
+     - +0.086 ns
+   * - recovery, slow and fast corner
+     - +1.722 ns, +4.034 ns
+     - +0.094 ns, +3.419 ns
+   * - removal, slow and fast corner
+     - +0.684 ns, +0.246 ns
+     - +0.656 ns, +0.222 ns
+   * - wire capacitance, slow corner
+     - 1,278 pF
+     - 1,614 pF
+   * - electrical
+     - pass
+     - pass
+
+The kept draw meets recovery by twice the 0.833 ns asked for. The second draw does not. Its worst recovery path runs from ``rst_n`` to ``u_reset_curve/released``, which placement put 1.3 mm from the pin, through 36 buffers, many of them ``sg13g2_buf_1`` on nets of 3 to 5 fF. Those are hold repair's: ``rst_n`` has no minimum input delay, so the removal check at the local registers wants it later than their clock, and the padding added at the fast corner costs three times as much at the slow one. Of the local nets of that draw, ``u_reset_allocator`` to ``g_bank[0].u_bank_port/read_q`` also stays under 0.833 ns, at +0.782 ns, and the rest meet it by 1.05 ns and more. A minimum input delay for ``rst_n`` taken from the top's synchronizer, or a local register for the curve table placed nearer the pin, are the next steps, and the miss stands in the pending list.
 
 Sign-off read ``/opt/pdk/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib`` (revision 0.1.4) and the SRAM's Liberty in every timing session of these runs (``timing/MODE/CORNER/sta.tcl``).

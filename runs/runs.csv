@@ -79,3 +79,6 @@ run,level,stage,commit,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 078,ingest,repair,3027538,-0.131,-0.674,0.067,,,,"trial, not kept: the same, seed 2: recovery +1.156 ns, setup misses at 15 ends (count_slice to count_value)"
 079,ingest,repair,667459c,-0.052,-0.298,0.064,,,,"rst_n budgeted 2.5 ns from the top, ties held in the route repair, seed 1 (second draw): recovery +1.268 ns, setup misses at 11 ends (read_slice to bank address)"
 080,ingest,repair,667459c,0.082,0.000,0.099,,,,"the same, seed 2, kept: sign-off slack and electrical pass, recovery +1.312 ns slow, removal +0.258 ns fast"
+081,ingest,signoff,667459c,0.082,0.000,0.099,,0,,"whole sign-off of run 080 with --record: FAIL on the die-area goal alone (3,678,800 um2, die width derived from the new netlist), 29 passed"
+082,ingest,repair,7229c43,0.076,0.000,0.097,,,,"die width held at the frozen 1,565.76 um, seed 2, kept: sign-off slack and electrical pass, recovery +1.722 ns slow, removal +0.246 ns fast"
+083,ingest,repair,7229c43,-0.190,-1.225,0.086,,,,"the same, seed 1 (second draw): setup misses at 13 ends (cfg_addr to cfg_rdata), recovery +0.094 ns from rst_n (hold padding on a 1.3 mm route)"

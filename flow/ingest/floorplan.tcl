@@ -46,6 +46,8 @@ set my $core_margin_y
 set a $height_over_width
 set linear [expr {2 * $my + 2 * $a * $mx}]
 set die_width [expr {($linear + sqrt($linear * $linear - 4 * $a * (4 * $mx * $my - $core_area))) / (2 * $a)}]
+set derived_width $die_width
+set die_width $frozen_die_width
 
 set site_width 0.48
 set row_height 3.78
@@ -209,6 +211,7 @@ puts $report [format "cell area, flops at scan size  %12.0f um2" $cell_area]
 puts $report [format "flops counted at scan size     %12d" $flop_count]
 puts $report [format "macro area                     %12.0f um2" $macro_area]
 puts $report [format "die                            %8.2f x %8.2f um" $die_width $die_height]
+puts $report [format "die width at 52 %% of this area %8.2f um" $derived_width]
 puts $report [format "core                           %8.2f x %8.2f um" $core_width $core_height]
 puts $report [format "utilization at this netlist    %12.1f %%" [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 puts $report [format "expected after placement       %12.1f %%" [expr {100 * ($cell_area * $placement_growth + $macro_area) / ($core_width * $core_height)}]]

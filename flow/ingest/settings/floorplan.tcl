@@ -6,6 +6,10 @@ set placement_growth 1.10
 set height_over_width 1.5
 set core_margin_x 4.8
 set core_margin_y 7.56
+# the die width frozen with the outline at the second RTL freeze, which the
+# die-area goal holds. the area above only checks that the netlist still
+# fits it.
+set frozen_die_width 1565.76
 
 # sram column
 set sram_master RM_IHPSG13_1P_512x64_c2_bm_bist
