@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Lechlade-DRB is a hard block of 3,422.40 x 5,133.60 um (the outline at the second RTL freeze) that sits between the chip's front-end receivers and its output serializer. It takes hits on 32 valid/ready ports during a spill and sends them between spills on a 16-bit link, one frame per time slice. The ports, registers, frame format and reset effects are given in the interface document. These notes list what the block needs from the chip and what it hands over. They describe release 1.0, commit 185592f, which passed sign-off at all four levels with the release bars in one ``make signoff`` from a clean checkout (run record "Release 1.0: sign-off with the release bars from a clean checkout of commit 185592f"). Its layouts are those that commit a463742 first built, so figures from that commit's build still hold.
+Lechlade-DRB is a hard block of 3,422.40 x 5,133.60 um (the outline at the second RTL freeze) that sits between the chip's front-end receivers and its output serializer. It takes hits on 32 valid/ready ports during a spill and sends them between spills on a 16-bit link, one frame per time slice. The ports, registers, frame format and reset effects are given in the interface document. These notes list what the block needs from the chip and what it hands over. They describe release 1.0, commit 185592f, which passed sign-off at all four levels with the release bars in one ``make signoff`` from a clean checkout (run record "Release 1.0: sign-off with the release bars from a clean checkout of commit 185592f"). Its layouts are those that commit a463742 first built, so figures from that commit's build still hold. The section Release 1.1 in progress gives what has changed on main since.
 
 Clocks
 ------
@@ -277,10 +277,17 @@ The partition abstract is the LEF and Liberty of ``ingest`` as placed in the top
 Risks
 -----
 
-All four levels passed their whole sign-off with the release bars in the release run. The risks that stay with the views are these:
+All four levels of release 1.0 passed their whole sign-off with the release bars in the release run. The risks that stay with its views are these:
 
 * The partition holds 66,916 cells without buffers and ties, four times the statement of work's estimate, and the whole block about 305,900 synthesized cells against 74,000 (specification, section Planned size). Its outline and power follow that size.
 * The partition's reset recovery rests on one placement draw. The placer's repair buffers ``rst_n`` as a chain 26 buffers deep, and the kept layout meets recovery by 0.123 ns at the slow corner (removal +0.696 ns at the fast corner), while another draw missed it by 0.97 ns. A tree built from the placed loads was rebuilt to the same depth by the later repairs (partition run record "Ingest: a reset tree built from the placed loads"). A change that places the partition again must check recovery before anything else.
 * The timing views of both levels are written on sign-off's extraction of their final layouts with the cell Liberty that sign-off reads, revision 0.1.3 as the layout flow's platform holds it, while the installed kit's cell Liberty is revision 0.1.4. Flat timing of the frozen level with revision 0.1.4 misses setup by 0.175 ns at 344 ``clk_core`` ends at the slow corner, and meets hold at the fast corner (+0.068 ns) and every path in ``shift`` (sign-off's netlists and parasitics of the layouts that commit a463742 builds). Chip-level timing on revision 0.1.4 will show these misses.
+
+Release 1.1 in progress
+-----------------------
+
+Release 1.1 is not signed off. On main every stage of the layout flow and the sign-off configurations of all four levels read the installed kit's cell Liberty, revision 0.1.4, at each corner, and the ECO levels the variant of those files without the banned cells. The timing views are written with the same files. The views of ``ingest`` and ``drb`` in ``handoff/`` are those of main's layouts (commit cad11f5). Those of the ECO levels are still release 1.0's.
+
+The partition's core reset ``rst_n`` now drives only eleven local reset registers, each of which releases its group one ``clk_core`` cycle after ``rst_n`` rises (specification, section Partition reset network). The partition takes ``rst_n`` with an input budget of 2.5 ns from the top's core reset synchronizer at the centre of the spine, against half the period for its other spine pins. A chip that moves that synchronizer must keep the budget, which flat timing checks. The reset risk and the Liberty risk above no longer apply to main's layouts, and the open items of main are listed in the README.
 
 The tool that runs each step and its version are listed in tools/README.rst.
