@@ -1016,3 +1016,5 @@ The runs of the revised write path (RTL of commit bba4448) catch 27 of 30 mutant
      - the need is then at most one page high, so ready falls early only where the free pages equal the margin plus the need exactly, and the testbench checks ready against a bound of the need rather than its exact value
    * - P1's flag of a slice's last head reloaded while P2 holds (partition)
      - P2 holds only while the word buffer is full, which takes blocked words, and no run fills the buffer (the run skew keeps 32 hits a cycle at 16 slices)
+
+The runs of the RTL with the partition's local reset registers (RTL of commit c57aa68, testbench of commit 7229c43) catch 28 of 30 mutants over all modules and 20 of 20 in control logic at the partition (whole sign-off run of the layout of commit cad11f5). The core reset run now resets the partitions over open chains and second open pages, which catches a slice's chain flag or second-page flag left out of reset, and the split run blocks a word of a slice with both pages full. The two survivors are the link register's clock gate on the inverted clock, for the reason given above, and a change of the free-row credit of one slice's open pages, which shows as above.
