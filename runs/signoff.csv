@@ -43,19 +43,19 @@ ingest,bench_ingest_hits_per_cycle,32
 ingest,bench_link_cycles_per_hit,2
 ingest,bench_mixed_hits_per_cycle,32
 ingest,bench_reg_access_cycles_max,7
-ingest,cell_area_um2,1.37694e+06
+ingest,cell_area_um2,1.36954e+06
 ingest,core_area_um2,3.62937e+06
 ingest,die_area_um2,3.67543e+06
 ingest,excepted_endpoints,256
 ingest,exceptions,4
-ingest,hold_slack_ns,0.081801
+ingest,hold_slack_ns,0.097291
 ingest,multicycles,3
 ingest,period_ns,8.333
-ingest,power_mw,25.654
-ingest,setup_slack_ns,0.022144
-ingest,synth_cells,72660
-ingest,timed_endpoints,41836
-ingest,wire_length_um,6.81295e+06
+ingest,power_mw,26.1547
+ingest,setup_slack_ns,0.075763
+ingest,synth_cells,72952
+ingest,timed_endpoints,38776
+ingest,wire_length_um,6.6373e+06
 ingest_eco,bench_boundary_hits_per_cycle,32
 ingest_eco,bench_cycles,13398
 ingest_eco,bench_ingest_hits_per_cycle,32
