@@ -83,4 +83,4 @@ run,level,stage,commit,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 082,ingest,repair,7229c43,0.076,0.000,0.097,,,,"die width held at the frozen 1,565.76 um, seed 2, kept: sign-off slack and electrical pass, recovery +1.722 ns slow, removal +0.246 ns fast"
 083,ingest,repair,7229c43,-0.190,-1.225,0.086,,,,"the same, seed 1 (second draw): setup misses at 13 ends (cfg_addr to cfg_rdata), recovery +0.094 ns from rst_n (hold padding on a 1.3 mm route)"
 084,ingest,signoff,cad11f5,0.076,0.000,0.097,,0,1369500,"whole sign-off with --record: FAIL on the clock skew at 2 port registers alone (0.559 ns against 0.5), 29 passed; IR 0.090%, 26.2 mW, mutants 28 of 30 and 20 of 20"
-085,drb,signoff,cad11f5,-0.143,-1.159,0.079,,0,,"whole sign-off with --record, not ended when recorded here: setup misses at 28 hit inputs into the partitions, gate simulation fails from one random start on an RTL assertion in the partition; DRC, LVS, IR, clocks and power pass"
+085,drb,signoff,cad11f5,-0.143,-1.159,0.079,,0,450090,"whole sign-off with --record: FAIL on slack (28 hit inputs into the partitions), gate simulation (an RTL assertion in the partition from one random start) and levels, 28 passed; IR 0.049%, 113.8 mW, mutants 90.0% and 85.0%"
