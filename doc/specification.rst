@@ -499,7 +499,7 @@ In DRAIN the arbiter walks slices 0 to ``N_SLICES`` − 1. For each slice it rea
 
 The link sends one hit per two cycles of ``clk_link`` (40 million hits a second), and the framer does not idle inside a frame. A partition delivers a word of two hits every second ``clk_core`` cycle, which is three times the link rate, so the 16 entries of ``link_fifo`` only have to cover the gap at a change of partition within a slice.
 
-The framer reports each frame whose CRC word it has sent by flipping an acknowledge toggle, which is synchronized into the core domain. Either reset clears the toggle, and the core side's synchronizer and edge detector are cleared by the same reset with asynchronous assertion, so a reset does not produce an acknowledge. The arbiter keeps the oldest slice not yet acknowledged. It may run up to 16 FIFO entries ahead of the link, into the next slice. Release waits for the acknowledge of the last frame.
+The framer reports each frame whose CRC word it has sent by flipping an acknowledge toggle, which is synchronized into the core domain. A core reset clears the toggle and the core side's synchronizer and edge detector together. A link reset alone clears only the toggle, and its edge can pass the synchronizer in the cycle in which ``link_up`` falls, so the arbiter takes an acknowledge two cycles after its edge and only while ``link_up`` is high. A reset therefore never produces an acknowledge. The arbiter keeps the oldest slice not yet acknowledged. It may run up to 16 FIFO entries ahead of the link, into the next slice. Release waits for the acknowledge of the last frame.
 
 Link reset during a drain
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -544,7 +544,12 @@ The paths into synchronizers and the buses held stable by a handshake are bounde
 Resets
 ------
 
-Each reset is low active with asynchronous assertion and synchronized deassertion in every domain it reaches. What each clears and keeps is given in the interface document, section Clocks and resets. Either ``rst_core_n`` or ``rst_link_n`` clears both sides of ``link_fifo`` through a synchronized copy in the other domain. A core reset clears the stored hits, since it clears the free map and the slice tables.
+Each reset is low active with asynchronous assertion and synchronized deassertion in every domain it reaches, with one exception in the register port given below. What each clears and keeps is given in the interface document, section Clocks and resets. Either ``rst_core_n`` or ``rst_link_n`` clears both sides of ``link_fifo`` through a synchronized copy in the other domain. A core reset clears the stored hits, since it clears the free map and the slice tables.
+
+A register that one reset clears asynchronously is never sampled by a register that the same reset leaves alone, except by the first stage of a synchronizer whose output is then held off until the reset has reached the sampling side:
+
+* ``rst_reg_n`` clears ``reg_ack`` and ``reg_rdata`` asynchronously, but reaches the port's state machine only through a two-flop synchronizer (``reg_up``), at the third or fourth ``clk_reg`` edge after it falls. The request toggle, the held request and the core side of the handshake are cleared by the core reset alone. The core domain samples the toggle and the held request, and an asynchronous clear between two ``clk_core`` edges would reach the register block's address decode and write data at different times, so that a write could land partly cleared or at another address. An access already handed to the core domain therefore completes there, and the port starts the next one only once the response toggle matches the request toggle.
+* ``rst_link_n`` clears the read pointer of ``link_fifo`` in several bits at once, and a mix of old and new bits can pass its synchronizer one cycle before ``link_up`` falls. The write side takes the synchronized pointer through one more register, so ``link_up`` blocks writes before such a value reaches the full comparison. The 8.0 ns bound on the reset input keeps ``link_up``'s synchronizer at most one cycle behind the pointer's.
 
 The minimum length is set so that the reset's copy in the slowest domain it reaches is asserted (two periods of that clock) and that domain's own deassertion synchronizer has cleared (two more periods).
 
@@ -564,7 +569,7 @@ The minimum length is set so that the reset's copy in the slowest domain it reac
      - ``clk_link``
      - 4 x 12.5 ns = 50 ns
    * - ``rst_reg_n``
-     - reg, core
+     - reg
      - ``clk_reg``
      - 4 x 50 ns = 200 ns
 

@@ -32,8 +32,9 @@ module drb #(
   logic             core_rst_n;
   logic             link_up;
   logic             link_rst_n;
-  logic             handshake_rst_n;
   logic             reg_rst_n;
+  logic             reg_core_rst_n;
+  logic             reg_up;
 
   logic             accept_enable;
   logic             release_pages;
@@ -96,18 +97,18 @@ module drb #(
     .rst_sync_n (link_rst_n)
   );
 
-  reset_sync u_handshake_reset (
-    .clk        (clk_core),
-    .rst_n      (rst_core_n & rst_reg_n),
-    .scan_en    (scan_en),
-    .rst_sync_n (handshake_rst_n)
-  );
-
   reset_sync u_reg_reset (
     .clk        (clk_reg),
     .rst_n      (rst_reg_n & rst_core_n),
     .scan_en    (scan_en),
     .rst_sync_n (reg_rst_n)
+  );
+
+  reset_sync u_reg_core_reset (
+    .clk        (clk_reg),
+    .rst_n      (rst_core_n),
+    .scan_en    (scan_en),
+    .rst_sync_n (reg_core_rst_n)
   );
 
   // the link reset enters the core as data, so the fifo write side and the drain arbiter see it only at a clock edge
@@ -116,6 +117,14 @@ module drb #(
     .rst_n (core_rst_n),
     .d     (rst_link_n),
     .q     (link_up)
+  );
+
+  // the register reset reaches the port's state machine as data, at a clk_reg edge
+  sync_2ff u_reg_up_sync (
+    .clk   (clk_reg),
+    .rst_n (reg_core_rst_n),
+    .d     (rst_reg_n),
+    .q     (reg_up)
   );
 
   // partitions
@@ -408,6 +417,8 @@ module drb #(
   reg_port u_reg_port (
     .clk_reg         (clk_reg),
     .reg_rst_n       (reg_rst_n),
+    .reg_core_rst_n  (reg_core_rst_n),
+    .reg_up          (reg_up),
     .reg_req         (reg_req),
     .reg_write       (reg_write),
     .reg_addr        (reg_addr),
@@ -415,7 +426,7 @@ module drb #(
     .reg_ack         (reg_ack),
     .reg_rdata       (reg_rdata),
     .clk_core        (clk_core),
-    .core_rst_n      (handshake_rst_n),
+    .core_rst_n      (core_rst_n),
     .request         (request),
     .request_write   (request_write),
     .request_address (request_address),

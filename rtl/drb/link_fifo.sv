@@ -29,6 +29,7 @@ module link_fifo (
   logic [4:0]  write_binary;
   logic [4:0]  write_gray;
   logic [4:0]  read_gray_synced;
+  logic [4:0]  read_gray_delayed;
   logic [4:0]  write_binary_next;
   logic        push;
   logic [4:0]  read_binary;
@@ -45,7 +46,17 @@ module link_fifo (
     .q     (read_gray_synced)
   );
 
-  assign write_ready = link_up && write_gray != {~read_gray_synced[4:3], read_gray_synced[2:0]};
+  // a link reset clears several bits of the read pointer at once, and a mix of old and new bits can pass the
+  // synchronizer one cycle before link_up falls. one more stage lets link_up block the write side first.
+  always_ff @(posedge clk_core or negedge write_rst_n) begin
+    if (!write_rst_n) begin
+      read_gray_delayed <= '0;
+    end else begin
+      read_gray_delayed <= read_gray_synced;
+    end
+  end
+
+  assign write_ready = link_up && write_gray != {~read_gray_delayed[4:3], read_gray_delayed[2:0]};
   assign push = write_valid & write_ready;
   assign write_binary_next = write_binary + 5'(push);
 

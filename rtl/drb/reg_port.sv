@@ -1,6 +1,8 @@
 module reg_port (
   input  logic        clk_reg,
   input  logic        reg_rst_n,
+  input  logic        reg_core_rst_n,
+  input  logic        reg_up,
   input  logic        reg_req,
   input  logic        reg_write,
   input  logic [11:0] reg_addr,
@@ -32,33 +34,36 @@ module reg_port (
   logic        request_toggle_seen;
   logic        response_toggle;
   logic        response_toggle_synced;
-  logic        response_toggle_seen;
+  logic        answered;
   logic [31:0] response_hold;
-  logic        pending;
 
   // register clock side
   sync_2ff u_response_sync (
     .clk   (clk_reg),
-    .rst_n (reg_rst_n),
+    .rst_n (reg_core_rst_n),
     .d     (response_toggle),
     .q     (response_toggle_synced)
   );
 
-  always_ff @(posedge clk_reg or negedge reg_rst_n) begin
-    if (!reg_rst_n) begin
+  // every request toggle is answered by one response toggle, so the two agree exactly when no access is running in the core domain
+  assign answered = response_toggle_synced == request_toggle;
+
+  // the register reset reaches the state machine only through reg_up, at a clock edge. the toggle and the held
+  // request are cleared by the core reset alone, because the core domain samples them. an access already handed
+  // to the core domain therefore completes there, and the next one waits for its response.
+  always_ff @(posedge clk_reg or negedge reg_core_rst_n) begin
+    if (!reg_core_rst_n) begin
       state <= IDLE;
       held_write <= 1'b0;
       held_address <= '0;
       held_data <= '0;
       request_toggle <= 1'b0;
-      response_toggle_seen <= 1'b0;
-      reg_ack <= 1'b0;
-      reg_rdata <= '0;
+    end else if (!reg_up) begin
+      state <= IDLE;
     end else begin
-      response_toggle_seen <= response_toggle_synced;
       case (state)
         IDLE: begin
-          if (reg_req) begin
+          if (reg_req && answered) begin
             held_write <= reg_write;
             held_address <= reg_addr[11:2];
             held_data <= reg_wdata[15:0];
@@ -68,16 +73,13 @@ module reg_port (
         end
 
         BUSY: begin
-          if (response_toggle_synced != response_toggle_seen) begin
-            reg_rdata <= response_hold;
-            reg_ack <= 1'b1;
+          if (answered) begin
             state <= DONE;
           end
         end
 
         DONE: begin
           if (!reg_req) begin
-            reg_ack <= 1'b0;
             state <= IDLE;
           end
         end
@@ -86,6 +88,22 @@ module reg_port (
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // port outputs, cleared at once by either reset
+  always_ff @(posedge clk_reg or negedge reg_rst_n) begin
+    if (!reg_rst_n) begin
+      reg_ack <= 1'b0;
+      reg_rdata <= '0;
+    end else begin
+      if (state == BUSY && answered) begin
+        reg_rdata <= response_hold;
+        reg_ack <= 1'b1;
+      end
+      if (state == DONE && !reg_req) begin
+        reg_ack <= 1'b0;
+      end
     end
   end
 
@@ -104,7 +122,6 @@ module reg_port (
       request_write <= 1'b0;
       request_address <= '0;
       request_data <= '0;
-      pending <= 1'b0;
       response_toggle <= 1'b0;
       response_hold <= '0;
     end else begin
@@ -114,14 +131,11 @@ module reg_port (
         request_write <= held_write;
         request_address <= held_address;
         request_data <= held_data;
-        pending <= 1'b1;
       end
 
-      // a response to an access begun before this side's reset is dropped
-      if (response && pending) begin
+      if (response) begin
         response_hold <= response_data;
         response_toggle <= ~response_toggle;
-        pending <= 1'b0;
       end
     end
   end
