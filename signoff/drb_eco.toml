@@ -127,8 +127,8 @@ reason = "the link reset asserts asynchronously and is released through its rese
 [[crossing]]
 scheme = "reset"
 from = ["rst_reg_n"]
-to = ["u_handshake_reset.first_stage", "u_handshake_reset.second_stage", "u_reg_reset.first_stage", "u_reg_reset.second_stage"]
-reason = "the register reset asserts asynchronously and is released through the reset synchronizers of the handshake on clk_core and of the register port on clk_reg"
+to = ["u_reg_reset.first_stage", "u_reg_reset.second_stage", "u_reg_up_sync.first_stage"]
+reason = "the register reset clears the register port's outputs asynchronously through its reset synchronizer on clk_reg, and enters the port's state machine as data through a two-flop synchronizer, so that nothing the core domain samples is cleared between clk_core edges"
 
 [[crossing]]
 scheme = "reset"

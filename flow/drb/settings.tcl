@@ -42,9 +42,9 @@ set signal_layers Metal2-TopMetal1
 set density_margin 0.005
 
 # spine groups by instance name, from north to south within each column.
-# The handshake reset serves the register port's core side at the north end.
+# The register port's reset synchronizers sit with it at the north end.
 set spine_groups {
-  north   {u_reg_port/* u_framer/* u_link_fifo/read_* u_link_fifo/u_write_gray_sync/* u_link_fifo/g_entry* u_link_reset/* u_reg_reset/* u_handshake_reset/*}
+  north   {u_reg_port/* u_framer/* u_link_fifo/read_* u_link_fifo/u_write_gray_sync/* u_link_fifo/g_entry* u_link_reset/* u_reg_reset/* u_reg_core_reset/* u_reg_up_sync/*}
   centre  {u_drain_arbiter/* u_reg_block/* u_link_fifo/* u_*_reset/*}
   ingest0 {u_hit_counters0/* u_drain_pipeline0/*}
   ingest1 {u_hit_counters1/* u_drain_pipeline1/*}
