@@ -7,10 +7,11 @@ BENCH_SOURCES = $(wildcard rtl/common/*.sv rtl/ingest/*.sv rtl/drb/*.sv)
 BENCH_RTL = $(filter %_pkg.sv,$(BENCH_SOURCES)) $(filter-out %_pkg.sv,$(BENCH_SOURCES))
 BENCH_FILES = tb/drb_model_pkg.sv tb/drb_tb.sv
 
-# The SRAM write checks bind into the partition, which the sign-off bench
-# may not reach, so only these builds carry them. +sram_writes makes the
-# bench insist on them.
-BENCH_MONITOR = tb/sram_write_monitor.sv
+# The SRAM write checks and the register block's input check bind into the
+# design, which the sign-off bench may not reach, so only these builds carry
+# them. +sram_writes and +reg_block_inputs make the bench insist on them.
+BENCH_MONITOR = tb/sram_write_monitor.sv tb/reg_block_monitor.sv
+BENCH_MONITOR_ARGS = +sram_writes +reg_block_inputs
 
 # kit models for the clock gate and SRAM wrappers
 BENCH_KIT = $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_udp.v \
@@ -48,17 +49,17 @@ $(BENCH_BUILD)/verilator32/obj/bench: $(BENCH_RTL) $(BENCH_FILES) $(BENCH_MONITO
 .PHONY: bench bench-32 bench-boundary bench-skew
 
 bench: $(BENCH_BUILD)/verilator/obj/bench
-	tests/run_bench.sh $(BENCH_BUILD)/verilator/runs $(BENCH_BUDGET_S) . -- $< +sram_writes
+	tests/run_bench.sh $(BENCH_BUILD)/verilator/runs $(BENCH_BUDGET_S) . -- $< $(BENCH_MONITOR_ARGS)
 
 # the rate and memory runs again at 32 slices
 bench-32: $(BENCH_BUILD)/verilator32/obj/bench
-	tests/run_bench.sh $(BENCH_BUILD)/verilator32/runs 0 'test=(workload|boundary|mixed|split|fill|fullrange)' -- $< +sram_writes
+	tests/run_bench.sh $(BENCH_BUILD)/verilator32/runs 0 'test=(workload|boundary|mixed|split|fill|fullrange)' -- $< $(BENCH_MONITOR_ARGS)
 
 bench-boundary: $(BENCH_BUILD)/verilator/obj/bench
-	tests/run_bench.sh $(BENCH_BUILD)/verilator/runs 0 +test=boundary -- $< +sram_writes
+	tests/run_bench.sh $(BENCH_BUILD)/verilator/runs 0 +test=boundary -- $< $(BENCH_MONITOR_ARGS)
 
 # Ports skewed in time order, whose rate is measured and not guaranteed, so
 # the run stays outside the sign-off list.
 bench-skew: $(BENCH_BUILD)/verilator/obj/bench $(BENCH_BUILD)/verilator32/obj/bench
-	tests/run_bench.sh $(BENCH_BUILD)/verilator/runs 0 +test=skew -- $< +sram_writes
-	tests/run_bench.sh $(BENCH_BUILD)/verilator32/runs 0 +test=skew -- $(word 2,$^) +sram_writes
+	tests/run_bench.sh $(BENCH_BUILD)/verilator/runs 0 +test=skew -- $< $(BENCH_MONITOR_ARGS)
+	tests/run_bench.sh $(BENCH_BUILD)/verilator32/runs 0 +test=skew -- $(word 2,$^) $(BENCH_MONITOR_ARGS)

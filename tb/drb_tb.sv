@@ -474,6 +474,11 @@ module drb_tb;
   int reg_cycles_max;
   bit reg_reset_seen;
 
+  // set by reg_block_monitor in the builds that bind it
+  int reg_block_monitors;
+  int reg_block_cuts;
+  int reg_block_changes;
+
   always @(negedge rst_reg_n or negedge rst_core_n)
     reg_reset_seen = 1'b1;
 
@@ -978,6 +983,29 @@ module drb_tb;
       1: rst_link_n = 1'b1;
       default: rst_reg_n = 1'b1;
     endcase
+  endtask
+
+  // A write cut by rst_reg_n at a delay after the clk_reg edge that takes
+  // it. reg_req rises at a falling edge, because at a rising edge, where
+  // reg_access raises it, Verilator lets the same edge take it and other
+  // simulators the next one.
+  task automatic cut_write(input bit [11:0] address, input bit [31:0] data, input real delay_ns);
+    @(negedge clk_reg);
+    reg_req <= 1'b1;
+    reg_write <= 1'b1;
+    reg_addr <= address;
+    reg_wdata <= data;
+    reg_phase = 1;
+    @(posedge clk_reg);
+    #(delay_ns);
+    fork
+      pulse_reset(2);
+      begin
+        @(posedge clk_reg);
+        reg_req <= 1'b0;
+        reg_phase = 0;
+      end
+    join
   endtask
 
   // First access after a reset, raised in the first clk_reg cycle.
@@ -1918,8 +1946,12 @@ module drb_tb;
     bit [31:0] old_slope;
     bit [31:0] new_slope;
     bit [11:0] address;
+    bit [31:0] data;
+    bit [31:0] old_value;
+    bit [31:0] new_value;
     bit lost;
     int headers;
+    int cuts;
     write_curves(CURVES_SHORT);
 
     // Reads cut in a spill, at every phase of the access. Two reads follow
@@ -1986,6 +2018,47 @@ module drb_tb;
           model.write_register(address, value);
       end
     end
+
+    // Writes cut in steps of an eighth of a core period, from two to four
+    // periods after the clk_reg edge that takes reg_req. The request passes
+    // two clk_core flops and then the request flop, so the core side holds it
+    // in one of these cycles, and about half of the cuts fall inside it.
+    cuts = reg_block_cuts;
+    for (int step = 0; step < 16; step++) begin
+      // RESERVE every fourth cut, curve entries of all four partitions between
+      if (step % 4 == 0)
+        address = REG_RESERVE;
+      else
+        address = curve_address((step + step / 4) % N_PARTITIONS, step + 4);
+      void'(model.read_expected(address, old_value));
+      data = random.next();
+      new_value = address == REG_RESERVE ? {24'd0, data[7:0]} : {16'd0, data[15:0]};
+      if (new_value == old_value) begin
+        data ^= 32'd1;
+        new_value ^= 32'd1;
+      end
+
+      cut_write(address, data, core_period * (2.0 + step / 8.0));
+      access_after_reset(address == REG_RESERVE ? curve_address(step / 4, 0) : REG_RESERVE);
+
+      reg_read(address, value);
+      if (value != old_value && value != new_value)
+        error($sformatf("register %03h reads %08h after a cut write, old %08h, new %08h", address, value, old_value, new_value));
+      model.write_register(address, value);
+      check_flags(2'b00);
+    end
+
+    // reserve back to its reset value, every curve entry against the model
+    reg_write_checked(REG_RESERVE, DEFAULT_RESERVE);
+    for (int partition = 0; partition < N_PARTITIONS; partition++)
+      for (int entry = 0; entry < 20; entry++)
+        reg_read_checked(curve_address(partition, entry));
+    if (reg_block_monitors > 0) begin
+      $display("reset_reg: %0d of 16 cut writes reset with the core side's request high", reg_block_cuts - cuts);
+      if (reg_block_cuts - cuts < 4)
+        error($sformatf("only %0d cut writes reset with the core side's request high", reg_block_cuts - cuts));
+    end
+
     gap_percent = 0;
     load_random(8);
     spill_and_drain(2000);
@@ -2209,6 +2282,13 @@ module drb_tb;
     else
       $display("SRAM writes: %0d monitors, %0d words, %0d partial, longest write latency %.1f cycles, %.1f over %0d timed hits",
              sram_monitors, sram_words, partial_words, latency_max, latency_max_timed, latency_timed);
+    if ((reg_block_monitors != 0 || $test$plusargs("reg_block_inputs")) && reg_block_monitors != 1)
+      error($sformatf("%0d register block monitors, expected 1", reg_block_monitors));
+    if (reg_block_monitors == 0)
+      $display("register block inputs not checked in this build");
+    else
+      $display("register block inputs: %0d register resets with request high, %0d changes between clk_core edges",
+               reg_block_cuts, reg_block_changes);
     $display("FIGURE cycles %0d", core_cycle);
     $display("test %s: %0d frames, %0d hits sent, %0d errors, longest flush %.1f ns",
              test_name, frames_completed, hits_sent, errors, flush_ns_max);
