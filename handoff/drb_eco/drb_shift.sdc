@@ -3462,8 +3462,6 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_drain_pipeline3/word_half$_DFFE_PP0P_}]\
            [get_cells {u_drain_pipeline3/word_last$_DFFE_PP0P_}]\
            [get_cells {u_drain_pipeline3/word_valid$_DFFE_PP0P_}]\
-           [get_cells {u_handshake_reset/first_stage$_DFF_PN0_}]\
-           [get_cells {u_handshake_reset/second_stage$_DFF_PN0_}]\
            [get_cells {u_hit_counters0/g_counter[0].high[0]$_DFF_PP0_}]\
            [get_cells {u_hit_counters0/g_counter[0].high[10]$_DFF_PP0_}]\
            [get_cells {u_hit_counters0/g_counter[0].high[11]$_DFF_PP0_}]\
@@ -6188,6 +6186,11 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_link_fifo/g_entry[9].stored[7]$_DFF_P_}]\
            [get_cells {u_link_fifo/g_entry[9].stored[8]$_DFF_P_}]\
            [get_cells {u_link_fifo/g_entry[9].stored[9]$_DFF_P_}]\
+           [get_cells {u_link_fifo/read_gray_delayed[0]$_DFF_PP0_}]\
+           [get_cells {u_link_fifo/read_gray_delayed[1]$_DFF_PP0_}]\
+           [get_cells {u_link_fifo/read_gray_delayed[2]$_DFF_PP0_}]\
+           [get_cells {u_link_fifo/read_gray_delayed[3]$_DFF_PP0_}]\
+           [get_cells {u_link_fifo/read_gray_delayed[4]$_DFF_PP0_}]\
            [get_cells {u_link_fifo/u_read_gray_sync/first_stage[0]$_DFF_PP0_}]\
            [get_cells {u_link_fifo/u_read_gray_sync/first_stage[1]$_DFF_PP0_}]\
            [get_cells {u_link_fifo/u_read_gray_sync/first_stage[2]$_DFF_PP0_}]\
@@ -6286,7 +6289,6 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_reg_block/spill_refused_flag$_DFFE_PP0P_}]\
            [get_cells {u_reg_block/step[0]$_DFFE_PP0P_}]\
            [get_cells {u_reg_block/step[1]$_DFFE_PP0P_}]\
-           [get_cells {u_reg_port/pending$_DFFE_PP0P_}]\
            [get_cells {u_reg_port/request$_DFF_PP0_}]\
            [get_cells {u_reg_port/request_address[0]$_DFFE_PP0P_}]\
            [get_cells {u_reg_port/request_address[1]$_DFFE_PP0P_}]\
@@ -6826,8 +6828,6 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_drain_pipeline3/word_half$_DFFE_PP0P_}]\
            [get_cells {u_drain_pipeline3/word_last$_DFFE_PP0P_}]\
            [get_cells {u_drain_pipeline3/word_valid$_DFFE_PP0P_}]\
-           [get_cells {u_handshake_reset/first_stage$_DFF_PN0_}]\
-           [get_cells {u_handshake_reset/second_stage$_DFF_PN0_}]\
            [get_cells {u_hit_counters0/g_counter[0].high[0]$_DFF_PP0_}]\
            [get_cells {u_hit_counters0/g_counter[0].high[10]$_DFF_PP0_}]\
            [get_cells {u_hit_counters0/g_counter[0].high[11]$_DFF_PP0_}]\
@@ -9552,6 +9552,11 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_link_fifo/g_entry[9].stored[7]$_DFF_P_}]\
            [get_cells {u_link_fifo/g_entry[9].stored[8]$_DFF_P_}]\
            [get_cells {u_link_fifo/g_entry[9].stored[9]$_DFF_P_}]\
+           [get_cells {u_link_fifo/read_gray_delayed[0]$_DFF_PP0_}]\
+           [get_cells {u_link_fifo/read_gray_delayed[1]$_DFF_PP0_}]\
+           [get_cells {u_link_fifo/read_gray_delayed[2]$_DFF_PP0_}]\
+           [get_cells {u_link_fifo/read_gray_delayed[3]$_DFF_PP0_}]\
+           [get_cells {u_link_fifo/read_gray_delayed[4]$_DFF_PP0_}]\
            [get_cells {u_link_fifo/u_read_gray_sync/first_stage[0]$_DFF_PP0_}]\
            [get_cells {u_link_fifo/u_read_gray_sync/first_stage[1]$_DFF_PP0_}]\
            [get_cells {u_link_fifo/u_read_gray_sync/first_stage[2]$_DFF_PP0_}]\
@@ -9650,7 +9655,6 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_reg_block/spill_refused_flag$_DFFE_PP0P_}]\
            [get_cells {u_reg_block/step[0]$_DFFE_PP0P_}]\
            [get_cells {u_reg_block/step[1]$_DFFE_PP0P_}]\
-           [get_cells {u_reg_port/pending$_DFFE_PP0P_}]\
            [get_cells {u_reg_port/request$_DFF_PP0_}]\
            [get_cells {u_reg_port/request_address[0]$_DFFE_PP0P_}]\
            [get_cells {u_reg_port/request_address[1]$_DFFE_PP0P_}]\
@@ -9715,7 +9719,9 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_reg_port/response_toggle$_DFFE_PP0P_}]\
            [get_cells {u_reg_port/u_request_sync/first_stage$_DFF_PP0_}]\
            [get_cells {u_reg_port/u_request_sync/second_stage$_DFF_PP0_}]]\
-    -to [list [get_cells {u_reg_port/held_address[0]$_DFFE_PP0P_}]\
+    -to [list [get_cells {u_reg_core_reset/first_stage$_DFF_PN0_}]\
+           [get_cells {u_reg_core_reset/second_stage$_DFF_PN0_}]\
+           [get_cells {u_reg_port/held_address[0]$_DFFE_PP0P_}]\
            [get_cells {u_reg_port/held_address[1]$_DFFE_PP0P_}]\
            [get_cells {u_reg_port/held_address[2]$_DFFE_PP0P_}]\
            [get_cells {u_reg_port/held_address[3]$_DFFE_PP0P_}]\
@@ -9776,13 +9782,14 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_reg_port/reg_rdata[8]$_DFFE_PP0P_}]\
            [get_cells {u_reg_port/reg_rdata[9]$_DFFE_PP0P_}]\
            [get_cells {u_reg_port/request_toggle$_DFFE_PP0P_}]\
-           [get_cells {u_reg_port/response_toggle_seen$_DFF_PP0_}]\
            [get_cells {u_reg_port/state[0]$_DFFE_PP0P_}]\
            [get_cells {u_reg_port/state[1]$_DFFE_PP0P_}]\
            [get_cells {u_reg_port/u_response_sync/first_stage$_DFF_PP0_}]\
            [get_cells {u_reg_port/u_response_sync/second_stage$_DFF_PP0_}]\
            [get_cells {u_reg_reset/first_stage$_DFF_PN0_}]\
-           [get_cells {u_reg_reset/second_stage$_DFF_PN0_}]] 8.0000
+           [get_cells {u_reg_reset/second_stage$_DFF_PN0_}]\
+           [get_cells {u_reg_up_sync/first_stage$_DFF_PP0_}]\
+           [get_cells {u_reg_up_sync/second_stage$_DFF_PP0_}]] 8.0000
 set_max_delay -ignore_clock_latency\
     -from [list [get_cells {u_framer/crc[0]$_DFFE_PP1P_}]\
            [get_cells {u_framer/crc[10]$_DFFE_PP1P_}]\
@@ -10258,8 +10265,6 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_drain_pipeline3/word_half$_DFFE_PP0P_}]\
            [get_cells {u_drain_pipeline3/word_last$_DFFE_PP0P_}]\
            [get_cells {u_drain_pipeline3/word_valid$_DFFE_PP0P_}]\
-           [get_cells {u_handshake_reset/first_stage$_DFF_PN0_}]\
-           [get_cells {u_handshake_reset/second_stage$_DFF_PN0_}]\
            [get_cells {u_hit_counters0/g_counter[0].high[0]$_DFF_PP0_}]\
            [get_cells {u_hit_counters0/g_counter[0].high[10]$_DFF_PP0_}]\
            [get_cells {u_hit_counters0/g_counter[0].high[11]$_DFF_PP0_}]\
@@ -12984,6 +12989,11 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_link_fifo/g_entry[9].stored[7]$_DFF_P_}]\
            [get_cells {u_link_fifo/g_entry[9].stored[8]$_DFF_P_}]\
            [get_cells {u_link_fifo/g_entry[9].stored[9]$_DFF_P_}]\
+           [get_cells {u_link_fifo/read_gray_delayed[0]$_DFF_PP0_}]\
+           [get_cells {u_link_fifo/read_gray_delayed[1]$_DFF_PP0_}]\
+           [get_cells {u_link_fifo/read_gray_delayed[2]$_DFF_PP0_}]\
+           [get_cells {u_link_fifo/read_gray_delayed[3]$_DFF_PP0_}]\
+           [get_cells {u_link_fifo/read_gray_delayed[4]$_DFF_PP0_}]\
            [get_cells {u_link_fifo/u_read_gray_sync/first_stage[0]$_DFF_PP0_}]\
            [get_cells {u_link_fifo/u_read_gray_sync/first_stage[1]$_DFF_PP0_}]\
            [get_cells {u_link_fifo/u_read_gray_sync/first_stage[2]$_DFF_PP0_}]\
@@ -13082,7 +13092,6 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_reg_block/spill_refused_flag$_DFFE_PP0P_}]\
            [get_cells {u_reg_block/step[0]$_DFFE_PP0P_}]\
            [get_cells {u_reg_block/step[1]$_DFFE_PP0P_}]\
-           [get_cells {u_reg_port/pending$_DFFE_PP0P_}]\
            [get_cells {u_reg_port/request$_DFF_PP0_}]\
            [get_cells {u_reg_port/request_address[0]$_DFFE_PP0P_}]\
            [get_cells {u_reg_port/request_address[1]$_DFFE_PP0P_}]\
@@ -13148,7 +13157,9 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_reg_port/u_request_sync/first_stage$_DFF_PP0_}]\
            [get_cells {u_reg_port/u_request_sync/second_stage$_DFF_PP0_}]] 8.0000
 set_max_delay -ignore_clock_latency\
-    -from [list [get_cells {u_reg_port/held_address[0]$_DFFE_PP0P_}]\
+    -from [list [get_cells {u_reg_core_reset/first_stage$_DFF_PN0_}]\
+           [get_cells {u_reg_core_reset/second_stage$_DFF_PN0_}]\
+           [get_cells {u_reg_port/held_address[0]$_DFFE_PP0P_}]\
            [get_cells {u_reg_port/held_address[1]$_DFFE_PP0P_}]\
            [get_cells {u_reg_port/held_address[2]$_DFFE_PP0P_}]\
            [get_cells {u_reg_port/held_address[3]$_DFFE_PP0P_}]\
@@ -13209,13 +13220,14 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_reg_port/reg_rdata[8]$_DFFE_PP0P_}]\
            [get_cells {u_reg_port/reg_rdata[9]$_DFFE_PP0P_}]\
            [get_cells {u_reg_port/request_toggle$_DFFE_PP0P_}]\
-           [get_cells {u_reg_port/response_toggle_seen$_DFF_PP0_}]\
            [get_cells {u_reg_port/state[0]$_DFFE_PP0P_}]\
            [get_cells {u_reg_port/state[1]$_DFFE_PP0P_}]\
            [get_cells {u_reg_port/u_response_sync/first_stage$_DFF_PP0_}]\
            [get_cells {u_reg_port/u_response_sync/second_stage$_DFF_PP0_}]\
            [get_cells {u_reg_reset/first_stage$_DFF_PN0_}]\
-           [get_cells {u_reg_reset/second_stage$_DFF_PN0_}]]\
+           [get_cells {u_reg_reset/second_stage$_DFF_PN0_}]\
+           [get_cells {u_reg_up_sync/first_stage$_DFF_PP0_}]\
+           [get_cells {u_reg_up_sync/second_stage$_DFF_PP0_}]]\
     -to [list [get_cells {u_core_reset/first_stage$_DFF_PN0_}]\
            [get_cells {u_core_reset/second_stage$_DFF_PN0_}]\
            [get_cells {u_drain_arbiter/accept_enable$_DFFE_PP0P_}]\
@@ -13629,8 +13641,6 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_drain_pipeline3/word_half$_DFFE_PP0P_}]\
            [get_cells {u_drain_pipeline3/word_last$_DFFE_PP0P_}]\
            [get_cells {u_drain_pipeline3/word_valid$_DFFE_PP0P_}]\
-           [get_cells {u_handshake_reset/first_stage$_DFF_PN0_}]\
-           [get_cells {u_handshake_reset/second_stage$_DFF_PN0_}]\
            [get_cells {u_hit_counters0/g_counter[0].high[0]$_DFF_PP0_}]\
            [get_cells {u_hit_counters0/g_counter[0].high[10]$_DFF_PP0_}]\
            [get_cells {u_hit_counters0/g_counter[0].high[11]$_DFF_PP0_}]\
@@ -16355,6 +16365,11 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_link_fifo/g_entry[9].stored[7]$_DFF_P_}]\
            [get_cells {u_link_fifo/g_entry[9].stored[8]$_DFF_P_}]\
            [get_cells {u_link_fifo/g_entry[9].stored[9]$_DFF_P_}]\
+           [get_cells {u_link_fifo/read_gray_delayed[0]$_DFF_PP0_}]\
+           [get_cells {u_link_fifo/read_gray_delayed[1]$_DFF_PP0_}]\
+           [get_cells {u_link_fifo/read_gray_delayed[2]$_DFF_PP0_}]\
+           [get_cells {u_link_fifo/read_gray_delayed[3]$_DFF_PP0_}]\
+           [get_cells {u_link_fifo/read_gray_delayed[4]$_DFF_PP0_}]\
            [get_cells {u_link_fifo/u_read_gray_sync/first_stage[0]$_DFF_PP0_}]\
            [get_cells {u_link_fifo/u_read_gray_sync/first_stage[1]$_DFF_PP0_}]\
            [get_cells {u_link_fifo/u_read_gray_sync/first_stage[2]$_DFF_PP0_}]\
@@ -16453,7 +16468,6 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_reg_block/spill_refused_flag$_DFFE_PP0P_}]\
            [get_cells {u_reg_block/step[0]$_DFFE_PP0P_}]\
            [get_cells {u_reg_block/step[1]$_DFFE_PP0P_}]\
-           [get_cells {u_reg_port/pending$_DFFE_PP0P_}]\
            [get_cells {u_reg_port/request$_DFF_PP0_}]\
            [get_cells {u_reg_port/request_address[0]$_DFFE_PP0P_}]\
            [get_cells {u_reg_port/request_address[1]$_DFFE_PP0P_}]\
@@ -16937,8 +16951,6 @@ set_false_path -hold\
            [get_cells {u_drain_pipeline3/word_half$_DFFE_PP0P_}]\
            [get_cells {u_drain_pipeline3/word_last$_DFFE_PP0P_}]\
            [get_cells {u_drain_pipeline3/word_valid$_DFFE_PP0P_}]\
-           [get_cells {u_handshake_reset/first_stage$_DFF_PN0_}]\
-           [get_cells {u_handshake_reset/second_stage$_DFF_PN0_}]\
            [get_cells {u_hit_counters0/g_counter[0].high[0]$_DFF_PP0_}]\
            [get_cells {u_hit_counters0/g_counter[0].high[10]$_DFF_PP0_}]\
            [get_cells {u_hit_counters0/g_counter[0].high[11]$_DFF_PP0_}]\
@@ -19663,6 +19675,11 @@ set_false_path -hold\
            [get_cells {u_link_fifo/g_entry[9].stored[7]$_DFF_P_}]\
            [get_cells {u_link_fifo/g_entry[9].stored[8]$_DFF_P_}]\
            [get_cells {u_link_fifo/g_entry[9].stored[9]$_DFF_P_}]\
+           [get_cells {u_link_fifo/read_gray_delayed[0]$_DFF_PP0_}]\
+           [get_cells {u_link_fifo/read_gray_delayed[1]$_DFF_PP0_}]\
+           [get_cells {u_link_fifo/read_gray_delayed[2]$_DFF_PP0_}]\
+           [get_cells {u_link_fifo/read_gray_delayed[3]$_DFF_PP0_}]\
+           [get_cells {u_link_fifo/read_gray_delayed[4]$_DFF_PP0_}]\
            [get_cells {u_link_fifo/u_read_gray_sync/first_stage[0]$_DFF_PP0_}]\
            [get_cells {u_link_fifo/u_read_gray_sync/first_stage[1]$_DFF_PP0_}]\
            [get_cells {u_link_fifo/u_read_gray_sync/first_stage[2]$_DFF_PP0_}]\
@@ -19761,7 +19778,6 @@ set_false_path -hold\
            [get_cells {u_reg_block/spill_refused_flag$_DFFE_PP0P_}]\
            [get_cells {u_reg_block/step[0]$_DFFE_PP0P_}]\
            [get_cells {u_reg_block/step[1]$_DFFE_PP0P_}]\
-           [get_cells {u_reg_port/pending$_DFFE_PP0P_}]\
            [get_cells {u_reg_port/request$_DFF_PP0_}]\
            [get_cells {u_reg_port/request_address[0]$_DFFE_PP0P_}]\
            [get_cells {u_reg_port/request_address[1]$_DFFE_PP0P_}]\
@@ -19887,6 +19903,8 @@ set_false_path -hold\
            [get_cells {u_link_fifo/u_write_gray_sync/second_stage[4]$_DFF_PP0_}]\
            [get_cells {u_link_reset/first_stage$_DFF_PN0_}]\
            [get_cells {u_link_reset/second_stage$_DFF_PN0_}]\
+           [get_cells {u_reg_core_reset/first_stage$_DFF_PN0_}]\
+           [get_cells {u_reg_core_reset/second_stage$_DFF_PN0_}]\
            [get_cells {u_reg_port/held_address[0]$_DFFE_PP0P_}]\
            [get_cells {u_reg_port/held_address[1]$_DFFE_PP0P_}]\
            [get_cells {u_reg_port/held_address[2]$_DFFE_PP0P_}]\
@@ -19948,13 +19966,14 @@ set_false_path -hold\
            [get_cells {u_reg_port/reg_rdata[8]$_DFFE_PP0P_}]\
            [get_cells {u_reg_port/reg_rdata[9]$_DFFE_PP0P_}]\
            [get_cells {u_reg_port/request_toggle$_DFFE_PP0P_}]\
-           [get_cells {u_reg_port/response_toggle_seen$_DFF_PP0_}]\
            [get_cells {u_reg_port/state[0]$_DFFE_PP0P_}]\
            [get_cells {u_reg_port/state[1]$_DFFE_PP0P_}]\
            [get_cells {u_reg_port/u_response_sync/first_stage$_DFF_PP0_}]\
            [get_cells {u_reg_port/u_response_sync/second_stage$_DFF_PP0_}]\
            [get_cells {u_reg_reset/first_stage$_DFF_PN0_}]\
-           [get_cells {u_reg_reset/second_stage$_DFF_PN0_}]]
+           [get_cells {u_reg_reset/second_stage$_DFF_PN0_}]\
+           [get_cells {u_reg_up_sync/first_stage$_DFF_PP0_}]\
+           [get_cells {u_reg_up_sync/second_stage$_DFF_PP0_}]]
 set_false_path -hold\
     -from [list [get_cells {u_framer/crc[0]$_DFFE_PP1P_}]\
            [get_cells {u_framer/crc[10]$_DFFE_PP1P_}]\
@@ -20017,6 +20036,8 @@ set_false_path -hold\
            [get_cells {u_link_fifo/u_write_gray_sync/second_stage[4]$_DFF_PP0_}]\
            [get_cells {u_link_reset/first_stage$_DFF_PN0_}]\
            [get_cells {u_link_reset/second_stage$_DFF_PN0_}]\
+           [get_cells {u_reg_core_reset/first_stage$_DFF_PN0_}]\
+           [get_cells {u_reg_core_reset/second_stage$_DFF_PN0_}]\
            [get_cells {u_reg_port/held_address[0]$_DFFE_PP0P_}]\
            [get_cells {u_reg_port/held_address[1]$_DFFE_PP0P_}]\
            [get_cells {u_reg_port/held_address[2]$_DFFE_PP0P_}]\
@@ -20078,13 +20099,14 @@ set_false_path -hold\
            [get_cells {u_reg_port/reg_rdata[8]$_DFFE_PP0P_}]\
            [get_cells {u_reg_port/reg_rdata[9]$_DFFE_PP0P_}]\
            [get_cells {u_reg_port/request_toggle$_DFFE_PP0P_}]\
-           [get_cells {u_reg_port/response_toggle_seen$_DFF_PP0_}]\
            [get_cells {u_reg_port/state[0]$_DFFE_PP0P_}]\
            [get_cells {u_reg_port/state[1]$_DFFE_PP0P_}]\
            [get_cells {u_reg_port/u_response_sync/first_stage$_DFF_PP0_}]\
            [get_cells {u_reg_port/u_response_sync/second_stage$_DFF_PP0_}]\
            [get_cells {u_reg_reset/first_stage$_DFF_PN0_}]\
-           [get_cells {u_reg_reset/second_stage$_DFF_PN0_}]]\
+           [get_cells {u_reg_reset/second_stage$_DFF_PN0_}]\
+           [get_cells {u_reg_up_sync/first_stage$_DFF_PP0_}]\
+           [get_cells {u_reg_up_sync/second_stage$_DFF_PP0_}]]\
     -to [list [get_cells {u_core_reset/first_stage$_DFF_PN0_}]\
            [get_cells {u_core_reset/second_stage$_DFF_PN0_}]\
            [get_cells {u_drain_arbiter/accept_enable$_DFFE_PP0P_}]\
@@ -20498,8 +20520,6 @@ set_false_path -hold\
            [get_cells {u_drain_pipeline3/word_half$_DFFE_PP0P_}]\
            [get_cells {u_drain_pipeline3/word_last$_DFFE_PP0P_}]\
            [get_cells {u_drain_pipeline3/word_valid$_DFFE_PP0P_}]\
-           [get_cells {u_handshake_reset/first_stage$_DFF_PN0_}]\
-           [get_cells {u_handshake_reset/second_stage$_DFF_PN0_}]\
            [get_cells {u_hit_counters0/g_counter[0].high[0]$_DFF_PP0_}]\
            [get_cells {u_hit_counters0/g_counter[0].high[10]$_DFF_PP0_}]\
            [get_cells {u_hit_counters0/g_counter[0].high[11]$_DFF_PP0_}]\
@@ -23224,6 +23244,11 @@ set_false_path -hold\
            [get_cells {u_link_fifo/g_entry[9].stored[7]$_DFF_P_}]\
            [get_cells {u_link_fifo/g_entry[9].stored[8]$_DFF_P_}]\
            [get_cells {u_link_fifo/g_entry[9].stored[9]$_DFF_P_}]\
+           [get_cells {u_link_fifo/read_gray_delayed[0]$_DFF_PP0_}]\
+           [get_cells {u_link_fifo/read_gray_delayed[1]$_DFF_PP0_}]\
+           [get_cells {u_link_fifo/read_gray_delayed[2]$_DFF_PP0_}]\
+           [get_cells {u_link_fifo/read_gray_delayed[3]$_DFF_PP0_}]\
+           [get_cells {u_link_fifo/read_gray_delayed[4]$_DFF_PP0_}]\
            [get_cells {u_link_fifo/u_read_gray_sync/first_stage[0]$_DFF_PP0_}]\
            [get_cells {u_link_fifo/u_read_gray_sync/first_stage[1]$_DFF_PP0_}]\
            [get_cells {u_link_fifo/u_read_gray_sync/first_stage[2]$_DFF_PP0_}]\
@@ -23322,7 +23347,6 @@ set_false_path -hold\
            [get_cells {u_reg_block/spill_refused_flag$_DFFE_PP0P_}]\
            [get_cells {u_reg_block/step[0]$_DFFE_PP0P_}]\
            [get_cells {u_reg_block/step[1]$_DFFE_PP0P_}]\
-           [get_cells {u_reg_port/pending$_DFFE_PP0P_}]\
            [get_cells {u_reg_port/request$_DFF_PP0_}]\
            [get_cells {u_reg_port/request_address[0]$_DFFE_PP0P_}]\
            [get_cells {u_reg_port/request_address[1]$_DFFE_PP0P_}]\

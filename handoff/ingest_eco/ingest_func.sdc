@@ -739,7 +739,7 @@ set_input_delay 4.0000 -clock [get_clocks {clk_core}] -max -add_delay [get_ports
 set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {release_pages}]
 set_input_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {release_pages}]
 set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {rst_n}]
-set_input_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {rst_n}]
+set_input_delay 2.5000 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {rst_n}]
 set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {scan_en}]
 set_input_delay 2.08325 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {scan_en}]
 set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {scan_in[0]}]
