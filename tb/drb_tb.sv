@@ -84,7 +84,7 @@ module drb_tb;
   logic [31:0] reg_wdata = '0;
   wire reg_ack;
   wire [31:0] reg_rdata;
-  logic scan_en = 1'b0;
+  logic scan_en = 1'b1;
   logic [35:0] scan_in = '0;
   wire [35:0] scan_out;
 
@@ -2228,7 +2228,13 @@ module drb_tb;
       test_name = "workload";
 
     // power-on reset, the minimum length once the clocks run
-    #(10.0 + RESET_NS - 50.0);
+    // scan_en starts high and is lowered here, under reset and before the
+    // first clock edge, to give every synchronizer output a falling edge.
+    // Edge-triggered reset models otherwise keep their start state until the
+    // first clock, where silicon is cleared from power-up.
+    #0.5;
+    scan_en = 1'b0;
+    #(10.0 + RESET_NS - 50.0 - 0.5);
     checks_on = 1'b1;
     #50;
     rst_core_n = 1'b1;
