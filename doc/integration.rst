@@ -281,13 +281,16 @@ All four levels of release 1.0 passed their whole sign-off with the release bars
 
 * The partition holds 66,916 cells without buffers and ties, four times the statement of work's estimate, and the whole block about 305,900 synthesized cells against 74,000 (specification, section Planned size). Its outline and power follow that size.
 * The partition's reset recovery rests on one placement draw. The placer's repair buffers ``rst_n`` as a chain 26 buffers deep, and the kept layout meets recovery by 0.123 ns at the slow corner (removal +0.696 ns at the fast corner), while another draw missed it by 0.97 ns. A tree built from the placed loads was rebuilt to the same depth by the later repairs (partition run record "Ingest: a reset tree built from the placed loads"). A change that places the partition again must check recovery before anything else.
+* A register reset alone can corrupt a register write in release 1.0. There ``rst_reg_n`` clears the core side of the register handshake asynchronously, while the register block, which only the core reset clears, samples that side's request, address and data at the next ``clk_core`` edge. A reset that falls in the cycle in which the request is presented can therefore write a partly cleared value, or write at another address (``RESERVE`` 0 in every partition, or a curve entry at the wrong index). With release 1.0 the chip should assert ``rst_reg_n`` only together with ``rst_core_n``, or while no register access is in progress.
 * The timing views of both levels are written on sign-off's extraction of their final layouts with the cell Liberty that sign-off reads, revision 0.1.3 as the layout flow's platform holds it, while the installed kit's cell Liberty is revision 0.1.4. Flat timing of the frozen level with revision 0.1.4 misses setup by 0.175 ns at 344 ``clk_core`` ends at the slow corner, and meets hold at the fast corner (+0.068 ns) and every path in ``shift`` (sign-off's netlists and parasitics of the layouts that commit a463742 builds). Chip-level timing on revision 0.1.4 will show these misses.
 
 Release 1.1 in progress
 -----------------------
 
-Release 1.1 is not signed off. On main every stage of the layout flow and the sign-off configurations of all four levels read the installed kit's cell Liberty, revision 0.1.4, at each corner, and the ECO levels the variant of those files without the banned cells. The timing views are written with the same files. The views of ``ingest`` and ``drb`` in ``handoff/`` are those of main's layouts (commit cad11f5). Those of the ECO levels are still release 1.0's.
+Release 1.1 is not signed off. On main every stage of the layout flow and the sign-off configurations of all four levels read the installed kit's cell Liberty, revision 0.1.4, at each corner, and the ECO levels the variant of those files without the banned cells. The timing views are written with the same files. The views of all four levels in ``handoff/`` are those of main's layouts: the partition's as commit cad11f5 first built it, and the top's, with the register reset change below, as commit f700b01 built it, each with its kit-update ECO.
 
-The partition's core reset ``rst_n`` now drives only eleven local reset registers, each of which releases its group one ``clk_core`` cycle after ``rst_n`` rises (specification, section Partition reset network). The partition takes ``rst_n`` with an input budget of 2.5 ns from the top's core reset synchronizer at the centre of the spine, against half the period for its other spine pins. A chip that moves that synchronizer must keep the budget, which flat timing checks. The reset risk and the Liberty risk above no longer apply to main's layouts, and the open items of main are listed in the README.
+The partition's core reset ``rst_n`` now drives only eleven local reset registers, each of which releases its group one ``clk_core`` cycle after ``rst_n`` rises (specification, section Partition reset network). The partition takes ``rst_n`` with an input budget of 2.5 ns from the top's core reset synchronizer at the centre of the spine, against half the period for its other spine pins. A chip that moves that synchronizer must keep the budget, which flat timing checks. The register reset ``rst_reg_n`` now clears ``reg_ack`` and ``reg_rdata`` at once but reaches the register port's state machine only through a synchronizer, at the third or fourth ``clk_reg`` edge after it falls, and leaves the handshake to the core domain alone (specification, section Resets). An access already handed to the core domain completes there without an acknowledge, so a write takes effect whole or not at all, and a request still high when the reset ends starts a new access once that one has completed. The ports behave as the interface document states, and the chip's reset sequence needs no change.
+
+The reset risks and the Liberty risk above no longer apply to main's layouts, and the open items of main are listed in the README.
 
 The tool that runs each step and its version are listed in tools/README.rst.
