@@ -88,14 +88,20 @@ The chip must note the following:
 
 * A core reset clears the stored hits, so one between the end of a spill and its last frame loses that spill.
 * A link reset during a drain repeats frames from the oldest slice not completed. The receiver keeps the last complete frame of each slice and drops a frame that ends without its CRC word.
-* The first register access may start in the first ``clk_reg`` cycle after the reset rises, and it is acknowledged within 400 ns.
+* The first register access may start in the first ``clk_reg`` cycle after the reset rises, and it is acknowledged within 450 ns of ``reg_req`` rising.
 
 Spill timing
 ------------
 
 ``spill`` is asynchronous and must stay high for at least three ``clk_core`` cycles and low for at least three between spills. A spill that starts before the previous drain has ended and the memory has been released is refused for its whole length, and ``FLAGS.spill_refused`` is set. The chip must therefore leave time for the drain between spills.
 
-A slice of n hits takes 2n + 3 ``clk_link`` cycles, and at least one idle cycle separates frames. The drain of a spill therefore takes at most the sum of 2n + 4 cycles over the slices, plus the flush, which is a few ``clk_core`` cycles. With the reserve at 0 the four partitions can store 16,384 hits, and at 16 slices the drain then takes 2 x 16,384 + 4 x 16 = 32,832 link cycles, 410 us. The link has no back-pressure, and the receiver must take a word on every cycle in which ``link_valid`` is high.
+A slice of n hits takes 2n + 3 ``clk_link`` cycles on the link, and at least one idle cycle separates frames. The drain arbiter reads a slice one partition after the other, at a fixed cost for each partition with hits, so a slice whose hits lie in several partitions in small parts takes it longer than the link. A slice of n hits in k partitions, m of which hold two hits or more and h of which hold an odd number, adds at most
+
+  t = max(2n + 4, 4 + 4k + 2m + n + ⌈h / 3⌉)
+
+``clk_link`` cycles to the drain, for example 26 for one hit in each partition and 36 for two in each. A slice of 11 hits or more adds up to 14 more where its first 11 hits lie in three or four partitions, and 1 more where they lie in two, because its frame starts only once they are queued. From the fall of ``spill`` to the last CRC word the drain takes at most the sum of t over the slices plus 38 ``clk_link`` cycles at 16 slices and 40 at 32, which cover the flush and the start of the first frame. The bound is derived from the RTL in the specification, section Drain and framing. It holds where the bank levels of each slice differ by at most one, as in the traffic covered by the rate below, and a word in memory can add one ``clk_core`` cycle in the skewed order. The flush is longer by one ``clk_core`` cycle for each cycle in which a word waits for a page or a bank, which happens only once fewer than 4 pages of a partition are free. Single frames can follow each other at longer intervals than their t. A spill that rises 8 ``clk_core`` cycles or more after the last CRC word is accepted.
+
+With the reserve at 0 a partition stores 4,096 hits in memory and one waiting hit of each slice, 16,448 hits in all at 16 slices and 16,512 at 32. The bound is largest with the memory full, where one slice holds all of it and every other slice a single waiting hit in each partition. The worst drain is then 33,208 link cycles (415.1 us) at 16 slices and 33,626 (420.3 us) at 32. Equal slices in time order that fill the memory drain within 32,998 link cycles (412.5 us) at 16 slices and 33,192 (414.9 us) at 32. The link has no back-pressure, and the receiver must take a word on every cycle in which ``link_valid`` is high.
 
 Hits are accepted at one a port a cycle on all 32 ports until the memory reserve is reached, across slice changes at any position and with ports in different slices, at 16 and at 32 slices. The rate is not guaranteed where each port keeps time order but the ports change slice in different cycles, so that they carry three or four slices at once. Such an order can block words and lower ready before the reserve (interface document, section Throughput, and design review row 26), so the chip should keep its ports' slices close together.
 

@@ -52,7 +52,7 @@ Every reset is held low for at least 200 ns, with all three clocks running. This
      - The register port: ``reg_ack`` and ``reg_rdata`` at once, its state machine at the third or fourth ``clk_reg`` edge. An access in progress is lost. It is not acknowledged, and a write takes effect whole or not at all. A request still high when the reset ends starts a new access.
      - All registers of the register block, all core and link state. A reset alone starts no access of its own.
 
-While a reset is asserted and until its synchronized copies have been released, no port behind it accepts a transfer: ``hit_ready`` is low during a core reset, ``reg_ack`` stays low during a register or core reset, and ``link_valid`` is low during a link or core reset. The partitions leave a core reset one ``clk_core`` cycle after the top's core synchronizer, so ``hit_ready`` stays low for that cycle as well (see Partition ``ingest``). The added cycle follows the release and does not change the minimum length of 200 ns. After reset, ``hit_ready`` rises only in a spill. The first register access may start in the first ``clk_reg`` cycle after ``rst_reg_n`` (and ``rst_core_n``) rises; it is acknowledged once the synchronizers have released, within 400 ns.
+While a reset is asserted and until its synchronized copies have been released, no port behind it accepts a transfer: ``hit_ready`` is low during a core reset, ``reg_ack`` stays low during a register or core reset, and ``link_valid`` is low during a link or core reset. The partitions leave a core reset one ``clk_core`` cycle after the top's core synchronizer, so ``hit_ready`` stays low for that cycle as well (see Partition ``ingest``). The added cycle follows the release and does not change the minimum length of 200 ns. After reset, ``hit_ready`` rises only in a spill. The first register access may start in the first ``clk_reg`` cycle after ``rst_reg_n`` (and ``rst_core_n``) rises. It is acknowledged once the synchronizers have released, within 450 ns of ``reg_req`` rising.
 
 Hit ports
 ---------
@@ -118,7 +118,7 @@ The segment k of an amplitude a is 0 for a below 8, and otherwise the position o
 
 where the sum is exact (at least 30 bits with its sign) and ``>>`` is an arithmetic shift, so that the result is rounded half up and then clamped. Each partition has its own curve table. After core reset every slope and intercept is 0, so every hit compresses to 0 until the table is written.
 
-Each hit takes its slope and intercept from the table as it stands when the hit enters the compressor, one cycle after it is accepted. A register write reaches the partition's table about ten ``clk_core`` cycles after the request is seen. A table written during a spill therefore gives a hit either the old or the new value of each entry, and slope and intercept are separate entries, so write the tables between spills.
+Each hit takes its slope and intercept from the table as it stands when the hit enters the compressor, one cycle after it is accepted. A curve-table write takes effect before its ``reg_ack`` rises. A table written during a spill therefore gives a hit either the old or the new value of each entry, and slope and intercept are separate entries, so write the tables between spills.
 
 Spill sequence
 --------------
@@ -143,9 +143,9 @@ Spill sequence
      - ready low; frames are sent for slices 0 to ``N_SLICES`` - 1
    * - RELEASE
      - the last frame has been completed on the link
-     - ready low; memory is freed in one cycle, then IDLE
+     - ready low; memory is freed in one cycle, then IDLE. A spill that rises 8 ``clk_core`` cycles or more after the last frame's CRC word is accepted.
 
-A spill whose rising edge falls outside IDLE is refused: the ports keep ready low for that whole spill, and the status flag ``spill_refused`` is set. The next spill that starts in IDLE is accepted normally. ``spill`` must stay high for at least three ``clk_core`` cycles and low for at least three between spills to be seen.
+``hit_ready`` rises within 5 ``clk_core`` cycles of ``spill`` rising in IDLE and falls within 5 of its fall. Hits accepted in between belong to the spill that ends. A spill already high when the core reset ends counts as rising in IDLE. A spill whose rising edge falls outside IDLE is refused: the ports keep ready low for that whole spill, and the status flag ``spill_refused`` is set. The next spill that starts in IDLE is accepted normally. ``spill`` must stay high for at least three ``clk_core`` cycles and low for at least three between spills to be seen.
 
 Memory and ready
 ----------------
@@ -162,12 +162,12 @@ where the free pages are those that hold no hit and are not open for a slice. Th
 
 With the margin at least at its reset value and the need switched on, every accepted hit is stored. In time-ordered traffic whose slices hold at least 60 hits each, ready stays high at every port while fewer than 43 pages are in use at 16 slices and fewer than 35 at 32, where a slice with n accepted hits uses ⌈⌊n / 2⌋ / 32⌉ pages. A time-ordered spill of 32 slices of 60 hits into one partition at 32 slices is therefore stored whole. A slice adds to the need only when its hits in flight exceed the rows left in its open pages, so ports that spread over many slices keep ready high while those slices' pages have room.
 
-A lower margin, or the need switched off, trades that guarantee for capacity. With ``RESERVE`` at 0 the rule never lowers ready. A word of two hits that then finds no page for its slice is discarded, both hits are counted in their ports' overflow counters, and the flag ``overflow`` is set. Several hits of one port can be discarded in one cycle, up to eight, and its counter advances by their number. Every accepted hit is either sent on the link exactly once in its slice's frame or counted as overflow exactly once, and every hit sent was accepted in the spill whose frames carry it.
+A lower margin, or the need switched off, trades that guarantee for capacity. With ``RESERVE`` at 0 the rule never lowers ready (ready can still fall for single cycles at the end of memory, see Throughput). A word of two hits that then finds no page for its slice is discarded, both hits are counted in their ports' overflow counters, and the flag ``overflow`` is set. Several hits of one port can be discarded in one cycle, up to eight, and its counter advances by their number. Every accepted hit is either sent on the link exactly once in its slice's frame or counted as overflow exactly once, and every hit sent was accepted in the spill whose frames carry it.
 
 Throughput
 ----------
 
-Every port accepts one hit a cycle, in any mix of slices, until its partition's reserve rule lowers ready. This covers time-ordered traffic with slice changes at any hit position within a word and a page, and traffic in which the eight ports of a partition carry different slices, up to eight in a cycle, whether each port keeps its slice or the slices rotate over the ports. A write slot can be lost only in a slice order that makes one slice's words fill one bank at least nine rows further than another, as when each port keeps time order but the ports are skewed so that they change slice in different cycles (specification, section Bank allocator). The rate is not guaranteed for such an order.
+Every port accepts one hit a cycle, in any mix of slices, until its partition's reserve rule lowers ready. This covers time-ordered traffic with slice changes at any hit position within a word and a page, and traffic in which the eight ports of a partition carry different slices, up to eight in a cycle, whether each port keeps its slice or the slices rotate over the ports. Once fewer than 4 of a partition's pages are free, a word can wait a cycle for a page or a bank, so with a margin below 4 ready can then fall for single cycles. A write slot can be lost only in a slice order that makes one slice's words fill one bank at least nine rows further than another, as when each port keeps time order but the ports are skewed so that they change slice in different cycles (specification, section Bank allocator). The rate is not guaranteed for such an order.
 
 A hit accepted at a port is written to its SRAM within 8 ``clk_core`` cycles, counted from the accepting edge, when no other hit competes for its bank. A hit that waits for a partner of its slice is held in a register of the partition instead and counts as written when it enters it, 5 cycles after the accepting edge. It is sent at the end of its slice's part of the frame.
 
@@ -225,7 +225,7 @@ The frame of a slice holds the hits of partition 0 first, then of partitions 1, 
 Link reset during a drain
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The framer reports each frame whose CRC word it has sent back to the drain arbiter. When ``rst_link_n`` is asserted during DRAIN, the frame in progress is cut, and after the reset the drain restarts at the oldest slice whose frame was not reported and sends every later slice again. A frame that was completed just as the reset was asserted may be sent twice, so a receiver keeps the last complete frame of each slice. A receiver drops a frame that ends without its CRC word. The partitions are released only after the last frame is reported, so no hit is lost. A link reset outside DRAIN has no effect beyond the link.
+The framer reports each frame whose CRC word it has sent back to the drain arbiter. When ``rst_link_n`` is asserted during DRAIN, the frame in progress is cut, and after the reset the drain restarts at the oldest slice whose frame was not reported and sends every later slice again. A frame whose CRC word was sent less than 50 ns before the reset was asserted may be sent twice, so a receiver keeps the last complete frame of each slice. A receiver drops a frame that ends without its CRC word. The partitions are released only after the last frame is reported, so no hit is lost. A link reset outside DRAIN has no effect beyond the link.
 
 Register port
 -------------
@@ -262,7 +262,7 @@ Register port
      - 32
      - Read data, valid while ``reg_ack`` is high
 
-The port is synchronous to ``clk_reg`` and uses a four-phase handshake. The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable. The block performs the access in the core domain and raises ``reg_ack``, with ``reg_rdata`` valid for a read. The host then lowers ``reg_req``, and the block lowers ``reg_ack``. The next request may be raised once ``reg_ack`` is low. An access takes about 20 ``clk_reg`` cycles.
+The port is synchronous to ``clk_reg`` and uses a four-phase handshake. The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable. The block performs the access in the core domain and raises ``reg_ack``, with ``reg_rdata`` valid for a read. The host then lowers ``reg_req``, and the block lowers ``reg_ack``. The next request may be raised once ``reg_ack`` is low. ``reg_ack`` rises within 5 ``clk_reg`` cycles of ``reg_req`` and falls at the first ``clk_reg`` edge at which ``reg_req`` is low.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -278,7 +278,7 @@ The port is synchronous to ``clk_reg`` and uses a four-phase handshake. The host
    * - 0x004
      - ``STATUS``
      - R
-     - bits 2:0 state (0 IDLE, 1 SPILL, 2 FLUSH, 3 DRAIN, 4 RELEASE), bits 7:4 a partition below its reserve (bit 4 is partition 0), bits 11:8 a partition flushed, bits 16:12 current drain slice
+     - Bits 2:0 state (0 IDLE, 1 SPILL, 2 FLUSH, 3 DRAIN, 4 RELEASE). Bits 7:4 the reserve comparison of each partition (``below_reserve``, bit 4 is partition 0), made in every state, so that a margin above 64 reads 0xF in IDLE. Bits 11:8 the ``flush_done`` of each partition, high whenever the partition is not accepting and holds no hit on its way to memory (a waiting hit excepted), so 0xF in IDLE. Bits 16:12 in DRAIN the slice that the drain arbiter reads, and outside DRAIN the last slice drained (0 after core reset).
    * - 0x008
      - ``FLAGS``
      - R, write 1 to clear
@@ -289,7 +289,7 @@ The port is synchronous to ``clk_reg`` and uses a four-phase handshake. The host
      - bits 6:0 margin in pages, bit 7 need switched on (see Memory and ready), written to all four partitions; 0x90 after reset at 16 slices, 0x98 at 32
    * - 0x010
      - ``CLEAR``
-     - W
+     - W, reads 0
      - writing bit 0 as 1 clears every hit counter
    * - 0x100 + 0x80p + 4k
      - ``SLOPE`` p, k
@@ -329,7 +329,7 @@ Requests that meet
    * - A spill that starts during FLUSH, DRAIN or RELEASE
      - Refused for its whole length and flagged, see Spill sequence.
    * - ``RESERVE`` written during a spill
-     - Takes effect for ready within three cycles. A margin below its reset value, or the need switched off, can discard hits.
+     - Takes effect before its ``reg_ack`` rises. A margin below its reset value, or the need switched off, can discard hits.
    * - Two or more hits of one port discarded in one cycle
      - All are counted, see Memory and ready.
    * - Hits of one slice at several ports in a cycle, with an odd number in the slice

@@ -5,7 +5,7 @@ Lechlade-DRB is the spill-synchronous hit derandomizer of a readout concentrator
 
 Everything seen at the ports and registers is given in the interface document, which is the reference for verification. This document gives the structure behind it, the derivation of the main sizes and the implementation plan. The targets come from the statement of work, section Targets.
 
-The RTL was frozen at commit 2651f70, after the first whole sign-off runs were read. From then on an RTL change needs a reason from a report, a review or a failing test, named in its commit message. The outlines that the freeze fixes are given in section Floorplan. The partition's write path is reopened after that freeze, because the run bench-boundary fails and design review rows 9, 11 and 13 show that the first revision loses write slots at slice changes and with ports in different slices and strands memory at 32 slices. The sections from Units to End of spill and release of the partition specify the revised write path. Until its RTL lands, the RTL as built is the first revision, and the figures of the as-built layout below belong to it.
+The RTL was frozen at commit 2651f70, after the first whole sign-off runs were read. From then on an RTL change needs a reason from a report, a review or a failing test, named in its commit message. The outlines that the freeze fixes are given in section Floorplan. The partition's write path is reopened after that freeze, because the run bench-boundary fails and design review rows 9, 11 and 13 show that the first revision loses write slots at slice changes and with ports in different slices and strands memory at 32 slices. The sections from Units to End of spill and release of the partition specify the revised write path, which the RTL implements.
 
 Names
 -----
@@ -276,7 +276,7 @@ At most one page is opened for a slice in a cycle. A second word of the same sli
 
 Two open pages are enough for every slice, because the guard above never lets a word need a third. A word would need a third page only in a bank where P and Q are both full, and that case is blocked. The oldest word of the window is blocked only in a cycle that starts with an empty prefetch queue and pages left in the map, because its slice's lowest bank has a free row in P while P is open. For the traffic of the requirement the guard never acts, as follows. A slice's levels differ between banks only where another slice's older word took the slice's lowest bank. In time-ordered traffic the window holds words of the slice that ends, then of the slice that starts. The ending slice takes its lowest banks first. The starting slice has all levels at 0 when its first words take what is left, so its levels differ by at most one, and a window of four words of one slice adds one to every bank, which keeps that difference. Every slice's levels therefore differ by at most one, so Q is opened only when P has fewer free rows than the slice has words in the window, and a slice of w words uses exactly ⌈w / 32⌉ pages. With ports carrying fixed or rotating slices the window repeats the same slices in the same order, and the levels differ by at most one again. For an arbitrary order the rule alone does not bound the difference. A block needs a slice whose levels differ by at least nine between two banks, and costs at most three write slots. Such an order arises where each port keeps time order but the ports are skewed against each other, so that they carry three or four consecutive slices at once and change slice in different cycles: a slice whose word is always the youngest of the window is always given the bank that the older words leave, and its levels drift apart until a word is blocked (for example, port p carrying slice ⌊(c + 6p) / 17⌋ in cycle c blocks a word after about 160 cycles). Enough blocks fill the word buffer and lower ready before the reserve. This order is not covered by the rate of the interface document, and the bench's run skew measures it.
 
-Pages are taken from a queue of eight prefetched free pages in the page allocator. The first word of the window that opens a page takes the front entry, the next one the entry behind it, and the queue shifts by the number taken. A one-hot pointer that moves one place at each opening word selects the entry, so no count is formed in the loop. The refill is outside the loop. In each cycle it adds f = min(4, 8 − q) pages, where q is the registered number of entries, and it takes them one each from four quarters of the free map (pages 16k to 16k + 15), in rotation, with a 16-bit priority encoder per quarter. Because the quarters are dealt in rotation their free counts differ by at most one, so any four free pages left in the map lie in four quarters. With q ≥ 4 at the start of a cycle, q − 4 + min(4, 8 − q) ≥ 4 at the end, so four pages are available in every cycle while the map holds four. A word that needs a page when the queue is short of pages but the map is not empty is blocked, and a word is discarded only when the queue and the map are both empty.
+Pages are taken from a queue of eight prefetched free pages in the page allocator. The first word of the window that opens a page takes the front entry, the next one the entry behind it, and the queue shifts by the number taken. A one-hot pointer that moves one place at each opening word selects the entry, so no count is formed in the loop. The refill is outside the loop. In each cycle it adds f = min(4, 8 − q) pages, where q is the registered number of entries, and it takes them one each from four quarters of the free map (pages 16k to 16k + 15), in rotation, with a 16-bit priority encoder per quarter. Because the quarters are dealt in rotation their free counts differ by at most one, so any four free pages left in the map lie in four quarters. With q ≥ 4 at the start of a cycle, q − 4 + min(4, 8 − q) ≥ 4 at the end, so four pages are available in every cycle while the map holds four. A word that needs a page when the queue has none left for it is blocked while the map is not empty or its slice's P has a free row in another bank, and is discarded only when the queue and the map are both empty and its slice has no open page. The queue holds fewer than four pages at the start of a cycle only after a refill that found fewer pages in the map than it could take, which leaves the map empty. A word therefore waits for a page or a bank at the end of memory only once fewer than four of the partition's pages are free.
 
 At the end of the cycle the allocator writes a retirement record (granted and discarded words with their slices and ports, the pages opened). The free-page count, the hits-in-flight counters, the head, tail and closed-page count of each slice, the links and the overflow counts are updated from that record one cycle later, outside the loop.
 
@@ -418,7 +418,7 @@ The drain reads only rows that were written in the current spill: a closed page 
 End of spill and release
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-At the end of a spill the ports drop ready, and the skid buffers, compressors, FIFOs, P1, P2, the word buffer and the allocator empty into memory, while the waiting registers keep their hits. The partition raises ``flush_done`` when all of these are empty except the waiting registers, every bank register has written its SRAM and the last retirement record has been applied. Blocked words are granted in the following cycles, so the flush ends within D + 8 cycles of the last FIFO pop (an estimate). ``release_pages`` frees all pages, clears the slice table, the waiting registers and the hits-in-flight counters, and empties the prefetch queue, which the refill fills again within two cycles.
+At the end of a spill the ports drop ready, and the skid buffers, compressors, FIFOs, P1, P2, the word buffer and the allocator empty into memory, while the waiting registers keep their hits. The partition raises ``flush_done`` when all of these are empty except the waiting registers, every bank register has written its SRAM and the last retirement record has been applied. The flush takes at most 15 ``clk_core`` cycles from the fall of ``spill`` at 16 slices and 17 at 32. ``spill`` passes its synchronizer at the second edge, FLUSH begins at the third and the ports accept for the last time at the fourth. A hit accepted then is granted 6 edges later (section Write latency), behind at most ``N_SLICES`` / 2 + 4 words in the buffer, which take 2 more cycles at 16 slices and 4 at 32. The write and the retirement record, ``flush_done`` and the change to DRAIN take one edge each. Each cycle in which a word is blocked adds one, which near the end of memory happens only once fewer than four pages are free (section Bank allocator). ``release_pages`` frees all pages, clears the slice table, the waiting registers and the hits-in-flight counters, and empties the prefetch queue, which the refill fills again within two cycles.
 
 Top ``drb``
 -----------
@@ -497,7 +497,21 @@ Drain and framing
 
 In DRAIN the arbiter walks slices 0 to ``N_SLICES`` − 1. For each slice it reads the four partitions' counts, writes the header with their sum and then the hits of partitions 0 to 3 in turn into ``link_fifo``. A partition with no hit in the slice is not started. The framer adds the CRC-16 word and sends the frame on consecutive ``clk_link`` cycles. A slice without hits still gets a frame. The frame format and CRC are in the interface document, section Link.
 
-The link sends one hit per two cycles of ``clk_link`` (40 million hits a second), and the framer does not idle inside a frame. A partition delivers a word of two hits every second ``clk_core`` cycle, which is three times the link rate, so the 16 entries of ``link_fifo`` only have to cover the gap at a change of partition within a slice.
+The link sends one hit per two cycles of ``clk_link`` (40 million hits a second), and the framer does not idle inside a frame. It starts a frame of up to 10 hits once the whole frame is in ``link_fifo``, and a longer one once its header and first 11 hits are. Within a partition's part of a slice the arbiter writes a word of two hits every third ``clk_core`` cycle, one cycle for each half and one for the drain pipeline register to load the next word, which is twice the link rate. For parts of more than a few words the 16 entries of ``link_fifo`` therefore only have to cover the gap at a change of partition within a slice. Small parts cost the arbiter more than the link time of their hits, and the link then idles between frames. The drain time that results is derived below.
+
+The arbiter spends 6 ``clk_core`` cycles on each slice for the count query (three cycles), the header, the last selection and the trailer. For each partition with hits in the slice it spends 6 cycles from the selection through the start pulse, the reader's start, the read and its capture to the reader's output register and the drain pipeline register, and 3 cycles for each word, one less where the last word is the half word of a waiting hit. Where the first word of an open page is not in bank 0, the reader steps over the empty banks of row 0 first, which costs up to 3 cycles more. A partition whose only hit in the slice is its waiting hit reads no SRAM and takes 8 cycles. No part overlaps the next. For a slice of n hits in k partitions, m of which hold two hits or more and h of which hold an odd number, the arbiter therefore takes at most
+
+  6 + 6k + 3m + (3n + h) / 2 ``clk_core`` cycles = 4 + 4k + 2m + n + h / 3 ``clk_link`` cycles
+
+at the ratio of 80 MHz to 120 MHz, 2/3, rounded up to a whole ``clk_link`` cycle. The frame and the idle cycle after it take 2n + 4 ``clk_link`` cycles, and the link sends one frame while the arbiter queues the next, so a slice adds
+
+  t = max(2n + 4, 4 + 4k + 2m + n + ⌈h / 3⌉)
+
+``clk_link`` cycles to the drain: 26 for one hit in each partition, 36 for two, 42 for three, and 2n + 4 for six or more in each. These are shares of the drain as a whole. The interval between two CRC words can be longer where a frame that waits to be queued whole follows a shorter one.
+
+A frame of 11 hits or more waits for its header and first 11 hits. Where ``link_fifo`` was full as the arbiter finished the frame before, it still holds at least 14 hits of that frame, 16 as the write side sees them less at most two reads that the read pointer's synchronizer and the register after it have not yet passed. With the CRC word, the idle cycle and the next header they take the link at least 30 cycles. The arbiter's q ``clk_core`` cycles for the header and the 11 hits reach the link at most 4 ``clk_link`` cycles later, one ``clk_core`` cycle for the write, two ``clk_link`` cycles through the write pointer's synchronizer and one to start the frame. Such a slice therefore adds up to 2q/3 − 26 ``clk_link`` cycles more than 2n + 4. From the figures above this is at most 14 where the first 11 hits lie in three or four partitions, 1 where they lie in two and 0 where they lie in one.
+
+From the fall of ``spill`` to the last CRC word the drain takes at most the sum of t over the slices, with these additions, plus 38 ``clk_link`` cycles at 16 slices and 40 at 32. These cover the flush, at most 15 ``clk_core`` cycles at 16 slices and 17 at 32 (section End of spill and release), and 28 ``clk_link`` cycles for the one frame at which the link takes over from the arbiter, the first frame at the latest. A frame queued whole adds at most its own 24 cycles and 5 for the crossing there, a longer frame at most the 30 cycles above, each less the 2 cycles after the last CRC word that the sum counts. The figures hold where the bank levels of each slice differ by at most one, as in the traffic of the interface document, section Throughput. In the skewed order, a page can hold several rows with a word in one bank only, and the reader then takes a fourth ``clk_core`` cycle for each such word. The resulting drain times are given in the integration notes, section Spill timing.
 
 The framer reports each frame whose CRC word it has sent by flipping an acknowledge toggle, which is synchronized into the core domain. A core reset clears the toggle and the core side's synchronizer and edge detector together. A link reset alone clears only the toggle, and its edge can pass the synchronizer in the cycle in which ``link_up`` falls, so the arbiter takes an acknowledge two cycles after its edge and only while ``link_up`` is high. A reset therefore never produces an acknowledge. The arbiter keeps the oldest slice not yet acknowledged. It may run up to 16 FIFO entries ahead of the link, into the next slice. Release waits for the acknowledge of the last frame.
 
@@ -978,9 +992,9 @@ The reference model defines the compressed amplitude bit for bit and the expecte
 
 The runs use ``N_SLICES`` = 16. The runs boundary, mixed, fill, split and fullrange are also made at 32 slices by ``make bench-32``, outside sign-off's bench. The bank allocator has a cover point on a blocked word, which the bench cannot read under sign-off's rules. The runs boundary, mixed and workload fail when a port's ready falls before the reserve rule lowers it, which lost write slots cause once the word buffer is full. The run skew drives ports that keep time order but change slice in different cycles, the order in which words can be blocked (section Bank allocator).
 
-The protocol of pages, chains and tails is model-checked in Murphi before the allocator's RTL is written. One model covers the messages between ports, allocator, banks and drain, with an unexpected message treated as an error. The other follows the allocator cycle by cycle with its tables and only the stalls and bypasses stated here. Both run at two ports, two banks, three slices and two pages, so that open slices outnumber pages. They check page ownership, that every accepted hit is either drained or counted as overflow exactly once, the order within a chain, and freedom from deadlock with full memory, a spill during a drain and a link reset during a drain. ``make model`` runs them outside CI. Each counterexample becomes a testbench run. The cases, their results, what the models leave out and the decisions taken while writing them are given in ``model/README.rst``. At the smallest size the scaled reserve exceeds the two pages, so the reserve rule itself is checked at four and five pages, where a reserve two pages below the rule is seen to overflow. The models show that the hits in flight can open at most ``N_SLICES`` pages, because only one page can be taken between the count that ready is computed from and the last accepting cycle, so the built reserve of ``N_SLICES`` + 2 keeps one spare page.
+The protocol of pages, chains and tails is model-checked in Murphi. One model covers the messages between ports, allocator, banks and drain, with an unexpected message treated as an error. The other follows the allocator cycle by cycle with its tables and only the stalls and bypasses stated here. Both run at two ports, two banks, three slices and two pages, so that open slices outnumber pages. They check page ownership, that every accepted hit is either drained or counted as overflow exactly once, the order within a chain, and freedom from deadlock with full memory, a spill during a drain and a link reset during a drain. ``make model`` runs them outside CI. Each counterexample becomes a testbench run. The cases, their results, what the models leave out and the decisions taken while writing them are given in the document Protocol models. At the smallest size the scaled reserve exceeds the two pages, so the reserve rule itself is checked at four and five pages, where a reserve two pages below the rule is seen to overflow. The models show that the hits in flight can open at most ``N_SLICES`` pages, because only one page can be taken between the count that ready is computed from and the last accepting cycle, so the built reserve of ``N_SLICES`` + 2 keeps one spare page.
 
-These models cover the first revision. The revised write path is modelled again before its RTL is written, cycle by cycle with the waiting registers, the word buffer and window, the fill counts per bank, two open pages per slice, the blocked and discarded cases, the prefetch queue and the reserve rule with its counters and lag, at the smallest size at which slices compete for banks and pages. It checks that no slice needs a third page, that no row is read by the drain that was not written in the spill, that every accepted hit is drained or counted as overflow exactly once, and that no hit is discarded with the margin at its derived value.
+The allocator model follows the first revision, whose striped allocator the revised write path replaced. A third model follows the revised write path, which is the RTL, cycle by cycle with the waiting registers, the word buffer and window, the fill counts per bank, two open pages per slice, the blocked and discarded cases, the prefetch queue and the reserve rule with its counters and lag, at the smallest size at which slices compete for banks and pages. It checks that no slice needs a third page, that no row is read by the drain that was not written in the spill, that every accepted hit is drained or counted as overflow exactly once, and that no hit is discarded with the margin at its derived value.
 
 Sign-off adds coverage and mutants on the testbench. An equivalence check proves each synthesized and routed netlist equal to the RTL. The project's own checks cover the rest:
 
