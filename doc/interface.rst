@@ -143,7 +143,7 @@ Spill sequence
      - ready low; frames are sent for slices 0 to ``N_SLICES`` - 1
    * - RELEASE
      - the last frame has been completed on the link
-     - ready low; memory is freed in one cycle, then IDLE. A spill that rises 8 ``clk_core`` cycles or more after the last frame's CRC word is accepted.
+     - ready low; memory is freed in one cycle, then IDLE. A spill that rises 12 ``clk_core`` cycles or more after the last frame's CRC word is accepted.
 
 ``hit_ready`` rises within 5 ``clk_core`` cycles of ``spill`` rising in IDLE and falls within 5 of its fall. Hits accepted in between belong to the spill that ends. A spill already high when the core reset ends counts as rising in IDLE. A spill whose rising edge falls outside IDLE is refused: the ports keep ready low for that whole spill, and the status flag ``spill_refused`` is set. The next spill that starts in IDLE is accepted normally. ``spill`` must stay high for at least three ``clk_core`` cycles and low for at least three between spills to be seen.
 
@@ -225,7 +225,7 @@ The frame of a slice holds the hits of partition 0 first, then of partitions 1, 
 Link reset during a drain
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The framer reports each frame whose CRC word it has sent back to the drain arbiter. When ``rst_link_n`` is asserted during DRAIN, the frame in progress is cut, and after the reset the drain restarts at the oldest slice whose frame was not reported and sends every later slice again. A frame whose CRC word was sent less than 50 ns before the reset was asserted may be sent twice, so a receiver keeps the last complete frame of each slice. A receiver drops a frame that ends without its CRC word. The partitions are released only after the last frame is reported, so no hit is lost. A link reset outside DRAIN has no effect beyond the link.
+The framer reports each frame whose CRC word it has sent back to the drain arbiter. When ``rst_link_n`` is asserted during DRAIN, the frame in progress is cut, and after the reset the drain restarts at the oldest slice whose frame was not reported and sends every later slice again. A frame whose CRC word was sent less than 100 ns before the reset was asserted may be sent twice, so a receiver keeps the last complete frame of each slice. A receiver drops a frame that ends without its CRC word. The partitions are released only after the last frame is reported, so no hit is lost. A link reset outside DRAIN has no effect beyond the link.
 
 Register port
 -------------
@@ -262,7 +262,7 @@ Register port
      - 32
      - Read data, valid while ``reg_ack`` is high
 
-The port is synchronous to ``clk_reg`` and uses a four-phase handshake. The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable. The block performs the access in the core domain and raises ``reg_ack``, with ``reg_rdata`` valid for a read. The host then lowers ``reg_req``, and the block lowers ``reg_ack``. The next request may be raised once ``reg_ack`` is low. ``reg_ack`` rises within 5 ``clk_reg`` cycles of ``reg_req`` and falls at the first ``clk_reg`` edge at which ``reg_req`` is low.
+The port is synchronous to ``clk_reg`` and uses a four-phase handshake. The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable. The block performs the access in the core domain and raises ``reg_ack``, with ``reg_rdata`` valid for a read. The host then lowers ``reg_req``, and the block lowers ``reg_ack``. The next request may be raised once ``reg_ack`` is low. Outside the first access after a reset (see Clocks and resets), ``reg_ack`` rises within 8 ``clk_reg`` cycles of ``reg_req`` and falls at the first ``clk_reg`` edge at which ``reg_req`` is low.
 
 .. list-table:: Registers
    :header-rows: 1
