@@ -1334,6 +1334,7 @@ module drb_tb;
   // the first of the next ask for a new page in the same cycle.
   task automatic test_split();
     int heavy[$];
+    int chained[$];
     int light[$];
     int paired[$];
     // at 16 slices the long slice is slice 12, whose chain closes nine pages
@@ -1349,6 +1350,14 @@ module drb_tb;
         heavy.push_back(100);
     end
     load_partition_ordered(0, heavy, 0);
+    // partition 2 chains its last slice through the sixteen pages above
+    // fifteen one-word slices
+    if (N_SLICES == 16) begin
+      repeat (N_SLICES - 1)
+        chained.push_back(2);
+      chained.push_back(16 * HITS_PER_PAGE);
+      load_partition_ordered(2, chained, 0);
+    end
     repeat (N_SLICES == 16 ? 16 : 28)
       light.push_back(8);
     load_partition_ordered(1, light, 0);
@@ -1399,9 +1408,13 @@ module drb_tb;
   endtask
 
   // Offers the queued hits from the first cycle in which every port is
-  // ready, and checks that the ports of the loaded partitions took one hit in
-  // every cycle, on which the bank order of the stimulus rests.
+  // ready, and checks that the loaded partitions took all of them, each port
+  // one a cycle over the given cycles, on which the bank order of the
+  // stimulus rests.
   task automatic lockstep_spill(input string name, input int cycles, input int partitions);
+    int offered[N_PARTITIONS];
+    foreach (offered[partition])
+      offered[partition] = queued_in_partition(partition);
     offer_enable = 1'b0;
     open_spill();
     wait_ready(40);
@@ -1409,9 +1422,9 @@ module drb_tb;
     offer_enable = 1'b1;
     wait_sent(50, 1000);
     for (int partition = 0; partition < partitions; partition++)
-      if (partition_accepted(partition) != 8 * cycles)
+      if (partition_accepted(partition) != offered[partition])
         error($sformatf("%s: partition %0d accepted %0d of %0d hits", name, partition,
-                        partition_accepted(partition), 8 * cycles));
+                        partition_accepted(partition), offered[partition]));
     if (window_last_cycle - window_first_cycle != cycles - 1)
       error($sformatf("%s: hits taken in %0d cycles, not in %0d", name,
                       window_last_cycle - window_first_cycle + 1, cycles));
@@ -1425,13 +1438,26 @@ module drb_tb;
   // partition 1 slice 8 takes three words a cycle on ports 0 to 5 and leaves
   // bank 3 in every fourth cycle, where slice 9 comes last in the window and
   // is blocked at its 17th word. The other words rotate over thirteen slices
-  // and stay below a full bank.
+  // and stay below a full bank. Partition 3 repeats partition 1.
+  //
+  // Every slice first gets a waiting hit, which the pairs keep. Right after
+  // the block, eight ports in eight slices form eight words in each of two
+  // cycles, the most that the waiting hits allow. With the write slots lost
+  // to the block the word buffer cannot take the second eight, so the pairing
+  // stage holds while hits follow on ports 0 to 3 and pass the FIFOs.
   task automatic blocked_word();
     int others[$];
     int next_other;
     int cycles;
     int slice;
     bit middle;
+
+    // a waiting hit in every slice
+    for (int cycle = 0; cycle < 2; cycle++)
+      for (int port = 0; port < N_PORTS; port++)
+        if (port / 8 != 2)
+          send(port, slice_timestamp(8 * cycle + port % 8));
+
     for (int other = 1; other < 16; other++)
       if (other != 8 && other != 9)
         others.push_back(other);
@@ -1453,8 +1479,22 @@ module drb_tb;
           end
           send(8 * partition + 2 * pair, slice_timestamp(slice));
           send(8 * partition + 2 * pair + 1, slice_timestamp(slice));
+          if (!middle) begin
+            send(24 + 2 * pair, slice_timestamp(slice));
+            send(24 + 2 * pair + 1, slice_timestamp(slice));
+          end
         end
-    lockstep_spill("blocked word", cycles, 2);
+
+    // eight words in each of two cycles, then hits behind the hold
+    for (int cycle = 0; cycle < 2; cycle++)
+      for (int port = 0; port < N_PORTS; port++)
+        if (port / 8 != 2)
+          send(port, slice_timestamp(8 * cycle + port % 8));
+    for (int port = 0; port < N_PORTS; port++)
+      if (port / 8 != 2 && port % 8 < 4)
+        for (int hit = 0; hit < 4; hit++)
+          send(port, 16'((port % 8) * slice_span() + hit));
+    lockstep_spill("blocked word", cycles + 8, N_PARTITIONS);
     close_spill();
     finish_drain(drain_limit(model.batch_total()));
   endtask
@@ -1562,19 +1602,28 @@ module drb_tb;
     exhaust_all();
   endtask
 
-  // Pages above the default reserve are taken only at a low reserve. Fifteen
-  // slices of one word each take the first pages, and slice 0 then chains
-  // through all but the last two, so that every high page except the tail
-  // is linked to its successor before the drain reads it.
+  // Pages above the default reserve are taken only at a low reserve.
+  // Fourteen slices of one word each take the first pages, and then slices 0
+  // and 1 chain side by side through all but the last two, two words a cycle
+  // each, so that they open every second page. Every high page except the
+  // tails is linked to a page other than the one after it, which the spill
+  // before left in its link, and the drain reads every such link.
   task automatic high_pages();
-    int slice_hits[$];
+    int chain_hits;
     reg_write_checked(REG_RESERVE, 32'd0);
-    for (int slice = 1; slice < N_SLICES; slice++)
+    for (int slice = 2; slice < N_SLICES; slice++)
       repeat (2)
         send(slice % 8, slice_timestamp(slice));
-    slice_hits.push_back((PAGES - 2 - (N_SLICES - 1) - 1) * HITS_PER_PAGE + 2);
-    load_partition_ordered(0, slice_hits, 0);
     open_spill();
+    wait_sent(50, 1000);
+
+    chain_hits = ((PAGES - 2 - (N_SLICES - 2)) / 2 - 1) * HITS_PER_PAGE + 2;
+    offer_enable = 1'b0;
+    for (int hit = 0; hit < chain_hits; hit++)
+      for (int slice = 0; slice < 2; slice++)
+        send(4 * slice + hit % 4, 16'(slice * slice_span() + hit * (slice_span() - 1) / (chain_hits - 1)));
+    @(negedge clk_core);
+    offer_enable = 1'b1;
     wait_sent(200, 4000);
     if (queued_hits() != 0)
       error($sformatf("%0d hits not accepted below the last two pages", queued_hits()));
