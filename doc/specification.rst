@@ -963,13 +963,13 @@ The reference model defines the compressed amplitude bit for bit and the expecte
      - 4,200 hits into one partition, after an earlier spill has filled the memory with other hits, and with an odd hit count in a slice whose page closed full
      - ``flush_done`` rises, frame counts plus overflow equal the accepted counters, no discard at the reset reserve, no drained hit that was not accepted in that spill, the waiting hit drained as a half word
    * - split
-     - one slice of 600 hits (slice 12, nine closed pages) and thirteen of 100 at 16 slices, 32 slices of 60 hits in time order into one partition at 32 slices, then a 40-cycle spill whose ports 0 to 5 carry one slice and ports 6 and 7 two others, so that the second open page of a slice fills beside a part-full first page, then a spill in which a slice fills both open pages in two banks and its next word is blocked, in partition 0 in the middle of the window with a new slice's first word behind it and in partition 1 as the youngest word
-     - drained hits equal offered hits, no discard, every hit of the second and third spills taken in exactly 40 and 65 cycles, frames of the third spill against the model
+     - one slice of 600 hits (slice 12, nine closed pages) and thirteen of 100 at 16 slices, 32 slices of 60 hits in time order into one partition at 32 slices, then a 40-cycle spill whose ports 0 to 5 carry one slice and ports 6 and 7 two others, so that the second open page of a slice fills beside a part-full first page, then a spill in which a slice fills both open pages in two banks and its next word is blocked, in partition 0 in the middle of the window with a new slice's first word behind it and in partitions 1 and 3 as the youngest word, after a waiting hit in every slice and followed by two cycles of eight ports in eight slices, so that the word buffer fills and P2 holds for a cycle. At 16 slices the first spill also chains one slice of partition 2 through sixteen pages above fifteen one-word slices
+     - drained hits equal offered hits, no discard, every hit of the second and third spills taken at one hit a port a cycle (the second in exactly 40 cycles), frames of the third spill against the model
    * - fullrange
      - timestamps over the whole range
      - drained hits equal offered hits
    * - reserve0
-     - ``RESERVE`` set to 0, memory overfilled, one port in a slice of its own
+     - ``RESERVE`` set to 0, memory overfilled, one port in a slice of its own, and two slices that chain side by side so that every second page is linked
      - discards counted, a port's overflow counter advancing by more than one in a cycle, accepted equals drained plus overflow
    * - regs
      - all registers, reset values, write-1-to-clear, ``CLEAR`` against a counting port, unused addresses
@@ -981,8 +981,8 @@ The reference model defines the compressed amplitude bit for bit and the expecte
      - link reset alone during a drain, at each cycle of a Gray pointer update and of an acknowledge
      - all slices sent completely, link stream against the model
    * - reset_reg
-     - register reset alone during an access
-     - effect as specified, access in the first cycle after the reset
+     - register reset alone during an access, and 16 writes to ``RESERVE`` and curve entries cut by it in eighths of a ``clk_core`` period around the cycle in which the core side presents the request
+     - effect as specified, access in the first cycle after the reset, each cut write whole or lost and no other register changed; in the make builds no input of the register block changes between ``clk_core`` edges outside a core reset
    * - resets_all
      - all three resets together at their minimum length from a random start state
      - clean restart
@@ -1017,8 +1017,8 @@ The mutant runs of commit c36382b catch 28 of 30 mutants over all modules and 20
      - the link takes the same value half a cycle earlier and is read only in DRAIN
    * - slice 7's tail register without reset (partition)
      - a tail is written with the slice's first page before it is read, and release clears the slice
-   * - the core side of the register handshake not reset by ``rst_reg_n`` (top)
-     - the first access after a register reset is acknowledged two ``clk_reg`` cycles early with the right data, and the interface gives no lower bound on an access's latency
+   * - the held request's write bit cleared by the register reset (top, RTL of commit a53779f)
+     - the clear acts at a ``clk_reg`` edge at least 50 ns after the edge that loaded the request and flipped the toggle, while the core domain copies the held request within 41.3 ns of that edge (8.0 ns into the synchronizer and three ``clk_core`` periods, one of them for a late synchronizer), and nothing else reads it before the next request loads it again
    * - the choice of the second slice in a cycle stuck (top, two mutants)
      - only the cost of a slice change grows, which the interface leaves unspecified, and every hit is still stored
    * - one bit of the allocator's priority pointer inverted (top)
@@ -1034,6 +1034,8 @@ The runs of the revised write path (RTL of commit bba4448) catch 27 of 30 mutant
    * - the free-row credit of slice 3's open pages two rows low while Q is open (partition)
      - the need is then at most one page high, so ready falls early only where the free pages equal the margin plus the need exactly, and the testbench checks ready against a bound of the need rather than its exact value
    * - P1's flag of a slice's last head reloaded while P2 holds (partition)
-     - P2 holds only while the word buffer is full, which takes blocked words, and no run fills the buffer (the run skew keeps 32 hits a cycle at 16 slices)
+     - P2 holds only while the word buffer is full, which takes blocked words. No run filled the buffer then. The split run of the testbench of commit 01f8bb0 fills it, and the partition's mutant runs have not been repeated on that testbench
 
 The runs of the RTL with the partition's local reset registers (RTL of commit c57aa68, testbench of commit 7229c43) catch 28 of 30 mutants over all modules and 20 of 20 in control logic at the partition (whole sign-off run of the layout of commit cad11f5). The core reset run now resets the partitions over open chains and second open pages, which catches a slice's chain flag or second-page flag left out of reset, and the split run blocks a word of a slice with both pages full. The two survivors are the link register's clock gate on the inverted clock, for the reason given above, and a change of the free-row credit of one slice's open pages, which shows as above.
+
+The top's runs of the RTL with the register reset change (RTL of commit a53779f, testbench of commit 0dbaafc) catch 28 of 30 mutants over all modules and 16 of 20 in control logic (whole sign-off run of the top's layout of commit f700b01). Of the six survivors, the held request's write bit is given in the table above. The other five lie in the partitions and can be seen at the ports. The testbench of commit 01f8bb0 catches each of them when it is applied by hand: a link register whose clock gate is always open (page 38 of partition 2) and a dropped link write (page 42 of partition 0) in the runs split and reserve0, which now drain links that differ from those of the spill before, a stuck bit in a port FIFO entry and P1 loaded while P2 holds in the run split, which now fills the word buffer, and the bank allocator's full-page term, which five runs already caught in the form the mutant's description gives, so the mutant run's own form of it was not reproduced.

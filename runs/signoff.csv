@@ -1,23 +1,23 @@
 name,figure,value
 drb,bench_boundary_hits_per_cycle,32
-drb,bench_cycles,13398
+drb,bench_cycles,13410
 drb,bench_ingest_hits_per_cycle,32
 drb,bench_link_cycles_per_hit,2
 drb,bench_mixed_hits_per_cycle,32
-drb,bench_reg_access_cycles_max,7
-drb,cell_area_um2,450086
+drb,bench_reg_access_cycles_max,9
+drb,cell_area_um2,453988
 drb,core_area_um2,1.74671e+07
 drb,die_area_um2,1.75692e+07
-drb,excepted_endpoints,516
+drb,excepted_endpoints,520
 drb,exceptions,25
-drb,hold_slack_ns,0.079054
+drb,hold_slack_ns,0.098184
 drb,max_delays_ns,8
 drb,period_ns,8.333
-drb,power_mw,113.77
-drb,setup_slack_ns,-0.142634
-drb,synth_cells,15231
-drb,timed_endpoints,26539
-drb,wire_length_um,3.2013e+06
+drb,power_mw,9.04891
+drb,setup_slack_ns,-0.060582
+drb,synth_cells,15218
+drb,timed_endpoints,26574
+drb,wire_length_um,3.24561e+06
 drb_eco,bench_boundary_hits_per_cycle,32
 drb_eco,bench_cycles,13398
 drb_eco,bench_ingest_hits_per_cycle,32
