@@ -202,6 +202,11 @@ The design was reviewed by working concrete cases through it step by step and re
      - low
      - It is cut from the kit's 0.1.4 files, as every other Liberty that the flow and sign-off read.
      - sign-off's timing scripts of the ECO levels, which name only 0.1.4 cell Liberty files
+   * - 39
+     - A register reset alone in the ``clk_core`` cycle in which the core side of the register handshake presents a write. ``rst_reg_n`` cleared that side asynchronously while the register block, cleared only by the core reset, samples its request, address and data through the address decode at the next edge, so skew on the clear could write ``RESERVE`` 0 into every partition or a curve entry at another index.
+     - high
+     - No register that one reset clears asynchronously is sampled by a register that the same reset leaves alone (specification, section Resets). ``rst_reg_n`` reaches the register port's state machine through a two-flop synchronizer, the handshake is cleared by the core reset alone, and an access handed to the core domain completes there. The link FIFO's read pointer, cleared in several bits at once by a link reset, passes one more register before the write side's full comparison.
+     - the ``reset_reg`` run with 16 writes cut around the request cycle and, in the make builds, the check that no input of the register block changes between ``clk_core`` edges (top run record "Top: register reset kept off what the core domain samples")
 
 Checked and found sound in the review of the specification: the falling-edge SRAM write (half a cycle of setup and about 3.3 ns of hold margin), the two-cycle read capture (about 6 ns of setup margin, with the hold multicycle), the write latency of 4.5 cycles, the link rate against the drain rate, the derivation of R = ``N_SLICES`` + 2, the pin pitch on every edge including the 169 pins in the central band, the die size and keep-out band, the IR-drop split, the 8.0 ns crossing bound against the 8.333 ns shortest period, the reset lengths, and the 36 scan chains.
 

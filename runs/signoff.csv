@@ -38,11 +38,11 @@ drb_eco,synth_cells,15245
 drb_eco,timed_endpoints,26539
 drb_eco,wire_length_um,3.06731e+06
 ingest,bench_boundary_hits_per_cycle,32
-ingest,bench_cycles,13398
+ingest,bench_cycles,13410
 ingest,bench_ingest_hits_per_cycle,32
 ingest,bench_link_cycles_per_hit,2
 ingest,bench_mixed_hits_per_cycle,32
-ingest,bench_reg_access_cycles_max,7
+ingest,bench_reg_access_cycles_max,9
 ingest,cell_area_um2,1.36954e+06
 ingest,core_area_um2,3.62937e+06
 ingest,die_area_um2,3.67543e+06
@@ -51,7 +51,7 @@ ingest,exceptions,4
 ingest,hold_slack_ns,0.097291
 ingest,multicycles,3
 ingest,period_ns,8.333
-ingest,power_mw,26.1547
+ingest,power_mw,26.1569
 ingest,setup_slack_ns,0.075763
 ingest,synth_cells,72952
 ingest,timed_endpoints,38776
