@@ -167,7 +167,7 @@ Pictures
    :width: 250
    :alt: routed top after the ECO
 
-The routed partition and top after the ECO, from the release run's build (``make doc-images``). They differ from the frozen layouts only in the swapped and added cells and the rerouted nets.
+The routed partition and top after the ECO, from the build of main's layouts (the partition of commit cad11f5 and the top of commit f700b01, ``make doc-images``). They differ from the frozen layouts only in the swapped and added cells and the rerouted nets.
 
 Sign-off
 --------
