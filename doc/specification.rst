@@ -1038,4 +1038,4 @@ The runs of the revised write path (RTL of commit bba4448) catch 27 of 30 mutant
 
 The runs of the RTL with the partition's local reset registers (RTL of commit c57aa68, testbench of commit 7229c43) catch 28 of 30 mutants over all modules and 20 of 20 in control logic at the partition (whole sign-off run of the layout of commit cad11f5). The core reset run now resets the partitions over open chains and second open pages, which catches a slice's chain flag or second-page flag left out of reset, and the split run blocks a word of a slice with both pages full. The two survivors are the link register's clock gate on the inverted clock, for the reason given above, and a change of the free-row credit of one slice's open pages, which shows as above.
 
-The top's runs of the RTL with the register reset change (RTL of commit a53779f, testbench of commit 0dbaafc) catch 28 of 30 mutants over all modules and 16 of 20 in control logic (whole sign-off run of the top's layout of commit f700b01). Of the six survivors, the held request's write bit is given in the table above. The other five lie in the partitions and can be seen at the ports. The testbench of commit 01f8bb0 catches each of them when it is applied by hand: a link register whose clock gate is always open (page 38 of partition 2) and a dropped link write (page 42 of partition 0) in the runs split and reserve0, which now drain links that differ from those of the spill before, a stuck bit in a port FIFO entry and P1 loaded while P2 holds in the run split, which now fills the word buffer, and the bank allocator's full-page term, which five runs already caught in the form the mutant's description gives, so the mutant run's own form of it was not reproduced.
+The top's runs of the RTL with the register reset change (RTL of commit a53779f, testbench of commit 0dbaafc) catch 28 of 30 mutants over all modules and 16 of 20 in control logic (whole sign-off run of the top's layout of commit f700b01). Of the six survivors, the held request's write bit is given in the table above. The other five lie in the partitions and can be seen at the ports. The testbench of commit 01f8bb0 catches each of them when it is applied by hand: a link register whose clock gate is always open (page 38 of partition 2) and a dropped link write (page 42 of partition 0) in the runs split and reserve0, which now drain links that differ from those of the spill before, a stuck bit in a port FIFO entry and P1 loaded while P2 holds in the run split, which now fills the word buffer, and the bank allocator's full-page term, which five runs already caught in the form the mutant's description gives, so the mutant run's own form of it was not reproduced. With that testbench the top's runs catch 30 of 30 mutants over all modules and 18 of 20 in control logic (whole sign-off run of the same layout). The two survivors are the held request's write bit and the full-page term, which the runs still do not catch in the mutant run's form and which stays untraced.

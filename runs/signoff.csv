@@ -13,7 +13,7 @@ drb,exceptions,25
 drb,hold_slack_ns,0.098184
 drb,max_delays_ns,8
 drb,period_ns,8.333
-drb,power_mw,9.04891
+drb,power_mw,113.676
 drb,setup_slack_ns,-0.060582
 drb,synth_cells,15218
 drb,timed_endpoints,26574
