@@ -847,7 +847,7 @@ The height must hold the north margin, two partitions, the plain channel between
    * - Spine, 2,620 − 2 x 1,195 − 2 x 20
      - 190 um
 
-The spine is not a plain channel. Each partition's hit counters, drain pipeline registers and configuration fan-out are placed beside that partition's pins along the spine, the drain arbiter and register block at the centre, and the register port with the synchronizers of its two resets, the framer and the read side of ``link_fifo`` at the north end under their pins. The south band carries the scan pins and clears the keep-out.
+The spine is not a plain channel. Each partition's hit counters, drain pipeline registers and configuration fan-out are placed beside that partition's pins along the spine, the drain arbiter and register block at the centre, and the register port with its reset synchronizers, the framer and the read side of ``link_fifo`` at the north end under their pins. The south band carries the scan pins and clears the keep-out.
 
 .. list-table:: Top pin pitch (estimate)
    :header-rows: 1
