@@ -82,7 +82,7 @@ The hit ports are timed against ``clk_core`` at the block's pin with a minimum i
 Resets
 ------
 
-The three resets are low active, asserted asynchronously and synchronized inside the block. Each must be held low for at least 200 ns with all clocks running. They may be asserted together or in any order, and each may be asserted alone at any time. The effect of each alone is given in the interface document, section Clocks and resets.
+The three resets are low active, asserted asynchronously and synchronized inside the block. The register reset clears the register port's outputs at once and its state machine at a ``clk_reg`` edge. Each must be held low for at least 200 ns with all clocks running. They may be asserted together or in any order, and each may be asserted alone at any time. The effect of each alone is given in the interface document, section Clocks and resets.
 
 The chip must note the following:
 
