@@ -57,21 +57,21 @@ ingest,synth_cells,72952
 ingest,timed_endpoints,38776
 ingest,wire_length_um,6.6373e+06
 ingest_eco,bench_boundary_hits_per_cycle,32
-ingest_eco,bench_cycles,13398
+ingest_eco,bench_cycles,13410
 ingest_eco,bench_ingest_hits_per_cycle,32
 ingest_eco,bench_link_cycles_per_hit,2
 ingest_eco,bench_mixed_hits_per_cycle,32
-ingest_eco,bench_reg_access_cycles_max,7
-ingest_eco,cell_area_um2,1.44033e+06
+ingest_eco,bench_reg_access_cycles_max,9
+ingest_eco,cell_area_um2,1.4343e+06
 ingest_eco,core_area_um2,3.62937e+06
 ingest_eco,die_area_um2,3.67543e+06
 ingest_eco,excepted_endpoints,256
 ingest_eco,exceptions,4
-ingest_eco,hold_slack_ns,0.091572
+ingest_eco,hold_slack_ns,0.098439
 ingest_eco,multicycles,3
 ingest_eco,period_ns,8.333
-ingest_eco,power_mw,25.9711
-ingest_eco,setup_slack_ns,0.020496
-ingest_eco,synth_cells,72660
-ingest_eco,timed_endpoints,41836
-ingest_eco,wire_length_um,6.85739e+06
+ingest_eco,power_mw,26.5341
+ingest_eco,setup_slack_ns,0.083097
+ingest_eco,synth_cells,72952
+ingest_eco,timed_endpoints,38776
+ingest_eco,wire_length_um,6.7048e+06
