@@ -88,3 +88,4 @@ run,level,stage,commit,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 087,ingest,signoff,ca2216c,0.076,0.000,0.097,,0,1369500,"whole sign-off with --record of the partition of commit cad11f5, rebuilt unchanged on this machine, with the testbench as the working tree held it while the one of commit 01f8bb0 was being written: OPEN on the clock skew at 2 port registers (0.559 ns), 29 passed; IR and power as run 084, mutants 28 of 30 and 20 of 20"
 088,drb,signoff,58c18eb,-0.061,-0.103,0.098,,0,453988,"whole sign-off with --record of the top of commit f700b01 after run 087, testbench of commit 01f8bb0: OPEN on slack (2 hit inputs, -0.061 ns) and levels (the partition is open on its port skew), 29 passed; DRC and LVS clean with the partition judged, IR 0.053%, 113.7 mW, mutants 30 of 30 and 18 of 20"
 089,ingest,eco,9ad7f2c,0.083,0.000,0.098,,0,1434296,"whole sign-off with --record of the kit-update ECO of the partition of commit cad11f5: FAIL on the clock skew at 2 port registers alone (0.548 ns, kept from the frozen tree), 30 passed, frozen check 0 changes; IR 0.092%, 26.5 mW, mutants 28 of 30 and 20 of 20"
+090,drb,eco,743f70a,0.029,0.000,0.111,,0,463176,"whole sign-off with --record of the kit-update ECO of the top of commit f700b01 on the partition ECO level of run 089: FAIL on levels alone (the partition ECO level failed on its port skew; the pending row was added after the run started), 31 passed, setup and hold met, frozen check 0 changes; IR 0.054%, 115.4 mW, mutants 30 of 30 and 18 of 20"

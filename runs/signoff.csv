@@ -19,24 +19,24 @@ drb,synth_cells,15218
 drb,timed_endpoints,26574
 drb,wire_length_um,3.24561e+06
 drb_eco,bench_boundary_hits_per_cycle,32
-drb_eco,bench_cycles,13398
+drb_eco,bench_cycles,13410
 drb_eco,bench_ingest_hits_per_cycle,32
 drb_eco,bench_link_cycles_per_hit,2
 drb_eco,bench_mixed_hits_per_cycle,32
-drb_eco,bench_reg_access_cycles_max,7
-drb_eco,cell_area_um2,472798
+drb_eco,bench_reg_access_cycles_max,9
+drb_eco,cell_area_um2,463176
 drb_eco,core_area_um2,1.74671e+07
 drb_eco,die_area_um2,1.75692e+07
-drb_eco,excepted_endpoints,516
+drb_eco,excepted_endpoints,520
 drb_eco,exceptions,25
-drb_eco,hold_slack_ns,0.125773
+drb_eco,hold_slack_ns,0.110582
 drb_eco,max_delays_ns,8
 drb_eco,period_ns,8.333
-drb_eco,power_mw,113.377
-drb_eco,setup_slack_ns,0.162799
-drb_eco,synth_cells,15245
-drb_eco,timed_endpoints,26539
-drb_eco,wire_length_um,3.06731e+06
+drb_eco,power_mw,115.358
+drb_eco,setup_slack_ns,0.028725
+drb_eco,synth_cells,15218
+drb_eco,timed_endpoints,26574
+drb_eco,wire_length_um,3.25563e+06
 ingest,bench_boundary_hits_per_cycle,32
 ingest,bench_cycles,13410
 ingest,bench_ingest_hits_per_cycle,32
