@@ -156,6 +156,80 @@ The router rerouted 5,755 nets after the swap and 60 after the repair on sign-of
 
 Flat timing of both ECO levels on these parasitics passes in both modes at both corners: ``shift`` into the partitions +4.685 ns, ``func`` out of the partitions +0.167 ns, and hold at the fast corner +0.092 ns at worst.
 
+Main's layouts
+--------------
+
+Release 1.1, in progress on main, takes the same ECO on the partition's layout that commit cad11f5 builds and on the top's layout that commit f700b01 builds, with every stage on the kit's cell Liberty 0.1.4 (the variant's at the ECO level). The counts come from the ECO stages' change reports of that build, and the slack from the whole sign-off runs of run table rows 087 to 090.
+
+.. list-table:: Instances changed on main's layouts
+   :header-rows: 1
+
+   * - Cell
+     - Partition
+     - Top
+   * - ``sg13g2_buf_1`` to ``sg13g2_buf_2``
+     - 14,614 swapped
+     - 2,384 swapped
+   * - ``sg13g2_inv_1`` to ``sg13g2_inv_2``
+     - 10,025 swapped
+     - 600 swapped
+   * - delay cells to ``sg13g2_buf_2``
+     - 16 swapped
+     - 65 swapped
+   * - ``sg13g2_a221oi_1``
+     - 2,105 removed
+     - 140 removed
+   * - ``sg13g2_a21o_1``, ``sg13g2_a21oi_1``
+     - 1,135 added each
+     - 92 added each
+   * - ``sg13g2_a22oi_1``, ``sg13g2_nor2b_1``
+     - 970 added each
+     - 48 added each
+   * - cells of the routed repair
+     - 211 added, 523 resized
+     - 292 added, 22 resized
+   * - cells of the repair on sign-off's parasitics
+     - 271 buffers added
+     - 20 buffers added, 1 resized
+
+The router rerouted 41,731 nets after the swap in the partition and 6,027 in the top.
+
+.. list-table:: Slack in ns on main's layouts, sign-off's parasitics, frozen level against the ECO level
+   :header-rows: 1
+
+   * - Check
+     - Partition, frozen
+     - Partition, ECO
+     - Top, frozen
+     - Top, ECO
+   * - setup, func, slow
+     - +0.076
+     - +0.083
+     - -0.061
+     - +0.029
+   * - setup, shift, slow
+     - +7.691
+     - +7.713
+     - +0.808
+     - +0.588
+   * - setup, func, fast
+     - +2.248
+     - +2.160
+     - +2.723
+     - +2.750
+   * - hold, both modes, slow
+     - +0.312
+     - +0.296
+     - +0.345
+     - +0.348
+   * - hold, both modes, fast
+     - +0.097
+     - +0.098
+     - +0.098
+     - +0.111
+
+The partition's ECO level passes every check of its whole run but the skew at two port registers, which its frozen clock tree keeps (0.548 ns against 0.5 ns), and its frozen check finds no change outside the ECO. The top's ECO level meets setup and hold, where its frozen level misses setup by 0.061 ns at two hit inputs into the partitions, because the partition's ECO view asks less setup at those pins (0.788 against 1.434 ns at ``hit_data[52]`` at the slow corner). The cause of that difference between the two views was not traced. Flat timing across both levels, which reads no view, meets the paths into the partitions by 0.400 ns at the frozen level and 0.436 ns at the ECO level, and every path of both modes at both corners at each level (``make own-checks`` and ``make own-checks-eco``). It passes every check of its whole run but the levels check, which follows from the partition's skew, and its frozen check finds no change outside the ECO. Neither run holds a banned cell.
+
 Pictures
 --------
 

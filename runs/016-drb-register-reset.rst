@@ -68,3 +68,18 @@ The partition's whole run (row 087) was needed first on this machine. Without a 
      - 088
      - open on slack (2 ends) and levels, 29 passed
      - setup -0.061 ns, hold +0.098 ns, IR 0.053%, 113.7 mW, mutants 30 of 30 and 18 of 20
+   * - ``ingest_eco``
+     - 089
+     - fails on the port-register skew alone (0.548 ns), 30 passed, frozen check 0 changes
+     - setup +0.083 ns, hold +0.098 ns, IR 0.092%, 26.5 mW, mutants 28 of 30 and 20 of 20
+   * - ``drb_eco``
+     - 090
+     - fails on levels alone, which follows from the partition ECO level, 31 passed, frozen check 0 changes
+     - setup +0.029 ns, hold +0.111 ns, IR 0.054%, 115.4 mW, mutants 30 of 30 and 18 of 20
+
+The pending rows of the two ECO levels were added after their runs had started, so those runs end in FAIL rather than OPEN. ``make own-checks`` and ``make own-checks-eco`` pass on these runs: scan shift through every chain (each partition chain 1,113 or 1,114 flops, chains 32 and 33 1,650, chain 34 61 and chain 35 71 at the frozen level), the four-state check, flat timing (worst setup +0.074 ns and hold +0.041 ns at the frozen level, +0.111 ns and +0.075 ns at the ECO level) and the targets that sign-off does not measure, no banned cell among them.
+
+The top's ECO level meets the setup that its frozen level misses at the two hit inputs, because the partition's ECO view asks 0.788 ns of setup at ``hit_data[52]`` at the slow corner against 1.434 ns in its frozen view. The cause of that difference between the views was not traced. Flat timing, which reads no view, meets the paths into the partitions by 0.400 ns and 0.436 ns.
+
+Not run: the clean-checkout run with the release bars, and any test of the link FIFO's added register, which a zero-delay simulation cannot reach. ``make bench`` took 40.0 s beside a sign-off run at 8 threads, over its 40 s budget by under a millisecond, and 27 s on a less loaded machine.
+
