@@ -99,7 +99,7 @@ A slice of n hits takes 2n + 3 ``clk_link`` cycles on the link, and at least one
 
   t = max(2n + 4, 4 + 4k + 2m + n + ⌈h / 3⌉)
 
-``clk_link`` cycles to the drain, for example 26 for one hit in each partition and 36 for two in each. A slice of 11 hits or more adds up to 14 more where its first 11 hits lie in three or four partitions, and 1 more where they lie in two, because its frame starts only once they are queued. From the fall of ``spill`` to the last CRC word the drain takes at most the sum of t over the slices plus 38 ``clk_link`` cycles at 16 slices and 40 at 32, which cover the flush and the start of the first frame. The bound is derived from the RTL in the specification, section Drain and framing. It holds where the bank levels of each slice differ by at most one, as in the traffic covered by the rate below, and a word in memory can add one ``clk_core`` cycle in the skewed order. The flush is longer by one ``clk_core`` cycle for each cycle in which a word waits for a page or a bank, which happens only once fewer than 4 pages of a partition are free. Single frames can follow each other at longer intervals than their t. A spill that rises 12 ``clk_core`` cycles or more after the last CRC word is accepted.
+``clk_link`` cycles to the drain, for example 26 for one hit in each partition and 36 for two in each. A slice of 11 hits or more adds up to 14 more where its first 11 hits lie in three or four partitions, and 1 more where they lie in two, because its frame starts only once they are queued. From the fall of ``spill`` to the last CRC word the drain takes at most the sum of t over the slices plus 38 ``clk_link`` cycles at 16 slices and 40 at 32, which cover the flush and the start of the first frame. The bound is derived from the RTL in the specification, section Drain and framing. It holds where the bank levels of each slice differ by at most one, as in the traffic covered by the rate below, and a word in memory can add one ``clk_core`` cycle in the skewed order. The flush is longer by one ``clk_core`` cycle for each cycle in which a word waits for a page, which happens only once fewer than 4 pages of a partition are free. Single frames can follow each other at longer intervals than their t. A spill that rises 12 ``clk_core`` cycles or more after the last CRC word is accepted.
 
 With the reserve at 0 a partition stores 4,096 hits in memory and one waiting hit of each slice, 16,448 hits in all at 16 slices and 16,512 at 32. The bound is largest with the memory full, where one slice holds all of it and every other slice a single waiting hit in each partition. The worst drain is then 33,208 link cycles (415.1 us) at 16 slices and 33,626 (420.3 us) at 32. Equal slices in time order that fill the memory drain within 32,998 link cycles (412.5 us) at 16 slices and 33,192 (414.9 us) at 32. The link has no back-pressure, and the receiver must take a word on every cycle in which ``link_valid`` is high.
 

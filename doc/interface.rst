@@ -162,12 +162,12 @@ where the free pages are those that hold no hit and are not open for a slice. Th
 
 With the margin at least at its reset value and the need switched on, every accepted hit is stored. In time-ordered traffic whose slices hold at least 60 hits each, ready stays high at every port while fewer than 43 pages are in use at 16 slices and fewer than 35 at 32, where a slice with n accepted hits uses ⌈⌊n / 2⌋ / 32⌉ pages. A time-ordered spill of 32 slices of 60 hits into one partition at 32 slices is therefore stored whole. A slice adds to the need only when its hits in flight exceed the rows left in its open pages, so ports that spread over many slices keep ready high while those slices' pages have room.
 
-A lower margin, or the need switched off, trades that guarantee for capacity. With ``RESERVE`` at 0 the rule never lowers ready (ready can still fall for single cycles at the end of memory, see Throughput). A word of two hits that then finds no page for its slice is discarded, both hits are counted in their ports' overflow counters, and the flag ``overflow`` is set. Several hits of one port can be discarded in one cycle, up to eight, and its counter advances by their number. Every accepted hit is either sent on the link exactly once in its slice's frame or counted as overflow exactly once, and every hit sent was accepted in the spill whose frames carry it.
+A lower margin, or the need switched off, trades that guarantee for capacity. With ``RESERVE`` at 0 the rule never lowers ready (ready can still fall for one or two cycles at a time at the end of memory, and for up to 12 where the open pages of several slices fill within a few cycles of each other, see Throughput). A word of two hits that then finds no page for its slice is discarded, both hits are counted in their ports' overflow counters, and the flag ``overflow`` is set. Several hits of one port can be discarded in one cycle, up to eight, and its counter advances by their number. Every accepted hit is either sent on the link exactly once in its slice's frame or counted as overflow exactly once, and every hit sent was accepted in the spill whose frames carry it.
 
 Throughput
 ----------
 
-Every port accepts one hit a cycle, in any mix of slices, until its partition's reserve rule lowers ready. This covers time-ordered traffic with slice changes at any hit position within a word and a page, and traffic in which the eight ports of a partition carry different slices, up to eight in a cycle, whether each port keeps its slice or the slices rotate over the ports. Once fewer than 4 of a partition's pages are free, a word can wait a cycle for a page or a bank, so with a margin below 4 ready can then fall for single cycles. A write slot can be lost only in a slice order that makes one slice's words fill one bank at least nine rows further than another, as when each port keeps time order but the ports are skewed so that they change slice in different cycles (specification, section Bank allocator). The rate is not guaranteed for such an order.
+Every port accepts one hit a cycle, in any mix of slices, until its partition's reserve rule lowers ready. This covers time-ordered traffic with slice changes at any hit position within a word and a page, and traffic in which the eight ports of a partition carry different slices, up to eight in a cycle, whether each port keeps its slice or the slices rotate over the ports. Once fewer than 4 of a partition's pages are free, a word can wait up to two cycles for a page, so with a margin below 4 ready can then fall at all eight ports of the partition for one or two cycles at a time, and for up to 12 cycles in a row where the open pages of several slices fill within a few cycles of each other (specification, section Bank allocator). A write slot can be lost only in a slice order that makes one slice's words fill one bank at least nine rows further than another, as when each port keeps time order but the ports are skewed so that they change slice in different cycles (specification, section Bank allocator). The rate is not guaranteed for such an order.
 
 A hit accepted at a port is written to its SRAM within 8 ``clk_core`` cycles, counted from the accepting edge, when no other hit competes for its bank. A hit that waits for a partner of its slice is held in a register of the partition instead and counts as written when it enters it, 5 cycles after the accepting edge. It is sent at the end of its slice's part of the frame.
 

@@ -263,20 +263,24 @@ The word is written at row c of the chosen bank, where c is the count of P in th
      - granted, written at that row
    * - P is full in the bank and Q is not open (or the slice has no open page), and a free page is available
      - granted, the page is opened as Q (as P for a slice without an open page) and linked after the tail, the word written at row 0
-   * - P and Q are both full in the bank, or a page is needed and the prefetch queue has none left for the word while the free map is not empty or P has a free row in another bank
+   * - P and Q are both full in the bank, or a page is needed and the prefetch queue has none left for the word while the free map is not empty or the slice's P is still open
      - blocked
    * - a page is needed, the slice has no open page, and the prefetch queue and the free map are both empty
      - discarded
 
 The block condition is read from the fill counts registered at the start of the cycle. The queue counts as empty for a word when the older words of the window have taken all its entries. A discarded word takes its bank in the mask of taken banks, and that bank is not written in the cycle.
 
-Words are removed only as a run from the front of the window. The first blocked word and every younger word stay in the window. A blocked word is the oldest in the next cycle, where it takes its slice's lowest bank, in which P has a free row, or the front page of the refilled queue if its slice has no open page, so it is granted then. A discarded word is removed, its bank is not written, and it counts as overflow (section Overflow).
+Words are removed only as a run from the front of the window. The first blocked word and every younger word stay in the window. A blocked word is the oldest in the next cycle, where it takes its slice's lowest bank, in which P has a free row, or the front page of the refilled queue if its slice has no open page, so it is granted then. The one exception is at the end of memory and is given below. A discarded word is removed, its bank is not written, and it counts as overflow (section Overflow).
 
 At most one page is opened for a slice in a cycle. A second word of the same slice in the window that also needs a page uses the page that the first opened. The four words of a cycle open at most four pages.
 
 Two open pages are enough for every slice, because the guard above never lets a word need a third. A word would need a third page only in a bank where P and Q are both full, and that case is blocked. The oldest word of the window is blocked only in a cycle that starts with an empty prefetch queue and pages left in the map, because its slice's lowest bank has a free row in P while P is open. For the traffic of the requirement the guard never acts, as follows. A slice's levels differ between banks only where another slice's older word took the slice's lowest bank. In time-ordered traffic the window holds words of the slice that ends, then of the slice that starts. The ending slice takes its lowest banks first. The starting slice has all levels at 0 when its first words take what is left, so its levels differ by at most one, and a window of four words of one slice adds one to every bank, which keeps that difference. Every slice's levels therefore differ by at most one, so Q is opened only when P has fewer free rows than the slice has words in the window, and a slice of w words uses exactly ⌈w / 32⌉ pages. With ports carrying fixed or rotating slices the window repeats the same slices in the same order, and the levels differ by at most one again. For an arbitrary order the rule alone does not bound the difference. A block needs a slice whose levels differ by at least nine between two banks, and costs at most three write slots. Such an order arises where each port keeps time order but the ports are skewed against each other, so that they carry three or four consecutive slices at once and change slice in different cycles: a slice whose word is always the youngest of the window is always given the bank that the older words leave, and its levels drift apart until a word is blocked (for example, port p carrying slice ⌊(c + 6p) / 17⌋ in cycle c blocks a word after about 160 cycles). Enough blocks fill the word buffer and lower ready before the reserve. This order is not covered by the rate of the interface document, and the bench's run skew measures it.
 
-Pages are taken from a queue of eight prefetched free pages in the page allocator. The first word of the window that opens a page takes the front entry, the next one the entry behind it, and the queue shifts by the number taken. A one-hot pointer that moves one place at each opening word selects the entry, so no count is formed in the loop. The refill is outside the loop. In each cycle it adds f = min(4, 8 − q) pages, where q is the registered number of entries, and it takes them one each from four quarters of the free map (pages 16k to 16k + 15), in rotation, with a 16-bit priority encoder per quarter. Because the quarters are dealt in rotation their free counts differ by at most one, so any four free pages left in the map lie in four quarters. With q ≥ 4 at the start of a cycle, q − 4 + min(4, 8 − q) ≥ 4 at the end, so four pages are available in every cycle while the map holds four. A word that needs a page when the queue has none left for it is blocked while the map is not empty or its slice's P has a free row in another bank, and is discarded only when the queue and the map are both empty and its slice has no open page. The queue holds fewer than four pages at the start of a cycle only after a refill that found fewer pages in the map than it could take, which leaves the map empty. A word therefore waits for a page or a bank at the end of memory only once fewer than four of the partition's pages are free.
+Pages are taken from a queue of eight prefetched free pages in the page allocator. The first word of the window that opens a page takes the front entry, the next one the entry behind it, and the queue shifts by the number taken. A one-hot pointer that moves one place at each opening word selects the entry, so no count is formed in the loop. The refill is outside the loop. In each cycle it adds f = min(4, 8 − q) pages, where q is the registered number of entries, and it takes them one each from four quarters of the free map (pages 16k to 16k + 15), in rotation, with a 16-bit priority encoder per quarter. Because the quarters are dealt in rotation their free counts differ by at most one, so any four free pages left in the map lie in four quarters. With q ≥ 4 at the start of a cycle, q − 4 + min(4, 8 − q) ≥ 4 at the end, so four pages are available in every cycle while the map holds four. A word that needs a page when the queue has none left for it is blocked while the map is not empty or its slice's P is still open, and is discarded only when the queue and the map are both empty and its slice has no open page. The queue holds fewer than four pages at the start of a cycle only after a refill that found fewer pages in the map than it could take, which leaves the map empty. A word therefore waits for a page at the end of memory only once fewer than four of the partition's pages are free.
+
+A word waits at most two cycles there. With the map empty no refill follows, so a word that finds no page is blocked only because its slice's P is still open. If P has a free row in another bank, the word is the oldest in the next cycle and is granted in that bank. If older words of its own slice filled P's last rows in the cycle of the block, P is full in all four banks in the next cycle and closes only at the edge after it. The word, now the oldest, is blocked a second time, and in the third cycle its slice has no open page and the word is discarded. The oldest word is blocked in no other case, so a cycle that removes no word is followed by one that removes at least the discarded word. Two cycles that remove no word are therefore at least two cycles apart, or one cycle apart where the cycle between removes two words or more (the discard and a grant that filled the next waiting word's page).
+
+The lost write slots reach the ports through the word buffer. P2 holds while B + a > D (section Word buffer), and during a hold its a words stay in P2, so a hold that starts with B + a − D = e ends once the allocator has removed e words. Since B ≤ D and a ≤ 8, e ≤ 8, and a run of k holds needs fewer than eight words removed in its first k − 1 cycles. While no word waits, the allocator removes four words a cycle from a buffer that holds more than D − 8 words, so P2 holds for one or two cycles at a time. It holds longer only while words keep waiting during the hold, which needs the open pages of several slices to fill within a few cycles of each other. By the rules above, at most seven words removed can stretch over eleven cycles (removals of 0, 1, 1, 0, 1, 1, 0, 1, 1, 0, 1), so P2 holds for at most 12 cycles in a row. Where every port of the partition offers a hit in every cycle, ready falls at all eight ports together two cycles after each cycle in which P2 holds, because a port at full rate has no room to spare for the hit that its FIFO did not pass on. Ready then stays low for as many cycles in a row as P2 holds, one or two at a time and at most 12.
 
 At the end of the cycle the allocator writes a retirement record (granted and discarded words with their slices and ports, the pages opened). The free-page count, the hits-in-flight counters, the head, tail and closed-page count of each slice, the links and the overflow counts are updated from that record one cycle later, outside the loop.
 
