@@ -11,6 +11,11 @@ module drb_tb;
   localparam int REG_RESET_EXTRA_CYCLES = 8;
   localparam real REG_RESET_OFFSETS[3] = '{3.1, 17.9, 34.3};
 
+  // The port acknowledges the first read after either reset 6 clk_reg cycles
+  // after its request. One more cycle is allowed for a release that a
+  // synchronizer takes an edge late.
+  localparam int FIRST_ACCESS_CYCLES = 7;
+
   // Spill fall to first header: 3 cycles of synchronizer, 72 hits in flight
   // at one a cycle, 8 cycles to the SRAM, a few for flush_done, the slice
   // count and the link FIFO crossing, about 850 ns in all.
@@ -1021,6 +1026,58 @@ module drb_tb;
       error($sformatf("first read after reset gives %08h at %03h, expected %08h", value, address, expected));
   endtask
 
+  // One reset alone with the port idle, released between clk_reg edges, and
+  // an ID read raised just after the first edge that follows. reg_ack is
+  // sampled 1 ns after each edge, clear of the edge's own updates.
+  task automatic timed_access_after_reset(input int which, input real offset_ns);
+    string name;
+    int cycles;
+    bit [31:0] expected;
+    name = which == 0 ? "core" : "register";
+
+    @(posedge clk_reg);
+    #(offset_ns);
+    pulse_reset(which);
+
+    @(posedge clk_reg);
+    #1.0;
+    reg_req <= 1'b1;
+    reg_write <= 1'b0;
+    reg_addr <= REG_ID;
+    reg_wdata <= 32'd0;
+    reg_phase = 1;
+    cycles = 0;
+    do begin
+      @(posedge clk_reg);
+      #1.0;
+      cycles++;
+    end while (reg_ack !== 1'b1 && cycles <= REG_ACCESS_CYCLES + REG_RESET_EXTRA_CYCLES);
+
+    void'(model.read_expected(REG_ID, expected));
+    if (reg_ack !== 1'b1)
+      error($sformatf("no reg_ack for %0d cycles on the first read after a %s reset", cycles, name));
+    else begin
+      $display("%s reset: first read acknowledged %0d clk_reg cycles after its request", name, cycles);
+      if (cycles > FIRST_ACCESS_CYCLES)
+        error($sformatf("first read after a %s reset acknowledged %0d clk_reg cycles after its request, over %0d",
+                        name, cycles, FIRST_ACCESS_CYCLES));
+      if (reg_rdata != expected)
+        error($sformatf("first read after a %s reset gives %08h, expected %08h", name, reg_rdata, expected));
+    end
+
+    reg_req <= 1'b0;
+    reg_phase = 2;
+    cycles = 0;
+    while (reg_ack !== 1'b0 && cycles <= REG_ACCESS_CYCLES) begin
+      @(posedge clk_reg);
+      #1.0;
+      cycles++;
+    end
+    if (reg_ack !== 1'b0)
+      error($sformatf("reg_ack stays high after the first read after a %s reset", name));
+    reg_phase = 0;
+  endtask
+
   task automatic check_reset_values();
     reg_read_checked(REG_RESERVE);
     reg_read_checked(slope_address(0, 9));
@@ -1859,6 +1916,9 @@ module drb_tb;
     bit [31:0] value;
     bit lost;
     int headers;
+
+    // first read after a core reset alone
+    timed_access_after_reset(0, 17.9);
     write_curves(CURVES_SHORT);
 
     // During a spill and a register access. Every port holds more hits than
@@ -2001,6 +2061,9 @@ module drb_tb;
     bit lost;
     int headers;
     int cuts;
+
+    // first read after a register reset alone
+    timed_access_after_reset(2, 34.3);
     write_curves(CURVES_SHORT);
 
     // Reads cut in a spill, at every phase of the access. Two reads follow
