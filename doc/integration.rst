@@ -88,7 +88,7 @@ The chip must note the following:
 
 * A core reset clears the stored hits, so one between the end of a spill and its last frame loses that spill.
 * A link reset during a drain repeats frames from the oldest slice not completed. The receiver keeps the last complete frame of each slice and drops a frame that ends without its CRC word.
-* The first register access may start in the first ``clk_reg`` cycle after the reset rises, and it is acknowledged within 450 ns of ``reg_req`` rising.
+* The first register access may start in the first ``clk_reg`` cycle after the reset rises, and it is acknowledged within 400 ns of ``reg_req`` rising.
 
 Spill timing
 ------------

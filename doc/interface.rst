@@ -52,7 +52,7 @@ Every reset is held low for at least 200 ns, with all three clocks running. This
      - The register port: ``reg_ack`` and ``reg_rdata`` at once, its state machine at the third or fourth ``clk_reg`` edge, before which a request can still start an access. An access in progress is lost. It is not acknowledged, and a write takes effect whole or not at all. A request still high when the reset ends starts a new access.
      - All registers of the register block, all core and link state. A reset alone starts no access of its own.
 
-While a reset is asserted and until its synchronized copies have been released, no port behind it accepts a transfer: ``hit_ready`` is low during a core reset, ``reg_ack`` stays low during a register or core reset, and ``link_valid`` is low during a link or core reset. The partitions leave a core reset one ``clk_core`` cycle after the top's core synchronizer, so ``hit_ready`` stays low for that cycle as well (see Partition ``ingest``). The added cycle follows the release and does not change the minimum length of 200 ns. After reset, ``hit_ready`` rises only in a spill. The first register access may start in the first ``clk_reg`` cycle after ``rst_reg_n`` (and ``rst_core_n``) rises. It is acknowledged once the synchronizers have released, within 450 ns of ``reg_req`` rising.
+While a reset is asserted and until its synchronized copies have been released, no port behind it accepts a transfer: ``hit_ready`` is low during a core reset, ``reg_ack`` stays low during a register or core reset, and ``link_valid`` is low during a link or core reset. The partitions leave a core reset one ``clk_core`` cycle after the top's core synchronizer, so ``hit_ready`` stays low for that cycle as well (see Partition ``ingest``). The added cycle follows the release and does not change the minimum length of 200 ns. After reset, ``hit_ready`` rises only in a spill. The first register access may start in the first ``clk_reg`` cycle after ``rst_reg_n`` (and ``rst_core_n``) rises. It is acknowledged once the synchronizers have released, within 400 ns of ``reg_req`` rising.
 
 Hit ports
 ---------

@@ -566,7 +566,7 @@ Each reset is low active with asynchronous assertion and synchronized deassertio
 
 A register that one reset clears asynchronously is never sampled by a register that the same reset leaves alone, except by the first stage of a synchronizer whose output is then held off until the reset has reached the sampling side:
 
-* ``rst_reg_n`` clears ``reg_ack`` and ``reg_rdata`` asynchronously, but reaches the port's state machine only through a two-flop synchronizer (``reg_up``), at the third or fourth ``clk_reg`` edge after it falls. The request toggle, the held request and the core side of the handshake are cleared by the core reset alone. The core domain samples the toggle and the held request, and an asynchronous clear between two ``clk_core`` edges would reach the register block's address decode and write data at different times, so that a write could land partly cleared or at another address. An access already handed to the core domain therefore completes there, and the port starts the next one only once the response toggle matches the request toggle.
+* ``rst_reg_n`` clears ``reg_ack`` and ``reg_rdata`` asynchronously, but reaches the port's state machine only through a two-flop synchronizer (``reg_up``), at the third or fourth ``clk_reg`` edge after it falls. That synchronizer has no reset, because ``rst_reg_n`` stays high in a core reset alone and the core reset holds the state machine by itself. After either reset the state machine therefore takes a request at the first ``clk_reg`` edge after that reset's own synchronizer has released. The request toggle, the held request and the core side of the handshake are cleared by the core reset alone. The core domain samples the toggle and the held request, and an asynchronous clear between two ``clk_core`` edges would reach the register block's address decode and write data at different times, so that a write could land partly cleared or at another address. An access already handed to the core domain therefore completes there, and the port starts the next one only once the response toggle matches the request toggle.
 * ``rst_link_n`` clears the read pointer of ``link_fifo`` in several bits at once, and a mix of old and new bits can pass its synchronizer one cycle before ``link_up`` falls. The write side takes the synchronized pointer through one more register, so ``link_up`` blocks writes before such a value reaches the full comparison. The 8.0 ns bound on the reset input keeps ``link_up``'s synchronizer at most one cycle behind the pointer's.
 
 The minimum length is set so that the reset's copy in the slowest domain it reaches is asserted (two periods of that clock) and that domain's own deassertion synchronizer has cleared (two more periods).
@@ -979,14 +979,14 @@ The reference model defines the compressed amplitude bit for bit and the expecte
      - all registers, reset values, write-1-to-clear, ``CLEAR`` against a counting port, unused addresses
      - read-back against the interface document
    * - reset_core
-     - core reset alone, in mid-traffic, mid-drain and at each cycle of a crossing transfer, and in a spill after which every slice of every partition holds a chain and half of them both open pages, followed by a spill of 80 to 120 hits in every slice of every partition
-     - effect as specified, access in the first cycle after the reset, frames of the spill after the reset against the model
+     - core reset alone with the port idle, released between ``clk_reg`` edges, and in mid-traffic, mid-drain and at each cycle of a crossing transfer, and in a spill after which every slice of every partition holds a chain and half of them both open pages, followed by a spill of 80 to 120 hits in every slice of every partition
+     - effect as specified, access in the first cycle after the reset acknowledged within 7 ``clk_reg`` cycles of its request, frames of the spill after the reset against the model
    * - reset_link
      - link reset alone during a drain, at each cycle of a Gray pointer update and of an acknowledge
      - all slices sent completely, link stream against the model
    * - reset_reg
-     - register reset alone during an access, and 16 writes to ``RESERVE`` and curve entries cut by it in eighths of a ``clk_core`` period around the cycle in which the core side presents the request
-     - effect as specified, access in the first cycle after the reset, each cut write whole or lost and no other register changed; in the make builds no input of the register block changes between ``clk_core`` edges outside a core reset
+     - register reset alone with the port idle, released between ``clk_reg`` edges, and during an access, and 16 writes to ``RESERVE`` and curve entries cut by it in eighths of a ``clk_core`` period around the cycle in which the core side presents the request
+     - effect as specified, access in the first cycle after the reset acknowledged within 7 ``clk_reg`` cycles of its request, each cut write whole or lost and no other register changed; in the make builds no input of the register block changes between ``clk_core`` edges outside a core reset
    * - resets_all
      - all three resets together at their minimum length from a random start state
      - clean restart
