@@ -9788,8 +9788,8 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_reg_port/u_response_sync/second_stage$_DFF_PP0_}]\
            [get_cells {u_reg_reset/first_stage$_DFF_PN0_}]\
            [get_cells {u_reg_reset/second_stage$_DFF_PN0_}]\
-           [get_cells {u_reg_up_sync/first_stage$_DFF_PP0_}]\
-           [get_cells {u_reg_up_sync/second_stage$_DFF_PP0_}]] 8.0000
+           [get_cells {u_reg_up_sync/first_stage$_DFF_P_}]\
+           [get_cells {u_reg_up_sync/second_stage$_DFF_P_}]] 8.0000
 set_max_delay -ignore_clock_latency\
     -from [list [get_cells {u_framer/crc[0]$_DFFE_PP1P_}]\
            [get_cells {u_framer/crc[10]$_DFFE_PP1P_}]\
@@ -13226,8 +13226,8 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_reg_port/u_response_sync/second_stage$_DFF_PP0_}]\
            [get_cells {u_reg_reset/first_stage$_DFF_PN0_}]\
            [get_cells {u_reg_reset/second_stage$_DFF_PN0_}]\
-           [get_cells {u_reg_up_sync/first_stage$_DFF_PP0_}]\
-           [get_cells {u_reg_up_sync/second_stage$_DFF_PP0_}]]\
+           [get_cells {u_reg_up_sync/first_stage$_DFF_P_}]\
+           [get_cells {u_reg_up_sync/second_stage$_DFF_P_}]]\
     -to [list [get_cells {u_core_reset/first_stage$_DFF_PN0_}]\
            [get_cells {u_core_reset/second_stage$_DFF_PN0_}]\
            [get_cells {u_drain_arbiter/accept_enable$_DFFE_PP0P_}]\
@@ -19972,8 +19972,8 @@ set_false_path -hold\
            [get_cells {u_reg_port/u_response_sync/second_stage$_DFF_PP0_}]\
            [get_cells {u_reg_reset/first_stage$_DFF_PN0_}]\
            [get_cells {u_reg_reset/second_stage$_DFF_PN0_}]\
-           [get_cells {u_reg_up_sync/first_stage$_DFF_PP0_}]\
-           [get_cells {u_reg_up_sync/second_stage$_DFF_PP0_}]]
+           [get_cells {u_reg_up_sync/first_stage$_DFF_P_}]\
+           [get_cells {u_reg_up_sync/second_stage$_DFF_P_}]]
 set_false_path -hold\
     -from [list [get_cells {u_framer/crc[0]$_DFFE_PP1P_}]\
            [get_cells {u_framer/crc[10]$_DFFE_PP1P_}]\
@@ -20105,8 +20105,8 @@ set_false_path -hold\
            [get_cells {u_reg_port/u_response_sync/second_stage$_DFF_PP0_}]\
            [get_cells {u_reg_reset/first_stage$_DFF_PN0_}]\
            [get_cells {u_reg_reset/second_stage$_DFF_PN0_}]\
-           [get_cells {u_reg_up_sync/first_stage$_DFF_PP0_}]\
-           [get_cells {u_reg_up_sync/second_stage$_DFF_PP0_}]]\
+           [get_cells {u_reg_up_sync/first_stage$_DFF_P_}]\
+           [get_cells {u_reg_up_sync/second_stage$_DFF_P_}]]\
     -to [list [get_cells {u_core_reset/first_stage$_DFF_PN0_}]\
            [get_cells {u_core_reset/second_stage$_DFF_PN0_}]\
            [get_cells {u_drain_arbiter/accept_enable$_DFFE_PP0P_}]\
