@@ -11,6 +11,12 @@ module drb_tb;
   localparam int REG_RESET_EXTRA_CYCLES = 8;
   localparam real REG_RESET_OFFSETS[3] = '{3.1, 17.9, 34.3};
 
+  // The host drives the register port and samples reg_ack this long after
+  // each clk_reg edge. Driven at the edge itself, the inputs can reach some
+  // of the port's flops in a zero-delay netlist before that edge and others
+  // after it.
+  localparam real REG_HOST_DELAY_NS = 1.0;
+
   // The port acknowledges the first read after either reset 6 clk_reg cycles
   // after its request. One more cycle is allowed for a release that a
   // synchronizer takes an edge late.
@@ -506,6 +512,7 @@ module drb_tb;
     read_data = 32'd0;
     lost = 1'b0;
     @(posedge clk_reg);
+    #(REG_HOST_DELAY_NS);
     reg_reset_seen = 1'b0;
     reg_req <= 1'b1;
     reg_write <= write;
@@ -515,6 +522,7 @@ module drb_tb;
     cycles = 0;
     forever begin
       @(posedge clk_reg);
+      #(REG_HOST_DELAY_NS);
       cycles++;
       if (reg_reset_seen) begin
         lost = 1'b1;
@@ -538,6 +546,7 @@ module drb_tb;
     cycles = 0;
     while (!lost && reg_ack !== 1'b0) begin
       @(posedge clk_reg);
+      #(REG_HOST_DELAY_NS);
       cycles++;
       if (reg_reset_seen)
         break;
@@ -990,12 +999,10 @@ module drb_tb;
     endcase
   endtask
 
-  // A write cut by rst_reg_n at a delay after the clk_reg edge that takes
-  // it. reg_req rises at a falling edge, because at a rising edge, where
-  // reg_access raises it, Verilator lets the same edge take it and other
-  // simulators the next one.
+  // a write cut by rst_reg_n at a delay after the clk_reg edge that takes it
   task automatic cut_write(input bit [11:0] address, input bit [31:0] data, input real delay_ns);
-    @(negedge clk_reg);
+    @(posedge clk_reg);
+    #(REG_HOST_DELAY_NS);
     reg_req <= 1'b1;
     reg_write <= 1'b1;
     reg_addr <= address;
@@ -1007,13 +1014,14 @@ module drb_tb;
       pulse_reset(2);
       begin
         @(posedge clk_reg);
+        #(REG_HOST_DELAY_NS);
         reg_req <= 1'b0;
         reg_phase = 0;
       end
     join
   endtask
 
-  // First access after a reset, raised in the first clk_reg cycle.
+  // first access after a reset, raised just after the first clk_reg edge
   task automatic access_after_reset(input bit [11:0] address = REG_ID);
     bit [31:0] value;
     bit [31:0] expected;
@@ -1027,8 +1035,7 @@ module drb_tb;
   endtask
 
   // One reset alone with the port idle, released between clk_reg edges, and
-  // an ID read raised just after the first edge that follows. reg_ack is
-  // sampled 1 ns after each edge, clear of the edge's own updates.
+  // an ID read raised just after the first edge that follows.
   task automatic timed_access_after_reset(input int which, input real offset_ns);
     string name;
     int cycles;
@@ -1040,7 +1047,7 @@ module drb_tb;
     pulse_reset(which);
 
     @(posedge clk_reg);
-    #1.0;
+    #(REG_HOST_DELAY_NS);
     reg_req <= 1'b1;
     reg_write <= 1'b0;
     reg_addr <= REG_ID;
@@ -1049,7 +1056,7 @@ module drb_tb;
     cycles = 0;
     do begin
       @(posedge clk_reg);
-      #1.0;
+      #(REG_HOST_DELAY_NS);
       cycles++;
     end while (reg_ack !== 1'b1 && cycles <= REG_ACCESS_CYCLES + REG_RESET_EXTRA_CYCLES);
 
@@ -1070,7 +1077,7 @@ module drb_tb;
     cycles = 0;
     while (reg_ack !== 1'b0 && cycles <= REG_ACCESS_CYCLES) begin
       @(posedge clk_reg);
-      #1.0;
+      #(REG_HOST_DELAY_NS);
       cycles++;
     end
     if (reg_ack !== 1'b0)
@@ -1338,12 +1345,19 @@ module drb_tb;
     check_counters(0, N_PORTS - 1, 9, 1'b1);
   endtask
 
-  // Rows written by the last spill still hold its hits. Pairs of ports in one
-  // slice give three words a cycle with no hit left waiting, so each hit must
-  // reach its SRAM within 8 cycles. Lone hits then wait in three slices until
-  // the drain, and no drained hit may come from the earlier spill.
+  // Rows written by the earlier spills still hold their hits. Pairs of ports
+  // in one slice give three words a cycle with no hit left waiting, so each
+  // hit must reach its SRAM within 8 cycles. Lone hits then wait in three
+  // slices until the drain, and no drained hit may come from an earlier spill.
   task automatic spill_over_old_rows();
     bit [15:0] timestamp;
+
+    // Hits still held on the ports from the last spill go in a spill of their
+    // own. One of them alone in its slice would take a hit of the first pair
+    // there and leave the other waiting, and so on through every later pair.
+    if (hit_valid != 0)
+      spill_and_drain(200);
+
     for (int partition = 0; partition < N_PARTITIONS; partition++)
       for (int cycle = 0; cycle < 48; cycle++)
         for (int pair = 0; pair < 3; pair++) begin
