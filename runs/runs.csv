@@ -89,3 +89,8 @@ run,level,stage,commit,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 088,drb,signoff,58c18eb,-0.061,-0.103,0.098,,0,453988,"whole sign-off with --record of the top of commit f700b01 after run 087, testbench of commit 01f8bb0: OPEN on slack (2 hit inputs, -0.061 ns) and levels (the partition is open on its port skew), 29 passed; DRC and LVS clean with the partition judged, IR 0.053%, 113.7 mW, mutants 30 of 30 and 18 of 20"
 089,ingest,eco,9ad7f2c,0.083,0.000,0.098,,0,1434296,"whole sign-off with --record of the kit-update ECO of the partition of commit cad11f5: FAIL on the clock skew at 2 port registers alone (0.548 ns, kept from the frozen tree), 30 passed, frozen check 0 changes; IR 0.092%, 26.5 mW, mutants 28 of 30 and 20 of 20"
 090,drb,eco,743f70a,0.029,0.000,0.111,,0,463176,"whole sign-off with --record of the kit-update ECO of the top of commit f700b01 on the partition ECO level of run 089: FAIL on levels alone (the partition ECO level failed on its port skew; the pending row was added after the run started), 31 passed, setup and hold met, frozen check 0 changes; IR 0.054%, 115.4 mW, mutants 30 of 30 and 18 of 20"
+091,drb,signoff,36cf280,-0.123,-0.656,0.067,,0,452027,"whole sign-off with --record of the top laid out again on the RTL of commit 9a2bcef (synchronizer of rst_reg_n without reset): FAIL on gate simulation, power and IR (every gate run: reg_ack stays high, a race of the testbench's host at the clk_reg edge), open on slack (16 hit inputs, -0.123 ns) and levels (the partition's run predates the RTL change), 26 passed; DRC and LVS clean, mutants 30 of 30 and 18 of 20"
+092,ingest,signoff,22a0a47,0.076,0.000,0.097,,0,1369536,"whole sign-off with --record of the partition of commit cad11f5 with the RTL of commit 9a2bcef and the testbench of commit 22a0a47 (host 1 ns after the clk_reg edge): OPEN on the clock skew at 2 port registers (0.559 ns), 29 passed; IR 0.090%, 26.2 mW, mutants 28 of 30 and 20 of 20"
+093,drb,signoff,35d8b23,-0.123,-0.656,0.067,,0,452027,"whole sign-off with --record of the top laid out again on the RTL of commit 9a2bcef, testbench of commit 22a0a47: OPEN on slack (16 hit inputs into the partitions, -0.123 ns) and levels, 29 passed; gate simulation 24 of 24, DRC and LVS clean, IR 0.066%, 113.6 mW, mutants 30 of 30 and 18 of 20"
+094,ingest,eco,35d8b23,0.083,0.000,0.098,,0,1434296,"whole sign-off with --record of the kit-update ECO of the partition of commit cad11f5, testbench of commit 22a0a47: OPEN on the clock skew at 2 port registers (0.548 ns, kept from the frozen tree), 30 passed, frozen check 0 changes; IR 0.092%, 26.5 mW, mutants 28 of 30 and 20 of 20"
+095,drb,eco,35d8b23,-0.174,-0.549,0.115,,0,462329,"whole sign-off with --record of the kit-update ECO of the top laid out again on the RTL of commit 9a2bcef, on the partition ECO level of run 094: OPEN on slack (4 hit inputs into the pin hit_data[14] of each partition, -0.174 ns) and levels, 30 passed, frozen check 0 changes; IR 0.067%, 115.2 mW, mutants 30 of 30 and 18 of 20"
