@@ -274,7 +274,7 @@ Words are removed only as a run from the front of the window. The first blocked 
 
 At most one page is opened for a slice in a cycle. A second word of the same slice in the window that also needs a page uses the page that the first opened. The four words of a cycle open at most four pages.
 
-Two open pages are enough for every slice, because the guard above never lets a word need a third. A word would need a third page only in a bank where P and Q are both full, and that case is blocked. The oldest word of the window is blocked only in a cycle that starts with an empty prefetch queue and pages left in the map, because its slice's lowest bank has a free row in P while P is open. For the traffic of the requirement the guard never acts, as follows. A slice's levels differ between banks only where another slice's older word took the slice's lowest bank. In time-ordered traffic the window holds words of the slice that ends, then of the slice that starts. The ending slice takes its lowest banks first. The starting slice has all levels at 0 when its first words take what is left, so its levels differ by at most one, and a window of four words of one slice adds one to every bank, which keeps that difference. Every slice's levels therefore differ by at most one, so Q is opened only when P has fewer free rows than the slice has words in the window, and a slice of w words uses exactly ⌈w / 32⌉ pages. With ports carrying fixed or rotating slices the window repeats the same slices in the same order, and the levels differ by at most one again. For an arbitrary order the rule alone does not bound the difference. A block needs a slice whose levels differ by at least nine between two banks, and costs at most three write slots. Such an order arises where each port keeps time order but the ports are skewed against each other, so that they carry three or four consecutive slices at once and change slice in different cycles: a slice whose word is always the youngest of the window is always given the bank that the older words leave, and its levels drift apart until a word is blocked (for example, port p carrying slice ⌊(c + 6p) / 17⌋ in cycle c blocks a word after about 160 cycles). Enough blocks fill the word buffer and lower ready before the reserve. This order is not covered by the rate of the interface document, and the bench's run skew measures it.
+Two open pages are enough for every slice, because the guard above never lets a word need a third. A word would need a third page only in a bank where P and Q are both full, and that case is blocked. The oldest word of the window is blocked only where it needs a page that the queue does not hold, because its slice's lowest bank has a free row in P while P is open and not yet full in all four banks: in a cycle that starts with an empty prefetch queue and pages left in the map, or at the end of memory in the cycle before a full P closes (see below). For the traffic of the requirement the guard never acts, as follows. A slice's levels differ between banks only where another slice's older word took the slice's lowest bank. In time-ordered traffic the window holds words of the slice that ends, then of the slice that starts. The ending slice takes its lowest banks first. The starting slice has all levels at 0 when its first words take what is left, so its levels differ by at most one, and a window of four words of one slice adds one to every bank, which keeps that difference. Every slice's levels therefore differ by at most one, so Q is opened only when P has fewer free rows than the slice has words in the window, and a slice of w words uses exactly ⌈w / 32⌉ pages. With ports carrying fixed or rotating slices the window repeats the same slices in the same order, and the levels differ by at most one again. For an arbitrary order the rule alone does not bound the difference. A block needs a slice whose levels differ by at least nine between two banks, and costs at most three write slots. Such an order arises where each port keeps time order but the ports are skewed against each other, so that they carry three or four consecutive slices at once and change slice in different cycles: a slice whose word is always the youngest of the window is always given the bank that the older words leave, and its levels drift apart until a word is blocked (for example, port p carrying slice ⌊(c + 6p) / 17⌋ in cycle c blocks a word after about 160 cycles). Enough blocks fill the word buffer and lower ready before the reserve. This order is not covered by the rate of the interface document, and the bench's run skew measures it.
 
 Pages are taken from a queue of eight prefetched free pages in the page allocator. The first word of the window that opens a page takes the front entry, the next one the entry behind it, and the queue shifts by the number taken. A one-hot pointer that moves one place at each opening word selects the entry, so no count is formed in the loop. The refill is outside the loop. In each cycle it adds f = min(4, 8 − q) pages, where q is the registered number of entries, and it takes them one each from four quarters of the free map (pages 16k to 16k + 15), in rotation, with a 16-bit priority encoder per quarter. Because the quarters are dealt in rotation their free counts differ by at most one, so any four free pages left in the map lie in four quarters. With q ≥ 4 at the start of a cycle, q − 4 + min(4, 8 − q) ≥ 4 at the end, so four pages are available in every cycle while the map holds four. A word that needs a page when the queue has none left for it is blocked while the map is not empty or its slice's P is still open, and is discarded only when the queue and the map are both empty and its slice has no open page. The queue holds fewer than four pages at the start of a cycle only after a refill that found fewer pages in the map than it could take, which leaves the map empty. A word therefore waits for a page at the end of memory only once fewer than four of the partition's pages are free.
 
@@ -1042,4 +1042,4 @@ The runs of the revised write path (RTL of commit bba4448) catch 27 of 30 mutant
 
 The runs of the RTL with the partition's local reset registers (RTL of commit c57aa68, testbench of commit 7229c43) catch 28 of 30 mutants over all modules and 20 of 20 in control logic at the partition (whole sign-off run of the layout of commit cad11f5). The core reset run now resets the partitions over open chains and second open pages, which catches a slice's chain flag or second-page flag left out of reset, and the split run blocks a word of a slice with both pages full. The two survivors are the link register's clock gate on the inverted clock, for the reason given above, and a change of the free-row credit of one slice's open pages, which shows as above.
 
-The top's runs of the RTL with the register reset change (RTL of commit a53779f, testbench of commit 0dbaafc) catch 28 of 30 mutants over all modules and 16 of 20 in control logic (whole sign-off run of the top's layout of commit f700b01). Of the six survivors, the held request's write bit is given in the table above. The other five lie in the partitions and can be seen at the ports. The testbench of commit 01f8bb0 catches each of them when it is applied by hand: a link register whose clock gate is always open (page 38 of partition 2) and a dropped link write (page 42 of partition 0) in the runs split and reserve0, which now drain links that differ from those of the spill before, a stuck bit in a port FIFO entry and P1 loaded while P2 holds in the run split, which now fills the word buffer, and the bank allocator's full-page term, which five runs already caught in the form the mutant's description gives, so the mutant run's own form of it was not reproduced. With that testbench the top's runs catch 30 of 30 mutants over all modules and 18 of 20 in control logic (whole sign-off run of the same layout). The two survivors are the held request's write bit and the full-page term, which the runs still do not catch in the mutant run's form and which stays untraced.
+The top's runs of the RTL with the register reset change (RTL of commit a53779f, testbench of commit 0dbaafc) catch 28 of 30 mutants over all modules and 16 of 20 in control logic (whole sign-off run of the top's layout of commit f700b01). Of the six survivors, the held request's write bit is given in the table above. The other five lie in the partitions and can be seen at the ports. The testbench of commit 01f8bb0 catches each of them when it is applied by hand: a link register whose clock gate is always open (page 38 of partition 2) and a dropped link write (page 42 of partition 0) in the runs split and reserve0, which now drain links that differ from those of the spill before, a stuck bit in a port FIFO entry and P1 loaded while P2 holds in the run split, which now fills the word buffer, and the bank allocator's full-page term, which five runs already caught in the form the mutant's description gives, so the mutant run's own form of it was not reproduced. With that testbench the top's runs catch 30 of 30 mutants over all modules and 18 of 20 in control logic (whole sign-off run of the same layout). The two survivors are the held request's write bit and the full-page term, which the runs still do not catch in the mutant run's form and which stays untraced. The RTL of commit 9a2bcef with the testbench of commit 22a0a47 gives the same figures and the same two survivors (whole sign-off run of the top's layout of commit 9a2bcef).
