@@ -51,14 +51,41 @@ drb-place: $(DRB_BUILD)/4_place.odb
 drb-check: $(DRB_REPORTS)/floorplan_check.rpt $(DRB_REPORTS)/checks.rpt
 drb-picture: $(DRB_BUILD)/drb_place.png
 
-$(DRB_BUILD)/synth.v: $(DRB_RTL) $(DRB_PARTITION_LIB) $(DRB_SDC_FUNC) tools/synth.tcl
-	mkdir -p $(DRB_BUILD)
-	DESIGN=drb SYNTH_OUT=$(DRB_BUILD) RTL_FILES="$(DRB_RTL)" SYNTH_BLACKBOXES=ingest \
+# $(1) output folder, $(2) RTL files
+define drb_synthesis
+	mkdir -p $(1)
+	DESIGN=drb SYNTH_OUT=$(1) RTL_FILES="$(2)" SYNTH_BLACKBOXES=ingest \
 	  SYNTH_LIBS="$(DRB_LIBS)" SYNTH_DONT_USE="$(DRB_SYNTH_DONT_USE)" \
 	  SDC_FILE=$(DRB_SDC_FUNC) SDC_DIR=/opt/signoff \
-	  $(SYNTHESIZE) 2>&1 | tee $(DRB_BUILD)/synth.log
+	  $(SYNTHESIZE) 2>&1 | tee $(1)/synth.log
+endef
 
-$(DRB_BUILD)/1_floorplan.odb: $(DRB_BUILD)/synth.v $(DRB_PARTITION_LEF) flow/drb/floorplan.tcl \
+# the RTL's own netlist, which sign-off compares the final layout with
+$(DRB_BUILD)/synth.v: $(DRB_RTL) $(DRB_PARTITION_LIB) $(DRB_SDC_FUNC) tools/synth.tcl
+	$(call drb_synthesis,$(DRB_BUILD),$(DRB_RTL))
+
+# The layout is synthesized from the RTL without the changes in eco/, which
+# are taken back out of a copy, and each change is then made on the routed
+# database by a stage of its own after the routed repair. A new layout of the
+# whole top for the register port's synchronizer came out slower at the hit
+# inputs and in flat timing (run record "Top: register port change as an ECO
+# of the routed layout").
+DRB_ECO_PATCHES = eco/drb_register_sync.patch
+DRB_LAYOUT_RTL_DIR = $(DRB_BUILD)/layout_rtl
+DRB_LAYOUT_RTL = $(addprefix $(DRB_LAYOUT_RTL_DIR)/,$(DRB_RTL))
+DRB_LAYOUT_SYNTH = $(DRB_BUILD)/layout_synth
+
+$(DRB_LAYOUT_RTL_DIR)/ready: $(DRB_RTL) $(DRB_ECO_PATCHES)
+	rm -rf $(DRB_LAYOUT_RTL_DIR)
+	mkdir -p $(DRB_LAYOUT_RTL_DIR)
+	cp --parents $(DRB_RTL) $(DRB_LAYOUT_RTL_DIR)
+	for change in $(DRB_ECO_PATCHES); do patch -R -p1 -d $(DRB_LAYOUT_RTL_DIR) < $$change || exit 1; done
+	touch $@
+
+$(DRB_LAYOUT_SYNTH)/synth.v: $(DRB_LAYOUT_RTL_DIR)/ready $(DRB_PARTITION_LIB) $(DRB_SDC_FUNC) tools/synth.tcl
+	$(call drb_synthesis,$(DRB_LAYOUT_SYNTH),$(DRB_LAYOUT_RTL))
+
+$(DRB_BUILD)/1_floorplan.odb: $(DRB_LAYOUT_SYNTH)/synth.v $(DRB_PARTITION_LEF) flow/drb/floorplan.tcl \
   flow/drb/settings.tcl flow/common/tracks.tcl $(DRB_SDC_FUNC)
 	$(call drb_layout_stage,1_floorplan,flow/drb/floorplan.tcl)
 
@@ -146,10 +173,14 @@ $(DRB_ROUTED_SPEF): $(DRB_BUILD)/8_finish.def signoff/drb.toml $(DRB_PARTITION_L
 	$(SIGNOFF) run signoff/drb.toml --only parasitics -D layout=8_finish -D top_build=$(DRB_BUILD) \
 	  -D partition_views=$(DRB_PARTITION) -j $(THREADS) --out $(DRB_ROUTED_SIGNOFF)
 
-$(DRB_BUILD)/final.def: $(DRB_BUILD)/8_finish.def $(DRB_ROUTED_SPEF) flow/drb/repair.tcl $(DRB_ROUTED) \
-  flow/common/fences.tcl tools/def_order.py
+$(DRB_BUILD)/9_repair.odb: $(DRB_BUILD)/8_finish.def $(DRB_ROUTED_SPEF) flow/drb/repair.tcl $(DRB_ROUTED) \
+  flow/common/fences.tcl
 	mkdir -p $(DRB_REPORTS)
 	$(DRB_ENV) $(DRB_REPAIR_ENV) $(PNR) -log $(DRB_BUILD)/9_repair.log flow/drb/repair.tcl
+
+# the changes of eco/ on the routed database
+$(DRB_BUILD)/final.def: $(DRB_BUILD)/9_repair.odb flow/drb/register_sync_eco.tcl $(DRB_ROUTED) tools/def_order.py
+	$(call drb_closing_stage,10_eco,flow/drb/register_sync_eco.tcl)
 	$(DEF_ORDER) $@
 
 # GDS from the final DEF, the kit's cells and the partition's own layout

@@ -11,7 +11,7 @@ foreach lef $::env(MACRO_LEFS) {
 foreach library $::env(LIBS) {
   read_liberty $library
 }
-read_verilog $build/synth.v
+read_verilog $build/layout_synth/synth.v
 link_design $::env(DESIGN)
 read_sdc $::env(SDC_FUNC)
 
