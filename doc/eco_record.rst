@@ -159,7 +159,7 @@ Flat timing of both ECO levels on these parasitics passes in both modes at both 
 Main's layouts
 --------------
 
-Release 1.1, in progress on main, takes the same ECO on the partition's layout that commit cad11f5 builds and on the top's layout that commit 9a2bcef builds, with every stage on the kit's cell Liberty 0.1.4 (the variant's at the ECO level). The counts come from the ECO stages' change reports of that build, and the slack from the whole sign-off runs of run table rows 092 to 095.
+Release 1.1, in progress on main, takes the same ECO on the partition's layout that commit cad11f5 builds and on the top's layout that commit c72bc15 builds, with every stage on the kit's cell Liberty 0.1.4 (the variant's at the ECO level). The top's layout is that of the RTL of commit f700b01 with the register port change of the next section taken on it. The counts come from the ECO stages' change reports of that build, and the slack from the whole sign-off runs of run table rows 092, 094, 096 and 097.
 
 .. list-table:: Instances changed on main's layouts
    :header-rows: 1
@@ -169,30 +169,30 @@ Release 1.1, in progress on main, takes the same ECO on the partition's layout t
      - Top
    * - ``sg13g2_buf_1`` to ``sg13g2_buf_2``
      - 14,614 swapped
-     - 1,957 swapped
+     - 2,384 swapped
    * - ``sg13g2_inv_1`` to ``sg13g2_inv_2``
      - 10,025 swapped
-     - 564 swapped
+     - 600 swapped
    * - delay cells to ``sg13g2_buf_2``
      - 16 swapped
-     - 3 swapped
+     - 65 swapped
    * - ``sg13g2_a221oi_1``
      - 2,105 removed
-     - 141 removed
+     - 140 removed
    * - ``sg13g2_a21o_1``, ``sg13g2_a21oi_1``
      - 1,135 added each
-     - 72 added each
+     - 92 added each
    * - ``sg13g2_a22oi_1``, ``sg13g2_nor2b_1``
      - 970 added each
-     - 69 added each
+     - 48 added each
    * - cells of the routed repair
      - 211 added, 523 resized
-     - 473 added, 25 resized
+     - 292 added, 22 resized
    * - cells of the repair on sign-off's parasitics
      - 271 buffers added
-     - 3 buffers added
+     - 20 buffers added, 1 resized
 
-The router rerouted 41,731 nets after the swap in the partition and 5,192 in the top.
+The router rerouted 41,731 nets after the swap in the partition and 6,027 in the top, and 42 in the top after the repair on sign-off's parasitics.
 
 .. list-table:: Slack in ns on main's layouts, sign-off's parasitics, frozen level against the ECO level
    :header-rows: 1
@@ -205,30 +205,47 @@ The router rerouted 41,731 nets after the swap in the partition and 5,192 in the
    * - setup, func, slow
      - +0.076
      - +0.083
-     - -0.123
-     - -0.174
+     - -0.061
+     - +0.029
    * - setup, shift, slow
      - +7.691
      - +7.713
-     - +0.602
-     - +0.352
+     - +0.808
+     - +0.588
    * - setup, func, fast
      - +2.248
      - +2.161
-     - +2.683
-     - +2.668
+     - +2.723
+     - +2.750
    * - hold, both modes, slow
      - +0.312
      - +0.296
-     - +0.310
-     - +0.315
+     - +0.345
+     - +0.349
    * - hold, both modes, fast
      - +0.097
      - +0.098
-     - +0.067
-     - +0.115
+     - +0.098
+     - +0.111
 
-The partition's ECO level passes every check of its whole run but the skew at two port registers, which its frozen clock tree keeps (0.548 ns against 0.5 ns), and its frozen check finds no change outside the ECO. The top misses setup at hit inputs into the partitions at both levels: by up to 0.123 ns at 16 ends at the frozen level and by up to 0.174 ns at 4 ends at the ECO level, where the top's earlier layout of commit f700b01 had met it by 0.029 ns. The hit budget counts from the mean clock arrival at the top's own registers and leaves the top's port buffer and its wire no time through the partition's view, and at the ECO level one port buffer also stayed a ``sg13g2_buf_2`` (0.236 ns). The partition's views differ at those pins (0.788 ns of setup at the ECO level against 1.434 ns at the frozen level at ``hit_data[52]``, slow corner) because the hit inputs pass a chain of nine long-wire repeaters, of sizes 1 and 2 at the frozen level (2.96 ns from ``hit_data[52]`` to its skid register), which the ECO swaps and its repair sizes up to sizes 2 and 4 (2.40 ns). Flat timing across both levels, which reads no view, meets the paths into the partitions by 0.393 ns at the frozen level and 0.284 ns at the ECO level. It misses two other paths that the top's own sign-off meets (``make own-checks`` and ``make own-checks-eco``): ``scan_out[3]`` in function mode by 0.013 ns at the frozen level, and hold from ``scan_en`` in shift mode at the fast corner by 0.039 ns at the frozen level and 0.012 ns at the ECO level. The top's ECO level passes every other check of its whole run but the levels check, which follows from the partition's skew, and its frozen check finds no change outside the ECO. Neither run holds a banned cell.
+The partition's ECO level passes every check of its whole run but the skew at two port registers, which its frozen clock tree keeps (0.548 ns against 0.5 ns), and its frozen check finds no change outside the ECO. The top misses setup at the frozen level by 0.061 ns at 2 ends, the hit inputs ``hit_data[372]`` and ``hit_data[1012]`` into partitions 1 and 3. The hit budget counts from the mean clock arrival at the top's own registers and leaves the top's port buffer and its wire no time through the partition's view. The ECO level meets these paths by 0.029 ns, because the partition's ECO view asks less setup at the hit pins (0.788 ns against 1.434 ns at the frozen level at ``hit_data[52]``, slow corner). The hit inputs pass a chain of nine long-wire repeaters, of sizes 1 and 2 at the frozen level (2.96 ns from ``hit_data[52]`` to its skid register), which the ECO swaps and its repair sizes up to sizes 2 and 4 (2.40 ns). Flat timing across both levels, which reads no view, meets every path in both modes at both corners and both levels (``make own-checks`` and ``make own-checks-eco``): setup +0.074 ns and hold +0.041 ns at the frozen level, +0.111 ns and +0.075 ns at the ECO level, and the paths into the partitions by 0.400 ns and 0.437 ns. The top's ECO level passes every other check of its whole run but the levels check, which follows from the partition's skew, and its frozen check finds no change outside the ECO. Neither run holds a banned cell.
+
+Register port change
+--------------------
+
+The RTL of commit 9a2bcef removes the clear of the synchronizer that carries ``rst_reg_n`` into the register port's state machine (``u_reg_up_sync``, specification, section Resets). The top takes that change as a functional ECO on its routed database, ahead of the kit update's ECO. Its layout is synthesized from a copy of the RTL with ``eco/drb_register_sync.patch`` taken back out, which is the RTL of commit f700b01, and the stage ``flow/drb/register_sync_eco.tcl`` after the routed repair makes the change. The synthesis of the current RTL stays the netlist that sign-off's equivalence check compares the final layout with, and both that check and the check against the RTL passed in the top's whole run (run table row 096).
+
+.. list-table:: Instances changed by the register port change
+   :header-rows: 1
+
+   * - Instance
+     - Change
+   * - ``u_reg_up_sync/first_stage``, ``u_reg_up_sync/second_stage`` (``sg13g2_sdfrbpq_1``)
+     - ``RESET_B`` moved from the core reset synchronizer's net to a tie cell, and the register renamed as synthesis of the current RTL names it (``$_DFF_P_`` for ``$_DFF_PP0_``)
+   * - ``sg13g2_tiehi``
+     - 2 added, one at each register
+
+Legalization moved only the two tie cells, by 1.9 um at most. The router rerouted 3 nets (the reset net, which keeps its 5 other loads, and the two tie nets) and ended with no violation and no antenna fault. The final netlist differs from the layout's own in these two pins and two cells alone, and the flow's final slack summary, setup paths and clock reports are the same, line for line, as those of a build of the layout without the change.
 
 Pictures
 --------
@@ -241,7 +258,7 @@ Pictures
    :width: 250
    :alt: routed top after the ECO
 
-The routed partition and top after the ECO, from the build of main's layouts (the partition of commit cad11f5 and the top of commit 9a2bcef, ``make doc-images``). They differ from the frozen layouts only in the swapped and added cells and the rerouted nets.
+The routed partition and top after the ECO, from the build of main's layouts (the partition of commit cad11f5 and the top of commit c72bc15, ``make doc-images``). They differ from the frozen layouts only in the swapped and added cells and the rerouted nets.
 
 Sign-off
 --------
