@@ -41,7 +41,7 @@ endef
 
 .PHONY: drb drb-synth drb-floorplan drb-scan drb-pdn drb-place drb-check drb-picture drb-clean
 
-drb: drb-check drb-picture
+drb: drb-synth drb-check drb-picture
 
 drb-synth: $(DRB_BUILD)/synth.v
 drb-floorplan: $(DRB_BUILD)/1_floorplan.odb
