@@ -96,3 +96,7 @@ run,level,stage,commit,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 095,drb,eco,35d8b23,-0.174,-0.549,0.115,,0,462329,"whole sign-off with --record of the kit-update ECO of the top laid out again on the RTL of commit 9a2bcef, on the partition ECO level of run 094: OPEN on slack (4 hit inputs into the pin hit_data[14] of each partition, -0.174 ns) and levels, 30 passed, frozen check 0 changes; IR 0.067%, 115.2 mW, mutants 30 of 30 and 18 of 20"
 096,drb,signoff,5d7689b,-0.061,-0.103,0.098,,0,454003,"whole sign-off with --record of the top laid out on the RTL of commit f700b01 with the register port change of commit 9a2bcef taken by ECO on its routed database, testbench of commit 22a0a47: OPEN on slack (2 hit inputs, -0.061 ns) and levels, 29 passed; gate simulation 24 of 24, equivalence and RTL checks passed, DRC and LVS clean, IR 0.053%, 113.8 mW, mutants 30 of 30 and 18 of 20"
 097,drb,eco,c72bc15,0.029,0.000,0.111,,0,463191,"whole sign-off with --record of the kit-update ECO of the top of run 096, on the partition ECO level of run 094: OPEN on levels alone (the partition ECO level is open on its port skew), 31 passed, setup and hold met, frozen check with no change outside the ECO; IR 0.054%, 115.4 mW, mutants 30 of 30 and 18 of 20"
+098,ingest,signoff,bb70419,0.076,0.000,0.097,,0,1369536,"make signoff from a clean checkout: OPEN on the clock skew at 2 port registers (0.559 ns), 30 passed, lock check run, hand-off views equal to the committed ones; IR 0.090%, 26.2 mW, mutants 28 of 30 and 20 of 20"
+099,drb,signoff,bb70419,-0.061,-0.103,0.098,,0,454003,"make signoff from a clean checkout, with the top's netlist of the current RTL built by make drb: OPEN on slack (2 hit inputs, -0.061 ns) and levels, 30 passed, size, equiv and gatesim passed; IR 0.053%, 113.8 mW, mutants 30 of 30 and 18 of 20; own checks pass"
+100,ingest,eco,bb70419,0.083,0.000,0.098,,0,1434296,"make signoff from a clean checkout: OPEN on the clock skew at 2 port registers (0.548 ns), 31 passed, frozen check passes; IR 0.092%, 26.5 mW"
+101,drb,eco,bb70419,0.029,0.000,0.111,,0,463191,"make signoff from a clean checkout: OPEN on levels alone, 32 passed, size, equiv, gatesim and frozen checks pass; IR 0.054%, 115.4 mW; own ECO checks pass; make signoff exited 0 after 156.5 minutes"
