@@ -93,7 +93,7 @@ $(DRB_BUILD)/2_scan.odb: $(DRB_BUILD)/1_floorplan.odb flow/drb/scan.tcl flow/com
   flow/common/scan_cells.tcl
 	$(call drb_layout_stage,2_scan,flow/drb/scan.tcl)
 
-$(DRB_BUILD)/3_pdn.odb: $(DRB_BUILD)/2_scan.odb flow/drb/pdn.tcl
+$(DRB_BUILD)/3_pdn.odb: $(DRB_BUILD)/2_scan.odb flow/drb/pdn.tcl flow/drb/wide_spacing.tcl
 	$(call drb_layout_stage,3_pdn,flow/drb/pdn.tcl)
 
 $(DRB_BUILD)/4_place.odb: $(DRB_BUILD)/3_pdn.odb flow/drb/place.tcl \

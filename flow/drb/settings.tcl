@@ -36,6 +36,11 @@ set strap_width 2.2
 set strap_pitch 75.6
 set top_strap_width 10.0
 set top_strap_pitch 100.0
+# kit's recommended least space beside a TopMetal2 line wider than 5.0 um
+# over a parallel run of more than 50.0 um
+set top_strap_wide_width 5.0
+set top_strap_wide_run 50.0
+set top_strap_wide_spacing 5.0
 
 # placement
 set signal_layers Metal2-TopMetal1
