@@ -64,3 +64,44 @@ proc eco_port_buffers {block paths} {
   }
   return [llength $resized]
 }
+
+# output paths
+# Sign-off times the top's output ports from the mean clock arrival at the
+# top's own registers, but flat timing across both levels counts from the
+# mean over the partitions' registers as well, which the top's tree brings
+# up to 0.4 ns earlier. A path to an output port within that much of setup
+# takes the slope rule of the late paths: a cell of the top whose output
+# slope on sign-off's wires is over eco_upsize_slew takes the next drive of
+# its family, or the one after above twice that slope.
+set eco_output_margin 0.4
+
+proc eco_output_slopes {block} {
+  global eco_output_margin eco_upsize_slew
+  set db [ord::get_db]
+  set paths [find_timing_paths -path_delay max -corner slow -to [all_outputs] -group_path_count 1000 \
+    -endpoint_path_count 1 -slack_max $eco_output_margin]
+  set resized 0
+  dict for {pin stage} [late_stages $paths] {
+    set slew [dict get $stage slew]
+    if {$slew <= $eco_upsize_slew} {
+      continue
+    }
+    set steps [expr {$slew > 2 * $eco_upsize_slew ? 2 : 1}]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin]]]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set larger [larger_cell [[$inst getMaster] getName] $steps]
+    if {$larger eq ""} {
+      continue
+    }
+    puts "repair: [$inst getName] [[$inst getMaster] getName] -> $larger, slew [format %.3f $slew], on an output path"
+    $inst swapMaster [$db findMaster $larger]
+    incr resized
+  }
+  return $resized
+}
+
+proc eco_port_edits {block paths} {
+  expr {[eco_port_buffers $block $paths] + [eco_output_slopes $block]}
+}

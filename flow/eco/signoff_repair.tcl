@@ -51,12 +51,12 @@ dict for {pin stage} $stages {
   incr resized
 }
 set repeated [eco_pocket_repeaters $block $stages]
-# a level may size the buffers between its input ports and its partitions
-set port_buffers 0
-if {[llength [info procs eco_port_buffers]]} {
-  set port_buffers [eco_port_buffers $block $late_paths]
+# a level may size cells on the paths of its ports
+set port_cells 0
+if {[llength [info procs eco_port_edits]]} {
+  set port_cells [eco_port_edits $block $late_paths]
 }
-puts "repair: [llength $late_paths] ends within $eco_setup_margin ns, $resized cells sized up, $repeated nets repeated, $port_buffers port buffers sized up"
+puts "repair: [llength $late_paths] ends within $eco_setup_margin ns, $resized cells sized up, $repeated nets repeated, $port_cells cells sized up on port paths"
 
 # limits and hold on sign-off's own wires. the resizer's setup repair here
 # lost up to 0.12 ns at sign-off, because it prices every net that it
