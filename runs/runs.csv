@@ -100,3 +100,7 @@ run,level,stage,commit,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 099,drb,signoff,bb70419,-0.061,-0.103,0.098,,0,454003,"make signoff from a clean checkout, with the top's netlist of the current RTL built by make drb: OPEN on slack (2 hit inputs, -0.061 ns) and levels, 30 passed, size, equiv and gatesim passed; IR 0.053%, 113.8 mW, mutants 30 of 30 and 18 of 20; own checks pass"
 100,ingest,eco,bb70419,0.083,0.000,0.098,,0,1434296,"make signoff from a clean checkout: OPEN on the clock skew at 2 port registers (0.548 ns), 31 passed, frozen check passes; IR 0.092%, 26.5 mW"
 101,drb,eco,bb70419,0.029,0.000,0.111,,0,463191,"make signoff from a clean checkout: OPEN on levels alone, 32 passed, size, equiv, gatesim and frozen checks pass; IR 0.054%, 115.4 mW; own ECO checks pass; make signoff exited 0 after 156.5 minutes"
+102,ingest,signoff,e9fe694,0.076,0.000,0.097,,0,1369536,"whole sign-off with --record of the partition of commit cad11f5, unchanged: OPEN on the clock skew at 2 port registers (0.559 ns), 29 passed, same figures as run 098; IR 0.090%, 26.2 mW, mutants 28 of 30 and 20 of 20"
+103,drb,signoff,0c3a24d,-0.066,-0.113,0.104,,0,453491,"whole sign-off with --record of the top with its own TopMetal2 pair in the south band, a new draw of its clock tree and routing: OPEN on slack (2 hit inputs, -0.066 ns) and levels, 29 passed; DRC and LVS clean, IR 0.054%, 113.8 mW, mutants 30 of 30 and 18 of 20; own checks pass, flat setup +0.074 ns, hold +0.042 ns"
+104,ingest,eco,afae931,0.083,0.000,0.098,,0,1434296,"whole sign-off with --record of the partition's kit-update ECO, unchanged: OPEN on the clock skew at 2 port registers (0.548 ns), 30 passed, frozen check passes; same figures as run 100"
+105,drb,eco,231514d,0.023,0.000,0.108,,0,463182,"whole sign-off with --record of the kit-update ECO of the top of run 103, with the port-path rules of the ECO's repair on sign-off's wires (7 cells sized up): OPEN on levels alone, 31 passed, frozen check passes; IR 0.055%, 115.5 mW, mutants 30 of 30 and 18 of 20; own ECO checks pass, flat setup +0.135 ns, hold +0.075 ns"
