@@ -235,7 +235,7 @@ The partition's ECO level passes every check of its whole run but the skew at tw
 Register port change
 --------------------
 
-The RTL of commit 9a2bcef removes the clear of the synchronizer that carries ``rst_reg_n`` into the register port's state machine (``u_reg_up_sync``, specification, section Resets). The top takes that change as a functional ECO on its routed database, ahead of the kit update's ECO. Its layout is synthesized from a copy of the RTL with ``eco/drb_register_sync.patch`` taken back out, which is the RTL of commit f700b01, and the stage ``flow/drb/register_sync_eco.tcl`` after the routed repair makes the change. The synthesis of the current RTL stays the netlist that sign-off's equivalence check compares the final layout with, and both that check and the check against the RTL passed in the top's whole run (run table row 096).
+The RTL of commit 9a2bcef removes the clear of the synchronizer that carries ``rst_reg_n`` into the register port's state machine (``u_reg_up_sync``, specification, section Resets). The top takes that change as a functional ECO on its routed database, ahead of the kit update's ECO. Its layout is synthesized from a copy of the RTL with ``eco/drb_register_sync.patch`` taken back out, which is the RTL of commit f700b01, and the stage ``flow/drb/register_sync_eco.tcl`` after the routed repair makes the change. The synthesis of the current RTL stays the netlist that sign-off's equivalence check compares the final layout with, and both that check and the check against the RTL passed in the top's whole runs (run table rows 096 and 103).
 
 .. list-table:: Instances changed by the register port change
    :header-rows: 1
@@ -247,7 +247,7 @@ The RTL of commit 9a2bcef removes the clear of the synchronizer that carries ``r
    * - ``sg13g2_tiehi``
      - 2 added, one at each register
 
-Legalization moved only the two tie cells, by 1.9 um at most. The router rerouted 3 nets (the reset net, which keeps its 5 other loads, and the two tie nets) and ended with no violation and no antenna fault. The final netlist differs from the layout's own in these two pins and two cells alone, and the flow's final slack summary, setup paths and clock reports are the same, line for line, as those of a build of the layout without the change.
+On the top's layout of commit c72bc15, legalization moved only the two tie cells, by 1.9 um at most. The router rerouted 3 nets (the reset net, which keeps its 5 other loads, and the two tie nets) and ended with no violation and no antenna fault. The final netlist differs from the layout's own in these two pins and two cells alone, and the flow's final slack summary, setup paths and clock reports are the same, line for line, as those of a build of the layout without the change.
 
 Pictures
 --------
