@@ -93,7 +93,7 @@ $(DRB_BUILD)/2_scan.odb: $(DRB_BUILD)/1_floorplan.odb flow/drb/scan.tcl flow/com
   flow/common/scan_cells.tcl
 	$(call drb_layout_stage,2_scan,flow/drb/scan.tcl)
 
-$(DRB_BUILD)/3_pdn.odb: $(DRB_BUILD)/2_scan.odb flow/drb/pdn.tcl flow/drb/wide_spacing.tcl
+$(DRB_BUILD)/3_pdn.odb: $(DRB_BUILD)/2_scan.odb flow/drb/pdn.tcl
 	$(call drb_layout_stage,3_pdn,flow/drb/pdn.tcl)
 
 $(DRB_BUILD)/4_place.odb: $(DRB_BUILD)/3_pdn.odb flow/drb/place.tcl \
@@ -179,8 +179,12 @@ $(DRB_BUILD)/9_repair.odb: $(DRB_BUILD)/8_finish.def $(DRB_ROUTED_SPEF) flow/drb
 	$(DRB_ENV) $(DRB_REPAIR_ENV) $(PNR) -log $(DRB_BUILD)/9_repair.log flow/drb/repair.tcl
 
 # the changes of eco/ on the routed database
-$(DRB_BUILD)/final.def: $(DRB_BUILD)/9_repair.odb flow/drb/register_sync_eco.tcl $(DRB_ROUTED) tools/def_order.py
+$(DRB_BUILD)/10_eco.odb: $(DRB_BUILD)/9_repair.odb flow/drb/register_sync_eco.tcl $(DRB_ROUTED)
 	$(call drb_closing_stage,10_eco,flow/drb/register_sync_eco.tcl)
+
+# the south band's TopMetal2 pair moved apart, supply wires alone
+$(DRB_BUILD)/final.def: $(DRB_BUILD)/10_eco.odb flow/drb/south_band.tcl flow/drb/wide_spacing.tcl $(DRB_ROUTED) tools/def_order.py
+	$(call drb_closing_stage,11_south_band,flow/drb/south_band.tcl)
 	$(DEF_ORDER) $@
 
 # GDS from the final DEF, the kit's cells and the partition's own layout

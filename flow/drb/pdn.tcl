@@ -40,42 +40,6 @@ define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -spacing $strap_width -pitch $pitch -offset $offset
 add_pdn_stripe -grid core -layer TopMetal2 -width $top_strap_width -pitch $top_strap_pitch -offset [expr {$top_strap_pitch / 4}] -extend_to_boundary
-
-# south band
-# Between the keep-out and the south partitions, the regular TopMetal2
-# straps leave the TopMetal1 straps east of the keep-out's west edge with no
-# strap to join. A TopMetal2 pair of the regular width runs across this band,
-# its lines the wide-line spacing apart and that spacing clear of the
-# keep-out and of the nearest regular strap above, so that pdngen need not
-# repair the channel with a pair of its own at the least spacing.
-set core_bottom [expr {[$core yMin] / double($dbu)}]
-set keepout_top 0.0
-foreach obstruction [$block getObstructions] {
-  set box [$obstruction getBBox]
-  set layer [$box getTechLayer]
-  if {$layer ne "NULL" && [$layer getName] eq "TopMetal2" && [$box yMin] == 0} {
-    set keepout_top [expr {max($keepout_top, [$box yMax] / double($dbu))}]
-  }
-}
-if {$keepout_top == 0.0} {
-  error "no TopMetal2 obstruction of the keep-out at the south edge"
-}
-# lowest regular strap that starts above the keep-out
-set strap 0
-while {$core_bottom + $top_strap_pitch / 4 + $strap * $top_strap_pitch / 2 - $top_strap_width / 2 < $keepout_top} {
-  incr strap
-}
-set strap_above [expr {$core_bottom + $top_strap_pitch / 4 + $strap * $top_strap_pitch / 2 - $top_strap_width / 2}]
-set band_bottom [expr {$keepout_top + $top_strap_wide_spacing}]
-set band_top [expr {$strap_above - $top_strap_wide_spacing}]
-set pair_height [expr {2 * $top_strap_width + $top_strap_wide_spacing}]
-if {$band_top - $band_bottom < $pair_height} {
-  error [format "south band %.2f to %.2f um cannot hold a TopMetal2 pair of %.2f um" $band_bottom $band_top $pair_height]
-}
-set pair_bottom [expr {round(($band_bottom + $band_top - $pair_height) / 2 / 0.01) * 0.01}]
-add_pdn_stripe -grid core -layer TopMetal2 -width $top_strap_width -spacing $top_strap_wide_spacing \
-  -pitch [expr {2 * $pair_height}] -number_of_straps 1 -starts_with POWER \
-  -offset [expr {$pair_bottom + $top_strap_width / 2 - $core_bottom}]
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
@@ -114,9 +78,6 @@ foreach obstruction $clearance {
 foreach net {VDD VSS} {
   check_power_grid -net $net -floorplanning
 }
-
-source flow/drb/wide_spacing.tcl
-check_wide_spacing $block TopMetal2 $top_strap_wide_width $top_strap_wide_run $top_strap_wide_spacing
 
 write_db $build/3_pdn.odb
 write_def $build/3_pdn.def

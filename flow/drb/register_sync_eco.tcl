@@ -85,15 +85,4 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
-write_db $build/final.odb
-write_def $build/final.def
-write_verilog $build/final.v
-
-# the flow's own extraction, with the LEF's resistance as sign-off reads it
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
-set stage final
-source flow/common/report_stage.tcl
-write_summary final
-write_latency final
-report_clock_skew > $reports/final_skew.rpt
-report_checks -path_delay min -corner fast -group_path_count 20 -sort_by_slack -digits 3 > $reports/final_hold.rpt
+write_db $build/10_eco.odb
