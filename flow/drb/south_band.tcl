@@ -19,7 +19,7 @@ set core_bottom [expr {[$core yMin] / double($dbu)}]
 # least spacing. That breaks the kit's recommended spacing beside wide lines.
 # The pair is moved apart here, on the routed database, each line with the
 # vias along it, so that placement, clock tree and routing stay as they are.
-# Only supply wires on TopMetal2 and their TopMetal1 vias move.
+# Only supply wires and pins on TopMetal2 and their TopMetal1 vias move.
 set keepout_top 0.0
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
@@ -149,6 +149,22 @@ foreach line $lines target $targets {
 
   odb::dbSBox_destroy $box
   odb::dbSBox_create $swire $layer $x_low [expr {$y_low + $shift}] $x_high [expr {$y_high + $shift}] $shape
+
+  # the grid's TopMetal2 lines are supply pins too
+  set pin_boxes 0
+  foreach bpin [[$block findBTerm $net_name] getBPins] {
+    foreach pin_box [$bpin getBoxes] {
+      if {[$pin_box getTechLayer] eq $layer && [$pin_box xMin] == $x_low && [$pin_box xMax] == $x_high &&
+          [$pin_box yMin] == $y_low && [$pin_box yMax] == $y_high} {
+        odb::dbBox_destroy $pin_box
+        odb::dbBox_create $bpin $layer $x_low [expr {$y_low + $shift}] $x_high [expr {$y_high + $shift}]
+        incr pin_boxes
+      }
+    }
+  }
+  if {$pin_boxes != 1} {
+    error "south band: $pin_boxes pin shapes of $net_name on the line at $low um, not one"
+  }
 
   # The TopMetal1 straps over the keep-out were cut to the old line, so a
   # via keeps its cuts where the moved line still crosses the strap, with as

@@ -1,9 +1,9 @@
 # Wide-line spacing of the power grid: the kit recommends a least space
 # beside a line wider than a given width, over a parallel run longer than a
-# given length. The proc reads the supply nets' special wires on one layer,
-# vias left out, and fails the stage at any pair of lines, one of them wider
-# than the width, that runs parallel for more than the run at a gap above
-# zero and below the spacing. Each pair is reported once.
+# given length. The proc reads the supply nets' special wires and pin shapes
+# on one layer, vias left out, and fails the stage at any pair of them, one
+# wider than the width, that runs parallel for more than the run at a gap
+# above zero and below the spacing. Each pair is reported once.
 proc check_wide_spacing {block layer_name width run spacing} {
   set dbu [$block getDbUnitsPerMicron]
   set lines {}
@@ -21,6 +21,19 @@ proc check_wide_spacing {block layer_name width run spacing} {
           continue
         }
         lappend lines [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$net getName]]
+      }
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set layer [$box getTechLayer]
+        if {$layer ne "NULL" && [$layer getName] eq $layer_name} {
+          lappend lines [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] "[$bterm getName] pin"]
+        }
       }
     }
   }
@@ -59,6 +72,6 @@ proc check_wide_spacing {block layer_name width run spacing} {
   if {$misses > 0} {
     error "wide-line spacing: $misses pairs of supply lines on $layer_name closer than $spacing um"
   }
-  puts [format "wide-line spacing: %d supply lines on %s, none wider than %.1f um within %.1f um of another over more than %.1f um" \
+  puts [format "wide-line spacing: %d supply lines and pin shapes on %s, none wider than %.1f um within %.1f um of another over more than %.1f um" \
     $count $layer_name $width $spacing $run]
 }
