@@ -159,7 +159,7 @@ Flat timing of both ECO levels on these parasitics passes in both modes at both 
 Main's layouts
 --------------
 
-Release 1.1, in progress on main, takes the same ECO on the partition's layout that commit cad11f5 builds and on the top's layout that commit d61a45f builds, with every stage on the kit's cell Liberty 0.1.4 (the variant's at the ECO level). The top's layout is that of the RTL of commit f700b01 with the register port change of the next section taken on it. The top's grid has a TopMetal2 pair of its own in the south band since commit e9fe694, and its clock tree, routing and repair are those of that build (run record "Top: a TopMetal2 pair in the south band"). The counts come from the ECO stages' change reports of that build, and the slack from the whole sign-off runs of run table rows 102 to 105.
+Release 1.1, in progress on main, takes the same ECO on the partition's layout that commit cad11f5 builds and on the top's layout that commit e4b7fa1 builds, with every stage on the kit's cell Liberty 0.1.4 (the variant's at the ECO level). The top's layout is that of the RTL of commit f700b01 with the register port change of the next section taken on it, and with the south band's TopMetal2 pair moved apart on the routed database (run record "Top: the south band pair moved apart on the routed layout"). Its placement, clock tree and routing are those of commit bdff422. The counts come from the ECO stages' change reports of that build, and the slack from the whole sign-off runs of run table rows 106 to 109.
 
 .. list-table:: Instances changed on main's layouts
    :header-rows: 1
@@ -169,32 +169,32 @@ Release 1.1, in progress on main, takes the same ECO on the partition's layout t
      - Top
    * - ``sg13g2_buf_1`` to ``sg13g2_buf_2``
      - 14,614 swapped
-     - 2,467 swapped
+     - 2,384 swapped
    * - ``sg13g2_inv_1`` to ``sg13g2_inv_2``
      - 10,025 swapped
-     - 602 swapped
+     - 600 swapped
    * - delay cells to ``sg13g2_buf_2``
      - 16 swapped
-     - 77 swapped
+     - 65 swapped
    * - ``sg13g2_a221oi_1``
      - 2,105 removed
      - 140 removed
    * - ``sg13g2_a21o_1``, ``sg13g2_a21oi_1``
      - 1,135 added each
-     - 89 added each
+     - 92 added each
    * - ``sg13g2_a22oi_1``, ``sg13g2_nor2b_1``
      - 970 added each
-     - 51 added each
+     - 48 added each
    * - cells of the routed repair
      - 211 added, 523 resized
-     - 328 added, 24 resized
+     - 292 added, 22 resized
    * - cells of the repair on sign-off's parasitics
      - 271 buffers added
-     - 9 buffers added, 7 resized
+     - 20 buffers added, 3 resized
 
-The router rerouted 41,731 nets after the swap in the partition and 6,223 in the top, and 38 in the top after the repair on sign-off's parasitics.
+The router rerouted 41,731 nets after the swap in the partition and 6,027 in the top, and 46 in the top after the repair on sign-off's parasitics.
 
-On the top, the repair on sign-off's parasitics has two rules of its own for the paths of its ports (``flow/eco/drb.tcl``). A path within its 0.1 ns margin that runs from an input port through one buffer to a partition pin gives that buffer the largest drive of its family, because the partition's view asks more setup at its hit pins the slower their slope and the hit budget leaves the top no more than that buffer and its wire; on this layout it sized the port buffers of the four hit inputs into ``hit_data[14]`` to ``sg13g2_buf_16`` (three of size 2, one of size 8). A path to an output port within 0.4 ns takes the slope rule of the late paths, because sign-off counts the top's output delays from the mean clock arrival at the top's own registers and flat timing across both levels from the mean over the partitions' registers as well, 0.36 ns earlier at the ECO level; on this layout it sized three cells of the route to ``scan_out[1]`` one step each, which flat timing had found 0.164 ns late without them.
+On the top, the repair on sign-off's parasitics has two rules of its own for the paths of its ports (``flow/eco/drb.tcl``). A path within its 0.1 ns margin that runs from an input port through one buffer to a partition pin gives that buffer the largest drive of its family, because the partition's view asks more setup at its hit pins the slower their slope and the hit budget leaves the top no more than that buffer and its wire; on this layout it sized the port buffers of ``hit_data[972]`` and ``hit_data[330]``, into ``u_ingest3/hit_data[12]`` and ``u_ingest1/hit_data[10]``, from ``sg13g2_buf_4`` to ``sg13g2_buf_16``. A path to an output port within 0.4 ns takes the slope rule of the late paths, because sign-off counts the top's output delays from the mean clock arrival at the top's own registers and flat timing across both levels from the mean over the partitions' registers as well, 0.36 ns earlier at the ECO level; on this layout it finds no cell to size.
 
 .. list-table:: Slack in ns on main's layouts, sign-off's parasitics, frozen level against the ECO level
    :header-rows: 1
@@ -207,30 +207,30 @@ On the top, the repair on sign-off's parasitics has two rules of its own for the
    * - setup, func, slow
      - +0.076
      - +0.083
-     - -0.066
+     - -0.061
      - +0.023
    * - setup, shift, slow
      - +7.691
      - +7.713
-     - +0.865
+     - +0.808
      - +0.654
    * - setup, func, fast
      - +2.248
      - +2.161
-     - +2.717
+     - +2.723
      - +2.742
    * - hold, both modes, slow
      - +0.312
      - +0.296
-     - +0.343
+     - +0.345
      - +0.352
    * - hold, both modes, fast
      - +0.097
      - +0.098
-     - +0.104
+     - +0.098
      - +0.108
 
-The partition's ECO level passes every check of its whole run but the skew at two port registers, which its frozen clock tree keeps (0.548 ns against 0.5 ns), and its frozen check finds no change outside the ECO. The top misses setup at the frozen level by 0.066 ns at 2 ends, the hit inputs ``hit_data[372]`` and ``hit_data[1012]`` into partitions 1 and 3, whose frozen view asks 1.427 ns of setup at ``hit_data[52]`` behind a port buffer of size 16. The hit budget counts from the mean clock arrival at the top's own registers and leaves the top's port buffer and its wire no time through the partition's view. The ECO level meets every setup path, by 0.023 ns at worst, ``hit_data[334]`` into ``u_ingest1/hit_data[14]``, where the view asks 1.298 ns behind the port buffer that the repair sized to ``sg13g2_buf_16``. The hit inputs pass a chain of nine long-wire repeaters, of sizes 1 and 2 at the frozen level (2.96 ns from ``hit_data[52]`` to its skid register), which the ECO swaps and its repair sizes up to sizes 2 and 4 (2.40 ns). Flat timing across both levels, which reads no view, meets every path in both modes at both corners and both levels (``make own-checks`` and ``make own-checks-eco``): setup +0.074 ns and hold +0.042 ns at the frozen level, +0.135 ns and +0.075 ns at the ECO level, and the paths into the partitions by 0.401 ns and 0.429 ns. The top's ECO level passes every other check of its whole run but the levels check, which follows from the partition's skew, and its frozen check finds no change outside the ECO. Neither run holds a banned cell.
+The partition's ECO level passes every check of its whole run but the skew at two port registers, which its frozen clock tree keeps (0.548 ns against 0.5 ns), and its frozen check finds no change outside the ECO. The top misses setup at the frozen level by 0.061 ns at 2 ends, the hit inputs ``hit_data[372]`` and ``hit_data[1012]`` into partitions 1 and 3, whose frozen view asks 1.427 ns of setup at ``hit_data[52]`` behind a port buffer of size 16. The hit budget counts from the mean clock arrival at the top's own registers and leaves the top's port buffer and its wire no time through the partition's view. The ECO level meets every setup path, by 0.023 ns at worst, ``hit_data[334]`` into ``u_ingest1/hit_data[14]``, where the view asks 1.298 ns behind the port buffer that the repair sized to ``sg13g2_buf_16``. The hit inputs pass a chain of nine long-wire repeaters, of sizes 1 and 2 at the frozen level (2.96 ns from ``hit_data[52]`` to its skid register), which the ECO swaps and its repair sizes up to sizes 2 and 4 (2.40 ns). Flat timing across both levels, which reads no view, meets every path in both modes at both corners and both levels (``make own-checks`` and ``make own-checks-eco``): setup +0.074 ns and hold +0.041 ns at the frozen level, +0.135 ns and +0.075 ns at the ECO level, and the paths into the partitions by 0.400 ns and 0.429 ns. The top's ECO level passes every other check of its whole run but the levels check, which follows from the partition's skew, and its frozen check finds no change outside the ECO. Neither run holds a banned cell.
 
 Register port change
 --------------------
@@ -260,7 +260,7 @@ Pictures
    :width: 250
    :alt: routed top after the ECO
 
-The routed partition and top after the ECO, from the build of main's layouts (the partition of commit cad11f5 and the top of commit d61a45f, ``make doc-images``). They differ from the frozen layouts only in the swapped and added cells and the rerouted nets.
+The routed partition and top after the ECO, from the build of main's layouts (the partition of commit cad11f5 and the top of commit e4b7fa1, ``make doc-images``). They differ from the frozen layouts only in the swapped and added cells and the rerouted nets.
 
 Sign-off
 --------

@@ -293,7 +293,7 @@ All four levels of release 1.0 passed their whole sign-off with the release bars
 Release 1.1 in progress
 -----------------------
 
-Release 1.1 is not signed off. On main every stage of the layout flow and the sign-off configurations of all four levels read the installed kit's cell Liberty, revision 0.1.4, at each corner, and the ECO levels the variant of those files without the banned cells. The timing views are written with the same files. The views of all four levels in ``handoff/`` are those of main's layouts: the partition's as commit cad11f5 first built it, and the top's as commit d61a45f builds it, each with its kit-update ECO. The top's layout is that of the RTL of commit f700b01, and the register reset change below is taken on it by ECO (ECO record, section Register port change), so the abstract is unchanged from that layout.
+Release 1.1 is not signed off. On main every stage of the layout flow and the sign-off configurations of all four levels read the installed kit's cell Liberty, revision 0.1.4, at each corner, and the ECO levels the variant of those files without the banned cells. The timing views are written with the same files. The views of all four levels in ``handoff/`` are those of main's layouts: the partition's as commit cad11f5 first built it, and the top's as commit e4b7fa1 builds it, each with its kit-update ECO. The top's layout is that of the RTL of commit f700b01, and the register reset change below is taken on it by ECO (ECO record, section Register port change). The south band's TopMetal2 pair is then moved apart on the routed layout (section Keep-out), so the abstract differs from that layout's only in those two supply pin shapes.
 
 The partition's core reset ``rst_n`` now drives only eleven local reset registers, each of which releases its group one ``clk_core`` cycle after ``rst_n`` rises (specification, section Partition reset network). The partition takes ``rst_n`` with an input budget of 2.5 ns from the top's core reset synchronizer at the centre of the spine, against half the period for its other spine pins. A chip that moves that synchronizer must keep the budget, which flat timing checks. The register reset ``rst_reg_n`` now clears ``reg_ack`` and ``reg_rdata`` at once but reaches the register port's state machine only through a synchronizer, at the third or fourth ``clk_reg`` edge after it falls, and leaves the handshake to the core domain alone (specification, section Resets). An access already handed to the core domain completes there without an acknowledge, so a write takes effect whole or not at all, and a request still high when the reset ends starts a new access once that one has completed. The ports behave as the interface document states, and the chip's reset sequence needs no change. The register port's two new synchronizers join chain 35, and on main's layouts each partition chain holds 1,113 or 1,114 flops, chains 32 and 33 hold 1,650 each, chain 34 holds 61 and chain 35 holds 71 (scan shift simulation on main's final netlists).
 

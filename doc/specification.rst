@@ -894,7 +894,7 @@ Power
 
 The partition's grid uses Metal5 straps, which cross the SRAMs' Metal4 supply pins, and TopMetal1 straps, which carry the partition's supply pins. Partition signals stay on Metal1 to Metal5. The top's grid uses TopMetal1 and TopMetal2, joins the partitions from TopMetal2 and is fed at its TopMetal2 pins. Top signals stay at or below TopMetal1.
 
-The top's TopMetal2 straps are 10 um wide at a pitch of 100 um. In the south band, between the keep-out and the first regular strap above it, an extra TopMetal2 pair of the same width runs across the die, its lines 5 um apart and 5.16 um clear of the keep-out and of that strap, so that the TopMetal1 straps above the keep-out have a TopMetal2 strap to join. The grid keeps the kit's recommended 5.0 um beside a TopMetal2 line wider than 5.0 um over a parallel run of more than 50.0 um, and the grid stage stops on a supply pair that breaks it.
+The top's TopMetal2 straps are 10 um wide at a pitch of 100 um. In the south band, between the keep-out and the first regular strap above it, the TopMetal1 straps above the keep-out meet no regular TopMetal2 strap, and the grid generator joins them with a TopMetal2 pair of its own, 10 um wide, from x 3028.52 to 3412.77 um, at the layer's least spacing. A stage after the routed repair moves that pair apart on the routed database, to VDD at 347.4 to 357.4 um and VSS at 362.4 to 372.4 um, 5 um apart and 5.16 um clear of the keep-out and of the strap above. Each via moves with its line and keeps as many cut rows as fit where the line still crosses its TopMetal1 strap, four of five on ten of the twelve. Only supply wires on TopMetal2 and their vias change, so the placement, clock tree and routing are those of the grid generator's pair. The grid then keeps the kit's recommended 5.0 um beside a TopMetal2 line wider than 5.0 um over a parallel run of more than 50.0 um, and the stage stops on a supply pair that breaks it.
 
 The static IR drop limit of 3% per rail is shared between the levels, because a partition's drop adds to the top's. The partition is allowed 2.0% and the top 1.0%.
 

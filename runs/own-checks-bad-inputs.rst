@@ -90,4 +90,4 @@ The split of ``sg13g2_a221oi_1`` was proved by ``make eco-split-proof`` against 
 Top power grid
 --------------
 
-The grid stage's wide-line spacing check (``flow/drb/wide_spacing.tcl``) was run by a short layout script that read the top's grid database of commit bdff422 (``build/drb/3_pdn.odb``), whose channel repair had drawn a TopMetal2 pair 2 um apart above the keep-out, and called the check with the settings of ``flow/drb/settings.tcl``. It printed ``wide-line spacing: VDD (3028.52 349.00 3412.77 359.00) and VSS (3028.52 361.00 3412.77 371.00) on TopMetal2 are 2.00 um apart over 384.25 um, under 5.00 um`` and ``wide-line spacing: 1 pairs of supply lines on TopMetal2 closer than 5.0 um``, and the script exited 1. The check was not run on a grid without supply wires on TopMetal2, a case it stops on as well.
+The wide-line spacing check (``flow/drb/wide_spacing.tcl``), which the top's south band stage runs after it has moved the grid generator's TopMetal2 pair apart, was run by a short layout script that read the top's routed database ahead of that stage (``build/drb/10_eco.odb``, as commit 504dd22 builds it), whose pair stands 2 um apart above the keep-out, and called the check with the settings of ``flow/drb/settings.tcl``. It printed ``wide-line spacing: VDD (3028.52 349.00 3412.77 359.00) and VSS (3028.52 361.00 3412.77 371.00) on TopMetal2 are 2.00 um apart over 384.25 um, under 5.00 um`` and ``wide-line spacing: 1 pairs of supply lines on TopMetal2 closer than 5.0 um``, and the script exited 1. The same check on the grid database of commit bdff422 had failed on the same pair. It was not run on a layout without supply wires on TopMetal2, a case it stops on as well.

@@ -104,3 +104,6 @@ run,level,stage,commit,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 103,drb,signoff,0c3a24d,-0.066,-0.113,0.104,,0,453491,"whole sign-off with --record of the top with its own TopMetal2 pair in the south band, a new draw of its clock tree and routing: OPEN on slack (2 hit inputs, -0.066 ns) and levels, 29 passed; DRC and LVS clean, IR 0.054%, 113.8 mW, mutants 30 of 30 and 18 of 20; own checks pass, flat setup +0.074 ns, hold +0.042 ns"
 104,ingest,eco,afae931,0.083,0.000,0.098,,0,1434296,"whole sign-off with --record of the partition's kit-update ECO, unchanged: OPEN on the clock skew at 2 port registers (0.548 ns), 30 passed, frozen check passes; same figures as run 100"
 105,drb,eco,231514d,0.023,0.000,0.108,,0,463182,"whole sign-off with --record of the kit-update ECO of the top of run 103, with the port-path rules of the ECO's repair on sign-off's wires (7 cells sized up): OPEN on levels alone, 31 passed, frozen check passes; IR 0.055%, 115.5 mW, mutants 30 of 30 and 18 of 20; own ECO checks pass, flat setup +0.135 ns, hold +0.075 ns"
+106,ingest,signoff,501eb5a,0.076,0.000,0.097,,0,1369536,"whole sign-off with --record of the partition of commit cad11f5, rebuilt from an empty build folder on a new machine with the committed checksum: OPEN on the clock skew at 2 port registers (0.559 ns), 29 passed, same figures as run 102"
+107,drb,signoff,5b15bc4,-0.061,-0.103,0.098,,0,454003,"whole sign-off with --record of the top of commit bdff422's placement, tree and routing with the south band's TopMetal2 pair, its vias and pin shapes moved apart on the routed database: OPEN on slack (2 hit inputs, -0.061 ns) and levels, 29 passed; DRC and LVS clean, IR 0.053%, 113.8 mW"
+108,ingest,eco,501eb5a,0.083,0.000,0.098,,0,1434296,"whole sign-off with --record of the partition's kit-update ECO, rebuilt on a new machine with the committed checksum: OPEN on the clock skew at 2 port registers (0.548 ns), 30 passed, frozen check passes; same figures as run 104"

@@ -5,19 +5,19 @@ drb,bench_ingest_hits_per_cycle,32
 drb,bench_link_cycles_per_hit,2
 drb,bench_mixed_hits_per_cycle,32
 drb,bench_reg_access_cycles_max,6
-drb,cell_area_um2,453491
+drb,cell_area_um2,454003
 drb,core_area_um2,1.74671e+07
 drb,die_area_um2,1.75692e+07
 drb,excepted_endpoints,520
 drb,exceptions,25
-drb,hold_slack_ns,0.104119
+drb,hold_slack_ns,0.098184
 drb,max_delays_ns,8
 drb,period_ns,8.333
-drb,power_mw,113.769
-drb,setup_slack_ns,-0.065973
+drb,power_mw,113.756
+drb,setup_slack_ns,-0.060582
 drb,synth_cells,15238
 drb,timed_endpoints,26570
-drb,wire_length_um,3.2235e+06
+drb,wire_length_um,3.2456e+06
 drb_eco,bench_boundary_hits_per_cycle,32
 drb_eco,bench_cycles,13392
 drb_eco,bench_ingest_hits_per_cycle,32
