@@ -208,29 +208,29 @@ On the top, the repair on sign-off's parasitics has two rules of its own for the
      - +0.076
      - +0.083
      - -0.061
-     - +0.023
+     - +0.029
    * - setup, shift, slow
      - +7.691
      - +7.713
      - +0.808
-     - +0.654
+     - +0.588
    * - setup, func, fast
      - +2.248
      - +2.161
      - +2.723
-     - +2.742
+     - +2.750
    * - hold, both modes, slow
      - +0.312
      - +0.296
      - +0.345
-     - +0.352
+     - +0.349
    * - hold, both modes, fast
      - +0.097
      - +0.098
      - +0.098
-     - +0.108
+     - +0.111
 
-The partition's ECO level passes every check of its whole run but the skew at two port registers, which its frozen clock tree keeps (0.548 ns against 0.5 ns), and its frozen check finds no change outside the ECO. The top misses setup at the frozen level by 0.061 ns at 2 ends, the hit inputs ``hit_data[372]`` and ``hit_data[1012]`` into partitions 1 and 3, whose frozen view asks 1.427 ns of setup at ``hit_data[52]`` behind a port buffer of size 16. The hit budget counts from the mean clock arrival at the top's own registers and leaves the top's port buffer and its wire no time through the partition's view. The ECO level meets every setup path, by 0.023 ns at worst, ``hit_data[334]`` into ``u_ingest1/hit_data[14]``, where the view asks 1.298 ns behind the port buffer that the repair sized to ``sg13g2_buf_16``. The hit inputs pass a chain of nine long-wire repeaters, of sizes 1 and 2 at the frozen level (2.96 ns from ``hit_data[52]`` to its skid register), which the ECO swaps and its repair sizes up to sizes 2 and 4 (2.40 ns). Flat timing across both levels, which reads no view, meets every path in both modes at both corners and both levels (``make own-checks`` and ``make own-checks-eco``): setup +0.074 ns and hold +0.041 ns at the frozen level, +0.135 ns and +0.075 ns at the ECO level, and the paths into the partitions by 0.400 ns and 0.429 ns. The top's ECO level passes every other check of its whole run but the levels check, which follows from the partition's skew, and its frozen check finds no change outside the ECO. Neither run holds a banned cell.
+The partition's ECO level passes every check of its whole run but the skew at two port registers, which its frozen clock tree keeps (0.548 ns against 0.5 ns), and its frozen check finds no change outside the ECO. The top misses setup at the frozen level by 0.061 ns at 2 ends, the hit inputs ``hit_data[372]`` and ``hit_data[1012]`` into partitions 1 and 3, whose frozen view asks 1.427 ns of setup at ``hit_data[52]`` behind a port buffer of size 16. The hit budget counts from the mean clock arrival at the top's own registers and leaves the top's port buffer and its wire no time through the partition's view. The ECO level meets every setup path, by 0.029 ns at worst, ``hit_data[334]`` into ``u_ingest1/hit_data[14]``, where the view asks 1.298 ns behind the port buffer that the repair sized to ``sg13g2_buf_16``. The hit inputs pass a chain of nine long-wire repeaters, of sizes 1 and 2 at the frozen level (2.96 ns from ``hit_data[52]`` to its skid register), which the ECO swaps and its repair sizes up to sizes 2 and 4 (2.40 ns). Flat timing across both levels, which reads no view, meets every path in both modes at both corners and both levels (``make own-checks`` and ``make own-checks-eco``): setup +0.074 ns and hold +0.041 ns at the frozen level, +0.111 ns and +0.075 ns at the ECO level, and the paths into the partitions by 0.400 ns and 0.437 ns. The top's ECO level passes every other check of its whole run but the levels check, which follows from the partition's skew, and its frozen check finds no change outside the ECO. Neither run holds a banned cell.
 
 Register port change
 --------------------

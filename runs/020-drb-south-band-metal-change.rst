@@ -30,7 +30,16 @@ Whole sign-off runs with ``--record`` at eight jobs, one at a time, on the hand-
 ::
 
    SIGNOFF OPEN ingest (not signed off): 29 passed; open: clocks; not applicable: frozen, levels, faults, record
+   SIGNOFF OPEN drb (not signed off): 29 passed; open: slack, levels; not applicable: frozen, faults, record
    SIGNOFF OPEN ingest_eco (not signed off): 30 passed; open: clocks; not applicable: levels, faults, record
+   SIGNOFF OPEN drb_eco (not signed off): 31 passed; open: levels; not applicable: faults, record
+
+The open items are those of the pending list. The frozen top's setup miss is back at its stated figure::
+
+   OPEN  slack        47 of 48 items passed
+         fail setup/func/slow_1p08V_125C: -0.060582 ns (at least 0), hit_data[372] to u_ingest1/hit_data[52]; 2 of 8492 endpoints miss, by 0.1031 ns in all
+
+The ECO level meets setup by 0.029 ns at ``hit_data[334]`` into ``u_ingest1/hit_data[14]``, behind a port buffer of size 16. DRC and LVS passed at both top levels with the main deck, the frozen check of the ECO level passed (5 of 5 items), and the run of the top on the first GDS, with the pins left behind, gave the same slack, hold, IR drop and power as the run above.
 
 .. list-table:: Top figures, layout of commits e9fe694 to 1acd416 (run table rows 103 and 105) against this one
    :header-rows: 1
@@ -44,24 +53,28 @@ Whole sign-off runs with ``--record`` at eight jobs, one at a time, on the hand-
      - -0.066 ns at 2 ends
      - -0.061 ns at 2 ends
      - +0.023 ns
-     - 
+     - +0.029 ns
    * - Hold slack, fast corner
      - +0.104 ns
      - +0.098 ns
      - +0.108 ns
-     - 
+     - +0.111 ns
    * - Static IR drop, worst rail
      - 0.054%
      - 0.053%
      - 0.055%
-     - 
+     - 0.054%
    * - Power, typical corner
      - 113.8 mW
      - 113.8 mW
      - 115.5 mW
-     - 
+     - 115.4 mW
    * - Cell area
      - 453,491 um2
      - 454,003 um2
      - 463,182 um2
-     - 
+     - 463,253 um2
+
+``make own-checks`` passed every check on the runs of the partition and the top, with flat timing across both levels at setup +0.074 ns and hold +0.041 ns and the paths into the partitions at +0.400 ns of setup. ``make own-checks-eco`` passed every check on the two ECO runs, with flat timing at setup +0.111 ns and hold +0.075 ns, the paths into the partitions at +0.437 ns and out of them at +0.367 ns of setup. These are the figures of the layout of commit bdff422.
+
+Not run: ``make signoff`` from a clean checkout of this commit (every level was built from an empty build folder by the layout targets instead), the release bars (``--release``), the kit's extra DRC rules and the density checks.

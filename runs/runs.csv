@@ -107,3 +107,4 @@ run,level,stage,commit,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 106,ingest,signoff,501eb5a,0.076,0.000,0.097,,0,1369536,"whole sign-off with --record of the partition of commit cad11f5, rebuilt from an empty build folder on a new machine with the committed checksum: OPEN on the clock skew at 2 port registers (0.559 ns), 29 passed, same figures as run 102"
 107,drb,signoff,5b15bc4,-0.061,-0.103,0.098,,0,454003,"whole sign-off with --record of the top of commit bdff422's placement, tree and routing with the south band's TopMetal2 pair, its vias and pin shapes moved apart on the routed database: OPEN on slack (2 hit inputs, -0.061 ns) and levels, 29 passed; DRC and LVS clean, IR 0.053%, 113.8 mW"
 108,ingest,eco,501eb5a,0.083,0.000,0.098,,0,1434296,"whole sign-off with --record of the partition's kit-update ECO, rebuilt on a new machine with the committed checksum: OPEN on the clock skew at 2 port registers (0.548 ns), 30 passed, frozen check passes; same figures as run 104"
+109,drb,eco,5b15bc4,0.029,0.000,0.111,,0,463253,"whole sign-off with --record of the kit-update ECO of the top of run 107, its repair on sign-off's wires sizing two hit port buffers to sg13g2_buf_16: OPEN on levels alone, 31 passed, frozen check passes; IR 0.054%, 115.4 mW"

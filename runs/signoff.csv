@@ -24,19 +24,19 @@ drb_eco,bench_ingest_hits_per_cycle,32
 drb_eco,bench_link_cycles_per_hit,2
 drb_eco,bench_mixed_hits_per_cycle,32
 drb_eco,bench_reg_access_cycles_max,6
-drb_eco,cell_area_um2,463182
+drb_eco,cell_area_um2,463253
 drb_eco,core_area_um2,1.74671e+07
 drb_eco,die_area_um2,1.75692e+07
 drb_eco,excepted_endpoints,520
 drb_eco,exceptions,25
-drb_eco,hold_slack_ns,0.107976
+drb_eco,hold_slack_ns,0.110673
 drb_eco,max_delays_ns,8
 drb_eco,period_ns,8.333
-drb_eco,power_mw,115.457
-drb_eco,setup_slack_ns,0.023087
+drb_eco,power_mw,115.441
+drb_eco,setup_slack_ns,0.028723
 drb_eco,synth_cells,15238
 drb_eco,timed_endpoints,26570
-drb_eco,wire_length_um,3.23314e+06
+drb_eco,wire_length_um,3.25558e+06
 ingest,bench_boundary_hits_per_cycle,32
 ingest,bench_cycles,13392
 ingest,bench_ingest_hits_per_cycle,32
